@@ -19,6 +19,7 @@
     "rtl/sram_128x64.sv",
     "rtl/cordic_vectoring.sv",
     "rtl/sample_pipeline.sv",
+    "rtl/energy_tracker.sv",
     "rtl/joint_estimator.sv",
     "rtl/register_ring.sv",
     "rtl/prutah_sync.sv"

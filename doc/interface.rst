@@ -90,7 +90,7 @@ Block ports
      - 1
      - ``clk``
      - east
-     - high with ``est_valid`` when the packet saw a valid mismatch
+     - high with ``est_valid`` when the packet saw a valid skew beyond one cycle
    * - ``est_step``, ``est_phase``, ``est_index``
      - out
      - 20, 20, 16
@@ -352,19 +352,23 @@ zero.
    * - 0x001
      - ``CONTROL``
      - RW
-     - 0x00004001
-     - [0] detection enable, [15:8] threshold
+     - 0x00FF4001
+     - [0] detection enable, [15:8] threshold, [23:16] payload hold limit in
+       8,192 valid pairs (0 turns the hold off)
    * - 0x002
      - ``STATUS``
      - RW1C
      - 0
-     - [0] mismatch, [1] timeout (sticky, write 1 to clear), [4] busy (RO),
+     - [0] mismatch, [1] timeout while waiting or capturing, [3] capture
+       timeout ([0], [1] and [3] sticky, write 1 to clear), [2] payload hold
+       (RO), [4] busy (RO),
        [6:5] sequencer state (RO: 0 idle, 1 waiting, 2 capturing, 3 estimating)
    * - 0x003
      - ``IGNORED``
      - RW
      - 0
-     - [15:0] end-of-field flags ignored during capture or estimation,
+     - [15:0] end-of-field flags ignored during capture, estimation or the
+       payload hold,
        saturating; any write clears it
    * - 0x004
      - ``PACKETS``
@@ -451,7 +455,16 @@ Where requests meet
      - the bit stays set
    * - ``IGNORED`` or ``PACKETS`` write in the cycle in which it counts
      - the register is cleared and the count is lost
-   * - end of field during capture or estimation
+   * - end of field during capture, estimation or the payload hold
      - ignored and counted in ``IGNORED``
+   * - a preamble inside the payload of the packet last armed
+     - no packet starts until the payload hold ends (specification, section
+       Payload hold), and the output derotators keep that packet's correction
+   * - a chain that never streams H2
+     - the capture ends 2,048 cycles after it began, with the timeout and
+       capture timeout status set, and no estimate is armed
+   * - valid patterns of the chains one cycle apart
+     - one estimate, valid, with the four output derotators armed on the same
+       ADC sample
    * - end of field from two chains on one cycle, or one cycle apart
      - one packet; both coarse products are summed

@@ -117,8 +117,26 @@ written after the reset, so the output derotator, which counts the valid
 samples that reach it, uses the same index as the correlator.
 
 At 1.76 GS/s the valid bit is low on 8.5% of the cycles at 962 MHz and on 12% at
-1.0 GHz. The ADCs of the four chains share one clock, so their valid patterns are
-equal. The block also works with the valid bit high in every cycle.
+1.0 GHz. The block also works with the valid bit high in every cycle.
+
+Each chain crosses from the ADC clock to ``clk`` in a front end of its own, so a
+chain's valid pattern can lag or lead chain zero's by one cycle, and the lag can
+change from pair to pair. The sample index of one ADC sample can then differ
+between a chain and chain zero by one pair, depending on where the reset ended.
+The top measures this offset for chains one to three from the valid bits that
+the partitions' input registers take. In every cycle in which chain zero's
+valid bit is low, every pair that chain zero has taken is also in the other
+chain, so the offset is the difference of the two counts of valid pairs since
+the reset, less one when the other chain's own gap came in the cycle before,
+because that chain then leads and has already taken the next pair. The estimator
+keeps the CEF start in chain zero's indices and gives each chain its CEF start
+and arming index in its own, so that the four FFT windows and the four output
+derotators start on the same ADC sample.
+
+A skew beyond one cycle sets the sticky ``mismatch`` status and marks the
+current packet's estimate invalid. It is seen as a gap of one chain without a
+gap of the other within one cycle, or as a difference of counts that moves more
+than one pair from the measured offset.
 
 .. list-table:: Preamble fields
    :header-rows: 1
@@ -428,6 +446,9 @@ estimating.
    * - capturing
      - the last word of H2 stored from all four chains
      - estimating
+   * - capturing
+     - 2,048 cycles without the last word of H2 from every chain
+     - idle, timeout and capture timeout status set
    * - estimating
      - output derotators armed
      - idle
@@ -436,14 +457,45 @@ The window of 128 valid pairs covers two Ga128 periods and the limit of 1,280
 valid pairs covers 20 periods, whatever the valid pattern. Both are counted on
 chain zero's valid bit at the partition inputs, from the edge after the one at
 which the peak enters the estimator's input register, and every peak restarts
-the window. A new end of field during capture or estimation is ignored and
-counted in the ``IGNORED`` register. The detection threshold and enable are
+the window. A new end of field during capture, estimation or the payload hold is
+ignored and counted in the ``IGNORED`` register. The detection threshold and enable are
 taken when the sequencer leaves idle, so a configuration write during a packet
 takes effect with the next one.
 
-A valid bit that differs between chains sets the sticky ``mismatch`` status and
-marks the current packet's estimate invalid (``est_invalid``). The output
-derotators are still armed with it.
+A valid skew beyond one cycle (section Samples and indices) marks the current
+packet's estimate invalid (``est_invalid``). The output derotators are still
+armed with it.
+
+Because the four chains' windows start from one CEF start, every chain streams
+H1 and H2 even when it never flagged the end of the STF. The capture timeout
+ends a packet whose responses do not all arrive, for example when a chain's
+valid bit stays low. The H2 stream of the last chain ends about 755 cycles
+after the capture starts at 1.0 GHz, so 2,048 cycles leave room for long gaps.
+The sequencer then acknowledges the responses, which closes the combiners'
+clock gates, and the output derotators keep the previous packet's correction.
+
+Payload hold
+~~~~~~~~~~~~
+
+A preamble can arrive inside the payload of the packet whose estimate has just
+been armed, and its estimate would then rotate the rest of that payload. After
+each arming, detection therefore stays off until the input energy shows that
+the packet has ended, or until the limit in ``CONTROL`` has passed.
+
+The energy is the sum, over the four chains and both samples of a valid pair,
+of ``|I| + |Q|`` taken on the upper eight bits of each component at the
+partition inputs, averaged over about 16 cycles (``e <- e - e/16 + x``). The
+background is the energy 64 to 128 cycles before the sequencer left idle, so it
+lies before the STF. The packet's level is the energy in the cycle in which the
+end of the STF is seen. The packet has ended when the energy falls below the
+background plus a quarter of the packet's rise above it, which a gap of 100
+samples between packets reaches. A packet that ends before its arming sets no
+hold. The limit counts valid pairs on chain zero in units of 8,192, and a limit
+of zero turns the hold off. The reset value of 255 covers 2.09 million valid
+pairs, about 2.4 ms at 962 MHz, longer than the longest packet.
+
+During the hold the sequencer stays idle, peaks start no packet, and an end of
+field is counted in ``IGNORED``. The hold ends at once on ``rst_n``.
 
 Register ring
 -------------

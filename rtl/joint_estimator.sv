@@ -18,18 +18,21 @@ module joint_estimator
   input  logic [3:0][5:0]  resp_address,
   input  logic [3:0][63:0] resp_data,
   input  logic             mismatch,
+  input  logic [3:1][1:0]  chain_offset,
   input  logic             sample_valid,
+  input  logic [17:0]      energy,
   input  logic             control_enable,
   input  logic [7:0]       control_threshold,
+  input  logic [7:0]       control_hold,
 
   output logic             coarse_load,
   output logic [19:0]      coarse_step,
-  output logic [15:0]      cef_start,
+  output logic [3:0][15:0] cef_start,
   output logic             resp_ack,
   output logic             derot_load,
   output logic [19:0]      derot_step,
   output logic [19:0]      derot_phase,
-  output logic [15:0]      derot_index,
+  output logic [3:0][15:0] derot_index,
   output logic             cfg_enable,
   output logic [7:0]       cfg_threshold,
 
@@ -44,7 +47,9 @@ module joint_estimator
   output logic [15:0]      est_timing,
   output logic             busy,
   output logic [1:0]       state,
+  output logic             hold,
   output logic             event_timeout,
+  output logic             event_capture_timeout,
   output logic             event_ignored,
   output logic             event_packet,
 
@@ -64,6 +69,7 @@ module joint_estimator
   // two and twenty Ga128 periods, in valid pairs
   localparam int WINDOW_PAIRS = 128;
   localparam int TIMEOUT_PAIRS = 1280;
+  localparam int CAPTURE_CYCLES = 2048;
   localparam int NORMALIZE_CYCLES = 10;
 
   typedef struct packed {
@@ -138,16 +144,18 @@ module joint_estimator
       timeout_count <= '0;
       coarse_wait <= 1'b0;
       event_timeout <= 1'b0;
+      event_capture_timeout <= 1'b0;
       event_ignored <= 1'b0;
       resp_ack <= 1'b0;
     end else begin
       coarse_wait <= coarse_start;
       event_timeout <= 1'b0;
-      event_ignored <= eof_seen && state[1] && !coarse_wait;
+      event_capture_timeout <= 1'b0;
+      event_ignored <= eof_seen && (state[1] || hold) && !coarse_wait;
       resp_ack <= 1'b0;
       case (state)
         IDLE: begin
-          if (peak_seen && cfg_enable) begin
+          if (peak_seen && cfg_enable && !hold) begin
             state <= WAITING;
             window_count <= 8'(WINDOW_PAIRS - 1);
             timeout_count <= 11'(TIMEOUT_PAIRS - 1);
@@ -160,6 +168,7 @@ module joint_estimator
           end
           if (eof_seen) begin
             state <= CAPTURING;
+            timeout_count <= 11'(CAPTURE_CYCLES - 1);
           end else if (sample_valid && timeout_count == '0) begin
             state <= IDLE;
             event_timeout <= 1'b1;
@@ -169,10 +178,18 @@ module joint_estimator
             state <= IDLE;
           end
         end
+        // A chain that never streams its responses ends the capture after a fixed number of cycles,
+        // and the acknowledge then closes the combiners' clock gates.
         CAPTURING: begin
+          timeout_count <= timeout_count - 11'd1;
           if (&h2_stored) begin
             state <= ESTIMATING;
             resp_ack <= 1'b1;
+          end else if (timeout_count == '0) begin
+            state <= IDLE;
+            resp_ack <= 1'b1;
+            event_timeout <= 1'b1;
+            event_capture_timeout <= 1'b1;
           end
         end
         ESTIMATING: begin
@@ -185,13 +202,101 @@ module joint_estimator
   end
 
   // configuration, copied only while idle
+  logic [7:0] cfg_hold;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       cfg_enable <= 1'b0;
       cfg_threshold <= '0;
+      cfg_hold <= '0;
     end else if (state == IDLE) begin
       cfg_enable <= control_enable;
       cfg_threshold <= control_threshold;
+      cfg_hold <= control_hold;
+    end
+  end
+
+  // payload hold
+  // After the output derotators are armed, detection stays off until the energy at the partition
+  // inputs has fallen back to a quarter of the way from the background to the packet's level at the
+  // end of the STF, or the configured limit of valid pairs has passed, so that a preamble inside the
+  // payload never reloads them. The background is the energy 64 to 128 cycles before the last
+  // cycle in idle, which lies before the STF that the first peak came from. A packet whose energy
+  // fell before the arming has ended, and sets no hold.
+  logic [5:0]  tick_count;
+  logic [17:0] recent_energy;
+  logic [17:0] background;
+  logic [17:0] packet_energy;
+  logic [17:0] rise;
+  logic [17:0] end_level;
+  logic        quiet;
+  logic        packet_ended;
+  logic [20:0] hold_count;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      tick_count <= '0;
+      recent_energy <= '0;
+      background <= '0;
+    end else begin
+      tick_count <= tick_count + 6'd1;
+      if (tick_count == '0 && state == IDLE && !hold) begin
+        recent_energy <= energy;
+        background <= recent_energy;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      packet_energy <= '0;
+      rise <= '0;
+      end_level <= '1;
+      quiet <= 1'b0;
+    end else begin
+      if (coarse_start) begin
+        packet_energy <= energy;
+      end
+      rise <= (packet_energy > background) ? packet_energy - background : '0;
+      end_level <= background + {2'b0, rise[17:2]};
+      quiet <= energy < end_level;
+    end
+  end
+
+  // the end level follows the packet's energy four cycles after the field ends
+  logic [2:0] start_delay;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      start_delay <= '0;
+    end else begin
+      start_delay <= {start_delay[1:0], coarse_start};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || coarse_start) begin
+      packet_ended <= 1'b0;
+    end else if (quiet && state[1] && start_delay == '0) begin
+      packet_ended <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      hold <= 1'b0;
+    end else if (derot_load) begin
+      hold <= cfg_hold != '0 && !packet_ended && !quiet;
+    end else if (quiet || (sample_valid && hold_count == '0)) begin
+      hold <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (derot_load) begin
+      hold_count <= {cfg_hold, 13'h1fff};
+    end else if (hold && sample_valid) begin
+      hold_count <= hold_count - 21'd1;
     end
   end
 
@@ -205,21 +310,31 @@ module joint_estimator
   end
 
   // wait for the other chains
-  logic [15:0] first_index;
-  logic [15:0] packet_cef_start;
+  // The start index is kept in chain zero's sample indices, and each chain gets it back in its own
+  // with the offset that stood when the field ended.
+  logic [15:0]      first_index;
+  logic [1:0]       first_offset;
+  logic [15:0]      packet_cef_start;
+  logic [3:1][1:0]  packet_offset;
+  logic [3:0][1:0]  offsets;
+
+  assign offsets = {chain_offset, 2'b00};
 
   always_comb begin
     first_index = index_in[3];
+    first_offset = offsets[3];
     for (int chain = 2; chain >= 0; chain--) begin
       if (eof_in[chain]) begin
         first_index = index_in[chain];
+        first_offset = offsets[chain];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (coarse_start) begin
-      packet_cef_start <= first_index + 16'd1;
+      packet_cef_start <= first_index + 16'd1 - {{13{first_offset[1]}}, first_offset, 1'b0};
+      packet_offset <= chain_offset;
     end
   end
 
@@ -299,7 +414,10 @@ module joint_estimator
   always_ff @(posedge clk) begin
     if (coarse_ready) begin
       coarse_step <= {{6{coarse_rounded[20]}}, coarse_rounded[20:7]};
-      cef_start <= packet_cef_start;
+      cef_start[0] <= packet_cef_start;
+      for (int chain = 1; chain < 4; chain++) begin
+        cef_start[chain] <= packet_cef_start + {{13{packet_offset[chain][1]}}, packet_offset[chain], 1'b0};
+      end
     end
   end
 
@@ -802,7 +920,7 @@ module joint_estimator
 
   assign residual_rounded = $signed({fine_angle[19], fine_angle}) + 21'sd256;
   assign timing_rounded = 21'sd64 - $signed({fine_angle[19], fine_angle});
-  assign arming_index = (cef_start - 16'd256) & 16'hfffe;
+  assign arming_index = (cef_start[0] - 16'd256) & 16'hfffe;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -820,11 +938,14 @@ module joint_estimator
       timing <= {{2{timing_rounded[20]}}, timing_rounded[20:7]};
     end
     step <= coarse_step + {{8{residual[11]}}, residual};
-    phase_offset <= {step[9:0], 10'd0} - {step[12:0], 7'd0} + (cef_start[0] ? step : 20'd0);
+    phase_offset <= {step[9:0], 10'd0} - {step[12:0], 7'd0} + (cef_start[0][0] ? step : 20'd0);
     if (output_stage[2]) begin
       derot_step <= step;
       derot_phase <= reference_phase - phase_offset;
-      derot_index <= arming_index;
+      derot_index[0] <= arming_index;
+      for (int chain = 1; chain < 4; chain++) begin
+        derot_index[chain] <= arming_index + {{13{packet_offset[chain][1]}}, packet_offset[chain], 1'b0};
+      end
     end
   end
 
@@ -848,8 +969,8 @@ module joint_estimator
       if (derot_load) begin
         est_step <= derot_step;
         est_phase <= derot_phase;
-        est_index <= derot_index;
-        est_cef_start <= cef_start;
+        est_index <= derot_index[0];
+        est_cef_start <= cef_start[0];
         est_timing <= timing;
       end
     end

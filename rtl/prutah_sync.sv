@@ -110,6 +110,7 @@ module prutah_sync
   logic [3:0][23:0] east_i;
   logic [3:0][23:0] east_q;
   logic             mismatch;
+  logic [3:1][1:0]  chain_offset;
 
   assign west_valid = {in3_valid, in2_valid, in1_valid, in0_valid};
   assign west_i = {in3_i, in2_i, in1_i, in0_i};
@@ -131,7 +132,20 @@ module prutah_sync
     .east_valid   (east_valid),
     .east_i       (east_i),
     .east_q       (east_q),
+    .chain_offset (chain_offset),
     .mismatch     (mismatch)
+  );
+
+  // input energy for the payload hold
+  logic [17:0] energy;
+
+  energy_tracker u_energy (
+    .clk      (clk),
+    .reset_n  (reset_n),
+    .in_valid (chain_in_valid),
+    .in_i     (chain_in_i),
+    .in_q     (chain_in_q),
+    .energy   (energy)
   );
 
   assign out0_valid = east_valid[0];
@@ -165,12 +179,12 @@ module prutah_sync
 
   logic        coarse_load;
   logic [19:0] coarse_step;
-  logic [15:0] cef_start;
+  logic [3:0][15:0] cef_start;
   logic        resp_ack;
   logic        derot_load;
   logic [19:0] derot_step;
   logic [19:0] derot_phase;
-  logic [15:0] derot_index;
+  logic [3:0][15:0] derot_index;
   logic        cfg_enable;
   logic [7:0]  cfg_threshold;
 
@@ -182,10 +196,10 @@ module prutah_sync
     .coarse_peak (coarse_peak[0]), .coarse_eof (coarse_eof[0]), .coarse_index (coarse_index[0]),
     .coarse_product_i (coarse_product_i[0]), .coarse_product_q (coarse_product_q[0]),
     .coarse_load (coarse_load), .coarse_step (coarse_step),
-    .cef_start (cef_start), .cef_phase_valid (cef_phase_valid[0]), .cef_phase (cef_phase[0]),
+    .cef_start (cef_start[0]), .cef_phase_valid (cef_phase_valid[0]), .cef_phase (cef_phase[0]),
     .resp_valid (resp_valid[0]), .resp_last (resp_last[0]), .resp_second (resp_second[0]),
     .resp_address (resp_address[0]), .resp_data (resp_data[0]), .resp_ack (resp_ack),
-    .derot_load (derot_load), .derot_step (derot_step), .derot_phase (derot_phase), .derot_index (derot_index),
+    .derot_load (derot_load), .derot_step (derot_step), .derot_phase (derot_phase), .derot_index (derot_index[0]),
     .cfg_enable (cfg_enable), .cfg_threshold (cfg_threshold),
     .chain_status_fft_active (fft_active[0]), .chain_status_clip (clip[0])
   );
@@ -198,10 +212,10 @@ module prutah_sync
     .coarse_peak (coarse_peak[1]), .coarse_eof (coarse_eof[1]), .coarse_index (coarse_index[1]),
     .coarse_product_i (coarse_product_i[1]), .coarse_product_q (coarse_product_q[1]),
     .coarse_load (coarse_load), .coarse_step (coarse_step),
-    .cef_start (cef_start), .cef_phase_valid (cef_phase_valid[1]), .cef_phase (cef_phase[1]),
+    .cef_start (cef_start[1]), .cef_phase_valid (cef_phase_valid[1]), .cef_phase (cef_phase[1]),
     .resp_valid (resp_valid[1]), .resp_last (resp_last[1]), .resp_second (resp_second[1]),
     .resp_address (resp_address[1]), .resp_data (resp_data[1]), .resp_ack (resp_ack),
-    .derot_load (derot_load), .derot_step (derot_step), .derot_phase (derot_phase), .derot_index (derot_index),
+    .derot_load (derot_load), .derot_step (derot_step), .derot_phase (derot_phase), .derot_index (derot_index[1]),
     .cfg_enable (cfg_enable), .cfg_threshold (cfg_threshold),
     .chain_status_fft_active (fft_active[1]), .chain_status_clip (clip[1])
   );
@@ -214,10 +228,10 @@ module prutah_sync
     .coarse_peak (coarse_peak[2]), .coarse_eof (coarse_eof[2]), .coarse_index (coarse_index[2]),
     .coarse_product_i (coarse_product_i[2]), .coarse_product_q (coarse_product_q[2]),
     .coarse_load (coarse_load), .coarse_step (coarse_step),
-    .cef_start (cef_start), .cef_phase_valid (cef_phase_valid[2]), .cef_phase (cef_phase[2]),
+    .cef_start (cef_start[2]), .cef_phase_valid (cef_phase_valid[2]), .cef_phase (cef_phase[2]),
     .resp_valid (resp_valid[2]), .resp_last (resp_last[2]), .resp_second (resp_second[2]),
     .resp_address (resp_address[2]), .resp_data (resp_data[2]), .resp_ack (resp_ack),
-    .derot_load (derot_load), .derot_step (derot_step), .derot_phase (derot_phase), .derot_index (derot_index),
+    .derot_load (derot_load), .derot_step (derot_step), .derot_phase (derot_phase), .derot_index (derot_index[2]),
     .cfg_enable (cfg_enable), .cfg_threshold (cfg_threshold),
     .chain_status_fft_active (fft_active[2]), .chain_status_clip (clip[2])
   );
@@ -230,10 +244,10 @@ module prutah_sync
     .coarse_peak (coarse_peak[3]), .coarse_eof (coarse_eof[3]), .coarse_index (coarse_index[3]),
     .coarse_product_i (coarse_product_i[3]), .coarse_product_q (coarse_product_q[3]),
     .coarse_load (coarse_load), .coarse_step (coarse_step),
-    .cef_start (cef_start), .cef_phase_valid (cef_phase_valid[3]), .cef_phase (cef_phase[3]),
+    .cef_start (cef_start[3]), .cef_phase_valid (cef_phase_valid[3]), .cef_phase (cef_phase[3]),
     .resp_valid (resp_valid[3]), .resp_last (resp_last[3]), .resp_second (resp_second[3]),
     .resp_address (resp_address[3]), .resp_data (resp_data[3]), .resp_ack (resp_ack),
-    .derot_load (derot_load), .derot_step (derot_step), .derot_phase (derot_phase), .derot_index (derot_index),
+    .derot_load (derot_load), .derot_step (derot_step), .derot_phase (derot_phase), .derot_index (derot_index[3]),
     .cfg_enable (cfg_enable), .cfg_threshold (cfg_threshold),
     .chain_status_fft_active (fft_active[3]), .chain_status_clip (clip[3])
   );
@@ -241,6 +255,9 @@ module prutah_sync
   // estimator
   logic        control_enable;
   logic [7:0]  control_threshold;
+  logic [7:0]  control_hold;
+  logic        hold;
+  logic        event_capture_timeout;
   logic        store_request;
   logic [1:0]  store_chain;
   logic [6:0]  store_word;
@@ -269,9 +286,12 @@ module prutah_sync
     .resp_address     (resp_address),
     .resp_data        (resp_data),
     .mismatch         (mismatch),
+    .chain_offset     (chain_offset),
     .sample_valid     (chain_in_valid[0]),
+    .energy           (energy),
     .control_enable   (control_enable),
     .control_threshold (control_threshold),
+    .control_hold     (control_hold),
     .coarse_load      (coarse_load),
     .coarse_step      (coarse_step),
     .cef_start        (cef_start),
@@ -293,7 +313,9 @@ module prutah_sync
     .est_timing       (est_timing),
     .busy             (status_busy),
     .state            (state),
+    .hold             (hold),
     .event_timeout    (event_timeout),
+    .event_capture_timeout (event_capture_timeout),
     .event_ignored    (event_ignored),
     .event_packet     (event_packet),
     .store_request    (store_request),
@@ -326,10 +348,13 @@ module prutah_sync
     .ring_out_retry   (ring_out_retry),
     .control_enable   (control_enable),
     .control_threshold (control_threshold),
+    .control_hold     (control_hold),
     .busy             (status_busy),
     .state            (state),
+    .hold             (hold),
     .event_mismatch   (mismatch),
     .event_timeout    (event_timeout),
+    .event_capture_timeout (event_capture_timeout),
     .event_ignored    (event_ignored),
     .event_packet     (event_packet),
     .coarse_step      (est_coarse_step),

@@ -23,10 +23,13 @@ module register_ring
 
   output logic        control_enable,
   output logic [7:0]  control_threshold,
+  output logic [7:0]  control_hold,
   input  logic        busy,
   input  logic [1:0]  state,
+  input  logic        hold,
   input  logic        event_mismatch,
   input  logic        event_timeout,
+  input  logic        event_capture_timeout,
   input  logic        event_ignored,
   input  logic        event_packet,
   input  logic [19:0] coarse_step,
@@ -61,7 +64,7 @@ module register_ring
   logic        request;
   logic        held_write;
   logic [11:0] held_address;
-  logic [15:0] held_data;
+  logic [23:0] held_data;
   logic        request_sync;
   logic        acknowledge;
   logic        acknowledge_sync;
@@ -177,7 +180,7 @@ module register_ring
     if (accepted) begin
       held_write <= message_write[1];
       held_address <= message_address[1];
-      held_data <= message_data[1][15:0];
+      held_data <= message_data[1][23:0];
     end
   end
 
@@ -193,7 +196,7 @@ module register_ring
   main_state_t main_state;
   logic        take_write;
   logic [11:0] take_address;
-  logic [15:0] take_data;
+  logic [23:0] take_data;
   logic        store_keep;
 
   logic select_ident;
@@ -209,6 +212,7 @@ module register_ring
   logic select_store;
 
   logic        write_strobe;
+  logic        status_capture_timeout;
   logic [31:0] read_value;
   logic [15:0] ignored_count;
   logic [15:0] packet_count;
@@ -314,8 +318,8 @@ module register_ring
 
   // read data
   assign read_value = ({32{select_ident}} & IDENT)
-                    | ({32{select_control}} & {16'b0, control_threshold, 7'b0, control_enable})
-                    | ({32{select_status}} & {25'b0, state, busy, 2'b0, status_timeout, status_mismatch})
+                    | ({32{select_control}} & {8'b0, control_hold, control_threshold, 7'b0, control_enable})
+                    | ({32{select_status}} & {25'b0, state, busy, status_capture_timeout, hold, status_timeout, status_mismatch})
                     | ({32{select_ignored}} & {16'b0, ignored_count})
                     | ({32{select_packets}} & {16'b0, packet_count})
                     | ({32{select_coarse_step}} & {{12{coarse_step[19]}}, coarse_step})
@@ -351,19 +355,24 @@ module register_ring
     if (!reset_n) begin
       control_enable <= 1'b1;
       control_threshold <= 8'h40;
+      control_hold <= 8'hff;
       status_mismatch <= 1'b0;
       status_timeout <= 1'b0;
+      status_capture_timeout <= 1'b0;
       ignored_count <= '0;
       packet_count <= '0;
     end else begin
       if (write_strobe && select_control) begin
         control_enable <= take_data[0];
         control_threshold <= take_data[15:8];
+        control_hold <= take_data[23:16];
       end
 
       // a set in the cycle of a write wins
       status_mismatch <= event_mismatch || (status_mismatch && !(write_strobe && select_status && take_data[0]));
       status_timeout <= event_timeout || (status_timeout && !(write_strobe && select_status && take_data[1]));
+      status_capture_timeout <= event_capture_timeout
+                             || (status_capture_timeout && !(write_strobe && select_status && take_data[3]));
 
       if (write_strobe && select_ignored) begin
         ignored_count <= '0;

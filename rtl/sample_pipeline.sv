@@ -17,6 +17,7 @@ module sample_pipeline (
   output logic [3:0][23:0] east_i,
   output logic [3:0][23:0] east_q,
 
+  output logic [3:1][1:0]  chain_offset,
   output logic             mismatch
 );
 
@@ -42,12 +43,74 @@ module sample_pipeline (
     chain_in_q <= input_q;
   end
 
-  // valid mismatch between chains
+  // valid pairs as the partitions' input registers take them
+  logic [3:0] entered;
+  logic [3:0] entered_last;
+  logic [3:0] entered_older;
+
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_late_n) begin
+      entered <= '0;
+      entered_last <= '0;
+      entered_older <= '0;
+    end else begin
+      entered <= chain_in_valid;
+      entered_last <= entered;
+      entered_older <= entered_last;
+    end
+  end
+
+  // chain alignment against chain zero
+  // A chain's valid pattern may lag or lead chain zero's by one cycle. Its offset is the difference
+  // of the two sample indices of one ADC sample, in pairs. At a gap of chain zero every pair that
+  // chain zero has had is also in the other chain, so the difference of the counts is the offset,
+  // plus one when the other chain leads and has already taken the next pair. It leads when its own
+  // gap came one cycle earlier.
+  logic [3:1][3:0] difference;
+  logic [3:1]      measured;
+  logic [3:1]      unpaired;
+  logic [3:1]      drifted;
+
+  always_ff @(posedge clk) begin
+    for (int chain = 1; chain < 4; chain++) begin
+      if (!reset_late_n) begin
+        difference[chain] <= '0;
+      end else if (entered[chain] && !entered[0] && difference[chain] != 4'b0111) begin
+        difference[chain] <= difference[chain] + 4'd1;
+      end else if (!entered[chain] && entered[0] && difference[chain] != 4'b1000) begin
+        difference[chain] <= difference[chain] - 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int chain = 1; chain < 4; chain++) begin
+      if (!reset_late_n) begin
+        chain_offset[chain] <= '0;
+        measured[chain] <= 1'b0;
+      end else if (!entered_last[0]) begin
+        chain_offset[chain] <= 2'(difference[chain] - 4'(!entered_older[chain] && entered_last[chain]));
+        measured[chain] <= 1'b1;
+      end
+    end
+  end
+
+  // A gap of one chain without a gap of the other within one cycle, or counts that move more than one
+  // pair from the offset, are a skew beyond the one cycle that the chains may have.
+  always_comb begin
+    for (int chain = 1; chain < 4; chain++) begin
+      unpaired[chain] = (!entered_last[0] && entered_older[chain] && entered_last[chain] && entered[chain])
+                     || (!entered_last[chain] && entered_older[0] && entered_last[0] && entered[0]);
+      drifted[chain] = measured[chain]
+                    && (difference[chain] - {{2{chain_offset[chain][1]}}, chain_offset[chain]} + 4'd1) > 4'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_late_n) begin
       mismatch <= 1'b0;
     end else begin
-      mismatch <= (|input_valid) && !(&input_valid);
+      mismatch <= |(unpaired | drifted);
     end
   end
 
