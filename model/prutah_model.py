@@ -17,12 +17,19 @@ from packets import LoneBlock, Noise, Packet
 # from one bin to the next, so that bins one, two or up to 32 apart differ
 MULTIPATH = [(1, 0.25), (3, 0.1), (6, 0.3), (13, 0.3), (27, 0.3), (64, 0.3)]
 
+# Packets follow each other after at least 100 samples of noise, in which the input energy falls to
+# the payload hold's end level. 802.11ay leaves at least 3 us between packets, 5,280 samples.
+GAP = 300
+
 CASES = {
     "traffic": (1, [
         Noise(301),
         Packet(+1.31e6, snr_db=22, data_length=517, fractional_delay=0.10),
+        Noise(GAP),
         Packet(-0.73e6, snr_db=30, data_length=600, fractional_delay=-0.45),
+        Noise(GAP),
         Packet(+2.20e6, snr_db=20, data_length=455, fractional_delay=0.20),
+        Noise(GAP),
         Packet(-2.05e6, snr_db=26, data_length=700, fractional_delay=0.15),
         Noise(200),
     ]),
@@ -98,6 +105,7 @@ CASES = {
     "previous_step": (5, [
         Noise(300),
         Packet(-1.2e6, snr_db=25, data_length=701),
+        Noise(GAP),
         Packet(+2.0e6, snr_db=25, data_length=500, fractional_delay=0.05, echoes=MULTIPATH),
         Noise(100),
     ]),
