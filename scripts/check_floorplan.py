@@ -321,10 +321,11 @@ def main():
     limit = float(settings["slvt_limit"])
     checks.check(f"SLVT share under {100 * limit:.0f}%", cells and slvt / len(cells) < limit,
                  f"{slvt} of {len(cells)} cells, {100 * slvt / max(1, len(cells)):.2f}%")
+    # the placed partition leaves room for the growth up to the routed one
     utilization = cell_area / row_area
-    target = float(settings["target_utilization"])
+    target = float(settings["target_utilization"]) / (1 + float(settings["closing_growth"]))
     tolerance = float(settings["utilization_tolerance"])
-    checks.check(f"utilization {100 * target:.0f}% +-{100 * tolerance:.0f}", abs(utilization - target) <= tolerance + 1e-9,
+    checks.check(f"utilization {100 * target:.1f}% +-{100 * tolerance:.0f}", abs(utilization - target) <= tolerance + 1e-9,
                  f"{100 * utilization:.2f}% ({cell_area:.1f} um2 of cells and taps over {row_area:.1f} um2 of rows)")
 
     # pins

@@ -98,9 +98,9 @@ proc placeable_area {core_width} {
   return [expr {(double($core_width) * $core_height - $kept_out) / $dbu / $dbu}]
 }
 proc planned_area {core_width} {
-  global cell_area scan_growth placement_growth tap_area tap_distance core_height row_dbu dbu
+  global cell_area scan_growth placement_growth closing_growth tap_area tap_distance core_height row_dbu dbu
   set taps [expr {$core_height / $row_dbu * (ceil($core_width / double($dbu) / $tap_distance) + 3)}]
-  return [expr {($cell_area + $scan_growth) * (1 + $placement_growth) + $taps * $tap_area}]
+  return [expr {(($cell_area + $scan_growth) * (1 + $placement_growth) + $taps * $tap_area) * (1 + $closing_growth)}]
 }
 proc fits {core_width} {
   global target_utilization
@@ -296,6 +296,6 @@ puts $report "fitted $fitted_rows rows x $fitted_sites sites, chosen $core_rows 
 puts $report [format "block spine %.2f um, planned %.2f um" [block_spine $core_sites $core_rows] $spine_target]
 puts $report "core [format %.3f [to_microns $core_width]] x [format %.3f [to_microns $core_height]] um ($core_sites sites x $core_rows rows)"
 puts $report "placeable [format %.1f [placeable_area $core_width]] um2, row area [format %.1f [row_area]] um2"
-puts $report "planned utilization [format %.1f [expr {100 * [planned_area $core_width] / [placeable_area $core_width]}]]%"
+puts $report "planned utilization after routing [format %.1f [expr {100 * [planned_area $core_width] / [placeable_area $core_width]}]]%"
 close $report
 report_stage $results/reports/floorplan_summary.rpt

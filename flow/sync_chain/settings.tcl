@@ -21,9 +21,13 @@ set block_channels 20.0
 set spine_target 36.0
 set spine_tolerance 5.0
 
-# utilization after placement: cells and taps over the placeable area
+# utilization of the routed partition: cells and taps over the placeable area
 set target_utilization 0.54
 set utilization_tolerance 0.02
+
+# growth from the placed netlist to the routed one (clock tree, hold buffers and repair), 8.15% in run 021,
+# which the outline leaves room for
+set closing_growth 0.08
 
 # share of SLVT cells
 set slvt_limit 0.21
