@@ -6,13 +6,11 @@ source [file join [file dirname [file normalize [info script]]] ../sync_chain/cl
 set partition_instances {u_chain0 u_chain1 u_chain2 u_chain3}
 set partition_views {slow sync_chain_slow.lib fast sync_chain_fast.lib}
 
-# Clock trunk in microns: from the clk port at the foot of the middle channel up to the centre of the spine,
-# which lies in the gap between the two pairs of SRAMs. The partitions' branches turn there, west and east,
-# to a buffer midway between each pair of clock pins.
-set trunk_x 193.122
+# Clock trunk: from the clk port at the foot of the middle channel up to the centre of the spine, which lies
+# in the gap between the two pairs of SRAMs, with buffers at these heights in microns on the way. The
+# partitions' branches turn there, west and east, to a buffer midway between each pair of clock pins. The
+# tree stage finds the port, the spine and the pins in the placed database.
 set trunk_stops {12.0 70.0}
-set spine_centre_y 128.784
-set partition_branch_x {west 96.588 east 289.692}
 set trunk_buffer BUFx12_ASAP7_75t_R
 set delay_buffer BUFx4_ASAP7_75t_R
 
@@ -30,6 +28,16 @@ proc set_routing_adjustments {} {
   dict for {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
+}
+
+# The scan enable is constant under the functional mode's case analysis, so it is freed while the design
+# rules are repaired. Held at 0, its buffer tree kept the slew of the placed wires after the clock tree had
+# moved its loads (336.8 ps against 320 ps in run 023).
+proc repair_design_with_scan_enable {} {
+  global scan_enable
+  unset_case_analysis [get_ports $scan_enable]
+  repair_design
+  set_case_analysis 0 [get_ports $scan_enable]
 }
 
 proc read_top_liberty_corners {macros views} {

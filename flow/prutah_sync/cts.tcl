@@ -31,6 +31,23 @@ foreach name $partition_instances {
 }
 
 # trunk up the middle channel to the centre of the spine
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set trunk_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set spine_low [[[$block findInst u_chain1] getBBox] yMax]
+set spine_high [[[$block findInst u_chain0] getBBox] yMin]
+set spine_centre_y [ord::dbu_to_microns [expr {($spine_low + $spine_high) / 2}]]
+set partition_branch_x {}
+dict for {side pair} {west {u_chain0 u_chain1} east {u_chain2 u_chain3}} {
+  set x 0
+  foreach name $pair { incr x [lindex [pin_centre [dict get $partition_pins $name]] 0] }
+  dict set partition_branch_x $side [ord::dbu_to_microns [expr {$x / 2}]]
+}
+puts "clock: trunk at x $trunk_x um to the spine centre at y $spine_centre_y um, branches at $partition_branch_x"
+
 set net $clock_net
 set loads {}
 set index 0
@@ -116,7 +133,7 @@ check_constraints_complete
 
 # repair with the tree: design rules, setup at SS, then hold at both corners with a margin
 estimate_parasitics -placement
-repair_design
+repair_design_with_scan_enable
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

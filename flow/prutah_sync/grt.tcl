@@ -27,7 +27,7 @@ global_route -congestion_report_file $results/reports/grt_congestion_first.rpt -
 # again, as the next stage does
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design_with_scan_enable
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
