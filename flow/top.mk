@@ -32,13 +32,13 @@ $(PARTITION_VIEW_FILES): $(PARTITION_VIEWS)/views.stamp
 
 partition-views-prutah_sync: $(PARTITION_VIEW_FILES)
 
-$(PRUTAH_SYNC)/synth.stamp: FORCE
+$(PRUTAH_SYNC)/synth.stamp: $(PARTITION_LIB) FORCE
 	$(call stamp,$(PRUTAH_SYNC_RTL) $(PRUTAH_SYNC_SDC) $(PARTITION_LIB) tools/synth.tcl,sync_chain $(PRUTAH_SYNC_MACROS))
 
 $(PRUTAH_SYNC)/synth.v: $(PRUTAH_SYNC)/synth.stamp
 	$(call synthesize,prutah_sync,$(PRUTAH_SYNC_RTL),$(PRUTAH_SYNC_SDC),$(PRUTAH_SYNC),sync_chain,,$(PRUTAH_SYNC_LIBS))
 
-$(PRUTAH_SYNC)/floorplan.stamp: $(PRUTAH_SYNC)/synth.v FORCE
+$(PRUTAH_SYNC)/floorplan.stamp: $(PRUTAH_SYNC)/synth.v $(PARTITION_LEF) $(PARTITION_LIB) FORCE
 	$(call stamp,$(PRUTAH_SYNC)/synth.v $(PRUTAH_SYNC_SDC) $(PARTITION_LEF) $(PARTITION_LIB) $(PRUTAH_SYNC_FLOW))
 
 $(PRUTAH_SYNC)/floorplan.odb: export PARTITION_LEF := $(PARTITION_LEF)
@@ -59,16 +59,16 @@ $(PRUTAH_SYNC)/place.odb: $(PRUTAH_SYNC)/place.stamp
 PRUTAH_SYNC_CLOSING := $(PRUTAH_SYNC_FLOW) flow/prutah_sync/closing.tcl flow/sync_chain/closing.tcl
 PRUTAH_SYNC_VIEW_LIBS := $(foreach corner,slow fast,$(PARTITION_VIEWS)/sync_chain_$(corner).lib)
 
-$(PRUTAH_SYNC)/cts.stamp: $(PRUTAH_SYNC)/place.odb FORCE
+$(PRUTAH_SYNC)/cts.stamp: $(PRUTAH_SYNC)/place.odb $(PRUTAH_SYNC_VIEW_LIBS) FORCE
 	$(call stamp,$(PRUTAH_SYNC)/place.odb $(PRUTAH_SYNC_SDC) $(PRUTAH_SYNC_VIEW_LIBS) flow/prutah_sync/cts.tcl $(PRUTAH_SYNC_CLOSING),$(CTS_OPTIONS))
 
-$(PRUTAH_SYNC)/grt.stamp: $(PRUTAH_SYNC)/cts.odb FORCE
+$(PRUTAH_SYNC)/grt.stamp: $(PRUTAH_SYNC)/cts.odb $(PRUTAH_SYNC_VIEW_LIBS) FORCE
 	$(call stamp,$(PRUTAH_SYNC)/cts.odb $(PRUTAH_SYNC_SDC) $(PRUTAH_SYNC_VIEW_LIBS) flow/prutah_sync/grt.tcl $(PRUTAH_SYNC_CLOSING))
 
-$(PRUTAH_SYNC)/route.stamp: $(PRUTAH_SYNC)/grt.odb FORCE
+$(PRUTAH_SYNC)/route.stamp: $(PRUTAH_SYNC)/grt.odb $(PRUTAH_SYNC_VIEW_LIBS) FORCE
 	$(call stamp,$(PRUTAH_SYNC)/grt.odb $(PRUTAH_SYNC_SDC) $(PRUTAH_SYNC_VIEW_LIBS) flow/prutah_sync/route.tcl $(PRUTAH_SYNC_CLOSING))
 
-$(PRUTAH_SYNC)/final.stamp: $(PRUTAH_SYNC)/route.odb FORCE
+$(PRUTAH_SYNC)/final.stamp: $(PRUTAH_SYNC)/route.odb $(PRUTAH_SYNC_VIEW_LIBS) FORCE
 	$(call stamp,$(PRUTAH_SYNC)/route.odb $(PRUTAH_SYNC_SDC) $(PRUTAH_SYNC_VIEW_LIBS) flow/prutah_sync/final.tcl $(PRUTAH_SYNC_CLOSING))
 
 $(PRUTAH_SYNC)/cts.odb: $(PRUTAH_SYNC)/cts.stamp
