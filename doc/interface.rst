@@ -447,8 +447,13 @@ Where requests meet
        reset
      - Let L be the first ``clk`` edge at which ``rst_n`` is sampled low. The
        node withdraws the request at the third ``ring_clk`` edge after ``clk``
-       edge L + 3, and the release comes at the later of edge R + 5 and the
-       third ``clk`` edge after that withdrawal.
+       edge L + 3, or earlier, at the third ``ring_clk`` edge after the
+       acknowledge rose, when the first of those edges sampled it high. The
+       release comes at the later of edge R + 5 and the third ``clk`` edge
+       after that withdrawal. The held message is answered done when the node
+       saw the acknowledge while the message was at its fifth stage, and retry
+       otherwise. A write answered either way was carried out at most once,
+       and the reset then restored the register's reset value.
    * - a second request while the first is in flight
      - retry
    * - ``STATUS`` write in the cycle in which a sticky bit is set
