@@ -102,9 +102,30 @@ module register_ring_tb;
     forever #10 ring_clk = !ring_clk;
   end
 
-  always #0.52 clk = !clk;
+  // One low phase of clk can be stretched by clk_shift picoseconds, so that the reset runs
+  // put a clk edge at a chosen time against ring_clk.
+  int clk_shift = 0;
+
+  initial begin
+    forever begin
+      #0.52 clk = 1'b1;
+      #0.52 clk = 1'b0;
+      if (clk_shift > 0) begin
+        repeat (clk_shift) #0.001;
+        clk_shift = 0;
+      end
+    end
+  end
 
   int errors = 0;
+
+  // a node that never answers stops the bench as a failure
+  initial begin
+    #1000000;
+    $display("bench time limit of 1 ms reached");
+    $display("BENCH FAIL");
+    $finish;
+  end
   realtime release_sampled;
   realtime release_time;
   realtime withdraw_release;
@@ -350,6 +371,296 @@ module register_ring_tb;
       errors++;
       $display("%t: %s", $realtime, text);
     end
+  endtask
+
+  // Reset runs. The bench drives the node's reset_n, which is the port rst_n
+  // three clk cycles later, so the first edge that samples reset_n low is
+  // edge L + 3 of the interface document and the first that samples it high
+  // is edge R + 3.
+  localparam int ANCHOR_NONE = 0;
+  localparam int ANCHOR_REQUEST = 1;
+  localparam int ANCHOR_ACKNOWLEDGE = 2;
+
+  // a synchronizer's resolution time in picoseconds, as in the release sweep above
+  localparam longint RESOLUTION = 1;
+
+  realtime low_sampled;
+  realtime high_sampled;
+  realtime release_sampled_edge;
+  realtime withdraw_edge;
+  realtime anchor_edge;
+  realtime request_rise = 0.0;
+  logic    reset_run_done = 1'b0;
+  logic    request_held = 1'b0;
+  logic    control_watch = 1'b0;
+  int      old_strobes_at_low;
+  logic [15:0] old_value;
+  int      strobe_count [logic [15:0]];
+
+  function automatic longint to_ps(input realtime t);
+    return longint'(t * 1000.0);
+  endfunction
+
+  // first ring_clk edge strictly after t
+  function automatic realtime next_ring_edge(input realtime t);
+    longint first;
+    longint k;
+    first = to_ps(edge_time[0]);
+    k = (to_ps(t) - first) / 20000 + 1;
+    return (first + k * 20000) / 1000.0;
+  endfunction
+
+  // third clk edge strictly after t, with clk edges at reference + k 1.04 ns
+  function automatic realtime third_clk_after(input realtime reference, input realtime t);
+    longint k;
+    k = (to_ps(t) - to_ps(reference)) / 1040;
+    return (to_ps(reference) + (k + 3) * 1040) / 1000.0;
+  endfunction
+
+  // stretch one low phase of clk so that a rising edge falls at target
+  task automatic align_clk(input realtime target);
+    longint next_ps;
+    longint target_ps;
+    @(posedge clk);
+    next_ps = to_ps($realtime) + 1040;
+    #0.1;
+    target_ps = to_ps(target);
+    check(target_ps >= next_ps, $sformatf("clk edge at %0.3f ns placed too late", target));
+    clk_shift = int'((target_ps - next_ps) % 1040);
+  endtask
+
+  task automatic wait_until(input realtime target);
+    repeat (int'(to_ps(target) - to_ps($realtime))) #0.001;
+  endtask
+
+  // writes carried out by value, and whether a request is held while reset_n is low
+  always @(posedge clk) begin
+    if (u_dut.write_strobe === 1'b1 && reset_n === 1'b1) strobe_count[u_dut.take_data]++;
+    if (reset_n === 1'b0 && u_dut.request === 1'b1) request_held = 1'b1;
+
+    // CONTROL keeps its reset value from the reset until the next write is carried out
+    if (control_watch) begin
+      if (control_enable !== 1'b1 || control_threshold !== 8'h40) begin
+        errors++;
+        $display("%t: CONTROL is %b %h after rst_n before any new write", $realtime, control_enable, control_threshold);
+        control_watch = 1'b0;
+      end else if (u_dut.write_strobe === 1'b1 && reset_n === 1'b1) begin
+        if (u_dut.take_data === old_value) begin
+          errors++;
+          $display("%t: the write from before rst_n is carried out after it", $realtime);
+        end
+        control_watch = 1'b0;
+      end
+    end
+  end
+
+  // The reset of one run. low_offset places the first edge that samples
+  // reset_n low against the anchor: the ring edge at which the request rose,
+  // the first ring edge after the acknowledge rose, or a ring edge with
+  // nothing in flight. A short reset lasts short_cycles clk cycles. A long one
+  // lasts long_cycles ring cycles and ends so that the release (two clk edges
+  // after reset_n is first sampled high) falls release_offset after a ring edge.
+  task automatic reset_run_thread(input int anchor, input realtime low_offset, input int short_cycles,
+                                  input int long_cycles, input realtime release_offset);
+    realtime target;
+
+    if (anchor == ANCHOR_ACKNOWLEDGE) begin
+      wait (u_dut.acknowledge === 1'b1);
+      anchor_edge = next_ring_edge($realtime);
+    end else if (anchor == ANCHOR_REQUEST) begin
+      wait (request_rise > 0.0);
+      anchor_edge = request_rise;
+    end else begin
+      anchor_edge = next_ring_edge($realtime + 20.0);
+    end
+    target = anchor_edge + low_offset;
+    align_clk(target);
+    wait_until(target - 0.3);
+    reset_n = 1'b0;
+    @(posedge clk);
+    low_sampled = $realtime;
+    check(to_ps(low_sampled) == to_ps(target), $sformatf("reset_n sampled low at %0.3f ns, placed at %0.3f ns", low_sampled, target));
+    old_strobes_at_low = strobe_count[old_value];
+    fork
+      begin
+        repeat (3) @(posedge ring_clk);
+        withdraw_edge = $realtime;
+      end
+    join_none
+    @(negedge clk);
+    control_watch = 1'b1;
+
+    if (long_cycles == 0) begin
+      wait_until(low_sampled + 1.04 * short_cycles - 0.3);
+    end else begin
+      repeat (long_cycles) @(posedge ring_clk);
+      target = next_ring_edge($realtime + 5.0) + release_offset - 2.08;
+      align_clk(target);
+      wait_until(target - 0.3);
+    end
+    reset_n = 1'b1;
+    @(posedge clk);
+    high_sampled = $realtime;
+    repeat (2) @(posedge clk);
+    release_sampled_edge = $realtime;
+    if (long_cycles != 0) begin
+      check(to_ps(release_sampled_edge) == to_ps(target + 2.08), "release placed against ring_clk");
+    end
+    reset_run_done = 1'b1;
+  endtask
+
+
+  function automatic int strobes(input logic [15:0] value);
+    return strobe_count.exists(value) ? strobe_count[value] : 0;
+  endfunction
+
+  int reset_runs = 0;
+  int reset_run_requests = 0;
+  int reset_run_in_reset = 0;
+
+  // One reset run: an old CONTROL write (unless the anchor is none), then a
+  // CONTROL write with its own value on every ring cycle across the reset and
+  // past the release, then ordinary requests.
+  task automatic reset_run(input string name, input int anchor, input realtime low_offset, input int short_cycles,
+                           input int long_cycles, input realtime release_offset);
+    int count;
+    int old_capture;
+    int captures [64];
+    logic [15:0] values [64];
+    realtime withdraw_early;
+    realtime withdraw_late;
+    realtime release_early;
+    realtime release_late;
+    realtime edge_near_low;
+    int early;
+    int late;
+    int first_done;
+    int in_reset;
+    logic old_retry_required;
+    logic [31:0] expected_control;
+
+    strobe_count.delete();
+    request_held = 1'b0;
+    reset_run_done = 1'b0;
+    request_rise = 0.0;
+    old_value = 16'h66fe;
+    count = long_cycles == 0 ? 20 : long_cycles + 24;
+    fork
+      reset_run_thread(anchor, low_offset, short_cycles, long_cycles, release_offset);
+    join_none
+
+    // the old write, then one write a ring cycle
+    old_capture = -1;
+    if (anchor == ANCHOR_NONE) begin
+      background(4);
+    end else begin
+      write(12'h001, {16'h5a5a, old_value}, EITHER);
+      old_capture = ring_edge;
+      request_rise = $realtime + 30.0;
+    end
+    for (int j = 0; j < count; j++) begin
+      values[j] = 16'h1000 + 16'(2 * j) + 16'(j % 2);
+      write(12'h001, {16'h5a5a, values[j]}, EITHER);
+      captures[j] = ring_edge;
+    end
+    wait (reset_run_done);
+    background(8);
+    control_watch = 1'b0;
+    if (anchor == ANCHOR_REQUEST) begin
+      check(to_ps(edge_time[old_capture]) + 20000 == to_ps(anchor_edge), "the request rises at the anchor edge");
+    end
+
+    // The release of the interface document. A ring edge within the
+    // resolution time of the first edge that samples reset_n low moves the
+    // withdrawal of a held request by one ring cycle either way.
+    withdraw_early = withdraw_edge;
+    withdraw_late = withdraw_edge;
+    edge_near_low = next_ring_edge((to_ps(low_sampled) - RESOLUTION - 1) / 1000.0);
+    if (to_ps(edge_near_low) <= to_ps(low_sampled) + RESOLUTION) begin
+      if (edge_near_low > low_sampled) begin
+        withdraw_late = withdraw_edge + 20.0;
+      end else begin
+        withdraw_early = withdraw_edge - 20.0;
+      end
+    end
+    release_early = release_sampled_edge;
+    release_late = release_sampled_edge;
+    if (request_held) begin
+      if (third_clk_after(low_sampled, withdraw_early) > release_early) release_early = third_clk_after(low_sampled, withdraw_early);
+      if (third_clk_after(low_sampled, withdraw_late) > release_late) release_late = third_clk_after(low_sampled, withdraw_late);
+    end
+
+    // A request is taken when the ring edge before its capture comes after
+    // the release, and retried before.
+    early = count;
+    late = count;
+    first_done = count;
+    in_reset = 0;
+    for (int j = count - 1; j >= 0; j--) begin
+      if (to_ps(edge_time[captures[j] - 1]) >= to_ps(release_early) - RESOLUTION) early = j;
+      if (to_ps(edge_time[captures[j] - 1]) > to_ps(release_late) + RESOLUTION) late = j;
+      if (reply_done[captures[j]]) first_done = j;
+      if (edge_time[captures[j]] > low_sampled - 3.12 && edge_time[captures[j]] < high_sampled - 3.12) in_reset++;
+    end
+    for (int j = 0; j < early; j++) begin
+      check(reply_retry[captures[j]] === 1'b1,
+            $sformatf("%s: write captured %0.3f ns before the release of the interface document is not retried", name,
+                      release_early - edge_time[captures[j] - 1]));
+    end
+    check(late < count, $sformatf("%s: the bench sent no write after the bound", name));
+    check(first_done <= late,
+          $sformatf("%s: no write taken by the bound of the interface document after the reset", name));
+
+    // every write carried out exactly when it is done, and nothing from before the reset after it
+    for (int j = 0; j < count; j++) begin
+      check(strobes(values[j]) == (reply_done[captures[j]] ? 1 : 0),
+            $sformatf("%s: write %0d answered done %b is carried out %0d times", name, j, reply_done[captures[j]],
+                      strobes(values[j])));
+    end
+    check(strobes(old_value) <= 1, $sformatf("%s: the old write is carried out %0d times", name, strobes(old_value)));
+    check(strobes(old_value) == old_strobes_at_low,
+          $sformatf("%s: the old write is carried out again after the reset", name));
+
+    // The old write's answer. It must be retry when the reset cleared the
+    // acknowledge before any ring edge could sample it, or when the write had
+    // not been carried out. Otherwise the documents leave it open.
+    if (anchor != ANCHOR_NONE) begin
+      old_retry_required = anchor == ANCHOR_REQUEST || to_ps(low_sampled) < to_ps(anchor_edge) - RESOLUTION;
+      if (old_retry_required) begin
+        check(reply_retry[old_capture] === 1'b1, $sformatf("%s: the old write is not retried", name));
+      end
+      if (anchor == ANCHOR_REQUEST) begin
+        check(strobes(old_value) == 0, $sformatf("%s: a write whose answer is lost in rst_n is carried out", name));
+      end
+      if (reply_done[old_capture]) begin
+        check(strobes(old_value) == 1, $sformatf("%s: the old write is done but not carried out exactly once", name));
+      end
+    end
+
+    $display("reset run %s: reset_n low %0.3f ns after the anchor for %0d clk or %0d ring cycles, request held %b, old write done %b retry %b carried out %0d, %0d writes captured in the reset, first write taken at ring edge %0.3f ns after the release, required %0.3f to %0.3f",
+             name, low_sampled - anchor_edge, short_cycles, long_cycles, request_held,
+             old_capture >= 0 ? reply_done[old_capture] : 1'b0, old_capture >= 0 ? reply_retry[old_capture] : 1'b0,
+             strobes(old_value), in_reset,
+             first_done < count ? edge_time[captures[first_done] - 1] - release_sampled_edge : -1.0,
+             early < count ? edge_time[captures[early] - 1] - release_sampled_edge : -1.0,
+             late < count ? edge_time[captures[late] - 1] - release_sampled_edge : -1.0);
+
+    // ordinary requests afterwards
+    expected_control = 32'h00004001;
+    for (int j = 0; j < count; j++) begin
+      if (reply_done[captures[j]]) expected_control = {16'b0, values[j][15:8], 7'b0, values[j][0]};
+    end
+    read_check(12'h001, expected_control);
+    write_check(12'h001, 32'h5a5a7b00);
+    read_check(12'h001, 32'h00007b00);
+    read_check(12'h000, 32'h50530001);
+    write_check(12'h001, 32'h00004001);
+    read_check(12'h001, 32'h00004001);
+    check(strobes(16'h7b00) == 1, $sformatf("%s: an ordinary write after the reset run is not carried out once", name));
+
+    reset_runs++;
+    reset_run_requests += count;
+    reset_run_in_reset += in_reset;
   endtask
 
   initial begin
@@ -799,10 +1110,39 @@ module register_ring_tb;
     end
     read_check(12'h824, store_low(2'd0, 7'd18));
 
+    // Reset runs. Short rst_n pulses after the acknowledge of a CONTROL
+    // write rose, placed against the first ring edge that can sample it
+    reset_run("a1", ANCHOR_ACKNOWLEDGE, -12.0, 3, 0, 0.0);
+    reset_run("a2", ANCHOR_ACKNOWLEDGE, -12.0, 10, 0, 0.0);
+    reset_run("a3", ANCHOR_ACKNOWLEDGE, -6.0, 3, 0, 0.0);
+    reset_run("a4", ANCHOR_ACKNOWLEDGE, -3.121, 3, 0, 0.0);
+    reset_run("a5", ANCHOR_ACKNOWLEDGE, -3.0, 6, 0, 0.0);
+    reset_run("a6", ANCHOR_ACKNOWLEDGE, -0.001, 3, 0, 0.0);
+    reset_run("a7", ANCHOR_ACKNOWLEDGE, 0.001, 3, 0, 0.0);
+    reset_run("a8", ANCHOR_ACKNOWLEDGE, 7.0, 3, 0, 0.0);
+    reset_run("a9", ANCHOR_ACKNOWLEDGE, 20.001, 3, 0, 0.0);
+    reset_run("a10", ANCHOR_ACKNOWLEDGE, 25.0, 3, 0, 0.0);
+
+    // long rst_n of 30 ring cycles that starts while the request is high,
+    // before the write is carried out and after its acknowledge rose
+    reset_run("b1", ANCHOR_REQUEST, 0.001, 0, 30, 5.0);
+    reset_run("b2", ANCHOR_REQUEST, 2.5, 0, 30, -0.001);
+    reset_run("b3", ANCHOR_ACKNOWLEDGE, -12.0, 0, 30, 0.001);
+    reset_run("b4", ANCHOR_ACKNOWLEDGE, -0.001, 0, 30, 13.0);
+    reset_run("b5", ANCHOR_ACKNOWLEDGE, 0.001, 0, 30, -0.001);
+    reset_run("b6", ANCHOR_ACKNOWLEDGE, 7.0, 0, 30, 5.0);
+    reset_run("b7", ANCHOR_ACKNOWLEDGE, 25.0, 0, 30, 9.0);
+
+    // long rst_n with nothing in flight, requests arriving during it
+    reset_run("c1", ANCHOR_NONE, 3.0, 0, 30, 5.0);
+    reset_run("c2", ANCHOR_NONE, -0.001, 0, 30, 0.001);
+    reset_run("c3", ANCHOR_NONE, 0.001, 0, 30, 19.0);
+
     background(10);
-    $display("register_ring_tb: %0d messages checked, %0d requests done, %0d retried, %0d lost, %0d writes carried out, %0d store reads, next request accepted %0d ring cycles after the previous, store answers in time up to %0d clk cycles and late from %0d, %0d of 6 first requests after a ring reset done, first request done after rst_n at ring edge %0d to %0d after reset_n is sampled high, release set by a held request in %0d of 16 trials, %0d errors",
+    $display("register_ring_tb: %0d messages checked, %0d requests done, %0d retried, %0d lost, %0d writes carried out, %0d store reads, next request accepted %0d ring cycles after the previous, store answers in time up to %0d clk cycles and late from %0d, %0d of 6 first requests after a ring reset done, first request done after rst_n at ring edge %0d to %0d after reset_n is sampled high, release set by a held request in %0d of 16 trials, %0d reset runs with %0d writes of which %0d were captured while reset_n was low, %0d errors",
              messages_checked, requests_done, requests_retried, messages_lost, writes_executed, store_requests,
-             accepted_spacing, latency_done, latency_retried, ring_reset_firsts, release_edges_min, release_edges_max, held_trials, errors);
+             accepted_spacing, latency_done, latency_retried, ring_reset_firsts, release_edges_min, release_edges_max, held_trials,
+             reset_runs, reset_run_requests, reset_run_in_reset, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
