@@ -31,10 +31,13 @@ module register_ring_tb;
 
   logic        control_enable;
   logic [7:0]  control_threshold;
+  logic [7:0]  control_hold;
   logic        busy = 1'b0;
   logic [1:0]  state = 2'd0;
+  logic        hold = 1'b0;
   logic        event_mismatch;
   logic        event_timeout = 1'b0;
+  logic        event_capture_timeout = 1'b0;
   logic        event_ignored = 1'b0;
   logic        event_packet = 1'b0;
   logic [19:0] coarse_step = '0;
@@ -54,46 +57,49 @@ module register_ring_tb;
   logic [63:0] store_data = '0;
 
   register_ring u_dut (
-    .ring_clk          (ring_clk),
-    .ring_rst_n        (ring_rst_n),
-    .clk               (clk),
-    .reset_n           (reset_n),
-    .ring_in_valid     (ring_in_valid),
-    .ring_in_write     (ring_in_write),
-    .ring_in_node      (ring_in_node),
-    .ring_in_address   (ring_in_address),
-    .ring_in_data      (ring_in_data),
-    .ring_in_done      (ring_in_done),
-    .ring_in_retry     (ring_in_retry),
-    .ring_out_valid    (ring_out_valid),
-    .ring_out_write    (ring_out_write),
-    .ring_out_node     (ring_out_node),
-    .ring_out_address  (ring_out_address),
-    .ring_out_data     (ring_out_data),
-    .ring_out_done     (ring_out_done),
-    .ring_out_retry    (ring_out_retry),
-    .control_enable    (control_enable),
-    .control_threshold (control_threshold),
-    .busy              (busy),
-    .state             (state),
-    .event_mismatch    (event_mismatch),
-    .event_timeout     (event_timeout),
-    .event_ignored     (event_ignored),
-    .event_packet      (event_packet),
-    .coarse_step       (coarse_step),
-    .step              (step),
-    .phase             (phase),
-    .timing            (timing),
-    .index             (index),
-    .cef_start         (cef_start),
-    .status_mismatch   (status_mismatch),
-    .status_timeout    (status_timeout),
-    .store_request     (store_request),
-    .store_chain       (store_chain),
-    .store_word        (store_word),
-    .store_done        (store_done),
-    .store_retry       (store_retry),
-    .store_data        (store_data)
+    .ring_clk              (ring_clk),
+    .ring_rst_n            (ring_rst_n),
+    .clk                   (clk),
+    .reset_n               (reset_n),
+    .ring_in_valid         (ring_in_valid),
+    .ring_in_write         (ring_in_write),
+    .ring_in_node          (ring_in_node),
+    .ring_in_address       (ring_in_address),
+    .ring_in_data          (ring_in_data),
+    .ring_in_done          (ring_in_done),
+    .ring_in_retry         (ring_in_retry),
+    .ring_out_valid        (ring_out_valid),
+    .ring_out_write        (ring_out_write),
+    .ring_out_node         (ring_out_node),
+    .ring_out_address      (ring_out_address),
+    .ring_out_data         (ring_out_data),
+    .ring_out_done         (ring_out_done),
+    .ring_out_retry        (ring_out_retry),
+    .control_enable        (control_enable),
+    .control_threshold     (control_threshold),
+    .control_hold          (control_hold),
+    .busy                  (busy),
+    .state                 (state),
+    .hold                  (hold),
+    .event_mismatch        (event_mismatch),
+    .event_timeout         (event_timeout),
+    .event_capture_timeout (event_capture_timeout),
+    .event_ignored         (event_ignored),
+    .event_packet          (event_packet),
+    .coarse_step           (coarse_step),
+    .step                  (step),
+    .phase                 (phase),
+    .timing                (timing),
+    .index                 (index),
+    .cef_start             (cef_start),
+    .status_mismatch       (status_mismatch),
+    .status_timeout        (status_timeout),
+    .store_request         (store_request),
+    .store_chain           (store_chain),
+    .store_word            (store_word),
+    .store_done            (store_done),
+    .store_retry           (store_retry),
+    .store_data            (store_data)
   );
 
   // asynchronous clocks, 20 ns and 1.04 ns, with a phase taken from the seed
@@ -285,7 +291,9 @@ module register_ring_tb;
   end
 
   // register model
-  logic [31:0] model_control = 32'h00004001;
+  localparam logic [31:0] CONTROL_RESET = 32'h00ff4001;
+
+  logic [31:0] model_control = CONTROL_RESET;
   logic        model_mismatch = 1'b0;
   logic        model_timeout = 1'b0;
   logic [15:0] model_ignored = '0;
@@ -387,15 +395,15 @@ module register_ring_tb;
   realtime low_sampled;
   realtime high_sampled;
   realtime release_sampled_edge;
-  realtime withdraw_edge;
   realtime anchor_edge;
   realtime request_rise = 0.0;
+  realtime acknowledge_rise = -1.0;
   logic    reset_run_done = 1'b0;
   logic    request_held = 1'b0;
   logic    control_watch = 1'b0;
   int      old_strobes_at_low;
-  logic [15:0] old_value;
-  int      strobe_count [logic [15:0]];
+  logic [23:0] old_value;
+  int      strobe_count [logic [23:0]];
 
   function automatic longint to_ps(input realtime t);
     return longint'(t * 1000.0);
@@ -433,6 +441,49 @@ module register_ring_tb;
     repeat (int'(to_ps(target) - to_ps($realtime))) #0.001;
   endtask
 
+  // first rise of the acknowledge in a run
+  always @(posedge u_dut.acknowledge) begin
+    if (acknowledge_rise < 0.0) acknowledge_rise = $realtime;
+  end
+
+  // The withdrawal of the request held across the reset, earliest and latest.
+  // It comes at the third ring edge after edge L + 3, or at the third after
+  // the acknowledge rose when the first of those sampled it high, which needs
+  // that edge before edge L + 3. A ring edge within the resolution time of
+  // edge L + 3 or of the rise counts either way.
+  function automatic void withdrawal_bounds(output longint earliest, output longint latest);
+    longint low_ps;
+    longint rise_ps;
+    longint after_low [$];
+    longint after_rise [$];
+    longint candidates [$];
+
+    low_ps = to_ps(low_sampled);
+    after_low.push_back(to_ps(next_ring_edge((low_ps - RESOLUTION - 1) / 1000.0)));
+    if (after_low[0] <= low_ps + RESOLUTION) after_low.push_back(after_low[0] + 20000);
+    rise_ps = to_ps(acknowledge_rise);
+    if (acknowledge_rise >= 0.0 && rise_ps < low_ps) begin
+      after_rise.push_back(to_ps(next_ring_edge((rise_ps - RESOLUTION - 1) / 1000.0)));
+      if (after_rise[0] <= rise_ps + RESOLUTION) after_rise.push_back(after_rise[0] + 20000);
+    end
+
+    foreach (after_low[i]) begin
+      if (after_rise.size() == 0) candidates.push_back(after_low[i] + 40000);
+      foreach (after_rise[j]) begin
+        if (after_rise[j] >= low_ps - RESOLUTION) candidates.push_back(after_low[i] + 40000);
+        if (after_rise[j] <= low_ps + RESOLUTION) begin
+          candidates.push_back((after_rise[j] < after_low[i] ? after_rise[j] : after_low[i]) + 40000);
+        end
+      end
+    end
+    earliest = candidates[0];
+    latest = candidates[0];
+    foreach (candidates[i]) begin
+      if (candidates[i] < earliest) earliest = candidates[i];
+      if (candidates[i] > latest) latest = candidates[i];
+    end
+  endfunction
+
   // writes carried out by value, and whether a request is held while reset_n is low
   always @(posedge clk) begin
     if (u_dut.write_strobe === 1'b1 && reset_n === 1'b1) strobe_count[u_dut.take_data]++;
@@ -440,9 +491,10 @@ module register_ring_tb;
 
     // CONTROL keeps its reset value from the reset until the next write is carried out
     if (control_watch) begin
-      if (control_enable !== 1'b1 || control_threshold !== 8'h40) begin
+      if ({8'b0, control_hold, control_threshold, 7'b0, control_enable} !== CONTROL_RESET) begin
         errors++;
-        $display("%t: CONTROL is %b %h after rst_n before any new write", $realtime, control_enable, control_threshold);
+        $display("%t: CONTROL is %b %h %h after rst_n before any new write", $realtime, control_enable,
+                 control_threshold, control_hold);
         control_watch = 1'b0;
       end else if (u_dut.write_strobe === 1'b1 && reset_n === 1'b1) begin
         if (u_dut.take_data === old_value) begin
@@ -481,12 +533,6 @@ module register_ring_tb;
     low_sampled = $realtime;
     check(to_ps(low_sampled) == to_ps(target), $sformatf("reset_n sampled low at %0.3f ns, placed at %0.3f ns", low_sampled, target));
     old_strobes_at_low = strobe_count[old_value];
-    fork
-      begin
-        repeat (3) @(posedge ring_clk);
-        withdraw_edge = $realtime;
-      end
-    join_none
     @(negedge clk);
     control_watch = 1'b1;
 
@@ -510,7 +556,7 @@ module register_ring_tb;
   endtask
 
 
-  function automatic int strobes(input logic [15:0] value);
+  function automatic int strobes(input logic [23:0] value);
     return strobe_count.exists(value) ? strobe_count[value] : 0;
   endfunction
 
@@ -526,16 +572,19 @@ module register_ring_tb;
     int count;
     int old_capture;
     int captures [64];
-    logic [15:0] values [64];
-    realtime withdraw_early;
-    realtime withdraw_late;
+    logic [23:0] values [64];
+    longint withdraw_early;
+    longint withdraw_late;
     realtime release_early;
     realtime release_late;
-    realtime edge_near_low;
     int early;
     int late;
     int first_done;
     int in_reset;
+    longint low_ps;
+    longint rise_ps;
+    longint seen_edge;
+    logic old_done_required;
     logic old_retry_required;
     logic [31:0] expected_control;
 
@@ -543,7 +592,8 @@ module register_ring_tb;
     request_held = 1'b0;
     reset_run_done = 1'b0;
     request_rise = 0.0;
-    old_value = 16'h66fe;
+    acknowledge_rise = -1.0;
+    old_value = 24'h5a66fe;
     count = long_cycles == 0 ? 20 : long_cycles + 24;
     fork
       reset_run_thread(anchor, low_offset, short_cycles, long_cycles, release_offset);
@@ -554,13 +604,13 @@ module register_ring_tb;
     if (anchor == ANCHOR_NONE) begin
       background(4);
     end else begin
-      write(12'h001, {16'h5a5a, old_value}, EITHER);
+      write(12'h001, {8'h5a, old_value}, EITHER);
       old_capture = ring_edge;
       request_rise = $realtime + 30.0;
     end
     for (int j = 0; j < count; j++) begin
-      values[j] = 16'h1000 + 16'(2 * j) + 16'(j % 2);
-      write(12'h001, {16'h5a5a, values[j]}, EITHER);
+      values[j] = 24'h5a1000 + 24'(2 * j) + 24'(j % 2);
+      write(12'h001, {8'h5a, values[j]}, EITHER);
       captures[j] = ring_edge;
     end
     wait (reset_run_done);
@@ -570,24 +620,22 @@ module register_ring_tb;
       check(to_ps(edge_time[old_capture]) + 20000 == to_ps(anchor_edge), "the request rises at the anchor edge");
     end
 
-    // The release of the interface document. A ring edge within the
-    // resolution time of the first edge that samples reset_n low moves the
-    // withdrawal of a held request by one ring cycle either way.
-    withdraw_early = withdraw_edge;
-    withdraw_late = withdraw_edge;
-    edge_near_low = next_ring_edge((to_ps(low_sampled) - RESOLUTION - 1) / 1000.0);
-    if (to_ps(edge_near_low) <= to_ps(low_sampled) + RESOLUTION) begin
-      if (edge_near_low > low_sampled) begin
-        withdraw_late = withdraw_edge + 20.0;
-      end else begin
-        withdraw_early = withdraw_edge - 20.0;
-      end
-    end
+    // The release of the interface document, at the later of edge R + 5 and
+    // the third clk edge after the withdrawal of the old request. A withdrawal
+    // before edge L + 3 gives a third clk edge before R + 5. A clk edge within
+    // the resolution time of the withdrawal counts either way.
     release_early = release_sampled_edge;
     release_late = release_sampled_edge;
-    if (request_held) begin
-      if (third_clk_after(low_sampled, withdraw_early) > release_early) release_early = third_clk_after(low_sampled, withdraw_early);
-      if (third_clk_after(low_sampled, withdraw_late) > release_late) release_late = third_clk_after(low_sampled, withdraw_late);
+    if (anchor == ANCHOR_NONE) begin
+      check(!request_held, $sformatf("%s: a request is held in a run with nothing in flight", name));
+    end else begin
+      withdrawal_bounds(withdraw_early, withdraw_late);
+      if (third_clk_after(low_sampled, (withdraw_early - RESOLUTION - 1) / 1000.0) > release_early) begin
+        release_early = third_clk_after(low_sampled, (withdraw_early - RESOLUTION - 1) / 1000.0);
+      end
+      if (third_clk_after(low_sampled, (withdraw_late + RESOLUTION) / 1000.0) > release_late) begin
+        release_late = third_clk_after(low_sampled, (withdraw_late + RESOLUTION) / 1000.0);
+      end
     end
 
     // A request is taken when the ring edge before its capture comes after
@@ -621,11 +669,22 @@ module register_ring_tb;
     check(strobes(old_value) == old_strobes_at_low,
           $sformatf("%s: the old write is carried out again after the reset", name));
 
-    // The old write's answer. It must be retry when the reset cleared the
-    // acknowledge before any ring edge could sample it, or when the write had
-    // not been carried out. Otherwise the documents leave it open.
+    // The old write's answer. It is done when the node saw the acknowledge
+    // while the write was at its fifth stage, and retry otherwise. The node
+    // acts two ring edges after it samples, as in the withdrawal above, so
+    // that is the acknowledge sampled at the third ring edge after the
+    // capture. Edge L + 3 clears the acknowledge, and an edge within the
+    // resolution time of the rise or of edge L + 3 counts either way.
     if (anchor != ANCHOR_NONE) begin
-      old_retry_required = anchor == ANCHOR_REQUEST || to_ps(low_sampled) < to_ps(anchor_edge) - RESOLUTION;
+      low_ps = to_ps(low_sampled);
+      rise_ps = to_ps(acknowledge_rise);
+      seen_edge = to_ps(edge_time[old_capture + 3]);
+      old_done_required = acknowledge_rise >= 0.0 && rise_ps < seen_edge - RESOLUTION && low_ps > seen_edge + RESOLUTION;
+      old_retry_required = acknowledge_rise < 0.0 || rise_ps >= low_ps || rise_ps > seen_edge + RESOLUTION
+                        || low_ps < seen_edge - RESOLUTION;
+      if (old_done_required) begin
+        check(reply_done[old_capture] === 1'b1, $sformatf("%s: the old write is not done", name));
+      end
       if (old_retry_required) begin
         check(reply_retry[old_capture] === 1'b1, $sformatf("%s: the old write is not retried", name));
       end
@@ -646,17 +705,17 @@ module register_ring_tb;
              late < count ? edge_time[captures[late] - 1] - release_sampled_edge : -1.0);
 
     // ordinary requests afterwards
-    expected_control = 32'h00004001;
+    expected_control = CONTROL_RESET;
     for (int j = 0; j < count; j++) begin
-      if (reply_done[captures[j]]) expected_control = {16'b0, values[j][15:8], 7'b0, values[j][0]};
+      if (reply_done[captures[j]]) expected_control = {8'b0, values[j][23:8], 7'b0, values[j][0]};
     end
     read_check(12'h001, expected_control);
     write_check(12'h001, 32'h5a5a7b00);
-    read_check(12'h001, 32'h00007b00);
+    read_check(12'h001, 32'h005a7b00);
     read_check(12'h000, 32'h50530001);
     write_check(12'h001, 32'h00004001);
     read_check(12'h001, 32'h00004001);
-    check(strobes(16'h7b00) == 1, $sformatf("%s: an ordinary write after the reset run is not carried out once", name));
+    check(strobes(24'h5a7b00) == 1, $sformatf("%s: an ordinary write after the reset run is not carried out once", name));
 
     reset_runs++;
     reset_run_requests += count;
@@ -689,7 +748,7 @@ module register_ring_tb;
     background(3);
     write(12'h001, 32'h0000_2201, RETRY);
     background(8);
-    check(control_enable === 1'b1 && control_threshold === 8'h40, "CONTROL outputs after reset");
+    check(control_enable === 1'b1 && control_threshold === 8'h40 && control_hold === 8'hff, "CONTROL outputs after reset");
     check(status_mismatch === 1'b0 && status_timeout === 1'b0, "status outputs after reset");
     @(negedge clk);
     reset_n = 1'b1;
@@ -699,7 +758,7 @@ module register_ring_tb;
     busy = 1'b1;
     state = 2'd2;
     read_check(12'h000, 32'h50530001);
-    read_check(12'h001, 32'h00004001);
+    read_check(12'h001, CONTROL_RESET);
     read_check(12'h002, model_status());
     read_check(12'h003, 32'h0);
     read_check(12'h004, 32'h0);
@@ -739,13 +798,19 @@ module register_ring_tb;
 
     // CONTROL
     write_check(12'h001, 32'hffff7f00);
-    model_control = 32'h00007f00;
+    model_control = 32'h00ff7f00;
     read_check(12'h001, model_control);
-    check(control_enable === 1'b0 && control_threshold === 8'h7f, "CONTROL outputs after a write");
+    check(control_enable === 1'b0 && control_threshold === 8'h7f && control_hold === 8'hff, "CONTROL outputs after a write");
+    write_check(12'h001, 32'hff36c601);
+    model_control = 32'h0036c601;
+    read_check(12'h001, model_control);
+    check(control_enable === 1'b1 && control_threshold === 8'hc6 && control_hold === 8'h36,
+          "CONTROL outputs after the second write");
     write_check(12'h001, 32'h00004001);
     model_control = 32'h00004001;
     read_check(12'h001, model_control);
-    check(control_enable === 1'b1 && control_threshold === 8'h40, "CONTROL outputs after the second write");
+    check(control_enable === 1'b1 && control_threshold === 8'h40 && control_hold === 8'h00,
+          "CONTROL outputs after the third write");
 
     // STATUS: sticky bits, write 1 to clear, read-only fields
     busy = 1'b0;
@@ -972,7 +1037,8 @@ module register_ring_tb;
     reset_n = 1'b1;
     background(8);
     check(writes_executed == writes_before, "a write whose answer is lost in rst_n is not carried out");
-    read_check(12'h001, 32'h00004001);
+    model_control = CONTROL_RESET;
+    read_check(12'h001, model_control);
 
     // a short rst_n pulse just after the acknowledge: done or retry, and the node recovers
     write_check(12'h001, 32'h00005501);
@@ -983,7 +1049,8 @@ module register_ring_tb;
     repeat (2) @(negedge clk);
     reset_n = 1'b1;
     background(8);
-    read_check(12'h001, 32'h00004001);
+    model_control = CONTROL_RESET;
+    read_check(12'h001, model_control);
 
     // a short rst_n pulse while a slow store read is in flight: the main side
     // never carries out the request left over from before its reset
@@ -1054,7 +1121,8 @@ module register_ring_tb;
         release_edges_max = (captures[first_done] - first_edge + 1 > release_edges_max) ? captures[first_done] - first_edge + 1 : release_edges_max;
       end
     end
-    read_check(12'h001, 32'h00004001);
+    model_control = CONTROL_RESET;
+    read_check(12'h001, model_control);
 
     // The same with a slow store read held across a short rst_n pulse. The
     // node withdraws it at the third ring edge after the reset is first
