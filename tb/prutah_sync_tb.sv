@@ -1293,8 +1293,8 @@ module prutah_sync_tb;
       if (outcome == DONE && release_messages[plan][m].write)
         fail($sformatf("main reset %0d: a write at ring edge %0d after the release was done, where it must be retried",
                        plan, m + 1));
-      if (outcome == DONE && !release_messages[plan][m].write && data !== 32'h0000_4001)
-        fail($sformatf("main reset %0d: CONTROL read 0x%08h after the release, expected its reset value 0x00004001",
+      if (outcome == DONE && !release_messages[plan][m].write && data !== 32'h00FF_4001)
+        fail($sformatf("main reset %0d: CONTROL read 0x%08h after the release, expected its reset value 0x00FF4001",
                        plan, data));
     end
     repeat (RING_GAP) @(posedge ring_clk);
@@ -1333,13 +1333,13 @@ module prutah_sync_tb;
       @(posedge ring_clk);
     ring_expect(1'b1, 12'h001, 32'h0000_4301, RETRY, 1'b0, '0);
     check_release_requests(0, 1'b0);
-    ring_expect(1'b0, 12'h001, '0, DONE, 1'b1, 32'h0000_4001);
+    ring_expect(1'b0, 12'h001, '0, DONE, 1'b1, 32'h00FF_4001);
     ring_expect(1'b1, 12'h001, 32'h0000_4101, DONE, 1'b0, '0);
     ring_expect(1'b0, 12'h001, '0, DONE, 1'b1, 32'h0000_4101);
 
     // the reset value again after the second reset
     check_release_requests(1, 1'b0);
-    ring_expect(1'b0, 12'h001, '0, DONE, 1'b1, 32'h0000_4001);
+    ring_expect(1'b0, 12'h001, '0, DONE, 1'b1, 32'h00FF_4001);
 
     // Once packet 2 has left, a write that has crossed loses its answer to a reset of 8 cycles that begins four
     // cycles after the node raised its request. It is retried and not carried out, and the store keeps
@@ -1365,7 +1365,7 @@ module prutah_sync_tb;
     if (outcome != RETRY)
       fail($sformatf("ring write that lost its answer to a main reset was %s, expected retry", outcome_name(outcome)));
     check_release_requests(2, 1'b1);
-    ring_expect(1'b0, 12'h001, '0, DONE, 1'b1, 32'h0000_4001);
+    ring_expect(1'b0, 12'h001, '0, DONE, 1'b1, 32'h00FF_4001);
   endtask
 
   // ring reset for three cycles, optionally with a write inside the node, then reads of IDENT one, two and three
@@ -1466,7 +1466,7 @@ module prutah_sync_tb;
 
     // reset values
     ring_expect(1'b0, 12'h000, '0, DONE, 1'b1, 32'h5053_0001);
-    ring_expect(1'b0, 12'h001, '0, DONE, 1'b1, 32'h0000_4001);
+    ring_expect(1'b0, 12'h001, '0, DONE, 1'b1, 32'h00FF_4001);
     ring_expect_masked(12'h002, 32'h0000_0003, 32'h0000_0000);
 
     // second request while the first is in flight
