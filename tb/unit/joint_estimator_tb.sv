@@ -38,6 +38,9 @@ module joint_estimator_tb;
   logic [3:0][5:0]  resp_address = '0;
   logic [3:0][63:0] resp_data = '0;
   logic             mismatch = 1'b0;
+  logic [3:1][1:0]  chain_offset = '0;
+  logic [17:0]      energy = '0;
+  logic [7:0]       control_hold = 8'd0;
   logic             control_enable = 1'b1;
   logic [7:0]       control_threshold = 8'd64;
   logic             store_request = 1'b0;
@@ -46,12 +49,12 @@ module joint_estimator_tb;
 
   logic             coarse_load;
   logic [19:0]      coarse_step;
-  logic [15:0]      cef_start;
+  logic [3:0][15:0] cef_start;
   logic             resp_ack;
   logic             derot_load;
   logic [19:0]      derot_step;
   logic [19:0]      derot_phase;
-  logic [15:0]      derot_index;
+  logic [3:0][15:0] derot_index;
   logic             cfg_enable;
   logic [7:0]       cfg_threshold;
   logic             est_coarse_valid;
@@ -65,7 +68,9 @@ module joint_estimator_tb;
   logic [15:0]      est_timing;
   logic             busy;
   logic [1:0]       state;
+  logic             hold;
   logic             event_timeout;
+  logic             event_capture_timeout;
   logic             event_ignored;
   logic             event_packet;
   logic             store_done;
@@ -89,9 +94,12 @@ module joint_estimator_tb;
     .resp_address      (resp_address),
     .resp_data         (resp_data),
     .mismatch          (mismatch),
+    .chain_offset      (chain_offset),
     .sample_valid      (1'b1),
+    .energy            (energy),
     .control_enable    (control_enable),
     .control_threshold (control_threshold),
+    .control_hold      (control_hold),
     .coarse_load       (coarse_load),
     .coarse_step       (coarse_step),
     .cef_start         (cef_start),
@@ -113,7 +121,9 @@ module joint_estimator_tb;
     .est_timing        (est_timing),
     .busy              (busy),
     .state             (state),
+    .hold              (hold),
     .event_timeout     (event_timeout),
+    .event_capture_timeout (event_capture_timeout),
     .event_ignored     (event_ignored),
     .event_packet      (event_packet),
     .store_request     (store_request),
@@ -146,6 +156,10 @@ module joint_estimator_tb;
   int  ignored_count = 0;
   int  timeout_count = 0;
   int  timeout_cycle = -1;
+  int  capture_timeout_count = 0;
+  int  hold_cycles = 0;
+  int  chains_apart = 0;
+  int  hold_start = -1;
   int  packet_count = 0;
   int  last_h2_cycle = -1;
   int  write_during_pass = 0;
@@ -160,18 +174,24 @@ module joint_estimator_tb;
     if (coarse_load) begin
       coarse_load_cycle = cycle;
       step_at_load = coarse_step;
-      start_at_load = cef_start;
+      start_at_load = cef_start[0];
+      for (int chain = 1; chain < 4; chain++)
+        if (cef_start[chain] != cef_start[0]) chains_apart++;
     end
     if (est_coarse_valid) est_coarse_valid_cycle = cycle;
     if (derot_load) begin
       derot_load_cycle = cycle;
       derot_step_seen = derot_step;
       derot_phase_seen = derot_phase;
-      derot_index_seen = derot_index;
+      derot_index_seen = derot_index[0];
+      for (int chain = 1; chain < 4; chain++)
+        if (derot_index[chain] != derot_index[0]) chains_apart++;
     end
     if (est_valid) est_valid_cycle = cycle;
     if (resp_ack) resp_ack_count++;
     if (event_ignored) ignored_count++;
+    if (event_capture_timeout) capture_timeout_count++;
+    if (hold) hold_cycles++;
     if (event_timeout) begin
       timeout_count++;
       timeout_cycle = cycle;
@@ -765,6 +785,32 @@ module joint_estimator_tb;
       check(invalid_seen == 1'b0, "est_invalid low without a mismatch");
     end
 
+    // payload hold at a steady energy: it ends after the limit of 8,192 valid pairs, a peak
+    // during it starts no packet, and a fall of the energy ends it at once
+    check(hold_cycles == 0, "no payload hold while the limit is zero");
+    energy = 18'd4000;
+    control_hold = 8'd1;
+    idle_cycles(200);
+    run_packet("H", 1'b0, 1'b0);
+    hold_start = derot_load_cycle;
+    check(hold == 1'b1, "H: payload hold after the arming");
+    idle_cycles(100);
+    peak(4'b0100);
+    idle_cycles(4);
+    check(state == 2'd0 && !busy, "H: a peak during the payload hold starts no packet");
+    while (hold && cycle - hold_start < 20000) @(negedge clk);
+    $display("  payload hold ended %0d cycles after derot_load", cycle - hold_start);
+    check(cycle - hold_start >= 8192 && cycle - hold_start <= 8196,
+          $sformatf("H: payload hold ended %0d cycles after derot_load, expected the limit of 8,192", cycle - hold_start));
+    control_hold = 8'd255;
+    idle_cycles(200);
+    run_packet("I", 1'b0, 1'b0);
+    check(hold == 1'b1, "I: payload hold after the arming");
+    idle_cycles(300);
+    energy = 18'd0;
+    idle_cycles(4);
+    check(hold == 1'b0, "I: a fall of the energy ends the payload hold");
+
     // a reset in the middle of a packet clears the estimates and the sequencer
     peak(4'b0001);
     idle_cycles(20);
@@ -775,6 +821,11 @@ module joint_estimator_tb;
     idle_cycles(2);
     check(state == 2'd0 && est_step == '0 && est_phase == '0 && est_index == '0 && est_timing == '0 &&
           est_coarse_step == '0 && est_cef_start == '0, "reset clears the sequencer and the estimates");
+
+    // with equal valid patterns every chain gets chain zero's start and arming index, and every
+    // packet streams H2 from all chains
+    check(chains_apart == 0, $sformatf("%0d loads or armings with chain indices apart at offset zero", chains_apart));
+    check(capture_timeout_count == 0, "no capture timeout");
 
     quiet = 0;
     idle_cycles(10);
