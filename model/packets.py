@@ -77,6 +77,20 @@ class Packet:
 
 
 @dataclass
+class Overlay:
+    """A packet of another station added onto the stream already built, from sample `at` of the
+    payload of the last packet before it."""
+    offset_hz: float
+    at: int
+    snr_db: float = 25.0
+    amplitude: float = 700.0
+    data_length: int = 500
+    fractional_delay: float = 0.0
+    echoes: list = field(default_factory=lambda: [(1, 0.25), (3, 0.1)])
+    chains: tuple = (0, 1, 2, 3)
+
+
+@dataclass
 class Noise:
     length: int
     amplitude: float = 700.0
@@ -145,6 +159,7 @@ class StreamBuilder:
         self.noise_level = []
         self.overrides = []
         self.records = []
+        self.data_start = -1
 
     @property
     def length(self):
@@ -179,14 +194,13 @@ class StreamBuilder:
         self._append(per_chain, segment.amplitude * 10 ** (-segment.snr_db / 20))
         self.records.append(PacketRecord(-1, -1, 0.0, 0.0, False, start + 127, "lone Ga128", "lone"))
 
-    def packet(self, segment):
-        start = self.length
-        train = np.tile(golay.GA128, segment.train_periods).astype(float)
+    def _packet_signal(self, segment, train_periods=16, reversed_field=True, cef_present=True):
+        train = np.tile(golay.GA128, train_periods).astype(float)
         fields = [train]
-        if segment.reversed_field:
+        if reversed_field:
             fields.append(-golay.GA128.astype(float))
         stf_length = sum(len(part) for part in fields)
-        if segment.cef_present:
+        if cef_present:
             fields.append(golay.cef())
         data = (self.rng.choice([-1.0, 1.0], segment.data_length)
                 + 1j * self.rng.choice([-1.0, 1.0], segment.data_length)) / np.sqrt(2)
@@ -195,7 +209,27 @@ class StreamBuilder:
         per_chain, responses = self._impaired(baseband, segment.offset_hz, segment.amplitude,
                                               segment.echoes, segment.fractional_delay, segment.chains)
         responses = [response for chain, response in enumerate(responses) if chain in segment.chains]
+        return per_chain, responses, stf_length, len(train)
+
+    def overlay(self, segment):
+        """Adds a packet onto the payload of the last packet, keeping that packet's noise level."""
+        start = self.data_start + segment.at
+        per_chain, responses, stf_length, _ = self._packet_signal(segment)
+        if self.data_start < 0 or start + len(per_chain[0]) > self.length:
+            raise ValueError("an overlay must lie inside the stream built so far")
+        for chain in range(CHAINS):
+            self.clean[chain][start:start + len(per_chain[chain])] += per_chain[chain]
+        stf_last = start + stf_length - 1
+        self.records.append(PacketRecord(stf_last, stf_last + 1, offset_to_step(segment.offset_hz),
+                                         reference_timing(responses), True, -1,
+                                         f"overlay {segment.offset_hz / 1e6:+.3f} MHz", "overlay"))
+
+    def packet(self, segment):
+        start = self.length
+        per_chain, responses, stf_length, train_length = self._packet_signal(
+            segment, segment.train_periods, segment.reversed_field, segment.cef_present)
         self._append(per_chain, segment.amplitude * 10 ** (-segment.snr_db / 20))
+        self.data_start = start + stf_length + (CEF_LENGTH if segment.cef_present else 0)
 
         if segment.corner_samples:
             data_start = start + stf_length + CEF_LENGTH
@@ -213,13 +247,15 @@ class StreamBuilder:
                                              weak=segment.weak))
         else:
             self.records.append(PacketRecord(-1, -1, offset_to_step(segment.offset_hz), 0.0, False,
-                                             start + len(train) - 1, f"train of {segment.train_periods}", "train"))
+                                             start + train_length - 1, f"train of {segment.train_periods}", "train"))
 
     def add(self, segment):
         if isinstance(segment, Noise):
             self.noise(segment)
         elif isinstance(segment, LoneBlock):
             self.lone_block(segment)
+        elif isinstance(segment, Overlay):
+            self.overlay(segment)
         else:
             self.packet(segment)
 

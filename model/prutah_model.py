@@ -11,7 +11,7 @@ import sys
 import numpy as np
 
 import packets
-from packets import LoneBlock, Noise, Packet
+from packets import LoneBlock, Noise, Overlay, Packet
 
 # echoes of 0.3 at 6, 13, 27 and 64 samples turn the response by up to half a turn
 # from one bin to the next, so that bins one, two or up to 32 apart differ
@@ -102,6 +102,51 @@ CASES = {
         Packet(-0.6e6, train_periods=24, reversed_field=False, cef_present=False, data_length=0),
         Noise(400),
     ]),
+    # A packet that chain 3 sees as noise alone, then noise at the level of a packet, which tests the
+    # rotation of every chain. Then a packet during which the testbench holds one chain's valid bit
+    # low from the CEF on, so that its capture times out, and a packet after it.
+    "fade": (7, [
+        Noise(301),
+        Packet(+1.2e6, snr_db=25, data_length=500, fractional_delay=0.1),
+        Noise(GAP),
+        Packet(-1.7e6, snr_db=25, data_length=600, chains=(0, 1, 2)),
+        Noise(GAP),
+        Noise(400, snr_db=0),
+        Noise(1000),
+        Packet(+0.8e6, snr_db=25, data_length=600),
+        Noise(3400),
+        Packet(-2.2e6, snr_db=25, data_length=500, fractional_delay=-0.2),
+        Noise(200),
+    ]),
+    # Five packets 3,000 samples apart, so that a reset 600 samples before a packet leaves the
+    # outputs of the packet before it whole. The lengths set odd and even CEF starts.
+    "skew": (8, [
+        Noise(301),
+        Packet(+2.6e6, snr_db=25, data_length=500, fractional_delay=0.1),
+        Noise(3000),
+        Packet(-1.4e6, snr_db=25, data_length=500, fractional_delay=-0.3),
+        Noise(3000),
+        Packet(+0.7e6, snr_db=25, data_length=501),
+        Noise(3000),
+        Packet(-2.5e6, snr_db=25, data_length=500, fractional_delay=0.2),
+        Noise(3001),
+        Packet(+1.9e6, snr_db=25, data_length=500, fractional_delay=0.05),
+        Noise(200),
+    ]),
+    # A packet with a payload of 27,000 samples, into which two other stations' preambles fall at a
+    # similar level: one 9,150 samples into the payload (about 5,000 cycles at 962 MHz), inside any
+    # payload hold, and one 20,000 samples into it, about 1,600 cycles after a hold limit of 8,192
+    # valid pairs from the arming has passed. A packet follows after a gap of noise. The noise before
+    # the first packet leaves time for a CONTROL write before it.
+    "payload_hold": (9, [
+        Noise(2400),
+        Packet(+1.1e6, snr_db=25, data_length=27000, fractional_delay=0.1),
+        Overlay(-1.9e6, at=9150, data_length=500, fractional_delay=-0.1),
+        Overlay(+0.6e6, at=20000, data_length=500, fractional_delay=0.2),
+        Noise(GAP),
+        Packet(-0.9e6, snr_db=25, data_length=500),
+        Noise(200),
+    ]),
     "previous_step": (5, [
         Noise(300),
         Packet(-1.2e6, snr_db=25, data_length=701),
@@ -134,7 +179,8 @@ def expected_lines(count, records, estimates):
     lines = [word(count), word(len(records)), word(FORMAT_VERSION), word(0)]
     for record, estimate in zip(records, estimates):
         flags = ((1 if record.expected else 0) | (2 if record.kind == "train" else 0)
-                 | (4 if record.kind == "lone" else 0) | (8 if record.weak else 0))
+                 | (4 if record.kind == "lone" else 0) | (8 if record.weak else 0)
+                 | (16 if record.kind == "overlay" else 0))
         coarse, total, timing = estimate if estimate else (0.0, 0.0, 0.0)
         coarse_step, coarse_tolerance = packets.expected_coarse(coarse, record.step)
         lines += [
