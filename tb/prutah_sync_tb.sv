@@ -4,7 +4,7 @@ module prutah_sync_tb;
 
   localparam int LATENCY = 1536;
   localparam int HISTORY = 2048;
-  localparam int MAX_SAMPLES = 32768;
+  localparam int MAX_SAMPLES = 65536;
   localparam int MAX_PACKETS = 12;
   localparam int MAX_ARMINGS = 16;
   localparam int RECORD_WORDS = 12;
@@ -905,15 +905,21 @@ module prutah_sync_tb;
       end
       stream_position += 2;
     end
+    if (chain_drive)
+      drive_chains(k, valid);
   endtask
 
   always @(posedge clk) begin
     edge_count++;
     record_capture(edge_count);
+    if (chain_drive)
+      record_chains(edge_count);
     if (edge_count == CHECK_START)
       checking = 1'b1;
     if (checking) begin
       check_outputs(edge_count);
+      if (rotation_640_check)
+        check_rotation_640(edge_count);
       check_reset_outputs(edge_count);
       check_estimate_ports(edge_count);
       check_status(edge_count);
@@ -922,6 +928,8 @@ module prutah_sync_tb;
         on_coarse_load(edge_count);
       if (est_valid === 1'b1)
         on_estimate(edge_count);
+      if (chain_drive && est_valid === 1'b1)
+        align_arming();
       check_schedule(edge_count);
     end
     model_coarse_derotator(edge_count);
@@ -1704,6 +1712,523 @@ module prutah_sync_tb;
     end
   endtask
 
+  // Chains driven apart. Every valid pair of a reference pattern enters a queue of each chain and leaves
+  // it, as that chain's pair, in the first cycle at or after its due cycle, which lies the chain's delay
+  // after the reference. With the own pattern the reference follows the 962 MHz pattern from its own
+  // counter and chain zero is one cycle behind it, so that a chain can also lead; otherwise it is the
+  // pattern of drive_next. A held chain drops its pairs.
+  localparam int QUEUE_DEPTH = 8;
+  localparam int NO_PAIR = -2;
+
+  bit  chain_drive = 1'b0;
+  bit  chain_own_pattern = 1'b0;
+  int  chain_delay [4];
+  int  chain_next_delay [4];
+  bit  chain_held [4];
+  int  queue_position [4][QUEUE_DEPTH];
+  int  queue_due [4][QUEUE_DEPTH];
+  int  queue_head [4];
+  int  queue_tail [4];
+  int  reference_step = 0;
+  int  reference_position = 0;
+  int  chain_driven [4];
+  int  chain_history_position [HISTORY][4];
+  int  count_of_position [4][MAX_SAMPLES / 2];
+  int  epoch_of_position [4][MAX_SAMPLES / 2];
+  int  position_of_count [MAX_SAMPLES / 2];
+  int  epoch_of_count [MAX_SAMPLES / 2];
+  int  skew_chain = -1;
+  int  skew_from = -1;
+  int  skew_to = -1;
+  int  release_phase [4];
+  bit  offsets_seen [4][3];
+
+  // rotation of CEF sample 640 on every chain, against chain zero's rotation of the same sample
+  bit  rotation_640_check = 1'b0;
+  bit  rotation_640_seen [MAX_PACKETS][4];
+  real rotation_640_angle [MAX_PACKETS][4];
+  int  rotation_640_phase [MAX_PACKETS];
+
+  // reference pair for the capture at edge k + 1, then each chain's pair
+  task automatic drive_chains(input int k, input bit drive_valid);
+    bit reference_valid;
+    int reference;
+    int due;
+    int position;
+    bit send;
+    logic [3:0] chain_valid;
+    logic [23:0] earlier;
+    logic [23:0] later;
+
+    if (chain_own_pattern) begin
+      reference_valid = feeding && pattern_962[reference_step % 481];
+      reference_step++;
+      reference = NO_PAIR;
+      if (reference_valid) begin
+        reference = reference_position < feed_limit ? reference_position : -1;
+        reference_position += 2;
+      end
+      stream_position = reference_position;
+    end else begin
+      reference_valid = drive_valid;
+      reference = drive_valid ? driven_position : NO_PAIR;
+    end
+
+    // Release of a main reset at a chosen phase of chain zero's pattern. With the hold at one here, the
+    // first capture that the reset accepts is k + 6, in which chain zero carries the reference pair of
+    // k + 5, and the reference pair of capture k + 2 + j has the pattern entry reference_step + j.
+    if (chain_own_pattern && main_reset_active && main_reset_cycles >= 40 && reset_hold > 1
+        && release_phase[plan_index] >= 0 && release_matches(release_phase[plan_index])) begin
+      reset_hold = 1;
+      $display("main reset %0d released for the phase %0d of chain zero's pattern, first accepted capture %0d",
+               plan_index, release_phase[plan_index], k + 6);
+    end
+
+    // a new delay takes effect after a gap of the reference
+    for (int chain = 0; chain < 4; chain++)
+      if (!reference_valid && chain_next_delay[chain] >= 0) begin
+        $display("chain %0d: delay %0d cycles behind the reference from capture %0d on", chain,
+                 chain_next_delay[chain], k + 1);
+        chain_delay[chain] = chain_next_delay[chain];
+        chain_next_delay[chain] = -1;
+      end
+
+    for (int chain = 0; chain < 4; chain++) begin
+      if (reference_valid) begin
+        due = k + 1 + chain_delay[chain];
+        if (chain == skew_chain && reference >= skew_from && reference < skew_to) begin
+          due++;
+          if (drop_edge < 0) begin
+            drop_edge = due;
+            $display("chain %0d two cycles behind chain zero from capture %0d", chain, due);
+          end
+        end
+        if (queue_tail[chain] - queue_head[chain] >= QUEUE_DEPTH)
+          fail($sformatf("chain %0d: pair queue full", chain));
+        queue_position[chain][queue_tail[chain] % QUEUE_DEPTH] = reference;
+        queue_due[chain][queue_tail[chain] % QUEUE_DEPTH] = due;
+        queue_tail[chain]++;
+      end
+      send = 1'b0;
+      position = -1;
+      while (queue_tail[chain] > queue_head[chain] && queue_due[chain][queue_head[chain] % QUEUE_DEPTH] <= k + 1
+             && !send) begin
+        position = queue_position[chain][queue_head[chain] % QUEUE_DEPTH];
+        queue_head[chain]++;
+        send = !chain_held[chain];
+      end
+      chain_valid[chain] = send;
+      chain_driven[chain] = send ? position : -1;
+      earlier = position >= 0 && send ? stream_word(position, chain) : 24'b0;
+      later = position >= 0 && send ? stream_word(position + 1, chain) : 24'b0;
+      in_i[chain] <= {later[11:0], earlier[11:0]};
+      in_q[chain] <= {later[23:12], earlier[23:12]};
+    end
+    in_valid <= chain_valid;
+    driven_position = chain_driven[0];
+  endtask
+
+  // Phase 0: chain zero valid from two captures before the first accepted one to one after it, so that a
+  // lagging chain's first accepted pair is one that chain zero lost and a leading chain has lost one that
+  // chain zero takes. Phase 1: chain zero's gap just before the first accepted capture, where a lagging
+  // chain starts with chain zero. Phase 2: chain zero's gap on the first accepted capture, where a
+  // leading chain starts with chain zero.
+  function automatic bit release_matches(input int phase);
+    bit all_valid;
+    all_valid = pattern_962[(reference_step + 1) % 481] && pattern_962[(reference_step + 2) % 481]
+                && pattern_962[(reference_step + 3) % 481] && pattern_962[(reference_step + 4) % 481];
+    if (phase == 0)
+      return all_valid;
+    if (phase == 1)
+      return !pattern_962[(reference_step + 2) % 481];
+    return !pattern_962[(reference_step + 3) % 481];
+  endfunction
+
+  // positions and counts of each chain's captures at edge k
+  task automatic record_chains(input int k);
+    int h;
+    int position;
+    h = k % HISTORY;
+    for (int chain = 0; chain < 4; chain++) begin
+      position = history_accepted[h] && history_valid[h][chain] ? chain_driven[chain] : -1;
+      chain_history_position[h][chain] = position;
+      if (position >= 0) begin
+        count_of_position[chain][position / 2] = history_count[h][chain];
+        epoch_of_position[chain][position / 2] = epoch;
+        if (chain == 0) begin
+          position_of_count[history_count[h][0] / 2] = position;
+          epoch_of_count[history_count[h][0] / 2] = epoch;
+        end
+      end
+    end
+  endtask
+
+  // The latest arming holds for chain zero from its index est_index on. Every other chain takes it from
+  // its own index of the same ADC sample, so that one rotation applies to one sample on all chains.
+  task automatic align_arming();
+    int j;
+    int count;
+    int position;
+    int offset;
+    string text;
+    j = (arm_total[0] - 1) % MAX_ARMINGS;
+    count = arm_position[0][j];
+    if (count < 0 || epoch_of_count[count / 2] != epoch) begin
+      fail($sformatf("arming index %0d lies before the first pair of chain 0 after the reset", est_index));
+      return;
+    end
+    position = position_of_count[count / 2];
+    text = "";
+    for (int chain = 1; chain < 4; chain++) begin
+      if (epoch_of_position[chain][position / 2] != epoch) begin
+        fail($sformatf("chain %0d never took the pair of stream position %0d at which chain 0 is armed", chain, position));
+        continue;
+      end
+      arm_position[chain][j] = count_of_position[chain][position / 2];
+      offset = (arm_position[chain][j] - count) / 2;
+      if (offset >= -1 && offset <= 1)
+        offsets_seen[chain][offset + 1] = 1'b1;
+      text = {text, $sformatf(" %0d", offset)};
+    end
+    $display("arming at stream position %0d: sample index of chains 1 to 3 less chain 0's, in pairs:%s", position, text);
+  endtask
+
+  // CEF sample 640 of every armed packet leaves each chain rotated by chain zero's rotation of that sample
+  task automatic check_rotation_640(input int k);
+    int c;
+    int h;
+    int position;
+    int sample;
+    int phase;
+    int offset;
+    int count0;
+    real angle;
+    real xi;
+    real xq;
+    real yi;
+    real yq;
+    string text;
+    c = k - LATENCY;
+    if (c < history_start)
+      return;
+    h = c % HISTORY;
+    for (int p = 0; p < packet_count; p++) begin
+      if (packet_stf_last[p] < 0 || packet_estimate_edge[p] < 0 || !history_accepted[h])
+        continue;
+      sample = packet_stf_last[p] + 641;
+      for (int chain = 0; chain < 4; chain++) begin
+        position = chain_drive ? chain_history_position[h][chain] : history_position[h];
+        if (!history_valid[h][chain] || out_valid[chain] !== 1'b1 || position < 0
+            || !(position == sample || position + 1 == sample))
+          continue;
+        offset = sample - position;
+        count0 = history_count[h][chain] + offset;
+        if (chain_drive) begin
+          if (epoch_of_position[0][sample / 2] != history_epoch[h]) begin
+            fail($sformatf("packet %0d: chain 0 never took CEF sample 640", p));
+            continue;
+          end
+          count0 = count_of_position[0][sample / 2] + offset;
+        end
+        phase = rotation(0, history_epoch[h], count0);
+        if (rotation(chain, history_epoch[h], history_count[h][chain] + offset) != phase)
+          fail($sformatf("packet %0d: the testbench's armings of chain %0d and chain 0 differ at CEF sample 640", p, chain));
+        xi = real'(sign12(history_i[h][chain][12 * offset +: 12]));
+        xq = real'(sign12(history_q[h][chain][12 * offset +: 12]));
+        yi = real'(sign12(out_i[chain][12 * offset +: 12]));
+        yq = real'(sign12(out_q[chain][12 * offset +: 12]));
+        angle = ($atan2(xq, xi) - $atan2(yq, yi)) * 180.0 / PI;
+        while (angle > 180.0)
+          angle -= 360.0;
+        while (angle <= -180.0)
+          angle += 360.0;
+        rotation_640_seen[p][chain] = 1'b1;
+        rotation_640_angle[p][chain] = angle;
+        rotation_640_phase[p] = phase;
+        if (phase < 0) begin
+          fail($sformatf("packet %0d: chain %0d's CEF sample 640 left before any arming", p, chain));
+          continue;
+        end
+        check_sample(chain, history_count[h][chain] + offset, phase, history_i[h][chain][12 * offset +: 12],
+                     history_q[h][chain][12 * offset +: 12], out_i[chain][12 * offset +: 12],
+                     out_q[chain][12 * offset +: 12]);
+      end
+      if (rotation_640_seen[p][0] && rotation_640_seen[p][1] && rotation_640_seen[p][2] && rotation_640_seen[p][3]
+          && rotation_640_phase[p] >= 0) begin
+        text = "";
+        for (int j = 0; j < 4; j++)
+          text = {text, $sformatf(" %.2f", rotation_640_angle[p][j])};
+        $display("packet %0d: CEF sample 640 rotated by %.2f degrees on every chain, measured on chains 0 to 3 at%s",
+                 p, real'(rotation_640_phase[p]) * 360.0 / real'(TURN), text);
+        rotation_640_phase[p] = -1;
+      end
+    end
+  endtask
+
+  // every armed packet's CEF sample 640 seen on all four chains
+  task automatic finish_rotation_640();
+    for (int p = 0; p < packet_count; p++)
+      if (packet_expect_estimate[p] && packet_estimate_edge[p] >= 0)
+        for (int chain = 0; chain < 4; chain++)
+          if (!rotation_640_seen[p][chain])
+            fail($sformatf("packet %0d: CEF sample 640 of chain %0d never checked at the outputs", p, chain));
+  endtask
+
+  task automatic start_chain_drive(input bit own_pattern);
+    chain_drive = 1'b1;
+    chain_own_pattern = own_pattern;
+    for (int chain = 0; chain < 4; chain++) begin
+      chain_delay[chain] = own_pattern ? 1 : 0;
+      chain_next_delay[chain] = -1;
+      chain_held[chain] = 1'b0;
+      queue_head[chain] = 0;
+      queue_tail[chain] = 0;
+      chain_driven[chain] = -1;
+      release_phase[chain] = -1;
+      for (int j = 0; j < 3; j++)
+        offsets_seen[chain][j] = 1'b0;
+      for (int j = 0; j < MAX_SAMPLES / 2; j++)
+        epoch_of_position[chain][j] = -1;
+    end
+    for (int j = 0; j < MAX_SAMPLES / 2; j++)
+      epoch_of_count[j] = -1;
+  endtask
+
+  // fade: chain 3 sees packet 1 as noise alone, and the noise after it is as loud as a packet. The run stops
+  // before packet 2, so that the store holds packet 1's responses of all four chains.
+  task automatic scenario_fade();
+    rotation_640_check = 1'b1;
+    feed_limit = packet_stf_last[2] + 1 - 2176 - 600;
+  endtask
+
+  // Chain 1's valid bit is low from packet 2's CEF on for 2,300 cycles. The capture began about nine cycles
+  // before the coarse load (section Coarse loop) and must end 2,048 cycles after it began.
+  localparam int HELD_CYCLES = 2300;
+
+  task automatic scenario_capture_timeout();
+    int load;
+    int start;
+    rotation_640_check = 1'b1;
+    start_chain_drive(1'b0);
+    packet_expect_estimate[2] = 1'b0;
+    timeout_low_until = 0;
+
+    wait_position(packet_stf_last[2] + 1);
+    chain_held[1] = 1'b1;
+    start = edge_count;
+    drop_edge = edge_count + 1;
+    $display("chain 1 valid low from capture %0d", edge_count + 1);
+    wait_coarse(2);
+    load = packet_coarse_edge[2];
+    while (edge_count < load + 2020)
+      @(posedge clk);
+    if (status_busy !== 1'b1 || status_timeout !== 1'b0)
+      fail($sformatf("packet 2: busy %b, timeout %b 2,020 cycles after the coarse load, expected still capturing",
+                     status_busy, status_timeout));
+    while (edge_count < load + 2048)
+      @(posedge clk);
+    if (status_busy !== 1'b0)
+      fail("packet 2: the sequencer is not idle 2,048 cycles after the capture began");
+    while (edge_count < load + 2052)
+      @(posedge clk);
+    if (status_timeout !== 1'b1)
+      fail("packet 2: status_timeout not set 2,048 cycles after the capture began");
+    $display("packet 2: capture timed out, busy %b and timeout %b at %0d cycles after the coarse load",
+             status_busy, status_timeout, edge_count - load);
+    while (edge_count < start + HELD_CYCLES)
+      @(posedge clk);
+    chain_held[1] = 1'b0;
+    $display("chain 1 valid again from capture %0d", edge_count + 1);
+
+    // timeout and capture timeout set, cleared by writing 1, and no status set again before packet 3
+    ring_expect_masked(12'h002, 32'h0000_000A, 32'h0000_000A);
+    ring_expect(1'b1, 12'h002, 32'h0000_000B, DONE, 1'b0, '0);
+    repeat (30) @(posedge ring_clk);
+    ring_expect_masked(12'h002, 32'h0000_000F, 32'h0000_0000);
+    if (packet_estimate_edge[2] >= 0)
+      fail("packet 2 was armed");
+  endtask
+
+  // Valid patterns one cycle apart: chain 1 lags chain zero by one cycle, chain 2 leads it by one, and
+  // chain 3 leads at first, is level with chain zero after packet 1 and lags after packet 2. The lag of
+  // a chain grows at a gap of chain zero, where the chain's gap lasts two cycles. Main resets before
+  // packets 1, 2 and 4 end at three phases of the pattern. Chain 1 lags by two cycles in part of packet
+  // 3's STF.
+  task automatic scenario_valid_skew();
+    rotation_640_check = 1'b1;
+    start_chain_drive(1'b1);
+    chain_delay[1] = 2;
+    chain_delay[2] = 0;
+    chain_delay[3] = 0;
+    for (int j = 0; j < 3; j++) begin
+      reset_from[j] = packet_stf_last[j == 2 ? 4 : j + 1] + 1 - 2176 - 600;
+      reset_length[j] = 2000;
+      release_phase[j] = j;
+    end
+    reset_plans = 3;
+    skew_chain = 1;
+    skew_from = packet_stf_last[3] + 1 - 2176 + 256;
+    skew_to = skew_from + 768;
+    packet_expect_invalid[3] = 1'b1;
+
+    wait_estimate(1);
+    chain_next_delay[3] = 1;
+    wait_estimate(2);
+    chain_next_delay[3] = 2;
+    wait_estimate(3);
+    while (!(main_reset_active && plan_index == 2 && main_reset_cycles >= 8))
+      @(posedge clk);
+    drop_edge = -1;
+  endtask
+
+  // Packet 0's payload of 27,000 samples holds the preambles of packets 1 and 2 of other stations, and
+  // packet 3 follows after a gap. With the hold limit at its reset value packets 1 and 2 start nothing,
+  // with a limit of 1 (8,192 valid pairs) packet 2 comes after the limit and is taken, and with 0 both are
+  // taken. Packets 1 and 2 arrive at about 0 dB below packet 0's payload, outside the conditions for which
+  // the interface states the accuracy of the estimates, so only their start, arming index and start
+  // phase are held to it.
+  int  hold_eof_cycles = 0;
+  int  hold_busy_errors = 0;
+  int  hold_limit_edge = -1;
+
+  task automatic monitor_hold(input int arm, input int until_position, input bit count_limit);
+    int pairs;
+    pairs = 0;
+    while (stream_position < until_position && !run_done) begin
+      @(posedge clk);
+      if (|dut.coarse_eof)
+        hold_eof_cycles++;
+      if (edge_count >= arm + 8 && status_busy !== 1'b0 && hold_busy_errors == 0) begin
+        hold_busy_errors++;
+        fail($sformatf("the sequencer left idle during the payload hold, at stream position %0d", stream_position));
+      end
+      if (count_limit && edge_count > arm + 1 && history_valid[(edge_count - 2) % HISTORY][0]) begin
+        pairs++;
+        if (pairs == 8192)
+          hold_limit_edge = edge_count;
+      end
+    end
+  endtask
+
+  task automatic scenario_payload_hold(input int limit);
+    int payload_end;
+    int arm;
+    int eof_cycles;
+    int sent;
+    int replied;
+    int outcome;
+    int reads_before;
+    int reads_after;
+    int ignored;
+    int expected_armings;
+    int poll_first [64];
+    int poll_last [64];
+    bit poll_hold [64];
+    int polls;
+    logic [31:0] data;
+    rotation_640_check = 1'b1;
+    payload_end = packet_stf_last[3] + 1 - 2176 - 300;
+    for (int p = 1; p <= 2; p++) begin
+      packet_expect_coarse[p] = limit == 0 || (limit == 1 && p == 2);
+      packet_expect_estimate[p] = packet_expect_coarse[p];
+      packet_coarse_tolerance[p] = TURN / 2;
+      packet_step_tolerance[p] = TURN / 2;
+      packet_timing_tolerance[p] = 1 << 15;
+    end
+    expected_armings = limit == 0 ? 4 : (limit == 1 ? 3 : 2);
+
+    if (limit != 255) begin
+      ring_expect(1'b1, 12'h001, {8'h00, 8'(limit), 16'h4001}, DONE, 1'b0, '0);
+      if (packet_last_edge[0] >= 0 || status_busy !== 1'b0)
+        fail("CONTROL written after packet 0 began");
+    end
+    wait_estimate(0);
+    arm = packet_estimate_edge[0];
+    if (limit == 0) begin
+      ring_expect_masked(12'h002, 32'h0000_0004, 32'h0000_0000);
+    end else begin
+      fork
+        monitor_hold(arm, limit == 1 ? packet_stf_last[2] + 1 - 2176 : payload_end, limit == 1);
+      join_none
+      ring_expect(1'b1, 12'h003, 32'h0000_0000, DONE, 1'b0, '0);
+
+      // packet 1's end of field has passed: payload hold, idle, and the ignored count
+      wait_position(packet_stf_last[1] + 1200);
+      ring_expect_masked(12'h002, 32'h0000_0074, 32'h0000_0004);
+      eof_cycles = hold_eof_cycles;
+      ring_read(12'h003, data);
+      ignored = int'(data);
+      $display("IGNORED %0d after %0d cycles with an end-of-field flag during the payload hold", ignored, eof_cycles);
+      if (eof_cycles > 0 && (ignored < 1 || ignored > eof_cycles))
+        fail($sformatf("IGNORED %0d after %0d cycles with an end of field during the payload hold", ignored, eof_cycles));
+      if (eof_cycles == 0 && ignored != 0)
+        fail($sformatf("IGNORED %0d without an end of field", ignored));
+    end
+
+    // STATUS[2] polled around the end of the limit
+    if (limit == 1) begin
+      polls = 0;
+      while (edge_count < arm + 8192 * 481 / 440 - 1500)
+        @(posedge clk);
+      while (edge_count < arm + 8192 * 481 / 440 + 1500 && polls < 64) begin
+        sent = edge_count;
+        ring_access(1'b0, 12'h002, '0, outcome, data);
+        replied = edge_count;
+        if (outcome != DONE) begin
+          fail($sformatf("STATUS read: %s", outcome_name(outcome)));
+          continue;
+        end
+        poll_first[polls] = sent;
+        poll_last[polls] = replied;
+        poll_hold[polls] = data[2];
+        polls++;
+      end
+      while (hold_limit_edge < 0 && !run_done)
+        @(posedge clk);
+      reads_before = 0;
+      reads_after = 0;
+      for (int j = 0; j < polls; j++) begin
+        if (poll_last[j] < hold_limit_edge - 16) begin
+          reads_before++;
+          if (!poll_hold[j])
+            fail($sformatf("STATUS[2] low at cycles %0d to %0d, before the limit passed at %0d", poll_first[j],
+                           poll_last[j], hold_limit_edge));
+        end
+        if (poll_first[j] > hold_limit_edge + 16) begin
+          reads_after++;
+          if (poll_hold[j])
+            fail($sformatf("STATUS[2] high at cycles %0d to %0d, after the limit passed at %0d", poll_first[j],
+                           poll_last[j], hold_limit_edge));
+        end
+      end
+      $display("8,192 valid pairs after the arming at cycle %0d; %0d STATUS reads before and %0d after", hold_limit_edge,
+               reads_before, reads_after);
+      if (reads_before == 0 || reads_after == 0)
+        fail("STATUS not read on both sides of the limit");
+    end
+
+    // packet 3 after the payload, and no hold after it, since it ends before its arming
+    wait_estimate(3);
+    wait_position(packet_stf_last[3] + 1 + 1152 + 700);
+    ring_expect_masked(12'h002, 32'h0000_0004, 32'h0000_0000);
+    $display("%0d estimates armed, expected %0d", estimates_seen, expected_armings);
+    if (estimates_seen != expected_armings)
+      fail($sformatf("%0d estimates armed, expected %0d", estimates_seen, expected_armings));
+  endtask
+
+  // end of the runs above
+  task automatic finish_scenario();
+    if (rotation_640_check)
+      finish_rotation_640();
+    if (test_name == "valid_skew") begin
+      $display("sample index offsets seen at the armings: chain 1 %b%b%b, chain 2 %b%b%b, chain 3 %b%b%b (-1, 0, +1)",
+               offsets_seen[1][0], offsets_seen[1][1], offsets_seen[1][2], offsets_seen[2][0], offsets_seen[2][1],
+               offsets_seen[2][2], offsets_seen[3][0], offsets_seen[3][1], offsets_seen[3][2]);
+      if (!offsets_seen[1][1] || !offsets_seen[1][2] || !offsets_seen[2][0] || !offsets_seen[2][1])
+        fail("the resets did not give chain 1 both offsets 0 and +1 and chain 2 both -1 and 0");
+    end
+  endtask
+
   // watchdog
   int watchdog_cycles = 90000;
 
@@ -1727,6 +2252,9 @@ module prutah_sync_tb;
       "workload", "reset_ring", "mismatch", "rate_1ghz", "ring": case_name = "traffic";
       "reset_main": case_name = "spaced";
       "offset_max", "false_detect", "timeout", "previous_step": case_name = test_name;
+      "fade", "capture_timeout": case_name = "fade";
+      "valid_skew": case_name = "skew";
+      "payload_hold", "payload_hold_limit", "payload_hold_off": case_name = "payload_hold";
       default: case_name = "";
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -1747,6 +2275,12 @@ module prutah_sync_tb;
       "mismatch": scenario_mismatch();
       "timeout": scenario_timeout();
       "rate_1ghz": scenario_rate_1ghz();
+      "fade": scenario_fade();
+      "capture_timeout": scenario_capture_timeout();
+      "valid_skew": scenario_valid_skew();
+      "payload_hold": scenario_payload_hold(255);
+      "payload_hold_limit": scenario_payload_hold(1);
+      "payload_hold_off": scenario_payload_hold(0);
       default: ;
     endcase
 
@@ -1765,6 +2299,7 @@ module prutah_sync_tb;
     end
     if (sample_checks == 0)
       fail("no derotated sample checked");
+    finish_scenario();
 
     $display("checked %0d derotated samples (%0d clamped), %0d unrotated samples, %0d ring cycles, %0d estimates",
              sample_checks, clamped_checks, exact_checks, ring_checks, estimates_seen);
