@@ -69,7 +69,13 @@
       "+test=mismatch",
       "+test=rate_1ghz",
       "+test=ring",
-      "+test=previous_step"
+      "+test=previous_step",
+      "+test=fade",
+      "+test=capture_timeout",
+      "+test=valid_skew",
+      "+test=payload_hold",
+      "+test=payload_hold_limit",
+      "+test=payload_hold_off"
     ]
   },
   "spec": "doc/spec.rst",
