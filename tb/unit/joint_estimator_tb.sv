@@ -682,7 +682,8 @@ module joint_estimator_tb;
     repeat (6) @(negedge clk);
     check(est_coarse_valid == 1'b0 && est_valid == 1'b0 && est_invalid == 1'b0, "no strobe in reset");
     check(!$isunknown({coarse_load, resp_ack, derot_load, cfg_enable, cfg_threshold, est_coarse_valid, est_valid,
-                       est_invalid, busy, state, event_timeout, event_ignored, event_packet, store_done, store_retry}),
+                       est_invalid, busy, state, hold, event_timeout, event_capture_timeout, event_ignored, event_packet,
+                       store_done, store_retry}),
           "no control output unknown in reset");
     reset_n = 1'b1;
     idle_cycles(3);
