@@ -468,8 +468,12 @@ Where requests meet
    * - a chain that never streams H2
      - the capture ends 2,048 cycles after it began, with the timeout and
        capture timeout status set, and no estimate is armed
-   * - valid patterns of the chains one cycle apart
+   * - valid patterns of the chains one cycle apart, the lag changing by one
+       cycle at any pair
      - one estimate, valid, with the four output derotators armed on the same
        ADC sample
+   * - a chain whose valid bit stays low while the others run
+     - ``mismatch`` set and the packet's estimate invalid or its capture timed
+       out; the chain is aligned again at the next gap of chain zero
    * - end of field from two chains on one cycle, or one cycle apart
      - one packet; both coarse products are summed

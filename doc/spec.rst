@@ -133,10 +133,19 @@ keeps the CEF start in chain zero's indices and gives each chain its CEF start
 and arming index in its own, so that the four FFT windows and the four output
 derotators start on the same ADC sample.
 
-A skew beyond one cycle sets the sticky ``mismatch`` status and marks the
-current packet's estimate invalid. It is seen as a gap of one chain without a
-gap of the other within one cycle, or as a difference of counts that moves more
-than one pair from the measured offset.
+While the lag stays within one cycle the measured offset never changes, even
+when the lag changes. The first offset is measured at the first gap of chain
+zero after the gaps that the reset forces. A skew beyond one cycle sets the
+sticky ``mismatch`` status and marks the current packet's estimate invalid. It
+is seen at a gap of chain zero as an offset that differs from the last one, as
+the second gap in a row of chain zero without a gap of the other chain within
+one cycle, or in any cycle as a difference of counts more than one pair from
+the offset. A lag that changes by one cycle moves one gap of the other chain
+and is not a skew. A chain that loses pairs sets ``mismatch`` and is aligned
+again at the next gap of chain zero, so the next packet is estimated normally.
+With chain zero's valid bit high in every cycle the offset is never measured
+again, and a chain that loses pairs then keeps ``mismatch`` set until
+``rst_n``.
 
 .. list-table:: Preamble fields
    :header-rows: 1

@@ -18,7 +18,7 @@ module joint_estimator
   input  logic [3:0][5:0]  resp_address,
   input  logic [3:0][63:0] resp_data,
   input  logic             mismatch,
-  input  logic [3:1][1:0]  chain_offset,
+  input  logic [3:1][14:0] chain_offset,
   input  logic             sample_valid,
   input  logic [17:0]      energy,
   input  logic             control_enable,
@@ -294,7 +294,7 @@ module joint_estimator
 
   always_ff @(posedge clk) begin
     if (derot_load) begin
-      hold_count <= {cfg_hold, 13'h1fff};
+      hold_count <= {cfg_hold, 13'h0} - 21'd1;
     end else if (hold && sample_valid) begin
       hold_count <= hold_count - 21'd1;
     end
@@ -313,12 +313,12 @@ module joint_estimator
   // The start index is kept in chain zero's sample indices, and each chain gets it back in its own
   // with the offset that stood when the field ended.
   logic [15:0]      first_index;
-  logic [1:0]       first_offset;
+  logic [14:0]      first_offset;
   logic [15:0]      packet_cef_start;
-  logic [3:1][1:0]  packet_offset;
-  logic [3:0][1:0]  offsets;
+  logic [3:1][14:0] packet_offset;
+  logic [3:0][14:0] offsets;
 
-  assign offsets = {chain_offset, 2'b00};
+  assign offsets = {chain_offset, 15'd0};
 
   always_comb begin
     first_index = index_in[3];
@@ -333,7 +333,7 @@ module joint_estimator
 
   always_ff @(posedge clk) begin
     if (coarse_start) begin
-      packet_cef_start <= first_index + 16'd1 - {{13{first_offset[1]}}, first_offset, 1'b0};
+      packet_cef_start <= first_index + 16'd1 - {first_offset, 1'b0};
       packet_offset <= chain_offset;
     end
   end
@@ -416,7 +416,7 @@ module joint_estimator
       coarse_step <= {{6{coarse_rounded[20]}}, coarse_rounded[20:7]};
       cef_start[0] <= packet_cef_start;
       for (int chain = 1; chain < 4; chain++) begin
-        cef_start[chain] <= packet_cef_start + {{13{packet_offset[chain][1]}}, packet_offset[chain], 1'b0};
+        cef_start[chain] <= packet_cef_start + {packet_offset[chain], 1'b0};
       end
     end
   end
@@ -944,7 +944,7 @@ module joint_estimator
       derot_phase <= reference_phase - phase_offset;
       derot_index[0] <= arming_index;
       for (int chain = 1; chain < 4; chain++) begin
-        derot_index[chain] <= arming_index + {{13{packet_offset[chain][1]}}, packet_offset[chain], 1'b0};
+        derot_index[chain] <= arming_index + {packet_offset[chain], 1'b0};
       end
     end
   end

@@ -110,7 +110,7 @@ module prutah_sync
   logic [3:0][23:0] east_i;
   logic [3:0][23:0] east_q;
   logic             mismatch;
-  logic [3:1][1:0]  chain_offset;
+  logic [3:1][14:0] chain_offset;
 
   assign west_valid = {in3_valid, in2_valid, in1_valid, in0_valid};
   assign west_i = {in3_i, in2_i, in1_i, in0_i};

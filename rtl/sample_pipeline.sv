@@ -17,7 +17,7 @@ module sample_pipeline (
   output logic [3:0][23:0] east_i,
   output logic [3:0][23:0] east_q,
 
-  output logic [3:1][1:0]  chain_offset,
+  output logic [3:1][14:0] chain_offset,
   output logic             mismatch
 );
 
@@ -47,39 +47,53 @@ module sample_pipeline (
   logic [3:0] entered;
   logic [3:0] entered_last;
   logic [3:0] entered_older;
+  logic [3:0] started;
 
   always_ff @(posedge clk) begin
     if (!reset_late_n) begin
       entered <= '0;
       entered_last <= '0;
       entered_older <= '0;
+      started <= '0;
     end else begin
       entered <= chain_in_valid;
       entered_last <= entered;
       entered_older <= entered_last;
+      started <= {started[2:0], 1'b1};
     end
   end
 
   // chain alignment against chain zero
   // A chain's valid pattern may lag or lead chain zero's by one cycle. Its offset is the difference
-  // of the two sample indices of one ADC sample, in pairs. At a gap of chain zero every pair that
-  // chain zero has had is also in the other chain, so the difference of the counts is the offset,
-  // plus one when the other chain leads and has already taken the next pair. It leads when its own
-  // gap came one cycle earlier.
-  logic [3:1][3:0] difference;
-  logic [3:1]      measured;
-  logic [3:1]      unpaired;
-  logic [3:1]      drifted;
+  // of the two sample indices of one ADC sample, in pairs, modulo the index range. At a gap of chain
+  // zero every pair that chain zero has had is also in the other chain, so the difference of the
+  // counts is the offset, plus one when the other chain leads and has already taken the next pair. It
+  // leads when its own gap came one cycle earlier. A chain that loses pairs is realigned at the next
+  // gap of chain zero.
+  logic [3:1][14:0] difference;
+  logic [3:1]       measured;
+  logic [3:1]       moved;
+  logic [3:1][1:0]  unpaired_count;
+  logic [3:1]       unpaired;
+  logic [3:1]       drifted;
 
   always_ff @(posedge clk) begin
     for (int chain = 1; chain < 4; chain++) begin
       if (!reset_late_n) begin
         difference[chain] <= '0;
-      end else if (entered[chain] && !entered[0] && difference[chain] != 4'b0111) begin
-        difference[chain] <= difference[chain] + 4'd1;
-      end else if (!entered[chain] && entered[0] && difference[chain] != 4'b1000) begin
-        difference[chain] <= difference[chain] - 4'd1;
+      end else if (entered[chain] && !entered[0]) begin
+        difference[chain] <= difference[chain] + 15'd1;
+      end else if (!entered[chain] && entered[0]) begin
+        difference[chain] <= difference[chain] - 15'd1;
       end
+    end
+  end
+
+  logic [3:1][14:0] measurement;
+
+  always_comb begin
+    for (int chain = 1; chain < 4; chain++) begin
+      measurement[chain] = difference[chain] - 15'(!entered_older[chain] && entered_last[chain]);
     end
   end
 
@@ -88,21 +102,33 @@ module sample_pipeline (
       if (!reset_late_n) begin
         chain_offset[chain] <= '0;
         measured[chain] <= 1'b0;
-      end else if (!entered_last[0]) begin
-        chain_offset[chain] <= 2'(difference[chain] - 4'(!entered_older[chain] && entered_last[chain]));
+      end else if (!entered_last[0] && started[3]) begin
+        chain_offset[chain] <= measurement[chain];
         measured[chain] <= 1'b1;
       end
     end
   end
 
-  // A gap of one chain without a gap of the other within one cycle, or counts that move more than one
-  // pair from the offset, are a skew beyond the one cycle that the chains may have.
+  // The gaps that the reset forces, up to the first pair that the input stages pass after it, tell
+  // nothing, so the first offset is measured at the first gap of chain zero after them. Within one cycle of lag the offset never changes. A change of lag moves one gap of a chain by a
+  // cycle, so that one gap of chain zero can find no gap of the other chain within a cycle. An offset
+  // that moves, two such gaps in a row, or counts that move more than one pair from the offset are a
+  // skew beyond the one cycle that the chains may have.
   always_comb begin
     for (int chain = 1; chain < 4; chain++) begin
-      unpaired[chain] = (!entered_last[0] && entered_older[chain] && entered_last[chain] && entered[chain])
-                     || (!entered_last[chain] && entered_older[0] && entered_last[0] && entered[0]);
-      drifted[chain] = measured[chain]
-                    && (difference[chain] - {{2{chain_offset[chain][1]}}, chain_offset[chain]} + 4'd1) > 4'd2;
+      moved[chain] = measured[chain] && !entered_last[0] && measurement[chain] != chain_offset[chain];
+      unpaired[chain] = started[3] && !entered_last[0] && entered_older[chain] && entered_last[chain] && entered[chain];
+      drifted[chain] = measured[chain] && (difference[chain] - chain_offset[chain] + 15'd1) > 15'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int chain = 1; chain < 4; chain++) begin
+      if (!reset_late_n) begin
+        unpaired_count[chain] <= '0;
+      end else if (!entered_last[0] && started[3]) begin
+        unpaired_count[chain] <= unpaired[chain] ? unpaired_count[chain] + {1'b0, unpaired_count[chain] != 2'd2} : 2'd0;
+      end
     end
   end
 
@@ -110,7 +136,12 @@ module sample_pipeline (
     if (!reset_late_n) begin
       mismatch <= 1'b0;
     end else begin
-      mismatch <= |(unpaired | drifted);
+      mismatch <= |(drifted | moved);
+      for (int chain = 1; chain < 4; chain++) begin
+        if (unpaired[chain] && unpaired_count[chain] != 2'd0) begin
+          mismatch <= 1'b1;
+        end
+      end
     end
   end
 
