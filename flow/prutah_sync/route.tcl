@@ -26,6 +26,19 @@ global_route_without_overflow $results/reports/route_congestion.rpt
 detailed_route -output_drc $results/reports/route_drc.rpt -bottom_routing_layer $min_routing_layer \
   -top_routing_layer $max_routing_layer -verbose 1
 
+# The router stops once its count no longer falls. In the first top route after the payload hold was
+# added it left 54 violations beside the pins of SRAM 2, and a further call goes on from its wires.
+set route_calls 1
+while {[detailed_route_num_drvs] > 0 && $route_calls < 3} {
+  puts "route: [detailed_route_num_drvs] violations left, routing again from these wires"
+  detailed_route -output_drc $results/reports/route_drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -verbose 1
+  incr route_calls
+}
+if {[detailed_route_num_drvs] > 0} {
+  error "route: [detailed_route_num_drvs] violations left after $route_calls calls of the router"
+}
+
 # ASAP7's technology LEF has no antenna rules, so this finds nothing there; it stays for a kit that has them
 set antenna_violations [check_antennas -report_file $results/reports/route_antenna.rpt]
 if {$antenna_violations > 0} {
