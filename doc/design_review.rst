@@ -139,3 +139,56 @@ are named by their ``+test`` argument.
        settings alone move the count by half. The planned size is held by the
        project's own cell count and ``ANALYSIS_WIDTH``.
      - cell counts in the runs table
+
+A second review of the plan, made later against the requirements and the plan
+alone, worked four more cases through it. Each was then run on the design as it
+stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - A chain in a deep fade never flags the end of the STF. Had each chain
+       started its FFT windows from its own flag, it would never stream H1
+       and H2, and a capture without a timeout would wait for them until
+       ``rst_n``.
+     - serious
+     - Already handled for the windows, which every chain starts from one CEF
+       start taken from the first flag. A capture without H2 from every chain
+       now ends after 2,048 cycles with a status bit.
+     - bench runs ``fade`` and ``capture_timeout``
+   * - R19
+     - Each chain crosses from the ADC clock in a front end of its own, so its
+       valid pattern can be a cycle off chain zero's. The plan marked that as a
+       mismatch on every packet, and the chains' sample indices of one ADC
+       sample could differ by a pair.
+     - serious
+     - The top measures each chain's index offset from the valid bits and
+       gives each chain its CEF start and arming index in its own indices. A
+       skew within one cycle is no longer a mismatch.
+     - bench run ``valid_skew``, the ``mismatch`` run for a skew beyond one
+       cycle
+   * - R20
+     - A preamble inside the payload of the packet just armed was taken, and
+       its estimate rotated the rest of that payload.
+     - serious
+     - After each arming, detection stays off until the input energy falls
+       back toward the background, or a limit in ``CONTROL`` passes.
+     - bench runs ``payload_hold``, ``payload_hold_limit`` and
+       ``payload_hold_off``
+   * - R21
+     - ``rst_n`` alone while a ring write's acknowledge is high, before the
+       ring side has seen it, could replay the write after the reset or leave
+       the node answering retry for ever.
+     - serious
+     - Already handled. The main side takes no request until it has seen the
+       request line low after its reset, and the ring side withdraws its
+       request when the main side is not ready. The interface document now
+       also gives the earlier withdrawal on an acknowledge already seen.
+     - register ring unit bench, reset runs a1 to a10, b1 to b7, c1 to c3
