@@ -129,7 +129,7 @@ place-prutah_sync: $(PRUTAH_SYNC)/place.odb $(PRUTAH_SYNC_IMAGE)
 cts-prutah_sync: $(PRUTAH_SYNC)/cts.odb
 grt-prutah_sync: $(PRUTAH_SYNC)/grt.odb
 route-prutah_sync: $(PRUTAH_SYNC)/route.odb
-final-prutah_sync: $(PRUTAH_SYNC)/final.odb $(PRUTAH_SYNC)/final.gds $(PRUTAH_SYNC_ROUTED_IMAGE)
+final-prutah_sync: $(PRUTAH_SYNC)/final.odb $(PRUTAH_SYNC)/final.gds $(PRUTAH_SYNC_ROUTED_IMAGE) $(PARTITION_VIEW_FILES)
 
 .PHONY: synth-prutah_sync floorplan-prutah_sync place-prutah_sync cts-prutah_sync grt-prutah_sync route-prutah_sync \
   final-prutah_sync partition-views-prutah_sync
