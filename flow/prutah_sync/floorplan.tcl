@@ -28,14 +28,15 @@ proc snap_down {value step} { return [expr {floor($value / $step + 1e-9) * $step
 
 # outline
 # The block is two partitions wide with the west, middle and east channels between and beside them.
-# The partitions stand on the M5 track grid, which sets the channels to whole pitches of 48 nm at
-# least as wide as planned. The spine takes the height that makes the block 1.5 times as wide as
-# tall, in whole rows.
+# The partitions stand on the M5 track grid, which sets the west channel to whole pitches of 48 nm at
+# least as wide as planned, and the middle channel to whole pitches no wider than planned, since a
+# plain channel may be 10 um wide at most. The spine takes the height that makes the block 1.5 times
+# as wide as tall, in whole rows.
 set partition [$db findMaster $partition_master]
 set partition_width [microns [$partition getWidth]]
 set partition_height [microns [$partition getHeight]]
 set west_x [snap_up $west_channel 0.048]
-set east_x [snap_up [expr {$west_x + $partition_width + $middle_channel}] 0.048]
+set east_x [snap_down [expr {$west_x + $partition_width + $middle_channel}] 0.048]
 set die_width [expr {$east_x + $partition_width + $east_channel}]
 set spine_rows [expr {round(($die_width / $aspect_ratio - 2 * $partition_height) / $row_height)}]
 set spine [expr {$spine_rows * $row_height}]
