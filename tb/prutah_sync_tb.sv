@@ -18,6 +18,7 @@ module prutah_sync_tb;
   localparam int DEROTATOR_INPUT = LATENCY - 3 - 1 - 6;
   localparam int R2_MARGIN = 200;
   localparam int COARSE_LOOP_LIMIT = 30;
+  localparam int MISMATCH_PIPELINE = 8;
   localparam int RING_FORWARD = 6;
   localparam int RING_GAP = 6;
   localparam int INITIAL_RESET = 40;
@@ -202,9 +203,9 @@ module prutah_sync_tb;
   int  packet_cef_edge [MAX_PACKETS];
   int  packet_cef_index [MAX_PACKETS];
   int  packet_phase_640 [MAX_PACKETS];
+  int  packet_chain_phase_640 [MAX_PACKETS][4];
   int  packet_coarse_edge [MAX_PACKETS];
   int  packet_estimate_edge [MAX_PACKETS];
-  bit  packet_busy_dropped [MAX_PACKETS];
   int  lone_peak_edge [MAX_PACKETS];
   bit  lone_window_checked [MAX_PACKETS];
 
@@ -218,7 +219,6 @@ module prutah_sync_tb;
   real reset_release_low [4];
   real reset_release_high [4];
   int  reset_plans = 0;
-  int  drop_position = -1;
   int  timeout_low_until = -1;
   int  feed_limit = 0;
   int  tail_cycles = 1700;
@@ -248,7 +248,9 @@ module prutah_sync_tb;
   int  release_tags [4][6];
   int  force_valid_edge = -1;
   int  drop_edge = -1;
-  bit  chain2_lagging = 1'b0;
+  int  gaps_since_drop = 0;
+  int  gaps_drop_edge = -1;
+  int  mismatch_deadline = -1;
 
   // history of captures, indexed by edge modulo HISTORY
   bit  history_accepted [HISTORY];
@@ -273,7 +275,7 @@ module prutah_sync_tb;
   int  arm_epoch [4][MAX_ARMINGS];
 
   // coarse derotator of chain zero
-  int  coarse_accumulator = 0;
+  int  coarse_accumulator [4];
   int  coarse_step = 0;
 
   // measurements
@@ -297,6 +299,7 @@ module prutah_sync_tb;
   bit  previous_coarse_valid = 1'b0;
   bit  previous_valid = 1'b0;
   bit  previous_timeout = 1'b0;
+  bit  previous_mismatch = 1'b0;
   bit  previous_busy = 1'b0;
   int  busy_rise_edge = -1;
   int  window_record = -1;
@@ -630,11 +633,34 @@ module prutah_sync_tb;
 
   task automatic check_status(input int k);
     if (status_mismatch && drop_edge < 0)
-      fail("status_mismatch set with equal valid bits");
+      fail("status_mismatch set while every chain is within one cycle of chain zero");
     if (drop_edge >= 0 && k <= drop_edge && status_mismatch)
       fail("status_mismatch set before the valid bits differed");
-    if (drop_edge >= 0 && k == drop_edge + 20 && !status_mismatch)
-      fail("status_mismatch not set 20 cycles after the valid bits differed");
+
+    // A skew beyond one cycle is decided at gaps of chain zero, and the second after it began must see it.
+    // The partition inputs take a gap two edges after its capture, and MISMATCH_PIPELINE allows for that,
+    // the alignment stages and the STATUS register.
+    if (drop_edge != gaps_drop_edge) begin
+      gaps_drop_edge = drop_edge;
+      gaps_since_drop = 0;
+      mismatch_deadline = -1;
+    end
+    if (drop_edge >= 0 && k >= drop_edge && gaps_since_drop < 2 && history_accepted[k % HISTORY]
+        && !history_valid[k % HISTORY][0]) begin
+      gaps_since_drop++;
+      if (gaps_since_drop == 2) begin
+        mismatch_deadline = k + MISMATCH_PIPELINE;
+        $display("second gap of chain zero since capture %0d at capture %0d: status_mismatch due by cycle %0d",
+                 drop_edge, k, mismatch_deadline);
+      end
+    end
+    if (drop_edge >= 0 && status_mismatch === 1'b1 && !previous_mismatch)
+      $display("status_mismatch set at cycle %0d, %0d cycles after the valid bits differed at capture %0d",
+               k, k - drop_edge, drop_edge);
+    if (mismatch_deadline >= 0 && k == mismatch_deadline && !status_mismatch)
+      fail($sformatf("status_mismatch not set %0d cycles after the second gap of chain zero since capture %0d",
+                     MISMATCH_PIPELINE, drop_edge));
+    previous_mismatch = status_mismatch === 1'b1;
     if (status_timeout && timeout_low_until < 0)
       fail("status_timeout set without a timeout");
     if (timeout_low_until >= 0 && stream_position < timeout_low_until && status_timeout)
@@ -644,11 +670,18 @@ module prutah_sync_tb;
     previous_timeout = status_timeout === 1'b1;
     if (!status_busy)
       busy_low_since_estimate = 1'b1;
+
+    // A packet whose sequencer goes idle without an arming has ended, as a capture timeout ends it
+    // (specification, section Packet sequencer), and the next arming belongs to a later packet.
     for (int p = 0; p < packet_count; p++)
-      if (packet_expect_estimate[p] && packet_coarse_edge[p] >= 0 && packet_estimate_edge[p] < 0
-          && k >= packet_coarse_edge[p] + 3 && !status_busy && !est_valid && !packet_busy_dropped[p]) begin
-        packet_busy_dropped[p] = 1'b1;
-        fail($sformatf("packet %0d: status_busy low between coarse load and arming", p));
+      if (packet_coarse_edge[p] >= 0 && packet_estimate_edge[p] < 0 && !packet_cancelled[p]
+          && k >= packet_coarse_edge[p] + 3 && !status_busy && !est_valid) begin
+        packet_cancelled[p] = 1'b1;
+        if (packet_expect_estimate[p])
+          fail($sformatf("packet %0d: status_busy low between coarse load and arming", p));
+        else
+          $display("packet %0d: ended without an arming at cycle %0d, %0d cycles after its coarse load", p, k,
+                   k - packet_coarse_edge[p]);
       end
   endtask
 
@@ -695,7 +728,45 @@ module prutah_sync_tb;
       end
   endtask
 
-  // coarse derotator of chain zero; the pair captured at L - 3 first sees a step loaded at L
+  // Chains driven apart. Every valid pair of a reference pattern enters a queue of each chain and leaves
+  // it, as that chain's pair, in the first cycle at or after its due cycle, which lies the chain's delay
+  // after the reference. With the own pattern the reference follows the 962 MHz pattern from its own
+  // counter and chain zero is one cycle behind it, so that a chain can also lead; otherwise it is the
+  // pattern of drive_next. A held chain drops its pairs.
+  localparam int QUEUE_DEPTH = 8;
+  localparam int NO_PAIR = -2;
+
+  bit  chain_drive = 1'b0;
+  bit  chain_own_pattern = 1'b0;
+  int  chain_delay [4];
+  int  chain_next_delay [4];
+  bit  chain_held [4];
+  int  queue_position [4][QUEUE_DEPTH];
+  int  queue_due [4][QUEUE_DEPTH];
+  int  queue_head [4];
+  int  queue_tail [4];
+  int  reference_step = 0;
+  int  reference_position = 0;
+  int  chain_driven [4];
+  int  chain_history_position [HISTORY][4];
+  int  count_of_position [4][MAX_SAMPLES / 2];
+  int  epoch_of_position [4][MAX_SAMPLES / 2];
+  int  position_of_count [MAX_SAMPLES / 2];
+  int  epoch_of_count [MAX_SAMPLES / 2];
+  int  skew_chain = -1;
+  int  skew_from = -1;
+  int  skew_to = -1;
+  int  skew_cycles = 1;
+  int  release_phase [4];
+  bit  offsets_seen [4][3];
+
+  // rotation of CEF sample 640 on every chain, against chain zero's rotation of the same sample
+  bit  rotation_640_check = 1'b0;
+  bit  rotation_640_seen [MAX_PACKETS][4];
+  real rotation_640_angle [MAX_PACKETS][4];
+  int  rotation_640_phase [MAX_PACKETS];
+
+  // coarse derotator of every chain; the pair captured at L - 3 first sees a step loaded at L
   task automatic model_coarse_derotator(input int k);
     int h;
     int position;
@@ -706,20 +777,26 @@ module prutah_sync_tb;
       return;
     h = (k - 4) % HISTORY;
     if (!history_accepted[h]) begin
-      coarse_accumulator = 0;
+      for (int chain = 0; chain < 4; chain++)
+        coarse_accumulator[chain] = 0;
       coarse_step = 0;
       return;
     end
-    if (!history_valid[h][0])
-      return;
-    position = history_position[h];
-    for (int s = 0; s < 2; s++) begin
-      phase = wrap_phase(longint'(coarse_accumulator) + longint'(s * coarse_step));
-      for (int p = 0; p < packet_count; p++)
-        if (packet_stf_last[p] >= 0 && position + s == packet_stf_last[p] + 641)
-          packet_phase_640[p] = phase;
+    for (int chain = 0; chain < 4; chain++) begin
+      if (!history_valid[h][chain])
+        continue;
+      position = chain_drive ? chain_history_position[h][chain] : history_position[h];
+      for (int s = 0; s < 2; s++) begin
+        phase = wrap_phase(longint'(coarse_accumulator[chain]) + longint'(s * coarse_step));
+        for (int p = 0; p < packet_count; p++)
+          if (packet_stf_last[p] >= 0 && position >= 0 && position + s == packet_stf_last[p] + 641) begin
+            packet_chain_phase_640[p][chain] = phase;
+            if (chain == 0)
+              packet_phase_640[p] = phase;
+          end
+      end
+      coarse_accumulator[chain] = wrap_phase(longint'(coarse_accumulator[chain]) + 2 * longint'(coarse_step));
     end
-    coarse_accumulator = wrap_phase(longint'(coarse_accumulator) + 2 * longint'(coarse_step));
   endtask
 
   // captures at edge k
@@ -816,8 +893,6 @@ module prutah_sync_tb;
   // inputs and reset for the capture at edge k + 1
   task automatic drive_next(input int k);
     bit valid;
-    bit valid_chain2;
-    int position_chain2;
     bit reset_next;
     logic [23:0] earlier [4];
     logic [23:0] later [4];
@@ -870,31 +945,13 @@ module prutah_sync_tb;
     end
     pattern_step++;
 
-    // chain 2 drops one pair and sends it one cycle late, then catches up in the next idle cycle
-    valid_chain2 = valid;
-    position_chain2 = stream_position;
-    if (valid && !feed_done && drop_position >= 0 && drop_edge < 0 && stream_position <= drop_position
-        && stream_position + 1 >= drop_position) begin
-      valid_chain2 = 1'b0;
-      chain2_lagging = 1'b1;
-      drop_edge = k + 1;
-      $display("chain 2 valid low alone at capture %0d", k + 1);
-    end else if (chain2_lagging) begin
-      valid_chain2 = 1'b1;
-      position_chain2 = stream_position - 2;
-      if (!valid) begin
-        chain2_lagging = 1'b0;
-        $display("chain 2 valid high alone at capture %0d", k + 1);
-      end
-    end
-
     for (int chain = 0; chain < 4; chain++) begin
-      earlier[chain] = feed_done ? 24'b0 : stream_word(chain == 2 ? position_chain2 : stream_position, chain);
-      later[chain] = feed_done ? 24'b0 : stream_word((chain == 2 ? position_chain2 : stream_position) + 1, chain);
+      earlier[chain] = feed_done ? 24'b0 : stream_word(stream_position, chain);
+      later[chain] = feed_done ? 24'b0 : stream_word(stream_position + 1, chain);
       in_i[chain] <= {later[chain][11:0], earlier[chain][11:0]};
       in_q[chain] <= {later[chain][23:12], earlier[chain][23:12]};
     end
-    in_valid <= {valid, valid_chain2, valid, valid};
+    in_valid <= {4{valid}};
     driven_position = -1;
     if (valid && !feed_done) begin
       driven_position = stream_position;
@@ -1161,10 +1218,15 @@ module prutah_sync_tb;
                      last_coarse_packet, h1_packet));
       return;
     end
-    if (packet_phase_640[h1_packet] < 0 || packet_phase_640[h2_packet] < 0) begin
-      fail("response store: the coarse phase at CEF sample 640 is unknown");
-      return;
-    end
+    for (int chain = 0; chain < 4; chain++)
+      if (packet_chain_phase_640[h1_packet][chain] < 0 || packet_chain_phase_640[h2_packet][chain] < 0) begin
+        fail($sformatf("response store: the coarse phase of chain %0d at CEF sample 640 is unknown", chain));
+        return;
+      end
+    $display("response store: coarse phase at H2's CEF sample 640 of chains 1 to 3 less chain 0's: %.2f %.2f %.2f degrees",
+             real'(signed_phase(packet_chain_phase_640[h2_packet][1] - packet_chain_phase_640[h2_packet][0])) * 360.0 / real'(TURN),
+             real'(signed_phase(packet_chain_phase_640[h2_packet][2] - packet_chain_phase_640[h2_packet][0])) * 360.0 / real'(TURN),
+             real'(signed_phase(packet_chain_phase_640[h2_packet][3] - packet_chain_phase_640[h2_packet][0])) * 360.0 / real'(TURN));
     quiet = 0;
     while (quiet < 32) begin
       @(posedge clk);
@@ -1187,7 +1249,7 @@ module prutah_sync_tb;
             fail($sformatf("response store: model entry %0d names word %0d", entry, word));
             return;
           end
-          angle = 2.0 * PI * (real'(packet_phase_640[packet])
+          angle = 2.0 * PI * (real'(packet_chain_phase_640[packet][chain])
                               + drift * ((second != 0 ? H2_CENTRE : H1_CENTRE) - 640.0)) / real'(TURN);
           for (int half = 0; half < 2; half++) begin
             model_word = responses[entry + 1 + half];
@@ -1541,20 +1603,6 @@ module prutah_sync_tb;
     store_h1_packet = 3;
   endtask
 
-  task automatic scenario_mismatch();
-    feed_limit = packet_stf_last[2] + 1152 + 455;
-    drop_position = packet_stf_last[1] - 1000;
-    packet_expect_invalid[1] = 1'b1;
-    wait_estimate(1);
-    ring_expect_masked(12'h002, 32'h0000_0003, 32'h0000_0001);
-    ring_expect(1'b1, 12'h002, 32'h0000_0001, DONE, 1'b0, '0);
-    repeat (2) @(posedge ring_clk);
-    if (status_mismatch !== 1'b0)
-      fail("status_mismatch still set after a STATUS write of 1");
-    ring_expect_masked(12'h002, 32'h0000_0003, 32'h0000_0000);
-    drop_edge = -1;
-  endtask
-
   // every train without an end must time out 20 periods after its first peak, the last one at full rate
   task automatic scenario_timeout();
     int first_peak;
@@ -1649,9 +1697,10 @@ module prutah_sync_tb;
       packet_cef_edge[p] = -1;
       packet_cef_index[p] = -1;
       packet_phase_640[p] = -1;
+      for (int chain = 0; chain < 4; chain++)
+        packet_chain_phase_640[p][chain] = -1;
       packet_coarse_edge[p] = -1;
       packet_estimate_edge[p] = -1;
-      packet_busy_dropped[p] = 1'b0;
       lone_peak_edge[p] = -1;
       lone_window_checked[p] = 1'b0;
     end
@@ -1674,6 +1723,7 @@ module prutah_sync_tb;
     end
     for (int chain = 0; chain < 4; chain++) begin
       chain_count[chain] = 0;
+      coarse_accumulator[chain] = 0;
       arm_total[chain] = 0;
       full_rate_outputs[chain] = 0;
       in_i[chain] = '0;
@@ -1711,43 +1761,6 @@ module prutah_sync_tb;
       reply_data[j] = '0;
     end
   endtask
-
-  // Chains driven apart. Every valid pair of a reference pattern enters a queue of each chain and leaves
-  // it, as that chain's pair, in the first cycle at or after its due cycle, which lies the chain's delay
-  // after the reference. With the own pattern the reference follows the 962 MHz pattern from its own
-  // counter and chain zero is one cycle behind it, so that a chain can also lead; otherwise it is the
-  // pattern of drive_next. A held chain drops its pairs.
-  localparam int QUEUE_DEPTH = 8;
-  localparam int NO_PAIR = -2;
-
-  bit  chain_drive = 1'b0;
-  bit  chain_own_pattern = 1'b0;
-  int  chain_delay [4];
-  int  chain_next_delay [4];
-  bit  chain_held [4];
-  int  queue_position [4][QUEUE_DEPTH];
-  int  queue_due [4][QUEUE_DEPTH];
-  int  queue_head [4];
-  int  queue_tail [4];
-  int  reference_step = 0;
-  int  reference_position = 0;
-  int  chain_driven [4];
-  int  chain_history_position [HISTORY][4];
-  int  count_of_position [4][MAX_SAMPLES / 2];
-  int  epoch_of_position [4][MAX_SAMPLES / 2];
-  int  position_of_count [MAX_SAMPLES / 2];
-  int  epoch_of_count [MAX_SAMPLES / 2];
-  int  skew_chain = -1;
-  int  skew_from = -1;
-  int  skew_to = -1;
-  int  release_phase [4];
-  bit  offsets_seen [4][3];
-
-  // rotation of CEF sample 640 on every chain, against chain zero's rotation of the same sample
-  bit  rotation_640_check = 1'b0;
-  bit  rotation_640_seen [MAX_PACKETS][4];
-  real rotation_640_angle [MAX_PACKETS][4];
-  int  rotation_640_phase [MAX_PACKETS];
 
   // reference pair for the capture at edge k + 1, then each chain's pair
   task automatic drive_chains(input int k, input bit drive_valid);
@@ -1797,10 +1810,11 @@ module prutah_sync_tb;
       if (reference_valid) begin
         due = k + 1 + chain_delay[chain];
         if (chain == skew_chain && reference >= skew_from && reference < skew_to) begin
-          due++;
+          due += skew_cycles;
           if (drop_edge < 0) begin
             drop_edge = due;
-            $display("chain %0d two cycles behind chain zero from capture %0d", chain, due);
+            $display("chain %0d %0d cycles behind chain zero from capture %0d", chain,
+                     chain_delay[chain] + skew_cycles - chain_delay[0], due);
           end
         end
         if (queue_tail[chain] - queue_head[chain] >= QUEUE_DEPTH)
@@ -2047,13 +2061,37 @@ module prutah_sync_tb;
     ring_expect_masked(12'h002, 32'h0000_000F, 32'h0000_0000);
     if (packet_estimate_edge[2] >= 0)
       fail("packet 2 was armed");
+
+    // chain 1 is aligned again, so status_mismatch stays low and packet 3 is estimated normally
+    drop_edge = -1;
+  endtask
+
+  // Chain 2 two cycles behind chain zero for 512 samples of packet 1's STF, then back in step at the next
+  // two gaps of chain zero. No pair is lost.
+  task automatic scenario_mismatch();
+    feed_limit = packet_stf_last[2] + 1152 + 455;
+    start_chain_drive(1'b0);
+    skew_chain = 2;
+    skew_cycles = 2;
+    skew_from = packet_stf_last[1] - 1000;
+    skew_to = skew_from + 512;
+    packet_expect_invalid[1] = 1'b1;
+    wait_estimate(1);
+    ring_expect_masked(12'h002, 32'h0000_0003, 32'h0000_0001);
+    ring_expect(1'b1, 12'h002, 32'h0000_0001, DONE, 1'b0, '0);
+    repeat (2) @(posedge ring_clk);
+    if (status_mismatch !== 1'b0)
+      fail("status_mismatch still set after a STATUS write of 1");
+    ring_expect_masked(12'h002, 32'h0000_0003, 32'h0000_0000);
+    drop_edge = -1;
   endtask
 
   // Valid patterns one cycle apart: chain 1 lags chain zero by one cycle, chain 2 leads it by one, and
   // chain 3 leads at first, is level with chain zero after packet 1 and lags after packet 2. The lag of
-  // a chain grows at a gap of chain zero, where the chain's gap lasts two cycles. Main resets before
-  // packets 1, 2 and 4 end at three phases of the pattern. Chain 1 lags by two cycles in part of packet
-  // 3's STF.
+  // a chain grows at a gap of chain zero, where the chain's gap lasts two cycles, and falls at a gap of
+  // chain zero, where the chain has no gap. Main resets before packets 1, 2 and 4 end at three phases of
+  // the pattern. Chain 1 lags by two cycles in part of packet 3's STF. In packet 4 the lag of chain 3
+  // falls to none in the STF and that of chain 1 in the CEF.
   task automatic scenario_valid_skew();
     rotation_640_check = 1'b1;
     start_chain_drive(1'b1);
@@ -2079,6 +2117,12 @@ module prutah_sync_tb;
     while (!(main_reset_active && plan_index == 2 && main_reset_cycles >= 8))
       @(posedge clk);
     drop_edge = -1;
+
+    // falling lags, which are no skew
+    wait_position(packet_stf_last[4] + 1 - 1000);
+    chain_next_delay[3] = 1;
+    wait_position(packet_stf_last[4] + 1 + 300);
+    chain_next_delay[1] = 1;
   endtask
 
   // Packet 0's payload of 27,000 samples holds the preambles of packets 1 and 2 of other stations, and
