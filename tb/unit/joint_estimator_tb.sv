@@ -38,7 +38,7 @@ module joint_estimator_tb;
   logic [3:0][5:0]  resp_address = '0;
   logic [3:0][63:0] resp_data = '0;
   logic             mismatch = 1'b0;
-  logic [3:1][1:0]  chain_offset = '0;
+  logic [3:1][14:0] chain_offset = '0;
   logic [17:0]      energy = '0;
   logic [7:0]       control_hold = 8'd0;
   logic             control_enable = 1'b1;
@@ -176,7 +176,7 @@ module joint_estimator_tb;
       step_at_load = coarse_step;
       start_at_load = cef_start[0];
       for (int chain = 1; chain < 4; chain++)
-        if (cef_start[chain] != cef_start[0]) chains_apart++;
+        if (cef_start[chain] != cef_start[0] + {chain_offset[chain], 1'b0}) chains_apart++;
     end
     if (est_coarse_valid) est_coarse_valid_cycle = cycle;
     if (derot_load) begin
@@ -185,7 +185,7 @@ module joint_estimator_tb;
       derot_phase_seen = derot_phase;
       derot_index_seen = derot_index[0];
       for (int chain = 1; chain < 4; chain++)
-        if (derot_index[chain] != derot_index[0]) chains_apart++;
+        if (derot_index[chain] != derot_index[0] + {chain_offset[chain], 1'b0}) chains_apart++;
     end
     if (est_valid) est_valid_cycle = cycle;
     if (resp_ack) resp_ack_count++;
@@ -526,7 +526,7 @@ module joint_estimator_tb;
     coarse_tolerance = int'($floor(bound(8, $sqrt(coarse_x * coarse_x + coarse_y * coarse_y)) / 128.0)) + 1;
     first_chain = 3;
     for (int chain = 3; chain >= 0; chain--) if (eof_delay[chain] == 0) first_chain = chain;
-    start_expected = eof_index[first_chain] + 16'd1;
+    start_expected = eof_index[first_chain] + 16'd1 - (first_chain == 0 ? 16'd0 : {chain_offset[first_chain], 1'b0});
 
     idle_cycles(12);
     check(coarse_load_cycle == flag_cycle + 8,
@@ -768,8 +768,13 @@ module joint_estimator_tb;
     run_packet("B", 1'b1, 1'b0);
     check(invalid_seen == 1'b1, "B: est_invalid with est_valid after a mismatch");
 
-    // packets C to F: coarse angles in every quadrant and random offsets
+    // packets C to F: coarse angles in every quadrant and random carrier offsets, and chain offsets of
+    // one pair either way, 2,104 pairs and random ones, modulo the 15 bits of a pair index
     for (int packet = 0; packet < 4; packet++) begin
+      if (packet == 0)
+        chain_offset = {15'd2104, 15'h7fff, 15'd1};
+      else
+        chain_offset = {15'($urandom), 15'($urandom), 15'($urandom)};
       coarse_angle = (-170.0 + 95.0 * packet + real'($urandom_range(0, 20))) * PI / 180.0;
       for (int chain = 0; chain < 4; chain++) begin
         product_magnitude[chain] = 400000.0 + real'($urandom_range(0, 4000000));
@@ -782,12 +787,14 @@ module joint_estimator_tb;
       eof_delay[$urandom_range(0, 3)] = 0;
       delay_samples = (real'($urandom_range(0, 1600)) - 800.0) / 100.0;
       residual_units = (real'($urandom_range(0, 2000)) - 1000.0) / 10.0;
+      $display("chain offsets %0d %0d %0d", chain_offset[1], chain_offset[2], chain_offset[3]);
       run_packet($sformatf("%c", 8'd67 + 8'(packet)), 1'b0, 1'b0);
       check(invalid_seen == 1'b0, "est_invalid low without a mismatch");
     end
+    chain_offset = '0;
 
-    // payload hold at a steady energy: it ends after the limit of 8,192 valid pairs, a peak
-    // during it starts no packet, and a fall of the energy ends it at once
+    // payload hold at a steady energy: it lasts exactly the limit in units of 8,192 valid pairs, a
+    // peak during it starts no packet, and a fall of the energy ends it at once
     check(hold_cycles == 0, "no payload hold while the limit is zero");
     energy = 18'd4000;
     control_hold = 8'd1;
@@ -800,9 +807,18 @@ module joint_estimator_tb;
     idle_cycles(4);
     check(state == 2'd0 && !busy, "H: a peak during the payload hold starts no packet");
     while (hold && cycle - hold_start < 20000) @(negedge clk);
-    $display("  payload hold ended %0d cycles after derot_load", cycle - hold_start);
+    $display("  payload hold ended %0d cycles after derot_load, held for %0d valid pairs", cycle - hold_start, hold_cycles);
+    check(hold_cycles == 8192, $sformatf("H: payload hold of %0d valid pairs, expected the limit of 8,192", hold_cycles));
     check(cycle - hold_start >= 8192 && cycle - hold_start <= 8196,
           $sformatf("H: payload hold ended %0d cycles after derot_load, expected the limit of 8,192", cycle - hold_start));
+    control_hold = 8'd2;
+    idle_cycles(200);
+    hold_cycles = 0;
+    run_packet("J", 1'b0, 1'b0);
+    hold_start = derot_load_cycle;
+    while (hold && cycle - hold_start < 40000) @(negedge clk);
+    $display("  payload hold ended %0d cycles after derot_load, held for %0d valid pairs", cycle - hold_start, hold_cycles);
+    check(hold_cycles == 16384, $sformatf("J: payload hold of %0d valid pairs, expected the limit of 16,384", hold_cycles));
     control_hold = 8'd255;
     idle_cycles(200);
     run_packet("I", 1'b0, 1'b0);
@@ -823,9 +839,10 @@ module joint_estimator_tb;
     check(state == 2'd0 && est_step == '0 && est_phase == '0 && est_index == '0 && est_timing == '0 &&
           est_coarse_step == '0 && est_cef_start == '0, "reset clears the sequencer and the estimates");
 
-    // with equal valid patterns every chain gets chain zero's start and arming index, and every
-    // packet streams H2 from all chains
-    check(chains_apart == 0, $sformatf("%0d loads or armings with chain indices apart at offset zero", chains_apart));
+    // every chain gets chain zero's start and arming index moved by twice its offset, and every packet
+    // streams H2 from all chains
+    check(chains_apart == 0, $sformatf("%0d loads or armings with a chain index other than chain zero's plus its offset",
+                                       chains_apart));
     check(capture_timeout_count == 0, "no capture timeout");
 
     quiet = 0;
@@ -840,7 +857,7 @@ module joint_estimator_tb;
   end
 
   initial begin
-    #60000;
+    #90000;
     $display("time-out at cycle %0d", cycle);
     $display("BENCH FAIL");
     $finish;
