@@ -57,3 +57,14 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,utiliza
 023,f015898,top,grt,26.6,0.0,10.8,0,-,35707,3968.5,26.23,"no layer adjustment; repair put 4694 buffers on 4381 nets, of 4520 into or over the partitions that it took to need sharper edges, and 2966 hold buffers"
 023,f015898,top,route,42.2,0.0,17.3,0,0,35707,3968.5,26.23,0 router violations after 7 passes; no antenna rules in the kit
 023,f015898,top,final,42.2,0.0,17.3,0,0,35707,3968.5,26.23,386964 fill cells; GDS with the routed partition merged and the SRAMs as empty cells; top registers 27.2 ps before the partitions' at SS on extracted wires
+024,c70945b,partition,floorplan,149.6,0.0,-7.1,-,-,40500,7313.4,48.51,"outline sized for 54% after routing: 424 rows x 3444 sites, 185.976 x 114.480 um; netlist of run 018; figures before placement"
+024,c70945b,partition,place,-5.2,-5.2,29.8,0,-,42792,7494.1,49.71,ideal clocks; the tree stage repairs it
+024,c70945b,partition,cts,27.4,0.0,19.9,-,-,48781,8035.3,53.30,
+024,c70945b,partition,grt,24.8,0.0,19.7,0,-,49466,8103.9,53.76,
+024,c70945b,partition,route,32.8,0.0,14.9,0,0,49466,8103.9,53.76,0 router violations
+024,c70945b,partition,final,32.8,0.0,14.9,0,0,49466,8103.9,53.76,"sign-off setup +40.5 ps SS, hold +14.9 ps FF, skew 23.9 ps, IR 0.28%; 26 checks pass in build/signoff/full_sync_chain_024"
+025,62275ef,top,synth,108,-,-,-,-,19112,2767.7,-,"chain alignment, capture timeout and payload hold at the top; partition views of run 024; SLVT 14.7%"
+025,62275ef,top,place,14.6,0.0,6.6,-,-,30063,3641.2,26.85,block 392.000 x 261.360 um on the partition of run 024; ideal clocks
+025,62275ef,top,cts,28.3,0.0,19.9,-,-,31626,3776.0,27.84,trunk and branch points now read from the placed database
+025,62275ef,top,grt,45.0,0.0,15.0,0,-,38513,4353.3,32.10,
+025,62275ef,top,route,-,-,-,0,54,-,-,-,"failed: 54 violations left beside SRAM 2's pins after 6 rounds, where the router's count no longer fell; extraction then stopped on 29 faults (RCX-0577)"
