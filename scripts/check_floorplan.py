@@ -147,6 +147,36 @@ def component_box(component, macros, units):
     return (component["x"], component["y"], component["x"] + round(width * units), component["y"] + round(height * units))
 
 
+def is_fill(master):
+    return master.startswith(("FILLER", "DECAP"))
+
+
+def standard_cells(design, excluded):
+    """Masters of the placed standard cells and taps, fill and the excluded macros left out."""
+    return [component["master"] for component in design["components"].values()
+            if component["master"] not in excluded and not is_fill(component["master"])]
+
+
+def slvt_count(design, excluded):
+    cells = standard_cells(design, excluded)
+    return sum(1 for master in cells if master.endswith("_ASAP7_75t_SL")), len(cells)
+
+
+def utilization(design, macros, row_height, excluded):
+    """Cell area, taps included and fill left out, over the placeable area, which is the area of the rows,
+    since the floorplan cuts the rows away from the macros, their halos and pin channels: (cells, rows) in um2."""
+    units = design["units"]
+    row_area = sum(count * step * row_height for x, y, count, step in design["rows"]) / units**2
+    cell_area = 0.0
+    for component in design["components"].values():
+        master = macros.get(component["master"])
+        if master is None or component["master"] in excluded or component["status"] == "UNPLACED" or is_fill(component["master"]):
+            continue
+        width, height = master["size"]
+        cell_area += width * height
+    return cell_area, row_area
+
+
 def trace_chains(design, macros, chains, scan_in, scan_out):
     """Follow each chain from its input port to its output port: from a net, through buffers and inverters
     (placement may insert either, inverters in pairs), to the one SI pin, or the output port, that it reaches."""
@@ -289,8 +319,7 @@ def main():
     rows = [(x, y, x + count * step, y + row_height) for x, y, count, step in design["rows"]]
     in_keep_out = [row for row in rows if any(overlaps(row, box) for box in keep_outs)]
     checks.check("no row inside a macro, halo or channel", not in_keep_out, f"{len(in_keep_out)} rows overlap")
-    row_area = sum((row[2] - row[0]) * (row[3] - row[1]) for row in rows) / units**2
-    cell_area = 0.0
+    cell_area, row_area = utilization(design, macros, row_height, (sram_master, regfile_master))
     misplaced = []
     unplaced = []
     plain_flops = []
@@ -304,28 +333,24 @@ def main():
         if component["status"] == "UNPLACED":
             unplaced.append(name)
             continue
-        if component["master"].startswith(("FILLER", "DECAP")):
+        if is_fill(component["master"]):
             continue
         if re.match(r"DFF|DHL|DLL", component["master"]):
             plain_flops.append(name)
-        width, height = master["size"]
-        cell_area += width * height
         box = component_box(component, macros, units)
         if any(overlaps(box, keep_out) for keep_out in keep_outs):
             misplaced.append(name)
     checks.check("every cell placed", not unplaced, f"{len(unplaced)} unplaced")
     checks.check("no cell in a macro keep-out", not misplaced, f"{len(misplaced)} cells, such as {misplaced[:3]}")
-    cells = [component["master"] for component in design["components"].values()
-             if component["master"] not in (sram_master, regfile_master) and not component["master"].startswith(("FILLER", "DECAP"))]
-    slvt = sum(1 for master in cells if master.endswith("_ASAP7_75t_SL"))
+    slvt, cells = slvt_count(design, (sram_master, regfile_master))
     limit = float(settings["slvt_limit"])
-    checks.check(f"SLVT share under {100 * limit:.0f}%", cells and slvt / len(cells) < limit,
-                 f"{slvt} of {len(cells)} cells, {100 * slvt / max(1, len(cells)):.2f}%")
-    utilization = cell_area / row_area
+    checks.check(f"SLVT share under {100 * limit:.0f}%", cells and slvt / cells < limit,
+                 f"{slvt} of {cells} cells, {100 * slvt / max(1, cells):.2f}%")
+    share = cell_area / row_area
     target = float(settings["target_utilization"])
     tolerance = float(settings["utilization_tolerance"])
-    checks.check(f"utilization {100 * target:.0f}% +-{100 * tolerance:.0f}", abs(utilization - target) <= tolerance + 1e-9,
-                 f"{100 * utilization:.2f}% ({cell_area:.1f} um2 of cells and taps over {row_area:.1f} um2 of rows)")
+    checks.check(f"utilization {100 * target:.0f}% +-{100 * tolerance:.0f}", abs(share - target) <= tolerance + 1e-9,
+                 f"{100 * share:.2f}% ({cell_area:.1f} um2 of cells and taps over {row_area:.1f} um2 of rows)")
 
     # pins
     def edge_of(port):
