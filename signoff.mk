@@ -1,13 +1,155 @@
 # every level from RTL to GDS, then the sign-off command on each level and the project's own checks;
 # it runs outside CI
 SIGNOFF_CORES ?= 4
+SYNC_CHAIN_SIGNOFF ?= $(BUILD)/signoff/sync_chain
+PRUTAH_SYNC_SIGNOFF ?= $(BUILD)/signoff/prutah_sync
 
 signoff-layouts: final-sync_chain final-prutah_sync
 
 signoff-own: scan-shift-sync_chain scan-shift-prutah_sync four-state-prutah_sync check-floorplan-sync_chain
 
+# The checks across the hierarchy come last, since the IR drop sum reads both sign-off runs. They run whatever
+# the sign-off runs gave, whose exit statuses are kept and judged at the end. The recursive make stands on a
+# line of its own, so that make -n does not start the sign-off command.
 signoff: signoff-layouts signoff-own
-	signoff run -j $(SIGNOFF_CORES) signoff/sync_chain.toml --out $(BUILD)/signoff/sync_chain
-	signoff run -j $(SIGNOFF_CORES) signoff/prutah_sync.toml --out $(BUILD)/signoff/prutah_sync
+	signoff run -j $(SIGNOFF_CORES) signoff/sync_chain.toml --out $(SYNC_CHAIN_SIGNOFF); echo $$? > $(SYNC_CHAIN_SIGNOFF).status
+	signoff run -j $(SIGNOFF_CORES) signoff/prutah_sync.toml --out $(PRUTAH_SYNC_SIGNOFF); echo $$? > $(PRUTAH_SYNC_SIGNOFF).status
+	$(MAKE) --no-print-directory -k signoff-hierarchy
+	test "$$(cat $(SYNC_CHAIN_SIGNOFF).status $(PRUTAH_SYNC_SIGNOFF).status)" = "$$(printf '0\n0')"
 
 .PHONY: signoff signoff-layouts signoff-own
+
+# Checks of the whole block that the sign-off command does not make, on the final netlists, parasitics and
+# DEFs of both levels and the two sign-off runs. Each runs alone on an existing build.
+STA ?= sta
+PARTITION_INSTANCES := u_chain0 u_chain1 u_chain2 u_chain3
+FLAT_TIMING := $(BUILD)/flat_timing
+FLAT_CORNERS := SS FF
+FLAT_TIMING_INPUTS := $(SYNC_CHAIN)/final.v $(SYNC_CHAIN)/final.spef $(PRUTAH_SYNC)/final.v $(PRUTAH_SYNC)/final.spef \
+  $(PRUTAH_SYNC_SDC) flow/common/flat_timing.tcl flow/common/setup.tcl
+
+# drivers of loaded nets that may stay without parasitics
+UNANNOTATED_LIMIT ?= 0
+
+# flat timing, one session a corner: setup at SS, hold at FF
+$(FLAT_TIMING)/%/summary.txt: $(FLAT_TIMING_INPUTS)
+	@rm -rf $(FLAT_TIMING)/$* && mkdir -p $(FLAT_TIMING)/$*
+	FLAT_CORNER=$* REPORTS=$(FLAT_TIMING)/$* PARTITION_INSTANCES="$(PARTITION_INSTANCES)" \
+	  PARTITION_NETLIST=$(SYNC_CHAIN)/final.v PARTITION_SPEF=$(SYNC_CHAIN)/final.spef TOP_NETLIST=$(PRUTAH_SYNC)/final.v \
+	  TOP_SPEF=$(PRUTAH_SYNC)/final.spef SDC_FILE=$(PRUTAH_SYNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  /usr/bin/time -f "%e s, peak %M kB" -o $(FLAT_TIMING)/$*.time \
+	  $(STA) -threads $(THREADS) -no_splash -exit flow/common/flat_timing.tcl > $(FLAT_TIMING)/$*.log 2>&1 \
+	  || { grep -E '^Error' $(FLAT_TIMING)/$*.log | tail -n 5; false; }
+
+FLAT_SUMMARIES := $(foreach corner,$(FLAT_CORNERS),$(FLAT_TIMING)/$(corner)/summary.txt)
+
+flat-timing: $(FLAT_SUMMARIES)
+	@status=0; \
+	python3 scripts/flat_timing.py --reports $(FLAT_TIMING) --unannotated-limit $(UNANNOTATED_LIMIT) \
+	  --partition-report $(SYNC_CHAIN_SIGNOFF)/report.json --top-report $(PRUTAH_SYNC_SIGNOFF)/report.json \
+	  > $(FLAT_TIMING)/flat_timing.rpt || status=1; \
+	cat $(FLAT_TIMING)/flat_timing.rpt; \
+	python3 scripts/flat_clock.py --reports $(FLAT_TIMING) --corners $(FLAT_CORNERS) --instances $(PARTITION_INSTANCES) \
+	  > $(FLAT_TIMING)/flat_clock.rpt || status=1; \
+	cat $(FLAT_TIMING)/flat_clock.rpt; \
+	exit $$status
+
+# the targets of both levels together; the partition abstract is named, not made, so that these run on an
+# existing build
+slvt-share: $(PRUTAH_SYNC)/final.def $(SYNC_CHAIN)/final.def
+	python3 scripts/slvt_share.py --top-def $(PRUTAH_SYNC)/final.def --partition-def $(SYNC_CHAIN)/final.def \
+	  --instances $(words $(PARTITION_INSTANCES)) --level-limit 0.21 --block-limit 0.25
+
+channel-widths: $(PRUTAH_SYNC)/final.def
+	python3 scripts/channel_widths.py --def $(PRUTAH_SYNC)/final.def \
+	  --lef $(PARTITION_LEF) $(foreach macro,$(PRUTAH_SYNC_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) --limit 10
+
+# the 2% of each rail that both levels share, in which each level keeps the limit of its own configuration
+ir-drop-sum:
+	python3 scripts/ir_drop_sum.py --partition-run $(SYNC_CHAIN_SIGNOFF) --top-run $(PRUTAH_SYNC_SIGNOFF) \
+	  --partition-limits signoff/sync_chain.limits.toml --top-limits signoff/prutah_sync.limits.toml \
+	  --block-limit 2.0 --rails VDD VSS
+
+partition-utilization: $(SYNC_CHAIN)/final.def
+	python3 scripts/partition_utilization.py --settings flow/sync_chain/settings.tcl --def $(SYNC_CHAIN)/final.def \
+	  --lef-dir $(PLATFORM_DIR)/lef
+
+HIERARCHY_TARGETS := slvt-share channel-widths ir-drop-sum partition-utilization
+
+hierarchy-targets:
+	@$(MAKE) --no-print-directory -k $(HIERARCHY_TARGETS)
+
+signoff-hierarchy: flat-timing hierarchy-targets
+
+.PHONY: flat-timing hierarchy-targets signoff-hierarchy $(HIERARCHY_TARGETS)
+
+# The checks across the hierarchy, seen to fail on spoiled copies of their inputs: a flat session on a top
+# SPEF cut short; the judges on the sessions' reports with negative setup slack, an unconstrained endpoint, a
+# loaded net without parasitics, a session that stopped early, a cell without a timing view, a partition
+# instance without clock sinks and a sink without an arrival; the top's DEF with every third RVT cell made
+# SLVT and with a response store SRAM 1 um further from its neighbour; a top IR drop report of 1.5% on VSS.
+# The channel, IR and utilization checks are also seen to pass, on the partitions 48 nm further west, on
+# the partition's IR reports standing in for the top's and on a utilization target of 58%.
+HIERARCHY_SELFTEST := $(BUILD)/hierarchy_selftest
+comma := ,
+
+# $(call expect_failure,case,command,message); the same with expect_success, which needs no message
+expect_failure = ( $(2) ) > $(HIERARCHY_SELFTEST)/$(1).log 2>&1 && { echo "selftest: $(1) passed, but should fail"; exit 1; }; \
+  echo "$(1): $$(grep -m 1 -E '$(3)' $(HIERARCHY_SELFTEST)/$(1).log)"; \
+  grep -q -E '$(3)' $(HIERARCHY_SELFTEST)/$(1).log || { echo "selftest: no '$(3)' in $(1).log"; exit 1; }
+expect_success = ( $(2) ) > $(HIERARCHY_SELFTEST)/$(1).log 2>&1 || { echo "selftest: $(1) failed, but should pass"; tail -n 5 $(HIERARCHY_SELFTEST)/$(1).log; exit 1; }; \
+  echo "$(1): passes as it should"
+
+# a copy of the flat sessions' reports with one file spoiled by a sed script: $(call spoiled_reports,case,file,script)
+spoiled_reports = rm -rf $(HIERARCHY_SELFTEST)/$(1) && cp -r $(FLAT_TIMING) $(HIERARCHY_SELFTEST)/$(1) && \
+  sed -i -e '$(3)' $(HIERARCHY_SELFTEST)/$(1)/$(2)
+
+FLAT_JUDGE = python3 scripts/flat_timing.py --unannotated-limit $(UNANNOTATED_LIMIT) --reports
+FLAT_CLOCK = python3 scripts/flat_clock.py --corners $(FLAT_CORNERS) --instances $(PARTITION_INSTANCES) --reports
+CHANNELS = python3 scripts/channel_widths.py --lef $(PARTITION_LEF) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef --limit 10 --def
+IR_SUM = python3 scripts/ir_drop_sum.py --partition-limits signoff/sync_chain.limits.toml --top-limits signoff/prutah_sync.limits.toml \
+  --block-limit 2.0 --rails VDD VSS --partition-run $(SYNC_CHAIN_SIGNOFF) --top-run
+
+hierarchy-selftest: $(FLAT_SUMMARIES)
+	@rm -rf $(HIERARCHY_SELFTEST) && mkdir -p $(HIERARCHY_SELFTEST)
+	head -c 2000000 $(PRUTAH_SYNC)/final.spef > $(HIERARCHY_SELFTEST)/short.spef
+	@$(call expect_failure,short_spef,FLAT_CORNER=SS REPORTS=$(HIERARCHY_SELFTEST)/short_spef_reports \
+	  PARTITION_INSTANCES="$(PARTITION_INSTANCES)" PARTITION_NETLIST=$(SYNC_CHAIN)/final.v PARTITION_SPEF=$(SYNC_CHAIN)/final.spef \
+	  TOP_NETLIST=$(PRUTAH_SYNC)/final.v TOP_SPEF=$(HIERARCHY_SELFTEST)/short.spef SDC_FILE=$(PRUTAH_SYNC_SDC) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(STA) -threads $(THREADS) -no_splash -exit flow/common/flat_timing.tcl,^Error)
+	@$(call spoiled_reports,negative_setup,SS/summary.txt,s/^wns_ps .*/wns_ps -3.00/)
+	@$(call expect_failure,negative_setup,$(FLAT_JUDGE) $(HIERARCHY_SELFTEST)/negative_setup,FAIL  SS setup slack at least 0)
+	@$(call spoiled_reports,unconstrained,FF/summary.txt,) && echo 'Warning: There is 1 unconstrained endpoint.' \
+	  >> $(HIERARCHY_SELFTEST)/unconstrained/FF/check_setup.rpt
+	@$(call expect_failure,unconstrained,$(FLAT_JUDGE) $(HIERARCHY_SELFTEST)/unconstrained,FAIL  FF endpoints constrained)
+	@$(call spoiled_reports,unannotated,SS/summary.txt,s/^unannotated_loaded_drivers .*/unannotated_loaded_drivers 5/)
+	@$(call expect_failure,unannotated,$(FLAT_JUDGE) $(HIERARCHY_SELFTEST)/unannotated,FAIL  SS nets with loads left without parasitics)
+	@$(call spoiled_reports,stopped,FF/summary.txt,/^complete /d)
+	@$(call expect_failure,stopped,$(FLAT_JUDGE) $(HIERARCHY_SELFTEST)/stopped,FAIL  FF session complete)
+	@$(call spoiled_reports,no_view,SS.log,$$ a Warning 198: netlist.v line 1$(comma) module NAND9x1_ASAP7_75t_R not found.)
+	@$(call expect_failure,no_view,$(FLAT_JUDGE) $(HIERARCHY_SELFTEST)/no_view,FAIL  SS cells without a timing view)
+	@$(call spoiled_reports,no_sinks,SS/clock_arrivals.tsv,/^u_chain3\//d)
+	@$(call expect_failure,no_sinks,$(FLAT_CLOCK) $(HIERARCHY_SELFTEST)/no_sinks,FAIL  SS clk reaches sinks of u_chain3)
+	@$(call spoiled_reports,no_arrival,FF/clock_arrivals.tsv,2s/\t[^\t]*\t\([^\t]*\)$$/\t1e+30\t\1/)
+	@$(call expect_failure,no_arrival,$(FLAT_CLOCK) $(HIERARCHY_SELFTEST)/no_arrival,FAIL  FF every sink has an arrival)
+	awk '/^COMPONENTS/{ on = 1 } /^END COMPONENTS/{ on = 0 } on && /_ASAP7_75t_R / && ++count % 3 == 0 { sub(/_ASAP7_75t_R /, "_ASAP7_75t_SL ") } 1' \
+	  $(PRUTAH_SYNC)/final.def > $(HIERARCHY_SELFTEST)/slvt.def
+	@$(call expect_failure,slvt,python3 scripts/slvt_share.py --top-def $(HIERARCHY_SELFTEST)/slvt.def --partition-def $(SYNC_CHAIN)/final.def \
+	  --instances $(words $(PARTITION_INSTANCES)) --level-limit 0.21 --block-limit 0.25,FAIL  SLVT share of the top)
+	awk '/g_store\\\[2\\\]\.u_sram\.u_macro fakeram7_128x64 \+ FIXED/{ $$(NF-4) = $$(NF-4) + 1000 } 1' $(PRUTAH_SYNC)/final.def \
+	  > $(HIERARCHY_SELFTEST)/wide_store.def
+	@$(call expect_failure,wide_store,$(CHANNELS) $(HIERARCHY_SELFTEST)/wide_store.def,FAIL  channel between u_estimator.g_store.1.* 11.000 um)
+	awk '/u_chain[23] sync_chain \+ FIXED/{ $$(NF-4) = $$(NF-4) - 48 } 1' $(PRUTAH_SYNC)/final.def > $(HIERARCHY_SELFTEST)/narrow_middle.def
+	@$(call expect_success,narrow_middle,$(CHANNELS) $(HIERARCHY_SELFTEST)/narrow_middle.def)
+	mkdir -p $(HIERARCHY_SELFTEST)/top_run/ir $(HIERARCHY_SELFTEST)/high_top_run/ir
+	cp $(SYNC_CHAIN_SIGNOFF)/ir/VDD.log $(SYNC_CHAIN_SIGNOFF)/ir/VSS.log $(HIERARCHY_SELFTEST)/top_run/ir/
+	cp $(HIERARCHY_SELFTEST)/top_run/ir/*.log $(HIERARCHY_SELFTEST)/high_top_run/ir/
+	sed -i 's/^Percentage drop .*/Percentage drop  : 1.50 %/' $(HIERARCHY_SELFTEST)/high_top_run/ir/VSS.log
+	@$(call expect_success,partition_ir_as_top,$(IR_SUM) $(HIERARCHY_SELFTEST)/top_run)
+	@$(call expect_failure,high_top_ir,$(IR_SUM) $(HIERARCHY_SELFTEST)/high_top_run,FAIL  VSS drop of both levels at most 2%: 2.17%)
+	sed 's/^set target_utilization .*/set target_utilization 0.58/' flow/sync_chain/settings.tcl > $(HIERARCHY_SELFTEST)/settings.tcl
+	@$(call expect_success,utilization_58,python3 scripts/partition_utilization.py --settings $(HIERARCHY_SELFTEST)/settings.tcl \
+	  --def $(SYNC_CHAIN)/final.def --lef-dir $(PLATFORM_DIR)/lef)
+	@echo "selftest: the hierarchy checks failed on each spoiled input and passed on each sound one"
+
+.PHONY: hierarchy-selftest
