@@ -36,11 +36,15 @@ the top has had no whole sign-off run yet, and the 1.0 GHz ECO is not started.
 | partition hold, FF, extracted | 0 ps or more | +12.5 ps (sign-off) | 021 | cc9dfc5 |
 | top setup, SS, extracted | 0 ps or more at 1,040 ps | +51.3 ps (sign-off, routed partition views) | 023 | f015898 |
 | top hold, FF, extracted | 0 ps or more | +17.0 ps (sign-off) | 023 | f015898 |
+| flat setup of the whole block, SS | 0 ps or more at 1,040 ps | +32.1 ps inside each partition, +43.1 ps at the top's endpoints, +135.8 ps into and +115.5 ps out of the partitions (`make flat-timing`, estimate) | 021, 023 | cc9dfc5, f015898 |
+| flat hold of the whole block, FF | 0 ps or more | +16.9 ps inside each partition, +17.2 ps at the top's endpoints, +45.0 ps into and +61.5 ps out of the partitions (`make flat-timing`, estimate) | 021, 023 | cc9dfc5, f015898 |
+| clock skew over the block, clk | | 90.1 ps at SS, 52.8 ps at FF, insertion 554 ps and 295 ps on average (`make flat-timing`) | 021, 023 | cc9dfc5, f015898 |
 | partition utilization | 54% of the placeable area, routed | 53.72% placed, 58.10% routed | 018, 021 | 13eb388, cc9dfc5 |
-| SLVT share | at most 25% (21% in the base revision) | 2.4% partition, 3.0% top, routed | 021, 023 | cc9dfc5, f015898 |
+| SLVT share | at most 25% (21% in the base revision) | 2.4% partition, 3.0% top, 2.5% over the block, routed | 021, 023 | cc9dfc5, f015898 |
+| plain channels | at most 10 um | west 5.040 um, east 5.000 um, middle 10.044 um (missed) | 023 | f015898 |
 | block aspect ratio | 1.5:1 | 1.4994 (386.204 x 257.580 um) | 019 | 8d06f20 |
 | partition static IR drop | 1.2% of the 2% per rail | 0.67% (sign-off) | 021 | 4678378 |
-| top static IR drop | 0.8% of the 2% per rail | not measured | | |
+| top static IR drop | 0.8% of the 2% per rail | not measured, so neither is the sum of both levels | | |
 | partition power | | 39.2 mW on the workload (sign-off) | 021 | 4678378 |
 | coverage, lines and branches | 90% | top 99.7% and 99.7%, partition 100% | sign-off coverage | de1abf9 |
 | mutants caught | 26 of 30, 14 of 20 | top 26 and 15, partition 21 and 18 | sign-off mutants | de1abf9 |
@@ -53,6 +57,14 @@ which removed an enable multiplexer from every bit, and the analysis width is
 set to 5, the accepted value nearest the planned size (run records 018 and
 020). The partition's outline was sized for 54% after placement, and the clock
 tree and about 6,000 hold buffers took the routed partition to 58.1%.
+
+The flat timing reads the final netlists and parasitics of both levels in one
+OpenSTA session a corner, with the top's functional constraints and the
+partition's doubled derate on its SRAMs. Its slack rests on the SRAMs' typical
+views, so it is an estimate, and on the flow's extraction, which differs from
+the sign-off command's. On the same parasitics the flow's own final timing gave
+the partition +28.6 ps of setup and +14.3 ps of hold, and the top +42.2 ps and
++17.3 ps.
 
 Open items are listed in `signoff/pending`, each with its figure. The main ones
 are the partition's mutant figure, the slew of the top's scan enable tree, 730
@@ -83,6 +95,9 @@ Other targets:
 | `make place-prutah_sync` | the top through placement |
 | `make bench-cases` | the test cases, from the reference model in `model/` |
 | `make signoff` | both levels to GDS, the sign-off command on each and the project's own checks (not yet run whole) |
+| `make flat-timing` | setup at SS and hold at FF of the whole block in one OpenSTA session a corner, both levels' netlists and parasitics, with the clock insertion delay of each level and the skew over the block |
+| `make hierarchy-targets` | SLVT share at each level and over the block, the plain channel widths, the IR drop of both levels added and the routed partition's utilization |
+| `make hierarchy-selftest` | both of the above on spoiled copies of their inputs, where each must fail, and on sound ones, where the channel, IR drop and utilization checks must pass |
 
 `build/` holds every built file and can be a link to a larger disk.
 
