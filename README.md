@@ -63,8 +63,8 @@ OpenSTA session a corner, with the top's functional constraints and the
 partition's doubled derate on its SRAMs. Its slack rests on the SRAMs' typical
 views, so it is an estimate, and on the flow's extraction, which differs from
 the sign-off command's. On the same parasitics the flow's own final timing gave
-the partition +28.6 ps of setup and +14.3 ps of hold, and the top +42.2 ps and
-+17.3 ps.
+the partition +28.6 ps of setup and +14.3 ps of hold, and the top +42.2 ps of
+setup and +17.3 ps of hold.
 
 Open items are listed in `signoff/pending`, each with its figure. The main ones
 are the partition's mutant figure, the slew of the top's scan enable tree, 730
