@@ -46,7 +46,8 @@ foreach line [lrange [split [read [set channel [open $reports/annotation.rpt]]] 
 }
 close $channel
 
-# constraints, with the tree built so that the port delays count from the mean register arrival
+# Constraints, with the tree built, so that the port delays count from the mean clock arrival at the
+# registers. Flat, that mean takes the partitions' registers too, where the top alone sees only its own.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
