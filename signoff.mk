@@ -54,12 +54,14 @@ flat-timing: $(FLAT_SUMMARIES)
 	cat $(FLAT_TIMING)/flat_clock.rpt; \
 	exit $$status
 
-# the targets of both levels together; the partition abstract is named, not made, so that these run on an
-# existing build
+# The targets of both levels together. The partition abstract is named, not made, so that these run on an
+# existing build. SLVT: 21% at each level in the base revision (PRUTAH-SYNC design review, row R15), 25% over
+# the block, the partition counted once for each instance.
 slvt-share: $(PRUTAH_SYNC)/final.def $(SYNC_CHAIN)/final.def
 	python3 scripts/slvt_share.py --top-def $(PRUTAH_SYNC)/final.def --partition-def $(SYNC_CHAIN)/final.def \
 	  --instances $(words $(PARTITION_INSTANCES)) --level-limit 0.21 --block-limit 0.25
 
+# plain channels of at most 10 um between the partitions, the response store and the block edge
 channel-widths: $(PRUTAH_SYNC)/final.def
 	python3 scripts/channel_widths.py --def $(PRUTAH_SYNC)/final.def \
 	  --lef $(PARTITION_LEF) $(foreach macro,$(PRUTAH_SYNC_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) --limit 10
