@@ -68,3 +68,14 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,utiliza
 025,62275ef,top,cts,28.3,0.0,19.9,-,-,31626,3776.0,27.84,trunk and branch points now read from the placed database
 025,62275ef,top,grt,45.0,0.0,15.0,0,-,38513,4353.3,32.10,
 025,62275ef,top,route,-,-,-,0,54,-,-,-,"failed: 54 violations left beside SRAM 2's pins after 6 rounds, where the router's count no longer fell; extraction then stopped on 29 faults (RCX-0577)"
+026,4b69108,top,synth,108,-,-,-,-,19613,2854.8,-,"chain offsets kept in full and measured after the reset's forced gaps; hold limit counted exactly; SLVT 12.7%"
+026,4b69108,top,place,-166.4,-533.4,6.8,-,-,30447,3728.1,27.49,ideal clocks; worst path a sample register pair across the block with the energy tracker's load; the tree stage repairs it
+026,4b69108,top,cts,42.5,0.0,20.0,-,-,31690,3833.5,28.26,"partitions less top 79.7 ps before balancing, 15.0 ps after two balance buffers"
+026,4b69108,top,grt,45.8,0.0,16.6,0,-,38804,4425.7,32.63,
+026,4b69108,top,route,59.8,0.0,4.3,0,0,38804,4425.7,32.63,"0 router violations on the first call; middle channel 10.008 um, over the 10 um of a plain channel, so not signed off"
+027,9b2bc00,top,floorplan,161.2,0.0,-20.3,-,-,26063,3347.4,24.71,"middle channel snapped down to 9.960 um; block 391.952 x 261.360 um, aspect 1.4997; figures before placement"
+027,9b2bc00,top,place,-298.7,-773.3,6.9,-,-,30548,3733.5,27.56,"ideal clocks; input_i[84] to chain_in_i[84] across the block through 10 buffers, repaired by the tree stage"
+027,9b2bc00,top,cts,37.8,0.0,20.0,-,-,31782,3840.4,28.34,"partitions less top 56.1 ps before balancing, -8.6 ps after two balance buffers"
+027,9b2bc00,top,grt,6.8,0.0,16.3,0,-,40206,4559.9,33.65,
+027,9b2bc00,top,route,47.3,0.0,13.0,0,0,40206,4559.9,33.65,0 router violations on the first call; scan enable repaired with its case analysis freed
+027,9b2bc00,top,final,47.3,0.0,13.0,0,0,40206,4559.9,33.65,GDS with the routed partition of run 024 merged
