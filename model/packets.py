@@ -55,6 +55,9 @@ COARSEST_WIDTH = 5
 RESPONSE_TOLERANCE = int(np.ceil(6 * 2 ** (12 - COARSEST_WIDTH) / np.sqrt(96)))
 RESPONSE_WORDS = 8
 
+# one LSB of the analysis width in 12-bit units, at the width as built
+ANALYSIS_STEP = 2 ** (12 - COARSEST_WIDTH)
+
 
 def offset_to_step(offset_hz):
     return offset_hz / STEP_UNIT_HZ
@@ -91,6 +94,35 @@ class LoneBlock:
     echoes: list = field(default_factory=list)
     fractional_delay: float = 0.0
     chains: tuple = (0, 1, 2, 3)
+
+
+@dataclass
+class ExactBlock:
+    """A lone Ga128 block given in LSB of the analysis width, without channel, offset or noise.
+
+    Each echo is a delay and a complex chip amplitude. The direct path inverts flips of its chips,
+    every fourth from the first, and each change adds a complex value to one sample, counted from the
+    block's start.
+    """
+    amplitude: complex
+    echoes: list = field(default_factory=list)
+    flips: int = 0
+    changes: list = field(default_factory=list)
+    chains: tuple = (0,)
+
+
+@dataclass
+class ExactPacket:
+    """A packet of complex chips in LSB of the analysis width, without channel, offset or noise.
+
+    The STF has sixteen Ga128 blocks and a last Ga128 block whose correlation is last_correlation,
+    from chips of the nearest multiple of 1/128 of it and unit changes on its first samples for the
+    rest. The CEF and random QPSK data follow at the packet's amplitude.
+    """
+    amplitude: complex
+    last_correlation: complex
+    data_length: int = 300
+    chains: tuple = (0,)
 
 
 @dataclass
@@ -215,11 +247,50 @@ class StreamBuilder:
             self.records.append(PacketRecord(-1, -1, offset_to_step(segment.offset_hz), 0.0, False,
                                              start + len(train) - 1, f"train of {segment.train_periods}", "train"))
 
+    def _exact(self, chips, chains):
+        per_chain = [ANALYSIS_STEP * chips if chain in chains else np.zeros(len(chips), dtype=complex)
+                     for chain in range(CHAINS)]
+        self._append(per_chain, 0.0)
+
+    def exact_block(self, segment):
+        start = self.length
+        direct = golay.GA128.astype(complex)
+        direct[0:4 * segment.flips:4] *= -1
+        length = 128 + max((delay for delay, _ in segment.echoes), default=0)
+        chips = np.zeros(length, dtype=complex)
+        chips[:128] = segment.amplitude * direct
+        for delay, amplitude in segment.echoes:
+            chips[delay:delay + 128] += amplitude * golay.GA128
+        for offset, value in segment.changes:
+            chips[offset] += value
+        self._exact(chips, segment.chains)
+        self.records.append(PacketRecord(-1, -1, 0.0, 0.0, False, start + 127, "exact Ga128", "lone"))
+
+    def exact_packet(self, segment):
+        start = self.length
+        target = segment.last_correlation
+        base = complex(round(target.real / 128), round(target.imag / 128))
+        last = base * golay.GA128.astype(complex)
+        left = target - 128 * base
+        for part, unit in ((int(round(left.real)), 1), (int(round(left.imag)), 1j)):
+            last[:abs(part)] += np.sign(part) * unit * golay.GA128[:abs(part)]
+        data = (self.rng.choice([-1, 1], segment.data_length) + 1j * self.rng.choice([-1, 1], segment.data_length))
+        chips = np.concatenate([segment.amplitude * np.tile(golay.GA128, 16), last,
+                                segment.amplitude * golay.cef(), segment.amplitude * data])
+        self._exact(chips, segment.chains)
+        stf_last = start + STF_LENGTH - 1
+        self.records.append(PacketRecord(stf_last, stf_last + 1, 0.0, reference_timing([(0, np.array([1.0]))]), True,
+                                         -1, "exact packet"))
+
     def add(self, segment):
         if isinstance(segment, Noise):
             self.noise(segment)
         elif isinstance(segment, LoneBlock):
             self.lone_block(segment)
+        elif isinstance(segment, ExactBlock):
+            self.exact_block(segment)
+        elif isinstance(segment, ExactPacket):
+            self.exact_packet(segment)
         else:
             self.packet(segment)
 

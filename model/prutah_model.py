@@ -10,8 +10,9 @@ import sys
 
 import numpy as np
 
+import correlator
 import packets
-from packets import LoneBlock, Noise, Packet
+from packets import ExactBlock, ExactPacket, LoneBlock, Noise, Packet
 
 # echoes of 0.3 at 6, 13, 27 and 64 samples turn the response by up to half a turn
 # from one bin to the next, so that bins one, two or up to 32 apart differ
@@ -95,6 +96,29 @@ CASES = {
         Packet(-0.6e6, train_periods=24, reversed_field=False, cef_present=False, data_length=0),
         Noise(400),
     ]),
+    # Blocks on chain 0 alone in LSB of the analysis width, without noise, at the edges of the peak rule.
+    # The first two lie exactly on the detection threshold (a peak on an even and on an odd index), the
+    # third has two equal paths 4 samples apart whose later output is larger by 1 in |c|^2, the fourth a
+    # path of 4/3 one sample after a first path on an odd index. Each packet's last STF block is turned
+    # just past the perpendicular to the direction of its train, where the reversal test gives -1, the
+    # smallest value that ends the field. The two packets differ in chips and in their place against the
+    # valid pattern, so that their turned blocks meet the stored direction an even and an odd number of
+    # cycles after it was formed.
+    "boundaries": (7, [
+        Noise(301, amplitude=0.0),
+        ExactBlock(2, flips=32),
+        Noise(401, amplitude=0.0),
+        ExactBlock(2, flips=32),
+        Noise(401, amplitude=0.0),
+        ExactBlock(2, echoes=[(4, 2)], changes=[(128, 1j)]),
+        Noise(401, amplitude=0.0),
+        ExactBlock(3, echoes=[(1, 4)]),
+        Noise(401, amplitude=0.0),
+        ExactPacket(5 + 4j, last_correlation=-613 + 766j),
+        Noise(408, amplitude=0.0),
+        ExactPacket(-4 + 5j, last_correlation=771 + 617j),
+        Noise(200, amplitude=0.0),
+    ]),
     "previous_step": (5, [
         Noise(300),
         Packet(-1.2e6, snr_db=25, data_length=701),
@@ -177,18 +201,47 @@ def response_lines(records, responses):
     return lines, coverage
 
 
+def exact_peaks(real, imag, records):
+    """Puts each lone block's peak where the correlator's peak rule finds it, the earliest of all chains.
+
+    The testbench times the sequencer's wait from that peak. The peaks of one block must fall in one
+    pair, so that the sequencer sees one peak. A packet whose STF ends in a turned block must end its
+    field there.
+    """
+    chains = [correlator.Correlator(real[chain], imag[chain]) for chain in range(packets.CHAINS)]
+    tests = {}
+    for index, record in enumerate(records):
+        if record.kind == "lone":
+            nominal = record.auxiliary
+            found = [n for chain in chains for n in chain.peaks(nominal - 16, nominal + 16)]
+            if not found or max(found) // 2 != min(found) // 2:
+                raise RuntimeError(f"record {index}: peaks {found} of a lone block, expected one pair")
+            record.auxiliary = int(min(found))
+        elif record.description == "exact packet":
+            peaks = chains[0].peaks(record.stf_last - 17 * 128, record.stf_last + 4)
+            values = {n: chains[0].value(n) for n in peaks}
+            tested, ends = correlator.train(peaks, values)
+            if [n for n, _ in ends] != [record.stf_last]:
+                raise RuntimeError(f"record {index}: the exact packet's field ends at {ends}")
+            tests[index] = dict(tested)[record.stf_last]
+    return tests
+
+
 def build(name):
     seed, segments = CASES[name]
     builder = packets.StreamBuilder(seed)
     for segment in segments:
         builder.add(segment)
     real, imag = builder.quantized()
-    return real, imag, builder.records
+    tests = exact_peaks(real, imag, builder.records)
+    return real, imag, builder.records, tests
 
 
-def summary(name, real, imag, records, estimates, coverage):
+def summary(name, real, imag, records, estimates, coverage, tests):
     print(f"{name}: {real.shape[1]} samples, {len(records)} records")
-    for record, estimate, covered in zip(records, estimates, coverage):
+    for index, (record, estimate, covered) in enumerate(zip(records, estimates, coverage)):
+        if index in tests:
+            print(f"  {record.description}: reversal test {tests[index]} at the last STF sample")
         if record.expected:
             coarse, total, timing = estimate
             quantized = packets.float_estimate(real, imag, record, packets.COARSEST_WIDTH)
@@ -204,6 +257,10 @@ def summary(name, real, imag, records, estimates, coverage):
                   f" address bits seen {bits}")
         else:
             print(f"  {record.description}: last peak at {record.auxiliary}")
+            if record.kind == "lone":
+                chain = correlator.Correlator(real[0], imag[0])
+                print(f"    chain 0: |c|^2 {chain.magnitude[record.auxiliary]}, threshold margin"
+                      f" {chain.margin(record.auxiliary)}")
     clipped = np.sum((np.abs(real) >= 2047) | (np.abs(imag) >= 2047))
     print(f"  components at full scale: {clipped}")
 
@@ -218,7 +275,7 @@ def main():
 
     files = {}
     for name in CASES:
-        real, imag, records = build(name)
+        real, imag, records, tests = build(name)
         estimates = [packets.float_estimate(real, imag, record) if record.expected else None for record in records]
         responses = [packets.expected_responses(real, imag, record) if record.expected else None
                      for record in records]
@@ -226,7 +283,7 @@ def main():
         files[f"{name}_expected.hex"] = expected_lines(real.shape[1], records, estimates)
         files[f"{name}_responses.hex"], coverage = response_lines(records, responses)
         if not arguments.quiet:
-            summary(name, real, imag, records, estimates, coverage)
+            summary(name, real, imag, records, estimates, coverage, tests)
     for clock in (962, 1000):
         files[f"valid_{clock}.hex"] = [str(bit) for bit in packets.valid_pattern(clock)]
 
