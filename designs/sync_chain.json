@@ -57,7 +57,8 @@
       "+test=mismatch",
       "+test=rate_1ghz",
       "+test=ring",
-      "+test=previous_step"
+      "+test=previous_step",
+      "+test=boundaries"
     ]
   },
   "spec": "doc/spec.rst",

@@ -28,6 +28,12 @@ module prutah_sync_tb;
   localparam real H1_CENTRE = 383.5;
   localparam real H2_CENTRE = 895.5;
 
+  // A peak is decided once the two valid pairs after its own have been compared. The decision of the
+  // pair captured at c with every cycle valid reaches the estimator's input register at c + 15 by the
+  // coarse loop's stage table, 13 cycles after the second of those pairs, the sequencer leaves idle at
+  // the next edge and the testbench sees status_busy high one edge later.
+  localparam int LONE_PEAK_BUSY = 15;
+
   // the shortest capture, eight blocks at full rate, before an estimate can come
   localparam int CEF_CAPTURE_CYCLES = 576;
 
@@ -206,6 +212,8 @@ module prutah_sync_tb;
   int  packet_estimate_edge [MAX_PACKETS];
   bit  packet_busy_dropped [MAX_PACKETS];
   int  lone_peak_edge [MAX_PACKETS];
+  int  lone_pairs_after [MAX_PACKETS];
+  int  lone_decision_edge [MAX_PACKETS];
   bit  lone_window_checked [MAX_PACKETS];
 
   // scenario settings of the main domain
@@ -664,6 +672,11 @@ module prutah_sync_tb;
       for (int p = 0; p < packet_count; p++)
         if (packet_flags[p][2] && lone_peak_edge[p] >= 0 && k - lone_peak_edge[p] >= 0 && k - lone_peak_edge[p] <= 40)
           window_record = p;
+      if (window_record >= 0 && (lone_decision_edge[window_record] < 0
+                                 || k - lone_decision_edge[window_record] != LONE_PEAK_BUSY))
+        fail($sformatf("record %0d: status_busy seen high at %0d, expected %0d cycles after the capture of the second valid pair after the peak at %0d (captured at %0d)",
+                       window_record, k, LONE_PEAK_BUSY, packet_auxiliary[window_record],
+                       lone_peak_edge[window_record]));
     end
     if (status_busy === 1'b0 && previous_busy && window_record >= 0) begin
       if (reset_high_between(busy_rise_edge - 8, k)) begin
@@ -757,6 +770,11 @@ module prutah_sync_tb;
       first_capture_edge = k;
     if (history_valid[h][0] && history_position[h] >= 0)
       for (int p = 0; p < packet_count; p++) begin
+        if (packet_flags[p][2] && lone_peak_edge[p] >= 0 && lone_decision_edge[p] < 0) begin
+          lone_pairs_after[p]++;
+          if (lone_pairs_after[p] == 2)
+            lone_decision_edge[p] = k;
+        end
         if (packet_flags[p][2] && (history_position[h] == packet_auxiliary[p]
                                    || history_position[h] + 1 == packet_auxiliary[p]))
           lone_peak_edge[p] = k;
@@ -1645,6 +1663,8 @@ module prutah_sync_tb;
       packet_estimate_edge[p] = -1;
       packet_busy_dropped[p] = 1'b0;
       lone_peak_edge[p] = -1;
+      lone_pairs_after[p] = 0;
+      lone_decision_edge[p] = -1;
       lone_window_checked[p] = 1'b0;
     end
     $display("case %s: %0d samples, %0d records", case_name, sample_count, packet_count);
@@ -1726,7 +1746,7 @@ module prutah_sync_tb;
     case (test_name)
       "workload", "reset_ring", "mismatch", "rate_1ghz", "ring": case_name = "traffic";
       "reset_main": case_name = "spaced";
-      "offset_max", "false_detect", "timeout", "previous_step": case_name = test_name;
+      "offset_max", "false_detect", "timeout", "previous_step", "boundaries": case_name = test_name;
       default: case_name = "";
     endcase
     void'($value$plusargs("case=%s", case_name));
