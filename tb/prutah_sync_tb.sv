@@ -230,6 +230,9 @@ module prutah_sync_tb;
   int  timeout_low_until = -1;
   int  feed_limit = 0;
   int  tail_cycles = 1700;
+  int  gap_at [8];
+  int  gap_count = 0;
+  int  gap_length = 0;
 
   // state of the main domain
   int  stream_position = 0;
@@ -255,6 +258,8 @@ module prutah_sync_tb;
   int  release_requests [4];
   int  release_tags [4][6];
   int  force_valid_edge = -1;
+  int  gap_next = 0;
+  int  gap_hold = 0;
   int  drop_edge = -1;
   bit  chain2_lagging = 1'b0;
 
@@ -883,6 +888,15 @@ module prutah_sync_tb;
     end
     if (feeding) begin
       valid = pattern_valid();
+      if (gap_hold == 0 && gap_next < gap_count && stream_position >= gap_at[gap_next]) begin
+        gap_hold = gap_length;
+        gap_next++;
+        $display("valid low for %0d cycles from capture %0d, stream position %0d", gap_length, k + 1, stream_position);
+      end
+      if (gap_hold > 0) begin
+        valid = 1'b0;
+        gap_hold--;
+      end
       if (k + 1 == force_valid_edge || k + 1 == force_valid_edge - 1)
         valid = 1'b1;
     end
@@ -1600,6 +1614,18 @@ module prutah_sync_tb;
     end
   endtask
 
+  // Runs of eight invalid cycles fall in blocks three to five and seven to nine of the last packet's CEF,
+  // whose partial responses wait in the combiner's register file across each run. The valid patterns of
+  // the specification have no such runs, but the interface allows them.
+  task automatic scenario_previous_step();
+    int offsets [8] = '{300, 390, 470, 560, 820, 910, 1000, 1090};
+    feed_limit = sample_count;
+    gap_length = 8;
+    gap_count = 8;
+    for (int j = 0; j < gap_count; j++)
+      gap_at[j] = packet_stf_last[packet_count - 1] + 1 + offsets[j];
+  endtask
+
   task automatic load_case();
     string samples_file;
     string expected_file;
@@ -1767,6 +1793,7 @@ module prutah_sync_tb;
       "mismatch": scenario_mismatch();
       "timeout": scenario_timeout();
       "rate_1ghz": scenario_rate_1ghz();
+      "previous_step": scenario_previous_step();
       default: ;
     endcase
 
