@@ -101,12 +101,16 @@ class ExactBlock:
     """A lone Ga128 block given in LSB of the analysis width, without channel, offset or noise.
 
     Each echo is a delay and a complex chip amplitude. The direct path inverts flips of its chips,
-    every fourth from the first, and each change adds a complex value to one sample, counted from the
-    block's start.
+    every fourth from the first. With lean, it also inverts, from the first chip on, each chip that
+    differs from the chip lean samples before it, until its correlation with Ga128 has fallen to
+    lean_correlation, which moves the correlation towards the output lean samples later. Each change
+    adds a complex value to one sample, counted from the block's start.
     """
     amplitude: complex
     echoes: list = field(default_factory=list)
     flips: int = 0
+    lean: int = 0
+    lean_correlation: int = 128
     changes: list = field(default_factory=list)
     chains: tuple = (0,)
 
@@ -256,6 +260,12 @@ class StreamBuilder:
         start = self.length
         direct = golay.GA128.astype(complex)
         direct[0:4 * segment.flips:4] *= -1
+        if segment.lean:
+            for chip in range(segment.lean, 128):
+                if np.sum(direct.real * golay.GA128) <= segment.lean_correlation:
+                    break
+                if golay.GA128[chip] != golay.GA128[chip - segment.lean]:
+                    direct[chip] *= -1
         length = 128 + max((delay for delay, _ in segment.echoes), default=0)
         chips = np.zeros(length, dtype=complex)
         chips[:128] = segment.amplitude * direct

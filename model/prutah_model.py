@@ -97,15 +97,17 @@ CASES = {
         Noise(400),
     ]),
     # Blocks on chain 0 alone in LSB of the analysis width, without noise, at the edges of the peak rule.
-    # The first two lie exactly on the detection threshold (a peak on an even and on an odd index), the
-    # third has two equal paths 4 samples apart whose later output is larger by 1 in |c|^2, the fourth a
-    # path of 4/3 one sample after a first path on an odd index. Each packet's last STF block is turned
-    # just past the perpendicular to the direction of its train, where the reversal test gives -1, the
-    # smallest value that ends the field. The two packets differ in chips and in their place against the
-    # valid pattern, so that their turned blocks meet the stored direction an even and an odd number of
-    # cycles after it was formed.
+    # The first fills the first whole window after the reset. The next two lie exactly on the detection
+    # threshold (a peak on an even and on an odd index), the fourth has two equal paths 4 samples apart
+    # whose later output is larger by 1 in |c|^2, the fifth a path of 4/3 one sample after a first path
+    # on an odd index. The sixth, at one LSB on the threshold and the energy floor, leans towards the
+    # output 3 samples later, which is larger but holds less than the floor's energy. Each packet's last
+    # STF block is turned just past the perpendicular to the direction of its train, where the reversal
+    # test gives -1, the smallest value that ends the field. The two packets differ in their chips, and
+    # the testbench runs the second one cycle later against the first.
     "boundaries": (7, [
-        Noise(301, amplitude=0.0),
+        ExactBlock(2),
+        Noise(173, amplitude=0.0),
         ExactBlock(2, flips=32),
         Noise(401, amplitude=0.0),
         ExactBlock(2, flips=32),
@@ -113,6 +115,8 @@ CASES = {
         ExactBlock(2, echoes=[(4, 2)], changes=[(128, 1j)]),
         Noise(401, amplitude=0.0),
         ExactBlock(3, echoes=[(1, 4)]),
+        Noise(400, amplitude=0.0),
+        ExactBlock(1, lean=3, lean_correlation=64),
         Noise(401, amplitude=0.0),
         ExactPacket(5 + 4j, last_correlation=-613 + 766j),
         Noise(408, amplitude=0.0),

@@ -1626,6 +1626,17 @@ module prutah_sync_tb;
       gap_at[j] = packet_stf_last[packet_count - 1] + 1 + offsets[j];
   endtask
 
+  // Every cycle is valid, but for one invalid cycle in the last block of the second packet's STF, so
+  // that the two packets' turned blocks meet the direction of their train an even and an odd number of
+  // cycles after it was formed.
+  task automatic scenario_boundaries();
+    feed_limit = sample_count;
+    pattern_mode = 0;
+    gap_length = 1;
+    gap_count = 1;
+    gap_at[0] = packet_stf_last[packet_count - 1] - 63;
+  endtask
+
   task automatic load_case();
     string samples_file;
     string expected_file;
@@ -1794,6 +1805,7 @@ module prutah_sync_tb;
       "timeout": scenario_timeout();
       "rate_1ghz": scenario_rate_1ghz();
       "previous_step": scenario_previous_step();
+      "boundaries": scenario_boundaries();
       default: ;
     endcase
 
