@@ -119,12 +119,15 @@ class ExactBlock:
 class ExactPacket:
     """A packet of complex chips in LSB of the analysis width, without channel, offset or noise.
 
-    The STF has sixteen Ga128 blocks and a last Ga128 block whose correlation is last_correlation,
-    from chips of the nearest multiple of 1/128 of it and unit changes on its first samples for the
-    rest. The CEF and random QPSK data follow at the packet's amplitude.
+    The STF has sixteen Ga128 blocks and a last block, -Ga128 unless last_correlation gives its
+    correlation, from chips of the nearest multiple of 1/128 of it and unit changes on its first
+    samples for the rest. The CEF and random QPSK data follow at the packet's amplitude. With
+    late_delay, the chips from CEF sample 640 on, which H2 takes, come that many samples later, by
+    linear interpolation. The timing is that of the specification's slope on these noiseless chips.
     """
     amplitude: complex
-    last_correlation: complex
+    last_correlation: complex = None
+    late_delay: float = 0.0
     data_length: int = 300
     chains: tuple = (0,)
 
@@ -278,7 +281,7 @@ class StreamBuilder:
 
     def exact_packet(self, segment):
         start = self.length
-        target = segment.last_correlation
+        target = segment.last_correlation if segment.last_correlation is not None else -128 * segment.amplitude
         base = complex(round(target.real / 128), round(target.imag / 128))
         last = base * golay.GA128.astype(complex)
         left = target - 128 * base
@@ -287,10 +290,17 @@ class StreamBuilder:
         data = (self.rng.choice([-1, 1], segment.data_length) + 1j * self.rng.choice([-1, 1], segment.data_length))
         chips = np.concatenate([segment.amplitude * np.tile(golay.GA128, 16), last,
                                 segment.amplitude * golay.cef(), segment.amplitude * data])
+        if segment.late_delay:
+            offsets, kernel = fractional_filter(segment.late_delay)
+            late = STF_LENGTH + 640
+            delayed = apply_channel(chips, offsets[0], kernel)
+            chips[late:] = delayed[late:]
         self._exact(chips, segment.chains)
+        noiseless = np.zeros((CHAINS, len(chips)), dtype=complex)
+        noiseless[0] = ANALYSIS_STEP * chips
+        timing = slope_timing(cef_responses(noiseless, STF_LENGTH))
         stf_last = start + STF_LENGTH - 1
-        self.records.append(PacketRecord(stf_last, stf_last + 1, 0.0, reference_timing([(0, np.array([1.0]))]), True,
-                                         -1, "exact packet"))
+        self.records.append(PacketRecord(stf_last, stf_last + 1, 0.0, timing, True, -1, "exact packet"))
 
     def add(self, segment):
         if isinstance(segment, Noise):

@@ -104,7 +104,8 @@ CASES = {
     # output 3 samples later, which is larger but holds less than the floor's energy. Each packet's last
     # STF block is turned just past the perpendicular to the direction of its train, where the reversal
     # test gives -1, the smallest value that ends the field. The two packets differ in their chips, and
-    # the testbench runs the second one cycle later against the first.
+    # the testbench runs the second one cycle later against the first. The last packet comes half a
+    # sample later from CEF sample 640 on, so that H1 and H2 give different slopes.
     "boundaries": (7, [
         ExactBlock(2),
         Noise(173, amplitude=0.0),
@@ -121,6 +122,8 @@ CASES = {
         ExactPacket(5 + 4j, last_correlation=-613 + 766j),
         Noise(408, amplitude=0.0),
         ExactPacket(-4 + 5j, last_correlation=771 + 617j),
+        Noise(400, amplitude=0.0),
+        ExactPacket(3 + 5j, late_delay=0.5),
         Noise(200, amplitude=0.0),
     ]),
     "previous_step": (5, [
@@ -222,12 +225,17 @@ def exact_peaks(real, imag, records):
                 raise RuntimeError(f"record {index}: peaks {found} of a lone block, expected one pair")
             record.auxiliary = int(min(found))
         elif record.description == "exact packet":
-            peaks = chains[0].peaks(record.stf_last - 17 * 128, record.stf_last + 4)
-            values = {n: chains[0].value(n) for n in peaks}
-            tested, ends = correlator.train(peaks, values)
-            if [n for n, _ in ends] != [record.stf_last]:
-                raise RuntimeError(f"record {index}: the exact packet's field ends at {ends}")
-            tests[index] = dict(tested)[record.stf_last]
+            for chain in chains:
+                peaks = chain.peaks(record.stf_last - 17 * 128, record.stf_last + 4)
+                if not peaks:
+                    continue
+                values = {n: chain.value(n) for n in peaks}
+                tested, ends = correlator.train(peaks, values)
+                if [n for n, _ in ends] != [record.stf_last]:
+                    raise RuntimeError(f"record {index}: the exact packet's field ends at {ends}")
+                tests[index] = dict(tested)[record.stf_last]
+            if index not in tests:
+                raise RuntimeError(f"record {index}: no chain ends the exact packet's field")
     return tests
 
 

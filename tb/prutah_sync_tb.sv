@@ -1630,11 +1630,18 @@ module prutah_sync_tb;
   // that the two packets' turned blocks meet the direction of their train an even and an odd number of
   // cycles after it was formed.
   task automatic scenario_boundaries();
+    int packets_seen;
     feed_limit = sample_count;
     pattern_mode = 0;
     gap_length = 1;
     gap_count = 1;
-    gap_at[0] = packet_stf_last[packet_count - 1] - 63;
+    packets_seen = 0;
+    for (int p = 0; p < packet_count; p++)
+      if (packet_real[p] != 0) begin
+        packets_seen++;
+        if (packets_seen == 2)
+          gap_at[0] = packet_stf_last[p] - 63;
+      end
   endtask
 
   task automatic load_case();
