@@ -1626,21 +1626,23 @@ module prutah_sync_tb;
       gap_at[j] = packet_stf_last[packet_count - 1] + 1 + offsets[j];
   endtask
 
-  // Every cycle is valid, but for one invalid cycle in the last block of the second packet's STF, so
-  // that the two packets' turned blocks meet the direction of their train an even and an odd number of
-  // cycles after it was formed.
+  // Every cycle is valid but two. One falls after 30 valid pairs of the first block, which fills the
+  // first whole window after the reset and must be detected whatever the valid bit does within it. The
+  // other falls in the last block of the second packet's STF, so that the two packets' turned blocks
+  // meet the direction of their train an even and an odd number of cycles after it was formed.
   task automatic scenario_boundaries();
     int packets_seen;
     feed_limit = sample_count;
     pattern_mode = 0;
     gap_length = 1;
-    gap_count = 1;
+    gap_count = 2;
+    gap_at[0] = 60;
     packets_seen = 0;
     for (int p = 0; p < packet_count; p++)
       if (packet_real[p] != 0) begin
         packets_seen++;
         if (packets_seen == 2)
-          gap_at[0] = packet_stf_last[p] - 63;
+          gap_at[1] = packet_stf_last[p] - 63;
       end
   endtask
 
