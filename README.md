@@ -22,12 +22,13 @@ This is the base revision at 962 MHz (1,040 ps). Every unit is written at full
 size and the testbench passes on the RTL. Both levels are routed: the partition
 to a GDS with every layout and timing check of the sign-off command passing,
 and the top with the routed partition merged into its GDS. Neither level is
-signed off. The partition's whole sign-off run stays open on its mutant figure,
-the top has had no whole sign-off run yet, and the 1.0 GHz ECO is not started.
+signed off. The partition's mutant check now passes when run alone, but its
+whole sign-off run, which failed on that figure, has not been repeated. The
+top has had no whole sign-off run yet, and the 1.0 GHz ECO is not started.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| latency on every chain | exactly 1,536 cycles | 1,536 in all ten runs | bench | d8d4b67 |
+| latency on every chain | exactly 1,536 cycles | 1,536 in all eleven runs | bench | d2e16ea |
 | throughput | 2 samples a cycle a chain | 2.000 over a full-rate stretch | bench `workload` | d8d4b67 |
 | coarse loop | at most 30 cycles | 24 to 25 | bench, all runs | d8d4b67 |
 | partition cells | 30,000 planned, 60,000 ceiling | 38,472 after synthesis, 49,250 routed with taps | 018, 021 | 13eb388, cc9dfc5 |
@@ -43,7 +44,7 @@ the top has had no whole sign-off run yet, and the 1.0 GHz ECO is not started.
 | top static IR drop | 0.8% of the 2% per rail | not measured | | |
 | partition power | | 39.2 mW on the workload (sign-off) | 021 | 4678378 |
 | coverage, lines and branches | 90% | top 99.7% and 99.7%, partition 100% | sign-off coverage | de1abf9 |
-| mutants caught | 26 of 30, 14 of 20 | top 26 and 15, partition 21 and 18 | sign-off mutants | de1abf9 |
+| mutants caught | 26 of 30, 14 of 20 | top 26 and 18, partition 28 and 19 | sign-off mutants | d2e16ea |
 | 1.0 GHz by timing ECO | signed off | not started | | |
 
 The partition synthesizes to 1.3 times its planned size. Its delay lines are
@@ -55,7 +56,7 @@ set to 5, the accepted value nearest the planned size (run records 018 and
 tree and about 6,000 hold buffers took the routed partition to 58.1%.
 
 Open items are listed in `signoff/pending`, each with its figure. The main ones
-are the partition's mutant figure, the slew of the top's scan enable tree, 730
+are the partition's whole sign-off run, the slew of the top's scan enable tree, 730
 end-of-line faults that the routing check finds where the top's wires meet the
 partitions' pins, and the top's whole sign-off run.
 
@@ -76,7 +77,7 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make bench` | the top-level testbench, ten runs |
+| `make bench` | the top-level testbench, eleven runs |
 | `make unit-fft` and the other `unit-*` targets | unit benches, see `tb/unit/README.rst` |
 | `make place-sync_chain` | the partition through placement |
 | `make views-sync_chain` | the partition's abstract and timing views for the top |
