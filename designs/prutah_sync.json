@@ -75,7 +75,8 @@
       "+test=valid_skew",
       "+test=payload_hold",
       "+test=payload_hold_limit",
-      "+test=payload_hold_off"
+      "+test=payload_hold_off",
+      "+test=boundaries"
     ]
   },
   "spec": "doc/spec.rst",

@@ -29,6 +29,12 @@ module prutah_sync_tb;
   localparam real H1_CENTRE = 383.5;
   localparam real H2_CENTRE = 895.5;
 
+  // A peak is decided once the two valid pairs after its own have been compared. The decision of the
+  // pair captured at c with every cycle valid reaches the estimator's input register at c + 15 by the
+  // coarse loop's stage table, 13 cycles after the second of those pairs, the sequencer leaves idle at
+  // the next edge and the testbench sees status_busy high one edge later.
+  localparam int LONE_PEAK_BUSY = 15;
+
   // the shortest capture, eight blocks at full rate, before an estimate can come
   localparam int CEF_CAPTURE_CYCLES = 576;
 
@@ -207,6 +213,8 @@ module prutah_sync_tb;
   int  packet_coarse_edge [MAX_PACKETS];
   int  packet_estimate_edge [MAX_PACKETS];
   int  lone_peak_edge [MAX_PACKETS];
+  int  lone_pairs_after [MAX_PACKETS];
+  int  lone_decision_edge [MAX_PACKETS];
   bit  lone_window_checked [MAX_PACKETS];
 
   // scenario settings of the main domain
@@ -222,6 +230,9 @@ module prutah_sync_tb;
   int  timeout_low_until = -1;
   int  feed_limit = 0;
   int  tail_cycles = 1700;
+  int  gap_at [8];
+  int  gap_count = 0;
+  int  gap_length = 0;
 
   // state of the main domain
   int  stream_position = 0;
@@ -247,6 +258,8 @@ module prutah_sync_tb;
   int  release_requests [4];
   int  release_tags [4][6];
   int  force_valid_edge = -1;
+  int  gap_next = 0;
+  int  gap_hold = 0;
   int  drop_edge = -1;
   int  gaps_since_drop = 0;
   int  gaps_drop_edge = -1;
@@ -697,6 +710,11 @@ module prutah_sync_tb;
       for (int p = 0; p < packet_count; p++)
         if (packet_flags[p][2] && lone_peak_edge[p] >= 0 && k - lone_peak_edge[p] >= 0 && k - lone_peak_edge[p] <= 40)
           window_record = p;
+      if (window_record >= 0 && (lone_decision_edge[window_record] < 0
+                                 || k - lone_decision_edge[window_record] != LONE_PEAK_BUSY))
+        fail($sformatf("record %0d: status_busy seen high at %0d, expected %0d cycles after the capture of the second valid pair after the peak at %0d (captured at %0d)",
+                       window_record, k, LONE_PEAK_BUSY, packet_auxiliary[window_record],
+                       lone_peak_edge[window_record]));
     end
     if (status_busy === 1'b0 && previous_busy && window_record >= 0) begin
       if (reset_high_between(busy_rise_edge - 8, k)) begin
@@ -834,6 +852,11 @@ module prutah_sync_tb;
       first_capture_edge = k;
     if (history_valid[h][0] && history_position[h] >= 0)
       for (int p = 0; p < packet_count; p++) begin
+        if (packet_flags[p][2] && lone_peak_edge[p] >= 0 && lone_decision_edge[p] < 0) begin
+          lone_pairs_after[p]++;
+          if (lone_pairs_after[p] == 2)
+            lone_decision_edge[p] = k;
+        end
         if (packet_flags[p][2] && (history_position[h] == packet_auxiliary[p]
                                    || history_position[h] + 1 == packet_auxiliary[p]))
           lone_peak_edge[p] = k;
@@ -940,6 +963,15 @@ module prutah_sync_tb;
     end
     if (feeding) begin
       valid = pattern_valid();
+      if (gap_hold == 0 && gap_next < gap_count && stream_position >= gap_at[gap_next]) begin
+        gap_hold = gap_length;
+        gap_next++;
+        $display("valid low for %0d cycles from capture %0d, stream position %0d", gap_length, k + 1, stream_position);
+      end
+      if (gap_hold > 0) begin
+        valid = 1'b0;
+        gap_hold--;
+      end
       if (k + 1 == force_valid_edge || k + 1 == force_valid_edge - 1)
         valid = 1'b1;
     end
@@ -1638,6 +1670,38 @@ module prutah_sync_tb;
     end
   endtask
 
+  // Runs of eight invalid cycles fall in blocks three to five and seven to nine of the last packet's CEF,
+  // whose partial responses wait in the combiner's register file across each run. The valid patterns of
+  // the specification have no such runs, but the interface allows them.
+  task automatic scenario_previous_step();
+    int offsets [8] = '{300, 390, 470, 560, 820, 910, 1000, 1090};
+    feed_limit = sample_count;
+    gap_length = 8;
+    gap_count = 8;
+    for (int j = 0; j < gap_count; j++)
+      gap_at[j] = packet_stf_last[packet_count - 1] + 1 + offsets[j];
+  endtask
+
+  // Every cycle is valid but two. One falls after 30 valid pairs of the first block, which fills the
+  // first whole window after the reset and must be detected whatever the valid bit does within it. The
+  // other falls in the last block of the second packet's STF, so that the two packets' turned blocks
+  // meet the direction of their train an even and an odd number of cycles after it was formed.
+  task automatic scenario_boundaries();
+    int packets_seen;
+    feed_limit = sample_count;
+    pattern_mode = 0;
+    gap_length = 1;
+    gap_count = 2;
+    gap_at[0] = 60;
+    packets_seen = 0;
+    for (int p = 0; p < packet_count; p++)
+      if (packet_real[p] != 0) begin
+        packets_seen++;
+        if (packets_seen == 2)
+          gap_at[1] = packet_stf_last[p] - 63;
+      end
+  endtask
+
   task automatic load_case();
     string samples_file;
     string expected_file;
@@ -1702,6 +1766,8 @@ module prutah_sync_tb;
       packet_coarse_edge[p] = -1;
       packet_estimate_edge[p] = -1;
       lone_peak_edge[p] = -1;
+      lone_pairs_after[p] = 0;
+      lone_decision_edge[p] = -1;
       lone_window_checked[p] = 1'b0;
     end
     $display("case %s: %0d samples, %0d records", case_name, sample_count, packet_count);
@@ -2295,7 +2361,7 @@ module prutah_sync_tb;
     case (test_name)
       "workload", "reset_ring", "mismatch", "rate_1ghz", "ring": case_name = "traffic";
       "reset_main": case_name = "spaced";
-      "offset_max", "false_detect", "timeout", "previous_step": case_name = test_name;
+      "offset_max", "false_detect", "timeout", "previous_step", "boundaries": case_name = test_name;
       "fade", "capture_timeout": case_name = "fade";
       "valid_skew": case_name = "skew";
       "payload_hold", "payload_hold_limit", "payload_hold_off": case_name = "payload_hold";
@@ -2319,6 +2385,8 @@ module prutah_sync_tb;
       "mismatch": scenario_mismatch();
       "timeout": scenario_timeout();
       "rate_1ghz": scenario_rate_1ghz();
+      "previous_step": scenario_previous_step();
+      "boundaries": scenario_boundaries();
       "fade": scenario_fade();
       "capture_timeout": scenario_capture_timeout();
       "valid_skew": scenario_valid_skew();
