@@ -51,21 +51,16 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_main",
-      "+test=reset_ring",
       "+test=offset_max",
       "+test=false_detect",
       "+test=timeout",
-      "+test=mismatch",
       "+test=rate_1ghz",
       "+test=ring",
       "+test=previous_step",
+      "+test=boundaries",
       "+test=fade",
-      "+test=capture_timeout",
       "+test=valid_skew",
-      "+test=payload_hold",
-      "+test=payload_hold_limit",
-      "+test=payload_hold_off",
-      "+test=boundaries"
+      "+test=payload_hold"
     ]
   },
   "spec": "doc/spec.rst",

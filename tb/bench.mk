@@ -3,8 +3,8 @@
 THREADS ?= 4
 BENCH_DIR ?= /var/cache/prutah/bench/build
 BENCH_TOP = prutah_sync_tb
-BENCH_RUNS = workload reset_main reset_ring offset_max false_detect timeout mismatch rate_1ghz ring previous_step \
-  fade capture_timeout valid_skew payload_hold payload_hold_limit payload_hold_off boundaries
+BENCH_RUNS = workload reset_main offset_max false_detect timeout rate_1ghz ring previous_step boundaries \
+  fade valid_skew payload_hold
 BENCH_PERIOD_NS = 1.04
 BENCH_RTL = rtl/prutah_pkg.sv $(filter-out rtl/prutah_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard macros/*.v) $(wildcard sim/cells/*.v)
 BENCH_FILES = $(BENCH_RTL) tb/prutah_sync_tb.sv

@@ -7,6 +7,7 @@ module prutah_sync_tb;
   localparam int MAX_SAMPLES = 65536;
   localparam int MAX_PACKETS = 12;
   localparam int MAX_ARMINGS = 16;
+  localparam int MAX_RESETS = 8;
   localparam int RECORD_WORDS = 12;
   localparam int MAX_RESPONSE_WORDS = 16;
   localparam int RESPONSE_ENTRY_WORDS = 3;
@@ -221,11 +222,11 @@ module prutah_sync_tb;
   int  pattern_mode = 962;
   int  full_rate_from = -1;
   int  full_rate_to = -1;
-  int  reset_from [4];
-  real reset_at_ns [4];
-  int  reset_length [4];
-  real reset_release_low [4];
-  real reset_release_high [4];
+  int  reset_from [MAX_RESETS];
+  real reset_at_ns [MAX_RESETS];
+  int  reset_length [MAX_RESETS];
+  real reset_release_low [MAX_RESETS];
+  real reset_release_high [MAX_RESETS];
   int  reset_plans = 0;
   int  timeout_low_until = -1;
   int  feed_limit = 0;
@@ -249,14 +250,14 @@ module prutah_sync_tb;
   bit  main_reset_active = 1'b0;
   int  main_reset_cycles = 0;
   int  release_edge = -1;
-  int  release_ring_edge [4];
-  real reset_low_ns [4];
-  real reset_release_ns [4];
+  int  release_ring_edge [MAX_RESETS];
+  real reset_low_ns [MAX_RESETS];
+  real reset_release_ns [MAX_RESETS];
   real last_ring_ns = 0.0;
   int  ring_edge = 0;
-  ring_message_t release_messages [4][6];
-  int  release_requests [4];
-  int  release_tags [4][6];
+  ring_message_t release_messages [MAX_RESETS][6];
+  int  release_requests [MAX_RESETS];
+  int  release_tags [MAX_RESETS][6];
   int  force_valid_edge = -1;
   int  gap_next = 0;
   int  gap_hold = 0;
@@ -775,7 +776,7 @@ module prutah_sync_tb;
   int  skew_from = -1;
   int  skew_to = -1;
   int  skew_cycles = 1;
-  int  release_phase [4];
+  int  release_phase [MAX_RESETS];
   bit  offsets_seen [4][3];
 
   // rotation of CEF sample 640 on every chain, against chain zero's rotation of the same sample
@@ -1801,7 +1802,8 @@ module prutah_sync_tb;
         arm_epoch[chain][j] = -1;
       end
     end
-    for (int j = 0; j < 4; j++) begin
+    for (int j = 0; j < MAX_RESETS; j++) begin
+      release_phase[j] = -1;
       reset_from[j] = 0;
       reset_length[j] = 0;
       reset_at_ns[j] = -1.0;
@@ -2064,7 +2066,6 @@ module prutah_sync_tb;
       queue_head[chain] = 0;
       queue_tail[chain] = 0;
       chain_driven[chain] = -1;
-      release_phase[chain] = -1;
       for (int j = 0; j < 3; j++)
         offsets_seen[chain][j] = 1'b0;
       for (int j = 0; j < MAX_SAMPLES / 2; j++)
@@ -2197,7 +2198,6 @@ module prutah_sync_tb;
   // taken. Packets 1 and 2 arrive at about 0 dB below packet 0's payload, outside the conditions for which
   // the interface states the accuracy of the estimates, so only their start, arming index and start
   // phase are held to it.
-  int  hold_eof_cycles = 0;
   int  hold_busy_errors = 0;
   int  hold_limit_edge = -1;
 
@@ -2206,8 +2206,6 @@ module prutah_sync_tb;
     pairs = 0;
     while (stream_position < until_position && !run_done) begin
       @(posedge clk);
-      if (|dut.coarse_eof)
-        hold_eof_cycles++;
       if (edge_count >= arm + 8 && status_busy !== 1'b0 && hold_busy_errors == 0) begin
         hold_busy_errors++;
         fail($sformatf("the sequencer left idle during the payload hold, at stream position %0d", stream_position));
@@ -2223,7 +2221,8 @@ module prutah_sync_tb;
   task automatic scenario_payload_hold(input int limit);
     int payload_end;
     int arm;
-    int eof_cycles;
+    int arm_position;
+    int preambles;
     int sent;
     int replied;
     int outcome;
@@ -2237,6 +2236,8 @@ module prutah_sync_tb;
     int polls;
     logic [31:0] data;
     rotation_640_check = 1'b1;
+    hold_busy_errors = 0;
+    hold_limit_edge = -1;
     payload_end = packet_stf_last[3] + 1 - 2176 - 300;
     for (int p = 1; p <= 2; p++) begin
       packet_expect_coarse[p] = limit == 0 || (limit == 1 && p == 2);
@@ -2254,6 +2255,7 @@ module prutah_sync_tb;
     end
     wait_estimate(0);
     arm = packet_estimate_edge[0];
+    arm_position = stream_position;
     if (limit == 0) begin
       ring_expect_masked(12'h002, 32'h0000_0004, 32'h0000_0000);
     end else begin
@@ -2262,17 +2264,24 @@ module prutah_sync_tb;
       join_none
       ring_expect(1'b1, 12'h003, 32'h0000_0000, DONE, 1'b0, '0);
 
-      // packet 1's end of field has passed: payload hold, idle, and the ignored count
+      // Packet 1's end of field has passed: payload hold, idle, and the ignored count. Each chain flags the
+      // end of a preamble's field once, so the preambles of other stations that the model ends in the hold
+      // give IGNORED one to four counts each.
       wait_position(packet_stf_last[1] + 1200);
       ring_expect_masked(12'h002, 32'h0000_0074, 32'h0000_0004);
-      eof_cycles = hold_eof_cycles;
       ring_read(12'h003, data);
       ignored = int'(data);
-      $display("IGNORED %0d after %0d cycles with an end-of-field flag during the payload hold", ignored, eof_cycles);
-      if (eof_cycles > 0 && (ignored < 1 || ignored > eof_cycles))
-        fail($sformatf("IGNORED %0d after %0d cycles with an end of field during the payload hold", ignored, eof_cycles));
-      if (eof_cycles == 0 && ignored != 0)
-        fail($sformatf("IGNORED %0d without an end of field", ignored));
+      preambles = 0;
+      for (int p = 0; p < packet_count; p++)
+        if (packet_flags[p][4] && packet_stf_last[p] > arm_position && packet_stf_last[p] < stream_position)
+          preambles++;
+      $display("IGNORED %0d after %0d preambles of other stations ended their field during the payload hold", ignored,
+               preambles);
+      if (preambles == 0)
+        fail("no preamble of another station ended its field during the payload hold");
+      if (ignored < preambles || ignored > 4 * preambles)
+        fail($sformatf("IGNORED %0d after %0d preambles of other stations ended their field during the payload hold, expected %0d to %0d",
+                       ignored, preambles, preambles, 4 * preambles));
     end
 
     // STATUS[2] polled around the end of the limit
@@ -2321,26 +2330,106 @@ module prutah_sync_tb;
     wait_estimate(3);
     wait_position(packet_stf_last[3] + 1 + 1152 + 700);
     ring_expect_masked(12'h002, 32'h0000_0004, 32'h0000_0000);
-    $display("%0d estimates armed, expected %0d", estimates_seen, expected_armings);
-    if (estimates_seen != expected_armings)
-      fail($sformatf("%0d estimates armed, expected %0d", estimates_seen, expected_armings));
+    $display("%0d estimates armed, expected %0d", estimates_seen - phase_armings, expected_armings);
+    if (estimates_seen - phase_armings != expected_armings)
+      fail($sformatf("%0d estimates armed, expected %0d", estimates_seen - phase_armings, expected_armings));
   endtask
 
-  // end of the runs above
-  task automatic finish_scenario();
+  // Each phase of a run reports its own verdict and may print its own errors, so that the errors of one
+  // phase can neither hide nor be hidden by those of another.
+  string phase_name = "";
+  int    phase_errors = 0;
+  int    phase_armings = 0;
+
+  // watchdog, moved on by each phase
+  int    watchdog_cycles = 90000;
+
+  task automatic begin_phase(input string name);
+    phase_name = name;
+    phase_errors = errors;
+    phase_armings = estimates_seen;
+    error_prints = 0;
+    $display("phase %s from cycle %0d, case %s", name, edge_count, case_name);
+  endtask
+
+  // end of a phase: the feed's tail, the response store and every expected packet
+  task automatic finish_phase();
+    while (!run_done)
+      @(posedge clk);
+    check_store();
+    for (int p = 0; p < packet_count; p++) begin
+      if (packet_expect_coarse[p] && packet_last_edge[p] >= 0 && packet_coarse_edge[p] < 0)
+        fail($sformatf("packet %0d: no coarse load", p));
+      if (packet_expect_estimate[p] && packet_last_edge[p] >= 0 && packet_estimate_edge[p] < 0)
+        fail($sformatf("packet %0d: no estimate", p));
+      if (packet_expect_estimate[p] && packet_last_edge[p] < 0 && packet_stf_last[p] < feed_limit)
+        fail($sformatf("packet %0d: never fed", p));
+      if (packet_flags[p][2] && lone_peak_edge[p] >= 0 && !lone_window_checked[p])
+        fail($sformatf("record %0d: no wait of the sequencer after the lone block was measured", p));
+    end
     if (rotation_640_check)
       finish_rotation_640();
-    if (test_name == "valid_skew") begin
+    if (phase_name == "valid_skew") begin
       $display("sample index offsets seen at the armings: chain 1 %b%b%b, chain 2 %b%b%b, chain 3 %b%b%b (-1, 0, +1)",
                offsets_seen[1][0], offsets_seen[1][1], offsets_seen[1][2], offsets_seen[2][0], offsets_seen[2][1],
                offsets_seen[2][2], offsets_seen[3][0], offsets_seen[3][1], offsets_seen[3][2]);
       if (!offsets_seen[1][1] || !offsets_seen[1][2] || !offsets_seen[2][0] || !offsets_seen[2][1])
         fail("the resets did not give chain 1 both offsets 0 and +1 and chain 2 both -1 and 0");
     end
+    $display("PHASE %s %s, %0d errors, %0d estimates armed", phase_name, errors == phase_errors ? "PASS" : "FAIL",
+             errors - phase_errors, estimates_seen - phase_armings);
   endtask
 
-  // watchdog
-  int watchdog_cycles = 90000;
+  // A main reset of 40 cycles ends a phase, and the next phase feeds its case from the start, as a run does
+  // after its first reset. The reset clears CONTROL, the payload hold and the sequencer.
+  task automatic next_phase(input string name, input string next_case);
+    int plan;
+    plan = reset_plans;
+    reset_from[plan] = -1;
+    reset_at_ns[plan] = 0.0;
+    reset_length[plan] = 40;
+    reset_release_low[plan] = 0.0;
+    reset_release_high[plan] = 0.0;
+    release_phase[plan] = -1;
+    reset_plans++;
+    while (!(main_reset_active && plan_index == plan))
+      @(posedge clk);
+
+    // the testbench starts again while rst_n is low
+    feeding = 1'b0;
+    feed_done = 1'b0;
+    run_done = 1'b0;
+    stream_position = 0;
+    driven_position = -1;
+    reference_position = 0;
+    reference_step = 0;
+    pattern_mode = 962;
+    full_rate_from = -1;
+    full_rate_to = -1;
+    gap_count = 0;
+    gap_next = 0;
+    gap_hold = 0;
+    timeout_low_until = -1;
+    chain_drive = 1'b0;
+    chain_own_pattern = 1'b0;
+    skew_chain = -1;
+    skew_cycles = 1;
+    drop_edge = -1;
+    rotation_640_check = 1'b0;
+    store_h1_packet = -1;
+    last_estimated_packet = -1;
+    last_coarse_packet = -1;
+    for (int p = 0; p < MAX_PACKETS; p++)
+      for (int chain = 0; chain < 4; chain++)
+        rotation_640_seen[p][chain] = 1'b0;
+    case_name = next_case;
+    load_case();
+    feed_limit = sample_count;
+    watchdog_cycles = edge_count + 90000;
+    while (main_reset_active)
+      @(posedge clk);
+    begin_phase(name);
+  endtask
 
   initial begin
     #(1.0);
@@ -2359,12 +2448,11 @@ module prutah_sync_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     case (test_name)
-      "workload", "reset_ring", "mismatch", "rate_1ghz", "ring": case_name = "traffic";
+      "workload", "ring": case_name = "traffic";
       "reset_main": case_name = "spaced";
-      "offset_max", "false_detect", "timeout", "previous_step", "boundaries": case_name = test_name;
-      "fade", "capture_timeout": case_name = "fade";
+      "offset_max", "false_detect", "timeout", "previous_step", "boundaries", "fade", "payload_hold": case_name = test_name;
       "valid_skew": case_name = "skew";
-      "payload_hold", "payload_hold_limit", "payload_hold_off": case_name = "payload_hold";
+      "rate_1ghz": case_name = "traffic";
       default: case_name = "";
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -2377,47 +2465,49 @@ module prutah_sync_tb;
     load_case();
     feed_limit = sample_count;
 
+    begin_phase(test_name);
     case (test_name)
       "workload": scenario_workload();
       "reset_main": scenario_reset_main();
-      "reset_ring": scenario_reset_ring();
-      "ring": scenario_ring();
-      "mismatch": scenario_mismatch();
       "timeout": scenario_timeout();
       "rate_1ghz": scenario_rate_1ghz();
       "previous_step": scenario_previous_step();
       "boundaries": scenario_boundaries();
-      "fade": scenario_fade();
-      "capture_timeout": scenario_capture_timeout();
-      "valid_skew": scenario_valid_skew();
-      "payload_hold": scenario_payload_hold(255);
-      "payload_hold_limit": scenario_payload_hold(1);
-      "payload_hold_off": scenario_payload_hold(0);
+      "ring": begin
+        scenario_ring();
+        finish_phase();
+        next_phase("reset_ring", "traffic");
+        scenario_reset_ring();
+      end
+      "fade": begin
+        scenario_fade();
+        finish_phase();
+        next_phase("capture_timeout", "fade");
+        scenario_capture_timeout();
+      end
+      "valid_skew": begin
+        scenario_valid_skew();
+        finish_phase();
+        next_phase("mismatch", "traffic");
+        scenario_mismatch();
+      end
+      "payload_hold": begin
+        scenario_payload_hold(255);
+        finish_phase();
+        next_phase("payload_hold_limit", "payload_hold");
+        scenario_payload_hold(1);
+        finish_phase();
+        next_phase("payload_hold_off", "payload_hold");
+        scenario_payload_hold(0);
+      end
       default: ;
     endcase
+    finish_phase();
 
-    while (!run_done)
-      @(posedge clk);
-    check_store();
-
-    // every expected packet estimated
-    for (int p = 0; p < packet_count; p++) begin
-      if (packet_expect_coarse[p] && packet_last_edge[p] >= 0 && packet_coarse_edge[p] < 0)
-        fail($sformatf("packet %0d: no coarse load", p));
-      if (packet_expect_estimate[p] && packet_last_edge[p] >= 0 && packet_estimate_edge[p] < 0)
-        fail($sformatf("packet %0d: no estimate", p));
-      if (packet_expect_estimate[p] && packet_last_edge[p] < 0 && packet_stf_last[p] < feed_limit)
-        fail($sformatf("packet %0d: never fed", p));
-    end
     if (sample_checks == 0)
       fail("no derotated sample checked");
-    finish_scenario();
-
     $display("checked %0d derotated samples (%0d clamped), %0d unrotated samples, %0d ring cycles, %0d estimates",
              sample_checks, clamped_checks, exact_checks, ring_checks, estimates_seen);
-    for (int p = 0; p < packet_count; p++)
-      if (packet_flags[p][2] && lone_peak_edge[p] >= 0 && !lone_window_checked[p])
-        fail($sformatf("record %0d: no wait of the sequencer after the lone block was measured", p));
     if (test_name == "offset_max" && clamped_checks == 0)
       fail("no corner sample reached the output clamp");
     if (first_capture_edge >= 0 && first_output_edge >= 0) begin
