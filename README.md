@@ -28,7 +28,7 @@ top has had no whole sign-off run yet, and the 1.0 GHz ECO is not started.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| latency on every chain | exactly 1,536 cycles | 1,536 in all eleven runs | bench | d2e16ea |
+| latency on every chain | exactly 1,536 cycles | 1,536 in all twelve runs | bench | 92fe88a |
 | throughput | 2 samples a cycle a chain | 2.000 over a full-rate stretch | bench `workload` | d8d4b67 |
 | coarse loop | at most 30 cycles | 24 to 25 | bench, all runs | d8d4b67 |
 | partition cells | 30,000 planned, 60,000 ceiling | 38,472 after synthesis, 49,250 routed with taps | 018, 021 | 13eb388, cc9dfc5 |
@@ -77,7 +77,7 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make bench` | the top-level testbench, eleven runs |
+| `make bench` | the top-level testbench, twelve runs of seventeen phases |
 | `make unit-fft` and the other `unit-*` targets | unit benches, see `tb/unit/README.rst` |
 | `make place-sync_chain` | the partition through placement |
 | `make views-sync_chain` | the partition's abstract and timing views for the top |
