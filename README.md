@@ -44,7 +44,7 @@ top has had no whole sign-off run yet, and the 1.0 GHz ECO is not started.
 | top static IR drop | 0.8% of the 2% per rail | not measured | | |
 | partition power | | 39.2 mW on the workload (sign-off) | 021 | 4678378 |
 | coverage, lines and branches | 90% | top 99.7% and 99.7%, partition 100% | sign-off coverage | de1abf9 |
-| mutants caught | 26 of 30, 14 of 20 | top 26 and 18, partition 28 and 19 | sign-off mutants | d2e16ea |
+| mutants caught | 26 of 30, 14 of 20 | top 26 and 17, partition 28 and 19 | sign-off mutants | 92fe88a |
 | 1.0 GHz by timing ECO | signed off | not started | | |
 
 The partition synthesizes to 1.3 times its planned size. Its delay lines are
