@@ -7,6 +7,7 @@ module prutah_sync_tb;
   localparam int MAX_SAMPLES = 65536;
   localparam int MAX_PACKETS = 12;
   localparam int MAX_ARMINGS = 16;
+  localparam int MAX_RESETS = 8;
   localparam int RECORD_WORDS = 12;
   localparam int MAX_RESPONSE_WORDS = 16;
   localparam int RESPONSE_ENTRY_WORDS = 3;
@@ -28,6 +29,12 @@ module prutah_sync_tb;
   // CEF samples from the start to the middle of H1 and of H2, and their distance from sample 640
   localparam real H1_CENTRE = 383.5;
   localparam real H2_CENTRE = 895.5;
+
+  // A peak is decided once the two valid pairs after its own have been compared. The decision of the
+  // pair captured at c with every cycle valid reaches the estimator's input register at c + 15 by the
+  // coarse loop's stage table, 13 cycles after the second of those pairs, the sequencer leaves idle at
+  // the next edge and the testbench sees status_busy high one edge later.
+  localparam int LONE_PEAK_BUSY = 15;
 
   // the shortest capture, eight blocks at full rate, before an estimate can come
   localparam int CEF_CAPTURE_CYCLES = 576;
@@ -207,21 +214,26 @@ module prutah_sync_tb;
   int  packet_coarse_edge [MAX_PACKETS];
   int  packet_estimate_edge [MAX_PACKETS];
   int  lone_peak_edge [MAX_PACKETS];
+  int  lone_pairs_after [MAX_PACKETS];
+  int  lone_decision_edge [MAX_PACKETS];
   bit  lone_window_checked [MAX_PACKETS];
 
   // scenario settings of the main domain
   int  pattern_mode = 962;
   int  full_rate_from = -1;
   int  full_rate_to = -1;
-  int  reset_from [4];
-  real reset_at_ns [4];
-  int  reset_length [4];
-  real reset_release_low [4];
-  real reset_release_high [4];
+  int  reset_from [MAX_RESETS];
+  real reset_at_ns [MAX_RESETS];
+  int  reset_length [MAX_RESETS];
+  real reset_release_low [MAX_RESETS];
+  real reset_release_high [MAX_RESETS];
   int  reset_plans = 0;
   int  timeout_low_until = -1;
   int  feed_limit = 0;
   int  tail_cycles = 1700;
+  int  gap_at [8];
+  int  gap_count = 0;
+  int  gap_length = 0;
 
   // state of the main domain
   int  stream_position = 0;
@@ -238,15 +250,17 @@ module prutah_sync_tb;
   bit  main_reset_active = 1'b0;
   int  main_reset_cycles = 0;
   int  release_edge = -1;
-  int  release_ring_edge [4];
-  real reset_low_ns [4];
-  real reset_release_ns [4];
+  int  release_ring_edge [MAX_RESETS];
+  real reset_low_ns [MAX_RESETS];
+  real reset_release_ns [MAX_RESETS];
   real last_ring_ns = 0.0;
   int  ring_edge = 0;
-  ring_message_t release_messages [4][6];
-  int  release_requests [4];
-  int  release_tags [4][6];
+  ring_message_t release_messages [MAX_RESETS][6];
+  int  release_requests [MAX_RESETS];
+  int  release_tags [MAX_RESETS][6];
   int  force_valid_edge = -1;
+  int  gap_next = 0;
+  int  gap_hold = 0;
   int  drop_edge = -1;
   int  gaps_since_drop = 0;
   int  gaps_drop_edge = -1;
@@ -697,6 +711,11 @@ module prutah_sync_tb;
       for (int p = 0; p < packet_count; p++)
         if (packet_flags[p][2] && lone_peak_edge[p] >= 0 && k - lone_peak_edge[p] >= 0 && k - lone_peak_edge[p] <= 40)
           window_record = p;
+      if (window_record >= 0 && (lone_decision_edge[window_record] < 0
+                                 || k - lone_decision_edge[window_record] != LONE_PEAK_BUSY))
+        fail($sformatf("record %0d: status_busy seen high at %0d, expected %0d cycles after the capture of the second valid pair after the peak at %0d (captured at %0d)",
+                       window_record, k, LONE_PEAK_BUSY, packet_auxiliary[window_record],
+                       lone_peak_edge[window_record]));
     end
     if (status_busy === 1'b0 && previous_busy && window_record >= 0) begin
       if (reset_high_between(busy_rise_edge - 8, k)) begin
@@ -757,7 +776,7 @@ module prutah_sync_tb;
   int  skew_from = -1;
   int  skew_to = -1;
   int  skew_cycles = 1;
-  int  release_phase [4];
+  int  release_phase [MAX_RESETS];
   bit  offsets_seen [4][3];
 
   // rotation of CEF sample 640 on every chain, against chain zero's rotation of the same sample
@@ -834,6 +853,11 @@ module prutah_sync_tb;
       first_capture_edge = k;
     if (history_valid[h][0] && history_position[h] >= 0)
       for (int p = 0; p < packet_count; p++) begin
+        if (packet_flags[p][2] && lone_peak_edge[p] >= 0 && lone_decision_edge[p] < 0) begin
+          lone_pairs_after[p]++;
+          if (lone_pairs_after[p] == 2)
+            lone_decision_edge[p] = k;
+        end
         if (packet_flags[p][2] && (history_position[h] == packet_auxiliary[p]
                                    || history_position[h] + 1 == packet_auxiliary[p]))
           lone_peak_edge[p] = k;
@@ -940,6 +964,15 @@ module prutah_sync_tb;
     end
     if (feeding) begin
       valid = pattern_valid();
+      if (gap_hold == 0 && gap_next < gap_count && stream_position >= gap_at[gap_next]) begin
+        gap_hold = gap_length;
+        gap_next++;
+        $display("valid low for %0d cycles from capture %0d, stream position %0d", gap_length, k + 1, stream_position);
+      end
+      if (gap_hold > 0) begin
+        valid = 1'b0;
+        gap_hold--;
+      end
       if (k + 1 == force_valid_edge || k + 1 == force_valid_edge - 1)
         valid = 1'b1;
     end
@@ -1638,6 +1671,38 @@ module prutah_sync_tb;
     end
   endtask
 
+  // Runs of eight invalid cycles fall in blocks three to five and seven to nine of the last packet's CEF,
+  // whose partial responses wait in the combiner's register file across each run. The valid patterns of
+  // the specification have no such runs, but the interface allows them.
+  task automatic scenario_previous_step();
+    int offsets [8] = '{300, 390, 470, 560, 820, 910, 1000, 1090};
+    feed_limit = sample_count;
+    gap_length = 8;
+    gap_count = 8;
+    for (int j = 0; j < gap_count; j++)
+      gap_at[j] = packet_stf_last[packet_count - 1] + 1 + offsets[j];
+  endtask
+
+  // Every cycle is valid but two. One falls after 30 valid pairs of the first block, which fills the
+  // first whole window after the reset and must be detected whatever the valid bit does within it. The
+  // other falls in the last block of the second packet's STF, so that the two packets' turned blocks
+  // meet the direction of their train an even and an odd number of cycles after it was formed.
+  task automatic scenario_boundaries();
+    int packets_seen;
+    feed_limit = sample_count;
+    pattern_mode = 0;
+    gap_length = 1;
+    gap_count = 2;
+    gap_at[0] = 60;
+    packets_seen = 0;
+    for (int p = 0; p < packet_count; p++)
+      if (packet_real[p] != 0) begin
+        packets_seen++;
+        if (packets_seen == 2)
+          gap_at[1] = packet_stf_last[p] - 63;
+      end
+  endtask
+
   task automatic load_case();
     string samples_file;
     string expected_file;
@@ -1702,6 +1767,8 @@ module prutah_sync_tb;
       packet_coarse_edge[p] = -1;
       packet_estimate_edge[p] = -1;
       lone_peak_edge[p] = -1;
+      lone_pairs_after[p] = 0;
+      lone_decision_edge[p] = -1;
       lone_window_checked[p] = 1'b0;
     end
     $display("case %s: %0d samples, %0d records", case_name, sample_count, packet_count);
@@ -1735,7 +1802,8 @@ module prutah_sync_tb;
         arm_epoch[chain][j] = -1;
       end
     end
-    for (int j = 0; j < 4; j++) begin
+    for (int j = 0; j < MAX_RESETS; j++) begin
+      release_phase[j] = -1;
       reset_from[j] = 0;
       reset_length[j] = 0;
       reset_at_ns[j] = -1.0;
@@ -1998,7 +2066,6 @@ module prutah_sync_tb;
       queue_head[chain] = 0;
       queue_tail[chain] = 0;
       chain_driven[chain] = -1;
-      release_phase[chain] = -1;
       for (int j = 0; j < 3; j++)
         offsets_seen[chain][j] = 1'b0;
       for (int j = 0; j < MAX_SAMPLES / 2; j++)
@@ -2131,7 +2198,6 @@ module prutah_sync_tb;
   // taken. Packets 1 and 2 arrive at about 0 dB below packet 0's payload, outside the conditions for which
   // the interface states the accuracy of the estimates, so only their start, arming index and start
   // phase are held to it.
-  int  hold_eof_cycles = 0;
   int  hold_busy_errors = 0;
   int  hold_limit_edge = -1;
 
@@ -2140,8 +2206,6 @@ module prutah_sync_tb;
     pairs = 0;
     while (stream_position < until_position && !run_done) begin
       @(posedge clk);
-      if (|dut.coarse_eof)
-        hold_eof_cycles++;
       if (edge_count >= arm + 8 && status_busy !== 1'b0 && hold_busy_errors == 0) begin
         hold_busy_errors++;
         fail($sformatf("the sequencer left idle during the payload hold, at stream position %0d", stream_position));
@@ -2157,7 +2221,8 @@ module prutah_sync_tb;
   task automatic scenario_payload_hold(input int limit);
     int payload_end;
     int arm;
-    int eof_cycles;
+    int arm_position;
+    int preambles;
     int sent;
     int replied;
     int outcome;
@@ -2171,6 +2236,8 @@ module prutah_sync_tb;
     int polls;
     logic [31:0] data;
     rotation_640_check = 1'b1;
+    hold_busy_errors = 0;
+    hold_limit_edge = -1;
     payload_end = packet_stf_last[3] + 1 - 2176 - 300;
     for (int p = 1; p <= 2; p++) begin
       packet_expect_coarse[p] = limit == 0 || (limit == 1 && p == 2);
@@ -2188,6 +2255,7 @@ module prutah_sync_tb;
     end
     wait_estimate(0);
     arm = packet_estimate_edge[0];
+    arm_position = stream_position;
     if (limit == 0) begin
       ring_expect_masked(12'h002, 32'h0000_0004, 32'h0000_0000);
     end else begin
@@ -2196,17 +2264,24 @@ module prutah_sync_tb;
       join_none
       ring_expect(1'b1, 12'h003, 32'h0000_0000, DONE, 1'b0, '0);
 
-      // packet 1's end of field has passed: payload hold, idle, and the ignored count
+      // Packet 1's end of field has passed: payload hold, idle, and the ignored count. Each chain flags the
+      // end of a preamble's field once, so the preambles of other stations that the model ends in the hold
+      // give IGNORED one to four counts each.
       wait_position(packet_stf_last[1] + 1200);
       ring_expect_masked(12'h002, 32'h0000_0074, 32'h0000_0004);
-      eof_cycles = hold_eof_cycles;
       ring_read(12'h003, data);
       ignored = int'(data);
-      $display("IGNORED %0d after %0d cycles with an end-of-field flag during the payload hold", ignored, eof_cycles);
-      if (eof_cycles > 0 && (ignored < 1 || ignored > eof_cycles))
-        fail($sformatf("IGNORED %0d after %0d cycles with an end of field during the payload hold", ignored, eof_cycles));
-      if (eof_cycles == 0 && ignored != 0)
-        fail($sformatf("IGNORED %0d without an end of field", ignored));
+      preambles = 0;
+      for (int p = 0; p < packet_count; p++)
+        if (packet_flags[p][4] && packet_stf_last[p] > arm_position && packet_stf_last[p] < stream_position)
+          preambles++;
+      $display("IGNORED %0d after %0d preambles of other stations ended their field during the payload hold", ignored,
+               preambles);
+      if (preambles == 0)
+        fail("no preamble of another station ended its field during the payload hold");
+      if (ignored < preambles || ignored > 4 * preambles)
+        fail($sformatf("IGNORED %0d after %0d preambles of other stations ended their field during the payload hold, expected %0d to %0d",
+                       ignored, preambles, preambles, 4 * preambles));
     end
 
     // STATUS[2] polled around the end of the limit
@@ -2255,26 +2330,106 @@ module prutah_sync_tb;
     wait_estimate(3);
     wait_position(packet_stf_last[3] + 1 + 1152 + 700);
     ring_expect_masked(12'h002, 32'h0000_0004, 32'h0000_0000);
-    $display("%0d estimates armed, expected %0d", estimates_seen, expected_armings);
-    if (estimates_seen != expected_armings)
-      fail($sformatf("%0d estimates armed, expected %0d", estimates_seen, expected_armings));
+    $display("%0d estimates armed, expected %0d", estimates_seen - phase_armings, expected_armings);
+    if (estimates_seen - phase_armings != expected_armings)
+      fail($sformatf("%0d estimates armed, expected %0d", estimates_seen - phase_armings, expected_armings));
   endtask
 
-  // end of the runs above
-  task automatic finish_scenario();
+  // Each phase of a run reports its own verdict and may print its own errors, so that the errors of one
+  // phase can neither hide nor be hidden by those of another.
+  string phase_name = "";
+  int    phase_errors = 0;
+  int    phase_armings = 0;
+
+  // watchdog, moved on by each phase
+  int    watchdog_cycles = 90000;
+
+  task automatic begin_phase(input string name);
+    phase_name = name;
+    phase_errors = errors;
+    phase_armings = estimates_seen;
+    error_prints = 0;
+    $display("phase %s from cycle %0d, case %s", name, edge_count, case_name);
+  endtask
+
+  // end of a phase: the feed's tail, the response store and every expected packet
+  task automatic finish_phase();
+    while (!run_done)
+      @(posedge clk);
+    check_store();
+    for (int p = 0; p < packet_count; p++) begin
+      if (packet_expect_coarse[p] && packet_last_edge[p] >= 0 && packet_coarse_edge[p] < 0)
+        fail($sformatf("packet %0d: no coarse load", p));
+      if (packet_expect_estimate[p] && packet_last_edge[p] >= 0 && packet_estimate_edge[p] < 0)
+        fail($sformatf("packet %0d: no estimate", p));
+      if (packet_expect_estimate[p] && packet_last_edge[p] < 0 && packet_stf_last[p] < feed_limit)
+        fail($sformatf("packet %0d: never fed", p));
+      if (packet_flags[p][2] && lone_peak_edge[p] >= 0 && !lone_window_checked[p])
+        fail($sformatf("record %0d: no wait of the sequencer after the lone block was measured", p));
+    end
     if (rotation_640_check)
       finish_rotation_640();
-    if (test_name == "valid_skew") begin
+    if (phase_name == "valid_skew") begin
       $display("sample index offsets seen at the armings: chain 1 %b%b%b, chain 2 %b%b%b, chain 3 %b%b%b (-1, 0, +1)",
                offsets_seen[1][0], offsets_seen[1][1], offsets_seen[1][2], offsets_seen[2][0], offsets_seen[2][1],
                offsets_seen[2][2], offsets_seen[3][0], offsets_seen[3][1], offsets_seen[3][2]);
       if (!offsets_seen[1][1] || !offsets_seen[1][2] || !offsets_seen[2][0] || !offsets_seen[2][1])
         fail("the resets did not give chain 1 both offsets 0 and +1 and chain 2 both -1 and 0");
     end
+    $display("PHASE %s %s, %0d errors, %0d estimates armed", phase_name, errors == phase_errors ? "PASS" : "FAIL",
+             errors - phase_errors, estimates_seen - phase_armings);
   endtask
 
-  // watchdog
-  int watchdog_cycles = 90000;
+  // A main reset of 40 cycles ends a phase, and the next phase feeds its case from the start, as a run does
+  // after its first reset. The reset clears CONTROL, the payload hold and the sequencer.
+  task automatic next_phase(input string name, input string next_case);
+    int plan;
+    plan = reset_plans;
+    reset_from[plan] = -1;
+    reset_at_ns[plan] = 0.0;
+    reset_length[plan] = 40;
+    reset_release_low[plan] = 0.0;
+    reset_release_high[plan] = 0.0;
+    release_phase[plan] = -1;
+    reset_plans++;
+    while (!(main_reset_active && plan_index == plan))
+      @(posedge clk);
+
+    // the testbench starts again while rst_n is low
+    feeding = 1'b0;
+    feed_done = 1'b0;
+    run_done = 1'b0;
+    stream_position = 0;
+    driven_position = -1;
+    reference_position = 0;
+    reference_step = 0;
+    pattern_mode = 962;
+    full_rate_from = -1;
+    full_rate_to = -1;
+    gap_count = 0;
+    gap_next = 0;
+    gap_hold = 0;
+    timeout_low_until = -1;
+    chain_drive = 1'b0;
+    chain_own_pattern = 1'b0;
+    skew_chain = -1;
+    skew_cycles = 1;
+    drop_edge = -1;
+    rotation_640_check = 1'b0;
+    store_h1_packet = -1;
+    last_estimated_packet = -1;
+    last_coarse_packet = -1;
+    for (int p = 0; p < MAX_PACKETS; p++)
+      for (int chain = 0; chain < 4; chain++)
+        rotation_640_seen[p][chain] = 1'b0;
+    case_name = next_case;
+    load_case();
+    feed_limit = sample_count;
+    watchdog_cycles = edge_count + 90000;
+    while (main_reset_active)
+      @(posedge clk);
+    begin_phase(name);
+  endtask
 
   initial begin
     #(1.0);
@@ -2293,12 +2448,11 @@ module prutah_sync_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     case (test_name)
-      "workload", "reset_ring", "mismatch", "rate_1ghz", "ring": case_name = "traffic";
+      "workload", "ring": case_name = "traffic";
       "reset_main": case_name = "spaced";
-      "offset_max", "false_detect", "timeout", "previous_step": case_name = test_name;
-      "fade", "capture_timeout": case_name = "fade";
+      "offset_max", "false_detect", "timeout", "previous_step", "boundaries", "fade", "payload_hold": case_name = test_name;
       "valid_skew": case_name = "skew";
-      "payload_hold", "payload_hold_limit", "payload_hold_off": case_name = "payload_hold";
+      "rate_1ghz": case_name = "traffic";
       default: case_name = "";
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -2311,45 +2465,49 @@ module prutah_sync_tb;
     load_case();
     feed_limit = sample_count;
 
+    begin_phase(test_name);
     case (test_name)
       "workload": scenario_workload();
       "reset_main": scenario_reset_main();
-      "reset_ring": scenario_reset_ring();
-      "ring": scenario_ring();
-      "mismatch": scenario_mismatch();
       "timeout": scenario_timeout();
       "rate_1ghz": scenario_rate_1ghz();
-      "fade": scenario_fade();
-      "capture_timeout": scenario_capture_timeout();
-      "valid_skew": scenario_valid_skew();
-      "payload_hold": scenario_payload_hold(255);
-      "payload_hold_limit": scenario_payload_hold(1);
-      "payload_hold_off": scenario_payload_hold(0);
+      "previous_step": scenario_previous_step();
+      "boundaries": scenario_boundaries();
+      "ring": begin
+        scenario_ring();
+        finish_phase();
+        next_phase("reset_ring", "traffic");
+        scenario_reset_ring();
+      end
+      "fade": begin
+        scenario_fade();
+        finish_phase();
+        next_phase("capture_timeout", "fade");
+        scenario_capture_timeout();
+      end
+      "valid_skew": begin
+        scenario_valid_skew();
+        finish_phase();
+        next_phase("mismatch", "traffic");
+        scenario_mismatch();
+      end
+      "payload_hold": begin
+        scenario_payload_hold(255);
+        finish_phase();
+        next_phase("payload_hold_limit", "payload_hold");
+        scenario_payload_hold(1);
+        finish_phase();
+        next_phase("payload_hold_off", "payload_hold");
+        scenario_payload_hold(0);
+      end
       default: ;
     endcase
+    finish_phase();
 
-    while (!run_done)
-      @(posedge clk);
-    check_store();
-
-    // every expected packet estimated
-    for (int p = 0; p < packet_count; p++) begin
-      if (packet_expect_coarse[p] && packet_last_edge[p] >= 0 && packet_coarse_edge[p] < 0)
-        fail($sformatf("packet %0d: no coarse load", p));
-      if (packet_expect_estimate[p] && packet_last_edge[p] >= 0 && packet_estimate_edge[p] < 0)
-        fail($sformatf("packet %0d: no estimate", p));
-      if (packet_expect_estimate[p] && packet_last_edge[p] < 0 && packet_stf_last[p] < feed_limit)
-        fail($sformatf("packet %0d: never fed", p));
-    end
     if (sample_checks == 0)
       fail("no derotated sample checked");
-    finish_scenario();
-
     $display("checked %0d derotated samples (%0d clamped), %0d unrotated samples, %0d ring cycles, %0d estimates",
              sample_checks, clamped_checks, exact_checks, ring_checks, estimates_seen);
-    for (int p = 0; p < packet_count; p++)
-      if (packet_flags[p][2] && lone_peak_edge[p] >= 0 && !lone_window_checked[p])
-        fail($sformatf("record %0d: no wait of the sequencer after the lone block was measured", p));
     if (test_name == "offset_max" && clamped_checks == 0)
       fail("no corner sample reached the output clamp");
     if (first_capture_edge >= 0 && first_output_edge >= 0) begin
