@@ -162,7 +162,7 @@ stood.
      - Already handled for the windows, which every chain starts from one CEF
        start taken from the first flag. A capture without H2 from every chain
        now ends after 2,048 cycles with a status bit.
-     - bench runs ``fade`` and ``capture_timeout``
+     - bench run ``fade``, its phases ``fade`` and ``capture_timeout``
    * - R19
      - Each chain crosses from the ADC clock in a front end of its own, so its
        valid pattern can be a cycle off chain zero's. The plan marked that as a
@@ -172,16 +172,15 @@ stood.
      - The top measures each chain's index offset from the valid bits and
        gives each chain its CEF start and arming index in its own indices. A
        skew within one cycle is no longer a mismatch.
-     - bench run ``valid_skew``, the ``mismatch`` run for a skew beyond one
-       cycle
+     - bench run ``valid_skew``, its phases ``valid_skew`` and ``mismatch``
+       (a skew beyond one cycle)
    * - R20
      - A preamble inside the payload of the packet just armed was taken, and
        its estimate rotated the rest of that payload.
      - serious
      - After each arming, detection stays off until the input energy falls
        back toward the background, or a limit in ``CONTROL`` passes.
-     - bench runs ``payload_hold``, ``payload_hold_limit`` and
-       ``payload_hold_off``
+     - bench run ``payload_hold``, with the limit at 255, 1 and 0
    * - R21
      - ``rst_n`` alone while a ring write's acknowledge is high, before the
        ring side has seen it, could replay the write after the reset or leave
