@@ -657,8 +657,11 @@ sites of 0.054 um. Its three SRAMs stand upright side by side at the east end,
 flush with the north and east edges, with their pins facing west into channels
 of 5.4 um. The register file stands at the middle of the south edge with a
 channel of 5.4 um on its west side. Under and beside the macros a halo of
-2.16 um keeps no rows. The utilization after placement, standard cells and taps
-over the rows left, is 54%.
+2.16 um keeps no rows. The utilization of the routed partition, standard cells
+and taps over the rows left, is 54%. The clock tree, the hold buffers before the
+SRAM inputs and the repairs on the global routes add about 8% of cell area
+after placement (8.15% in run 021), so the outline is sized for 54% after that
+growth, and the placed partition stands near 50%.
 
 The height is chosen so that the spine of the block (section Block outline)
 comes out near 36 um, which holds the four response SRAMs of 21.6 um with room
@@ -667,7 +670,7 @@ the block rule gives w = 1.5 h + 17 for a spine of 36 um. The rows and sites,
 the area that placement will fill and the macros' keep-outs then give w h, and
 with it h. The height is rounded to a multiple of 8 rows, which keeps the SRAMs'
 lower edge, and so their M4 pins, on the 48 nm track pitch. The width is the
-narrowest that gives 54% at that height.
+narrowest that gives 54% after routing at that height.
 
 .. list-table:: Outline from the netlist of run 015
    :header-rows: 1
@@ -699,8 +702,23 @@ the width to 54%, and it takes the height whose block spine is nearest 36 um.
 A shrinking correlator therefore moves the outline with it, as it did between
 runs 014 (49,965 cells, 195.102 x 118.800 um) and 015. Each 8-row step moves
 the spine by about 9 um, so the spine stays within 5 um of 36 um, which the
-floorplan check holds, as it holds the utilization to 54% +-2%. At RTL freeze
-the rows and sites of the last run are fixed in the flow settings.
+floorplan check holds, as it holds the placed utilization to 54% less the growth,
++-2%. At RTL freeze the rows and sites of the last run were fixed in the flow
+settings.
+
+.. list-table:: Frozen outline, fitted to the netlist of run 018 in run 024
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - outline
+     - 424 rows x 3,444 sites, 185.976 x 114.480 um
+   * - block spine, (2 w + 20) / 1.5 - 2 h
+     - 32.34 um
+   * - utilization after placement
+     - 49.71%
+   * - utilization after routing
+     - 53.76%
 
 .. list-table:: Partition pins by edge (R0)
    :header-rows: 1
@@ -748,26 +766,27 @@ and is rounded to whole rows of 0.27 um. The flow takes w and h from the
 partition's abstract at every run, so the outline follows the partition.
 
 The partitions stand on the 48 nm grid of the M5 tracks, which keeps their
-south-edge pins on track and widens the west and middle channels to whole
-pitches. The lower partitions are mirrored (MX), and stand 16 nm above the
+south-edge pins on track. The west channel is widened to whole pitches, and
+the middle channel narrowed to them, since a plain channel may be at most
+10 um wide. The lower partitions are mirrored (MX), and stand 16 nm above the
 south edge, where their M6 pins meet the M6 tracks. The upper ones stand at R0
 on the 64 nm grid just below the north edge. Each partition's south edge, with
 its estimator interface, clock, reset and scan pins, therefore faces the
 spine.
 
-.. list-table:: Outline for the partition abstract of run 018, placed in run 019
+.. list-table:: Block outline on the frozen partition, run 027
    :header-rows: 1
 
    * - Item
      - Value
    * - partition outline w x h
-     - 183.060 x 110.160 um
+     - 185.976 x 114.480 um
    * - spine s
-     - 138 rows, 37.260 um
+     - 120 rows, 32.400 um
    * - block
-     - 386.204 x 257.580 um, aspect ratio 1.4994
+     - 391.952 x 261.360 um, aspect ratio 1.4997
    * - channels as placed
-     - west 5.040 um, middle 10.044 um, east 5.000 um
+     - west 5.040 um, middle 9.960 um, east 5.000 um
 
 .. list-table:: Macros
    :header-rows: 1
@@ -843,3 +862,13 @@ whole block and are its power pins. They meet every M6 strap of the partitions.
 M1 and M2 rails and vertical M5 straps serve the spine and the channels, and
 horizontal M6 straps run along the spine only, so that the partitions' M6 pins
 on their west and east edges stay free.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 4b69108, after the runs of the second design review
+(design review, rows R18 to R21) had changed the top's sample pipeline, joint
+estimator and register ring. The partition's RTL has been unchanged since run
+018. Every later change to the function is an ECO, made as a patch to a copy of
+the frozen design, and the outline, macros, pins, flops, latencies and clock
+tree structure of the base revision stay as routed in runs 024 and 027.

@@ -6,13 +6,14 @@ set thread_count 4
 set placement_seed 1
 
 # outline: whole rows of 0.27 um and whole sites of 0.054 um, die and core alike, a multiple of 8 rows so
-# that the SRAM pins meet the M4 tracks. Until RTL freeze auto derives both from the netlist of each run: the
+# that the SRAM pins meet the M4 tracks. Until RTL freeze auto derived both from the netlist of each run: the
 # width that gives the target utilization at each height, and the height whose block spine comes nearest
-# the planned one. Numbers here fix them; the floorplan report gives the fitted outline in any case.
+# the planned one. They are now fixed at the outline that run 024 fitted to the frozen netlist; the
+# floorplan report still gives the fitted outline.
 set row_height 0.27
 set site_width 0.054
-set core_rows auto
-set core_sites auto
+set core_rows 424
+set core_sites 3444
 
 # block rule of the level above, 2 w + channels = aspect (2 h + spine), and the spine that holds the
 # response store and the top's logic
