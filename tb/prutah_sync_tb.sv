@@ -1556,6 +1556,46 @@ module prutah_sync_tb;
       fail($sformatf("ring read of 0x%03h: 0x%08h, expected 0x%08h under mask 0x%08h", address, read_data, value, mask));
   endtask
 
+  // A response store read at every ring edge from the packet's coarse load to its arming, while the
+  // estimator writes the store and reads it in its two passes. The node retries a read while it holds
+  // another, and the sequencer retries the others without reading the store. A read that the node
+  // captures less than two ring cycles before the arming may reach the sequencer after it and be done.
+  task automatic store_reads_while_busy(input int packet);
+    int tags [$];
+    real capture_ns [$];
+    int count;
+    int judged;
+    int outcome;
+    logic [31:0] data;
+    real arm_ns;
+    wait_coarse(packet);
+    count = 0;
+    while (packet_estimate_edge[packet] < 0 && !run_done) begin
+      @(posedge ring_clk);
+      tags.push_back(ring_send_at(ring_edge + 3, request(1'b0, 12'(32'h800 + (count / 2 % 4) * 512
+                                                                 + (count * 37 % 128) * 2 + count % 2), '0)));
+      capture_ns.push_back(ring_edge_ns(ring_edge + 3));
+      count++;
+    end
+    arm_ns = $realtime;
+
+    judged = 0;
+    foreach (tags[n]) begin
+      ring_wait_reply(tags[n], outcome, data);
+      if (capture_ns[n] > arm_ns - 2.0 * RING_PERIOD_NS)
+        continue;
+      judged++;
+      if (outcome != RETRY)
+        fail($sformatf("response store read %0d of %0d while packet %0d was estimated: %s, expected retry", n,
+                       tags.size(), packet, outcome_name(outcome)));
+    end
+    $display("response store reads while packet %0d was estimated: %0d sent, %0d before the arming retried",
+             packet, tags.size(), judged);
+    if (judged < 40)
+      fail($sformatf("only %0d response store reads while packet %0d was estimated", judged, packet));
+    repeat (RING_GAP) @(posedge ring_clk);
+  endtask
+
   task automatic scenario_ring();
     int tag_first;
     int tag_second;
@@ -1597,7 +1637,7 @@ module prutah_sync_tb;
     if (packet_coarse_edge[1] >= 0 || status_busy)
       fail("packet 1 detected with detection disabled");
     ring_expect(1'b1, 12'h001, 32'h0000_4001, DONE, 1'b0, '0);
-    wait_estimate(2);
+    store_reads_while_busy(2);
     repeat (4) @(posedge ring_clk);
 
     // registers after the packets
