@@ -126,6 +126,16 @@ for {set i 0} {$i < $more} {incr i} { delay_earlier_branch $gap }
 estimate_parasitics -placement
 puts [format "clock: %d balance buffers of about %.1f ps each, partitions less top %.1f ps at SS" $::delay_count $step [slow_gap]]
 
+# The trunk, its balance buffers and the branches to the partitions are kept as built. On the global routes
+# of run 027 the design repair buffered the centre net, once towards the east branch and twice towards the
+# west, and the western partitions were then clocked 85 ps after the eastern ones.
+set drawn_nets [get_nets {clk clknet_trunk_* clknet_centre clknet_balance_* clknet_partitions_*}]
+foreach net $drawn_nets {
+  [$block findNet [get_full_name $net]] setSigType CLOCK
+}
+set_dont_touch $drawn_nets
+puts "clock: [llength $drawn_nets] trunk and branch nets kept as built"
+
 # port budgets now count from the mean arrival of the tree at the registers
 read_sdc_strictly $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
