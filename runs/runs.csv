@@ -79,3 +79,7 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,utiliza
 027,9b2bc00,top,grt,6.8,0.0,16.3,0,-,40206,4559.9,33.65,
 027,9b2bc00,top,route,47.3,0.0,13.0,0,0,40206,4559.9,33.65,0 router violations on the first call; scan enable repaired with its case analysis freed
 027,9b2bc00,top,final,47.3,0.0,13.0,0,0,40206,4559.9,33.65,GDS with the routed partition of run 024 merged
+028,148b0a5,top,cts,33.4,0.0,20.0,-,-,32311,3887.8,28.69,"trunk, balance buffers and partition branches now clock nets and dont_touch; placement of run 027"
+028,148b0a5,top,grt,33.3,0.0,17.0,0,-,42013,4717.0,34.81,the centre net of the trunk is left unbuffered
+028,148b0a5,top,route,55.5,0.0,18.6,0,0,42013,4717.0,34.81,0 router violations on the first call
+028,148b0a5,top,final,55.5,0.0,18.6,0,0,42013,4717.0,34.81,GDS with the routed partition of run 024 merged
