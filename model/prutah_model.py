@@ -178,6 +178,15 @@ CASES = {
         ExactPacket(3 + 5j, late_delay=0.5),
         Noise(200, amplitude=0.0),
     ]),
+    # Eight packets on chain 3 alone at an amplitude of about 850 after the chain's gain, whose offsets
+    # put the coarse angle 0.23 to 0.44 degree from the nearest decision of the coarse cordic, so that
+    # the coarse step is held to the cordic's own value. An error of 32 in the Q part of each previous
+    # peak of the train, which the correlator's integer model gives as 0.29 to 0.95 degree, would move
+    # each of them by a cordic step.
+    "coarse_margin": (10, [Noise(301)] + [
+        segment for offset in (-2.59e6, -1.847e6, -1.12e6, -0.364e6, +0.3814e6, +1.1193e6, +1.867e6, +2.6275e6)
+        for segment in (Packet(offset, snr_db=25, amplitude=1030, data_length=200, chains=(3,)), Noise(100))
+    ]),
     "previous_step": (5, [
         Noise(300),
         Packet(-1.2e6, snr_db=25, data_length=701),

@@ -879,6 +879,8 @@ module prutah_sync_tb;
       return pattern_962[pattern_step % 481];
     if (pattern_mode == 1000)
       return pattern_1000[pattern_step % 25];
+    if (pattern_mode == 65)
+      return pattern_step % 65 != 64;
     return 1'b1;
   endfunction
 
@@ -1743,6 +1745,12 @@ module prutah_sync_tb;
       end
   endtask
 
+  // One invalid cycle in every 65, so that each peak of a train comes one cycle later than at full
+  // rate, 65 cycles after the one before it.
+  task automatic scenario_coarse_margin();
+    pattern_mode = 65;
+  endtask
+
   task automatic load_case();
     string samples_file;
     string expected_file;
@@ -2513,6 +2521,11 @@ module prutah_sync_tb;
       "rate_1ghz": scenario_rate_1ghz();
       "previous_step": scenario_previous_step();
       "boundaries": scenario_boundaries();
+      "false_detect": begin
+        finish_phase();
+        next_phase("coarse_margin", "coarse_margin");
+        scenario_coarse_margin();
+      end
       "ring": begin
         scenario_ring();
         finish_phase();
