@@ -1567,6 +1567,7 @@ module prutah_sync_tb;
     real capture_ns [$];
     int count;
     int judged;
+    int retried;
     int outcome;
     logic [31:0] data;
     real arm_ns;
@@ -1582,17 +1583,20 @@ module prutah_sync_tb;
     arm_ns = $realtime;
 
     judged = 0;
+    retried = 0;
     foreach (tags[n]) begin
       ring_wait_reply(tags[n], outcome, data);
       if (capture_ns[n] > arm_ns - 2.0 * RING_PERIOD_NS)
         continue;
       judged++;
-      if (outcome != RETRY)
+      if (outcome == RETRY)
+        retried++;
+      else
         fail($sformatf("response store read %0d of %0d while packet %0d was estimated: %s, expected retry", n,
                        tags.size(), packet, outcome_name(outcome)));
     end
-    $display("response store reads while packet %0d was estimated: %0d sent, %0d before the arming retried",
-             packet, tags.size(), judged);
+    $display("response store reads while packet %0d was estimated: %0d sent, %0d of the %0d before the arming retried",
+             packet, tags.size(), retried, judged);
     if (judged < 40)
       fail($sformatf("only %0d response store reads while packet %0d was estimated", judged, packet));
     repeat (RING_GAP) @(posedge ring_clk);
