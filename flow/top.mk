@@ -16,12 +16,13 @@ PRUTAH_SYNC_LIBS = $(foreach macro,$(PRUTAH_SYNC_MACROS),$(PLATFORM_DIR)/lib/NLD
 
 # Views of the routed partition: the abstract and the timing views at three corners, each from a session of
 # its own, with the clock propagated through the partition's routed tree and its extracted wires.
-PARTITION_VIEW_FILES := $(PARTITION_LEF) $(foreach corner,slow fast typical,$(PARTITION_VIEWS)/sync_chain_$(corner).lib)
+PARTITION_DRAWN_LEF := $(PARTITION_VIEWS)/sync_chain_drawn.lef
+PARTITION_VIEW_FILES := $(PARTITION_DRAWN_LEF) $(foreach corner,slow fast typical,$(PARTITION_VIEWS)/sync_chain_$(corner).lib)
 
 $(PARTITION_VIEWS)/views.stamp: FORCE
 	$(call stamp,$(SYNC_CHAIN)/final.odb $(SYNC_CHAIN)/final.spef $(SYNC_CHAIN_SDC) flow/prutah_sync/partition_views.tcl)
 
-$(PARTITION_LEF): export VIEW := abstract
+$(PARTITION_DRAWN_LEF): export VIEW := abstract
 $(PARTITION_VIEWS)/sync_chain_slow.lib: export VIEW := slow
 $(PARTITION_VIEWS)/sync_chain_fast.lib: export VIEW := fast
 $(PARTITION_VIEWS)/sync_chain_typical.lib: export VIEW := typical
@@ -30,7 +31,13 @@ $(PARTITION_VIEW_FILES): export PARTITION_MACROS := $(SYNC_CHAIN_MACROS)
 $(PARTITION_VIEW_FILES): $(PARTITION_VIEWS)/views.stamp
 	$(call layout_stage,flow/prutah_sync/partition_views.tcl,$(PARTITION_VIEWS)/views_$(VIEW).log,$(PARTITION_VIEWS),,$(SYNC_CHAIN_SDC))
 
-partition-views-prutah_sync: $(PARTITION_VIEW_FILES)
+# The abstract's edge band holds the wire into each pin as an obstruction on the pin itself, which the
+# routing check at the top takes as another net's metal at the end of every wire that lands there (702
+# end-of-line faults in run 027). That metal goes into the pin's port.
+$(PARTITION_LEF): $(PARTITION_DRAWN_LEF) scripts/abstract_pin_shapes.py
+	python3 scripts/abstract_pin_shapes.py $< $@
+
+partition-views-prutah_sync: $(PARTITION_VIEW_FILES) $(PARTITION_LEF)
 
 $(PRUTAH_SYNC)/synth.stamp: $(PARTITION_LIB) FORCE
 	$(call stamp,$(PRUTAH_SYNC_RTL) $(PRUTAH_SYNC_SDC) $(PARTITION_LIB) tools/synth.tcl,sync_chain $(PRUTAH_SYNC_MACROS))
@@ -129,7 +136,7 @@ place-prutah_sync: $(PRUTAH_SYNC)/place.odb $(PRUTAH_SYNC_IMAGE)
 cts-prutah_sync: $(PRUTAH_SYNC)/cts.odb
 grt-prutah_sync: $(PRUTAH_SYNC)/grt.odb
 route-prutah_sync: $(PRUTAH_SYNC)/route.odb
-final-prutah_sync: $(PRUTAH_SYNC)/final.odb $(PRUTAH_SYNC)/final.gds $(PRUTAH_SYNC_ROUTED_IMAGE) $(PARTITION_VIEW_FILES)
+final-prutah_sync: $(PRUTAH_SYNC)/final.odb $(PRUTAH_SYNC)/final.gds $(PRUTAH_SYNC_ROUTED_IMAGE) $(PARTITION_VIEW_FILES) $(PARTITION_LEF)
 
 .PHONY: synth-prutah_sync floorplan-prutah_sync place-prutah_sync cts-prutah_sync grt-prutah_sync route-prutah_sync \
   final-prutah_sync partition-views-prutah_sync

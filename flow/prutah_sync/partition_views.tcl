@@ -39,7 +39,7 @@ set_kit_rules
 # grown to merge (the default bloat), the pins of the middle group, at the M5 pitch, merged into one
 # obstruction, and 33 spacing violations stayed on them.
 if {$view eq "abstract"} {
-  write_abstract_lef -bloat_factor 0 -edge_detail 1.0 $results/$partition_master.lef
+  write_abstract_lef -bloat_factor 0 -edge_detail 1.0 $results/${partition_master}_drawn.lef
 } else {
   report_clock_latency -digits 1
   write_timing_model -library_name ${partition_master}_$view -cell_name $partition_master $results/${partition_master}_$view.lib
