@@ -1,7 +1,8 @@
 # Power grid of the top. Vertical M7 straps over the whole block are its power pins and meet every
-# M6 strap of the partitions. Rails with vertical M5 straps serve the spine and the channels, and
-# horizontal M6 straps run along the spine only, so that the channels leave the partitions' M6 edge
-# pins free. The channel straps reach the spine's M6 straps.
+# M6 strap of the partitions. Rails with vertical M5 straps serve the spine and the channels. Horizontal
+# M6 straps run along the spine, and across the channels on the lines of the partitions' own M6 straps,
+# whose edge pins stand off those lines. With M6 on the spine alone, the channels were fed down their M5
+# straps from the spine, and the registers at the foot of the middle channel saw 26.8% of static drop.
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -16,6 +17,37 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 \
     -offset [expr {$spine_low + 1.0}] -number_of_straps $spine_straps
+
+# channel straps on the lines of each row of partitions, which the macro grid's halo keeps off the
+# partitions; the lower row is mirrored, so its straps start with VSS
+proc partition_strap_lines {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set master [$inst getMaster]
+  set bottom [[$inst getBBox] yMin]
+  set lines {}
+  foreach net {VDD VSS} {
+    foreach mpin [[$master findMTerm $net] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "M6"} continue
+        if {[$inst getOrient] eq "MX"} {
+          set y [expr {$bottom + [$master getHeight] - [$box yMax]}]
+        } else {
+          set y [expr {$bottom + [$box yMin]}]
+        }
+        lappend lines [list [ord::dbu_to_microns $y] $net]
+      }
+    }
+  }
+  return [lsort -real -index 0 $lines]
+}
+foreach name {u_chain1 u_chain0} {
+  set lines [partition_strap_lines $name]
+  lassign [lindex $lines 0] first net
+  set count [expr {[llength $lines] / 2}]
+  add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $first \
+    -number_of_straps $count -starts_with [expr {$net eq "VDD" ? "POWER" : "GROUND"}]
+}
+
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
