@@ -19,33 +19,29 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 \
     -offset [expr {$spine_low + 1.0}] -number_of_straps $spine_straps
 
 # channel straps on the lines of each row of partitions, which the macro grid's halo keeps off the
-# partitions; the lower row is mirrored, so its straps start with VSS
-proc partition_strap_lines {name} {
+# partitions. Each VDD strap of a partition has its VSS strap above it, in the mirrored row as well, so each
+# row's straps start at its lowest VDD line and end at its highest.
+proc partition_vdd_lines {name} {
   set inst [[ord::get_db_block] findInst $name]
   set master [$inst getMaster]
   set bottom [[$inst getBBox] yMin]
   set lines {}
-  foreach net {VDD VSS} {
-    foreach mpin [[$master findMTerm $net] getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[[$box getTechLayer] getName] ne "M6"} continue
-        if {[$inst getOrient] eq "MX"} {
-          set y [expr {$bottom + [$master getHeight] - [$box yMax]}]
-        } else {
-          set y [expr {$bottom + [$box yMin]}]
-        }
-        lappend lines [list [ord::dbu_to_microns $y] $net]
+  foreach mpin [[$master findMTerm VDD] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] ne "M6"} continue
+      if {[$inst getOrient] eq "MX"} {
+        lappend lines [expr {$bottom + [$master getHeight] - [$box yMax]}]
+      } else {
+        lappend lines [expr {$bottom + [$box yMin]}]
       }
     }
   }
-  return [lsort -real -index 0 $lines]
+  return [lsort -integer -unique $lines]
 }
 foreach name {u_chain1 u_chain0} {
-  set lines [partition_strap_lines $name]
-  lassign [lindex $lines 0] first net
-  set count [expr {[llength $lines] / 2}]
-  add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $first \
-    -number_of_straps $count -starts_with [expr {$net eq "VDD" ? "POWER" : "GROUND"}]
+  set lines [partition_vdd_lines $name]
+  add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 \
+    -offset [ord::dbu_to_microns [lindex $lines 0]] -number_of_straps [llength $lines] -starts_with POWER
 }
 
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0 -extend_to_boundary
