@@ -83,3 +83,10 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,utiliza
 028,148b0a5,top,grt,33.3,0.0,17.0,0,-,42013,4717.0,34.81,the centre net of the trunk is left unbuffered
 028,148b0a5,top,route,55.5,0.0,18.6,0,0,42013,4717.0,34.81,0 router violations on the first call
 028,148b0a5,top,final,55.5,0.0,18.6,0,0,42013,4717.0,34.81,GDS with the routed partition of run 024 merged
+029,666019a,top,grt,-,-,-,21,-,-,-,-,"trial: the channel straps, counted by the partition's strap shapes rather than its strap lines, ran on over the spine; 21 gcell edges over at the west edge of the response store after repair; the stage stopped"
+029,fc54336,top,floorplan,161.2,0.0,-20.3,-,-,26063,3347.4,24.71,"partition abstract with each pin's own wire in its port; M6 straps across the channels on the partitions' strap lines; figures before placement"
+029,fc54336,top,place,-25.1,-105.1,6.6,-,-,30393,3726.9,27.51,ideal clocks
+029,fc54336,top,cts,38.9,0.0,20.0,-,-,32144,3872.3,28.58,"partitions less top 88.8 ps before balancing, -7.4 ps after three balance buffers"
+029,fc54336,top,grt,0.6,0.0,6.1,0,-,42026,4713.7,34.79,
+029,fc54336,top,route,35.8,0.0,10.9,0,0,42026,4713.7,34.79,0 router violations on the first call
+029,fc54336,top,final,35.8,0.0,10.9,0,0,42026,4713.7,34.79,"GDS with the routed partition of run 024 merged; flat hold -0.58 ps on two input ports, flat setup +32.88 ps"

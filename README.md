@@ -18,59 +18,67 @@ top.
 
 ## Status
 
-This is the base revision at 962 MHz (1,040 ps). Every unit is written at full
-size and the testbench passes on the RTL. Both levels are routed: the partition
-to a GDS with every layout and timing check of the sign-off command passing,
-and the top with the routed partition merged into its GDS. Neither level is
-signed off. The partition's mutant check now passes when run alone, but its
-whole sign-off run, which failed on that figure, has not been repeated. The
-top has had no whole sign-off run yet, and the 1.0 GHz ECO is not started.
+This is the base revision at 962 MHz (1,040 ps). The RTL was frozen at commit
+4b69108, after the runs of the second design review. Both levels are routed to
+GDS on the frozen RTL: the partition in run 024, the top with the routed
+partition merged in run 029. The sign-off command passes the partition
+(SIGNOFF PASS, recorded in `runs/signoff.csv`). The top's whole run is given
+below with its verdict. The 1.0 GHz ECO is not started.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| latency on every chain | exactly 1,536 cycles | 1,536 in all twelve runs | bench | 92fe88a |
-| throughput | 2 samples a cycle a chain | 2.000 over a full-rate stretch | bench `workload` | d8d4b67 |
-| coarse loop | at most 30 cycles | 24 to 25 | bench, all runs | d8d4b67 |
-| partition cells | 30,000 planned, 60,000 ceiling | 38,472 after synthesis, 49,250 routed with taps | 018, 021 | 13eb388, cc9dfc5 |
-| top cells | 16,000 planned, 32,000 ceiling | 16,690 after synthesis, 35,707 routed with taps | 019, 023 | 8d06f20, f015898 |
-| partition setup, SS, extracted | 0 ps or more at 1,040 ps | +36.5 ps (sign-off) | 021 | cc9dfc5 |
-| partition hold, FF, extracted | 0 ps or more | +12.5 ps (sign-off) | 021 | cc9dfc5 |
-| top setup, SS, extracted | 0 ps or more at 1,040 ps | +51.3 ps (sign-off, routed partition views) | 023 | f015898 |
-| top hold, FF, extracted | 0 ps or more | +17.0 ps (sign-off) | 023 | f015898 |
-| flat setup of the whole block, SS | 0 ps or more at 1,040 ps | +32.1 ps inside each partition, +43.1 ps at the top's endpoints, +135.8 ps into and +115.5 ps out of the partitions (`make flat-timing`, estimate) | 021, 023 | cc9dfc5, f015898 |
-| flat hold of the whole block, FF | 0 ps or more | +16.9 ps inside each partition, +17.2 ps at the top's endpoints, +45.0 ps into and +61.5 ps out of the partitions (`make flat-timing`, estimate) | 021, 023 | cc9dfc5, f015898 |
-| clock skew over the block, clk | | 90.1 ps at SS, 52.8 ps at FF, insertion 554 ps and 295 ps on average (`make flat-timing`) | 021, 023 | cc9dfc5, f015898 |
-| partition utilization | 54% of the placeable area, routed | 53.72% placed, 58.10% routed | 018, 021 | 13eb388, cc9dfc5 |
-| SLVT share | at most 25% (21% in the base revision) | 2.4% partition, 3.0% top, 2.5% over the block, routed | 021, 023 | cc9dfc5, f015898 |
-| plain channels | at most 10 um | west 5.040 um, east 5.000 um, middle 10.044 um (missed) | 023 | f015898 |
-| block aspect ratio | 1.5:1 | 1.4994 (386.204 x 257.580 um) | 019 | 8d06f20 |
-| partition static IR drop | 1.2% of the 2% per rail | 0.67% (sign-off) | 021 | 4678378 |
-| top static IR drop | 0.8% of the 2% per rail | not measured, so neither is the sum of both levels | | |
-| partition power | | 39.2 mW on the workload (sign-off) | 021 | 4678378 |
-| coverage, lines and branches | 90% | top 99.7% and 99.7%, partition 100% | sign-off coverage | de1abf9 |
-| mutants caught | 26 of 30, 14 of 20 | top 26 and 17, partition 28 and 19 | sign-off mutants | 92fe88a |
+| latency on every chain | exactly 1,536 cycles | 1,536 in all twelve runs | bench | 1aace3c |
+| throughput | 2 samples a cycle a chain | 2.000 over a full-rate stretch | bench `workload` | 1aace3c |
+| coarse loop | at most 30 cycles | 24 to 25 | bench, all runs | 1aace3c |
+| partition cells | 30,000 planned, 60,000 ceiling | 38,472 after synthesis, 49,466 routed with taps | 018, 024 | 13eb388, c70945b |
+| top cells | 16,000 planned, 32,000 ceiling | 19,613 after synthesis, 42,026 routed with taps | 026, 029 | 4b69108, fc54336 |
+| partition setup, SS, extracted | 0 ps or more at 1,040 ps | +40.5 ps (sign-off) | 024 | 89f0022 |
+| partition hold, FF, extracted | 0 ps or more | +14.9 ps (sign-off) | 024 | 89f0022 |
+| top setup, SS, extracted | 0 ps or more at 1,040 ps | TOPSETUP (sign-off, routed partition views) | 029 | TOPCOMMIT |
+| top hold, FF, extracted | 0 ps or more | TOPHOLD (sign-off) | 029 | TOPCOMMIT |
+| flat setup of the whole block, SS | 0 ps or more at 1,040 ps | +32.88 ps inside each partition, +36.25 ps at the top's endpoints (`make flat-timing`, estimate) | 024, 029 | fc54336 |
+| flat hold of the whole block, FF | 0 ps or more | -0.58 ps on two input ports of the top, +16.67 ps inside each partition (`make flat-timing`, estimate), missed | 024, 029 | fc54336 |
+| clock insertion and skew, clk | | partitions 536 ps and top 573 ps on average at SS, 93.2 ps over all sinks of the block (`make flat-timing`) | 024, 029 | fc54336 |
+| partition utilization | 54% of the placeable area, routed | 49.71% placed, 53.76% routed | 024 | c70945b |
+| SLVT share | at most 25% (21% in the base revision) | partition 2.26%, top 2.66%, 2.33% over the block, routed (`make slvt-share`) | 024, 029 | fc54336 |
+| plain channels | at most 10 um | west 5.040 um, middle 9.960 um, east 5.000 um | 029 | fc54336 |
+| block aspect ratio | 1.5:1 | 1.4997 (391.952 x 261.360 um) | 029 | fc54336 |
+| static IR drop, each rail | 2% over both levels | VDD 0.99% (partition 0.26%, top 0.73%), VSS 0.95% (sign-off of each level, `make ir-drop-sum`) | 024, 029 | 89f0022, TOPCOMMIT |
+| power on the workload | | partition 39.0 mW, top TOPPOWER (sign-off, macros by their estimates) | 024, 029 | 89f0022, TOPCOMMIT |
+| coverage, lines and branches | 90% | partition 100% and 100%, top TOPCOVER (sign-off) | 024, 029 | 89f0022, TOPCOMMIT |
+| mutants caught | 26 of 30, 14 of 20 | partition 28 and 19, top TOPMUT (sign-off) | 024, 029 | 89f0022, TOPCOMMIT |
+| scan shift, every chain | | 4 chains of the partition and 20 of the top shifted, each its flow's length (`make scan-shift-*`) | 024, 029 | fc54336 |
+| no unknown control output after reset | | four-state runs on the RTL and both placed netlists pass (`make four-state-*`) | 024, 029 | fc54336 |
 | 1.0 GHz by timing ECO | signed off | not started | | |
 
 The partition synthesizes to 1.3 times its planned size. Its delay lines are
 flip-flops (4,576 bits in the correlator, 3,611 registers in the FFT), which the
 plan's estimate did not count in full. They are clock-gated by their valid bits,
-which removed an enable multiplexer from every bit, and the analysis width is
-set to 5, the accepted value nearest the planned size (run records 018 and
-020). The partition's outline was sized for 54% after placement, and the clock
-tree and about 6,000 hold buffers took the routed partition to 58.1%.
+and the analysis width is set to 5, the accepted value nearest the planned size
+(run records 018 and 020). The top synthesizes to 1.23 times its planned size
+since the chain alignment, the capture timeout and the payload hold of the
+second design review (rows R18 to R21) added about 600 registers. The
+partition's outline is sized for 54% after routing, which leaves room for the
+8% that the clock tree and the hold buffers before the SRAM inputs add (run
+record 024).
 
 The flat timing reads the final netlists and parasitics of both levels in one
-OpenSTA session a corner, with the top's functional constraints and the
-partition's doubled derate on its SRAMs. Its slack rests on the SRAMs' typical
-views, so it is an estimate, and on the flow's extraction, which differs from
-the sign-off command's. On the same parasitics the flow's own final timing gave
-the partition +28.6 ps of setup and +14.3 ps of hold, and the top +42.2 ps of
-setup and +17.3 ps of hold.
+OpenSTA session a corner, with the top's functional constraints. Its slack
+rests on the SRAMs' typical views, so it is an estimate, and on the flow's
+extraction, which differs from the sign-off command's. Its hold misses by
+0.58 ps on two input ports of the top, because the port delays count from the
+mean clock arrival at the registers, which the partitions' real trees move
+37 ps earlier than the top's tree (run record 028).
 
-Open items are listed in `signoff/pending`, each with its figure. The main ones
-are the partition's whole sign-off run, the slew of the top's scan enable tree, 730
-end-of-line faults that the routing check finds where the top's wires meet the
-partitions' pins, and the top's whole sign-off run.
+`make signoff` has not yet been run whole from a clean checkout. Its stages were
+run one by one for the figures above: the partition flow (run 024, rebuilt from
+the fixed outline byte for byte), the top flow (run 029), the sign-off command
+on each level, the flat timing, the targets across the hierarchy, the scan
+shift and the four-state runs.
+
+Open items are listed in `signoff/pending`, each with its figure: the flat
+hold of two input ports, and the locked cell limits, which are twice the
+requirement's size estimates.
 
 ## Using the repository
 
@@ -89,13 +97,13 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make bench` | the top-level testbench, twelve runs of seventeen phases |
+| `make bench` | the top-level testbench, twelve runs of eighteen phases |
 | `make unit-fft` and the other `unit-*` targets | unit benches, see `tb/unit/README.rst` |
 | `make place-sync_chain` | the partition through placement |
 | `make views-sync_chain` | the partition's abstract and timing views for the top |
 | `make place-prutah_sync` | the top through placement |
 | `make bench-cases` | the test cases, from the reference model in `model/` |
-| `make signoff` | both levels to GDS, the sign-off command on each and the project's own checks (not yet run whole) |
+| `make signoff` | both levels to GDS, the sign-off command on each and the project's own checks (not yet run whole from a clean checkout) |
 | `make flat-timing` | setup at SS and hold at FF of the whole block in one OpenSTA session a corner, both levels' netlists and parasitics, with the clock insertion delay of each level and the skew over the block |
 | `make hierarchy-targets` | SLVT share at each level and over the block, the plain channel widths, the IR drop of both levels added and the routed partition's utilization |
 | `make hierarchy-selftest` | both of the above on spoiled copies of their inputs, where each must fail, and on sound ones, where the channel, IR drop and utilization checks must pass |
