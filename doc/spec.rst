@@ -859,9 +859,12 @@ buffers of the south ports.
 
 Vertical M7 straps, 0.544 um wide and 10.8 um apart for each supply, cover the
 whole block and are its power pins. They meet every M6 strap of the partitions.
-M1 and M2 rails and vertical M5 straps serve the spine and the channels, and
-horizontal M6 straps run along the spine only, so that the partitions' M6 pins
-on their west and east edges stay free.
+M1 and M2 rails and vertical M5 straps serve the spine and the channels.
+Horizontal M6 straps run along the spine, and across the channels on the lines
+of the partitions' own M6 straps, from which the partitions' M6 pins on their
+west and east edges stand off, so that each channel's M5 straps meet the M7
+straps above them. The static drop of the top is held to 0.8% and that of the
+partition to 1.2% of the 2% that both levels share on each rail.
 
 RTL freeze
 ----------
