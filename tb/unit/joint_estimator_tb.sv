@@ -201,7 +201,7 @@ module joint_estimator_tb;
     if (|resp_valid && u_dut.pass_active) write_during_pass++;
   end
 
-  // drive helpers, all at the falling edge
+  // stimulus tasks, all at the falling edge
   task automatic idle_cycles(input int count);
     repeat (count) @(negedge clk);
   endtask
