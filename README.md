@@ -22,8 +22,14 @@ This is the base revision at 962 MHz (1,040 ps). The RTL was frozen at commit
 4b69108, after the runs of the second design review. Both levels are routed to
 GDS on the frozen RTL: the partition in run 024, the top with the routed
 partition merged in run 029. The sign-off command passes the partition
-(SIGNOFF PASS, recorded in `runs/signoff.csv`). The top's whole run is given
-below with its verdict. The 1.0 GHz ECO is not started.
+(SIGNOFF PASS, recorded in `runs/signoff.csv`). The top is not signed off: its
+whole run passes 27 checks, timing, clocks, electrical, routing, IR drop, LVS,
+equivalence, crossings, bench, coverage and mutants among them, and fails two.
+The deck finds 45 via spacing markers (13 on V4, 32 on V5) where the top's
+wires land on the partitions' pins, and the levels check finds that the
+partition GDS merged at the top was streamed again after the partition's
+passing run judged it, since its make rule follows file dates and the stream
+carries a date. The 1.0 GHz ECO is not started.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -34,8 +40,8 @@ below with its verdict. The 1.0 GHz ECO is not started.
 | top cells | 16,000 planned, 32,000 ceiling | 19,613 after synthesis, 42,026 routed with taps | 026, 029 | 4b69108, fc54336 |
 | partition setup, SS, extracted | 0 ps or more at 1,040 ps | +40.5 ps (sign-off) | 024 | 89f0022 |
 | partition hold, FF, extracted | 0 ps or more | +14.9 ps (sign-off) | 024 | 89f0022 |
-| top setup, SS, extracted | 0 ps or more at 1,040 ps | TOPSETUP (sign-off, routed partition views) | 029 | TOPCOMMIT |
-| top hold, FF, extracted | 0 ps or more | TOPHOLD (sign-off) | 029 | TOPCOMMIT |
+| top setup, SS, extracted | 0 ps or more at 1,040 ps | +33.5 ps (sign-off, routed partition views) | 029 | 082036c |
+| top hold, FF, extracted | 0 ps or more | +6.9 ps (sign-off) | 029 | 082036c |
 | flat setup of the whole block, SS | 0 ps or more at 1,040 ps | +32.88 ps inside each partition, +36.25 ps at the top's endpoints (`make flat-timing`, estimate) | 024, 029 | fc54336 |
 | flat hold of the whole block, FF | 0 ps or more | -0.58 ps on two input ports of the top, +16.67 ps inside each partition (`make flat-timing`, estimate), missed | 024, 029 | fc54336 |
 | clock insertion and skew, clk | | partitions 536 ps and top 573 ps on average at SS, 93.2 ps over all sinks of the block (`make flat-timing`) | 024, 029 | fc54336 |
@@ -43,10 +49,10 @@ below with its verdict. The 1.0 GHz ECO is not started.
 | SLVT share | at most 25% (21% in the base revision) | partition 2.26%, top 2.66%, 2.33% over the block, routed (`make slvt-share`) | 024, 029 | fc54336 |
 | plain channels | at most 10 um | west 5.040 um, middle 9.960 um, east 5.000 um | 029 | fc54336 |
 | block aspect ratio | 1.5:1 | 1.4997 (391.952 x 261.360 um) | 029 | fc54336 |
-| static IR drop, each rail | 2% over both levels | VDD 0.99% (partition 0.26%, top 0.73%), VSS 0.95% (sign-off of each level, `make ir-drop-sum`) | 024, 029 | 89f0022, TOPCOMMIT |
-| power on the workload | | partition 39.0 mW, top TOPPOWER (sign-off, macros by their estimates) | 024, 029 | 89f0022, TOPCOMMIT |
-| coverage, lines and branches | 90% | partition 100% and 100%, top TOPCOVER (sign-off) | 024, 029 | 89f0022, TOPCOMMIT |
-| mutants caught | 26 of 30, 14 of 20 | partition 28 and 19, top TOPMUT (sign-off) | 024, 029 | 89f0022, TOPCOMMIT |
+| static IR drop, each rail | 2% over both levels | VDD 0.99% (partition 0.26%, top 0.73%), VSS 0.95% (sign-off of each level, `make ir-drop-sum`) | 024, 029 | 89f0022, 082036c |
+| power on the workload | | partition 39.0 mW, top 24.9 mW (sign-off, macros by their estimates) | 024, 029 | 89f0022, 082036c |
+| coverage, lines and branches | 90% | partition 100% and 100%, top 99.9% and 99.8% (sign-off) | 024, 029 | 89f0022, 082036c |
+| mutants caught | 26 of 30, 14 of 20 | partition 28 and 19, top 27 and 17 (sign-off) | 024, 029 | 89f0022, 082036c |
 | scan shift, every chain | | 4 chains of the partition and 20 of the top shifted, each its flow's length (`make scan-shift-*`) | 024, 029 | fc54336 |
 | no unknown control output after reset | | four-state runs on the RTL and both placed netlists pass (`make four-state-*`) | 024, 029 | fc54336 |
 | 1.0 GHz by timing ECO | signed off | not started | | |
@@ -76,8 +82,9 @@ the fixed outline byte for byte), the top flow (run 029), the sign-off command
 on each level, the flat timing, the targets across the hierarchy, the scan
 shift and the four-state runs.
 
-Open items are listed in `signoff/pending`, each with its figure: the flat
-hold of two input ports, and the locked cell limits, which are twice the
+Open items are listed in `signoff/pending`, each with its figure: the top's
+via spacing markers at the partition pins and its levels check, the flat hold
+of two input ports, and the locked cell limits, which are twice the
 requirement's size estimates.
 
 ## Using the repository
