@@ -77,3 +77,25 @@ session reads, bring that mean 37 ps earlier than the top's own tree, while
 the sign-off command times the top by the partitions' views and passes its
 hold. The miss stands in ``signoff/pending``. An ECO stage on the routed
 database with a hold buffer on each of those inputs is the next step.
+
+Sign-off of run 029
+-------------------
+
+The whole run of the top (``build/signoff/prutah_sync``, from a checkout of
+commit 082036c, 7,300 s on four cores) passed 27 checks, routing and ir among
+them, with setup +33.5 ps at SS, hold +6.9 ps at FF, 53.2 ps of skew and 24.9 mW.
+It failed two, which stand in ``signoff/pending``:
+
+::
+
+    fail rule/V4.S.1-2-3: 13 of 'Min. spacing between V4 : 33nm' at (122.36, 146.92) ...
+    fail rule/V5.S.1-2-3: 32 of 'Min. spacing between V5 : 33nm' at (201.01, 31.44) ...
+    fail sync_chain: no run of its own has judged this GDS
+
+The via markers lie at the partitions' pins, where the top's vias now land on
+the pins' wires that the new abstract gives the ports, next to the partition's
+own vias. The deck never finished on run 028, so whether the old abstract was
+clean of them is not known. The partition GDS in the top's build had been
+streamed again by the top's make, whose GDS rule follows file dates, after the
+partition's passing run had judged its first copy, and the two differ in their
+date headers.
