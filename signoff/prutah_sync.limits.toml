@@ -101,3 +101,8 @@ max = 1536
 [[goal]]
 figure = "bench_max_coarse_loop_cycles"
 max = 30
+
+# four partitions at 54%, channels of 5, 10 and 5 um, 1.5:1, within 1%
+[[goal]]
+figure = "die_area_um2"
+max = 103500

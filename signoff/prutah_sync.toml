@@ -1,6 +1,10 @@
 include = "signoff/prutah_sync.limits.toml"
 design = "designs/prutah_sync.json"
 
+# the locked cells are a ceiling of twice the size estimate, which the size check holds as it stands
+[limits]
+size_ratio = 1.0
+
 # the partition's views from its routed database; CI's early run names the placed ones with -D
 [vars]
 partition_views = "build/prutah_sync/views"

@@ -30,3 +30,8 @@ macro_mw.fakeregfile_64x64 = 1.5
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline of the frozen netlist at 54% utilization after routing, within 1%
+[[goal]]
+figure = "die_area_um2"
+max = 21500
