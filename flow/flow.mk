@@ -77,11 +77,17 @@ $(SYNC_CHAIN)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt flow/flow.mk
 	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(SYNC_CHAIN_LEFS),<lef-files>$(lef)</lef-files>)|' \
 	  -e 's|<produce-placement-blockages>true|<produce-placement-blockages>false|' $< > $@
 
-$(SYNC_CHAIN)/final.gds: $(SYNC_CHAIN)/final.odb $(SYNC_CHAIN)/klayout.lyt
+# The stream follows the contents of its inputs, like the stages, and its dates are set to one value, so
+# that the level above merges the very file that the partition's sign-off judged.
+$(SYNC_CHAIN)/gds.stamp: $(SYNC_CHAIN)/final.odb $(SYNC_CHAIN)/klayout.lyt FORCE
+	$(call stamp,$(SYNC_CHAIN)/final.def $(SYNC_CHAIN)/klayout.lyt $(SYNC_CHAIN_CELL_GDS) $(FLOW_HOME)/util/def2stream.py scripts/gds_dates.py)
+
+$(SYNC_CHAIN)/final.gds: $(SYNC_CHAIN)/gds.stamp
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=sync_chain -rd in_def=$(SYNC_CHAIN)/final.def \
 	  -rd in_files="$(SYNC_CHAIN_CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(SYNC_CHAIN)/klayout.lyt \
 	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(SYNC_CHAIN)/gds.log 2>&1 || { grep -E 'ERROR' $(SYNC_CHAIN)/gds.log | head -20; rm -f $@; false; }
 	@grep -E 'WARNING|ERROR' $(SYNC_CHAIN)/gds.log | sort | uniq -c | sort -rn | head -5
+	python3 scripts/gds_dates.py $@
 
 # abstract and timing views at three corners for the level above (flow/top.mk reads them from $(SYNC_CHAIN)),
 # each from a session of its own

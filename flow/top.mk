@@ -99,12 +99,17 @@ $(PRUTAH_SYNC)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt flow/top.mk
 	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(PRUTAH_SYNC_LEFS),<lef-files>$(lef)</lef-files>)|' \
 	  -e 's|<produce-placement-blockages>true|<produce-placement-blockages>false|' $< > $@
 
-$(PRUTAH_SYNC)/final.gds: $(PRUTAH_SYNC)/final.odb $(PRUTAH_SYNC)/klayout.lyt $(SYNC_CHAIN)/final.gds
+$(PRUTAH_SYNC)/gds.stamp: $(PRUTAH_SYNC)/final.odb $(PRUTAH_SYNC)/klayout.lyt $(SYNC_CHAIN)/final.gds FORCE
+	$(call stamp,$(PRUTAH_SYNC)/final.def $(PRUTAH_SYNC)/klayout.lyt $(PARTITION_LEF) $(SYNC_CHAIN_CELL_GDS) $(SYNC_CHAIN)/final.gds \
+	  $(FLOW_HOME)/util/def2stream.py scripts/gds_dates.py)
+
+$(PRUTAH_SYNC)/final.gds: $(PRUTAH_SYNC)/gds.stamp
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=prutah_sync -rd in_def=$(PRUTAH_SYNC)/final.def \
 	  -rd in_files="$(SYNC_CHAIN_CELL_GDS) $(SYNC_CHAIN)/final.gds" -rd seal_file= -rd layer_map= \
 	  -rd tech_file=$(PRUTAH_SYNC)/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(PRUTAH_SYNC)/gds.log 2>&1 \
 	  || { grep -E 'ERROR' $(PRUTAH_SYNC)/gds.log | head -20; rm -f $@; false; }
 	@grep -E 'WARNING|ERROR' $(PRUTAH_SYNC)/gds.log | sort | uniq -c | sort -rn | head -5
+	python3 scripts/gds_dates.py $@
 
 PRUTAH_SYNC_ROUTED_IMAGE ?= doc/images/prutah_sync_routed.png
 $(PRUTAH_SYNC)/final.png: $(PRUTAH_SYNC)/final.odb
