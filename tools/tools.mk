@@ -26,11 +26,14 @@ endef
 # typical corner, here at the slow one.
 CTS_OPTIONS = -max_skew 30 -max_slew 60
 
+# settings of the place-and-route tool's own that a level's stages source after reading the database
+PRUTAH_SYNC_HOOK := tools/hooks/prutah_sync.tcl
+
 # one layout stage, an OpenROAD script run by the place-and-route tool:
 # $(call layout_stage,script,log,results folder,netlist,SDC)
 define layout_stage
 	@mkdir -p $(3)/reports
-	RESULTS_DIR=$(3) NETLIST=$(4) SDC_FILE=$(5) PLATFORM_DIR=$(PLATFORM_DIR) CTS_OPTIONS="$(CTS_OPTIONS)" \
+	RESULTS_DIR=$(3) NETLIST=$(4) SDC_FILE=$(5) PLATFORM_DIR=$(PLATFORM_DIR) CTS_OPTIONS="$(CTS_OPTIONS)" LAYOUT_HOOK=$(LAYOUT_HOOK) \
 	$(PNR) -threads $(THREADS) -no_init -exit -log $(2) $(1) > /dev/null 2>&1 \
 	  || { grep -E '^Error|ERROR' $(2) | tail -20; false; }
 endef
