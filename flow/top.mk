@@ -7,7 +7,7 @@ PRUTAH_SYNC_MACROS := fakeram7_128x64
 PRUTAH_SYNC_SDC := constraints/prutah_sync.func.sdc
 PRUTAH_SYNC_RTL = $(shell python3 scripts/rtl_files.py prutah_sync $(RTL_DIRS) --blackbox sync_chain)
 PRUTAH_SYNC_LATE_FLOW := $(addprefix flow/prutah_sync/,partition_views.tcl closing.tcl cts.tcl grt.tcl route.tcl final.tcl routed_image.tcl)
-PRUTAH_SYNC_FLOW := $(filter-out $(PRUTAH_SYNC_LATE_FLOW),$(wildcard flow/prutah_sync/*.tcl flow/common/*.tcl))
+PRUTAH_SYNC_FLOW := $(filter-out $(PRUTAH_SYNC_LATE_FLOW),$(wildcard flow/prutah_sync/*.tcl flow/common/*.tcl)) $(PRUTAH_SYNC_HOOK)
 PRUTAH_SYNC_IMAGE ?= doc/images/prutah_sync_placed.png
 PARTITION_VIEWS ?= $(PRUTAH_SYNC)/views
 PARTITION_LEF := $(PARTITION_VIEWS)/sync_chain.lef
@@ -33,9 +33,12 @@ $(PARTITION_VIEW_FILES): $(PARTITION_VIEWS)/views.stamp
 
 # The abstract's edge band holds the wire into each pin as an obstruction on the pin itself, which the
 # routing check at the top takes as another net's metal at the end of every wire that lands there (702
-# end-of-line faults in run 027). That metal goes into the pin's port.
+# end-of-line faults in run 027). That metal goes into the pin's port. The abstract has no cut layers, so
+# the top's vias landed beside the partition's own in the band (45 via spacing faults in run 029): the
+# partition's vias there are added as cut obstructions.
 $(PARTITION_LEF): $(PARTITION_DRAWN_LEF) scripts/abstract_pin_shapes.py
-	python3 scripts/abstract_pin_shapes.py $< $@
+	python3 scripts/abstract_pin_shapes.py $< $@ --def $(SYNC_CHAIN)/final.def \
+	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --band 1.0
 
 partition-views-prutah_sync: $(PARTITION_VIEW_FILES) $(PARTITION_LEF)
 
@@ -67,7 +70,7 @@ PRUTAH_SYNC_CLOSING := $(PRUTAH_SYNC_FLOW) flow/prutah_sync/closing.tcl flow/syn
 PRUTAH_SYNC_VIEW_LIBS := $(foreach corner,slow fast,$(PARTITION_VIEWS)/sync_chain_$(corner).lib)
 
 $(PRUTAH_SYNC)/cts.stamp: $(PRUTAH_SYNC)/place.odb $(PRUTAH_SYNC_VIEW_LIBS) FORCE
-	$(call stamp,$(PRUTAH_SYNC)/place.odb $(PRUTAH_SYNC_SDC) $(PRUTAH_SYNC_VIEW_LIBS) flow/prutah_sync/cts.tcl $(PRUTAH_SYNC_CLOSING),$(CTS_OPTIONS))
+	$(call stamp,$(PRUTAH_SYNC)/place.odb $(PRUTAH_SYNC_SDC) $(PRUTAH_SYNC_VIEW_LIBS) flow/prutah_sync/cts.tcl $(PRUTAH_SYNC_CLOSING) $(PRUTAH_SYNC_HOOK),$(CTS_OPTIONS))
 
 $(PRUTAH_SYNC)/grt.stamp: $(PRUTAH_SYNC)/cts.odb $(PRUTAH_SYNC_VIEW_LIBS) FORCE
 	$(call stamp,$(PRUTAH_SYNC)/cts.odb $(PRUTAH_SYNC_SDC) $(PRUTAH_SYNC_VIEW_LIBS) flow/prutah_sync/grt.tcl $(PRUTAH_SYNC_CLOSING))
@@ -83,6 +86,7 @@ $(PRUTAH_SYNC)/grt.odb: $(PRUTAH_SYNC)/grt.stamp
 $(PRUTAH_SYNC)/route.odb: $(PRUTAH_SYNC)/route.stamp
 $(PRUTAH_SYNC)/final.odb: $(PRUTAH_SYNC)/final.stamp
 $(foreach stage,cts grt route final,$(PRUTAH_SYNC)/$(stage).odb): export PARTITION_VIEWS := $(PARTITION_VIEWS)
+$(foreach stage,place cts grt route final,$(PRUTAH_SYNC)/$(stage).odb): LAYOUT_HOOK := $(PRUTAH_SYNC_HOOK)
 $(foreach stage,cts grt route final,$(PRUTAH_SYNC)/$(stage).odb):
 	$(call layout_stage,flow/prutah_sync/$(basename $(@F)).tcl,$(PRUTAH_SYNC)/$(basename $(@F)).log,$(PRUTAH_SYNC),$(PRUTAH_SYNC)/synth.v,$(PRUTAH_SYNC_SDC))
 

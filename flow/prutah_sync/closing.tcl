@@ -14,6 +14,12 @@ set trunk_stops {12.0 70.0}
 set trunk_buffer BUFx12_ASAP7_75t_R
 set delay_buffer BUFx4_ASAP7_75t_R
 
+# The tree stage balances the top's registers against the partitions' on placed wires, where the top's tree
+# reads early: in run 029 the partitions led by 7.4 ps there and by 37 ps on the routes (the partitions'
+# views hold their routed trees, the top's tree was then still unrouted). The balance therefore aims the
+# top's registers this many picoseconds before the partitions' at SS.
+set balance_lead 30.0
+
 # Global route: capacity kept back on each layer for the detailed router. With the partition's 0.15 the
 # first route of the top overflowed by 233 over SRAM 0 and in the rows above and below it, where the spine's
 # east-west wires have only M6 over the SRAMs and the two bands of rows beside them (508 after repair).
@@ -27,6 +33,13 @@ proc set_routing_adjustments {} {
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
   dict for {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+# settings of the place-and-route tool's own, where the make fragment names a file of them
+proc source_layout_hook {} {
+  if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
+    uplevel #0 [list source $::env(LAYOUT_HOOK)]
   }
 }
 

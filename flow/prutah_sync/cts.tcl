@@ -12,6 +12,7 @@ set_thread_count $thread_count
 # setup at SS, hold at SS and FF, each partition by its view at that corner
 read_top_liberty_corners $macros $views
 read_db $results/place.odb
+source_layout_hook
 build_timing_graph
 read_sdc_strictly $::env(SDC_FILE)
 set_kit_rules
@@ -100,9 +101,9 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 estimate_parasitics -placement
 proc slow_gap {} {
-  global views
+  global views balance_lead
   lassign [dict get [hierarchy_arrivals $views] slow] top_mean - - partition_mean
-  return [expr {$partition_mean - $top_mean}]
+  return [expr {$partition_mean - $top_mean - $balance_lead}]
 }
 proc delay_earlier_branch {gap} {
   global delay_buffer trunk_x spine_centre_y
@@ -117,14 +118,14 @@ proc delay_earlier_branch {gap} {
 }
 set ::delay_count 0
 set gap [slow_gap]
-puts [format "clock: partitions less top %.1f ps at SS before balancing" $gap]
+puts [format "clock: partitions less top %.1f ps at SS before balancing, aiming at %.1f" [expr {$gap + $balance_lead}] $balance_lead]
 delay_earlier_branch $gap
 estimate_parasitics -placement
 set step [expr {abs($gap - [slow_gap])}]
 set more [expr {min(40, int(round(abs([slow_gap]) / max($step, 1.0))))}]
 for {set i 0} {$i < $more} {incr i} { delay_earlier_branch $gap }
 estimate_parasitics -placement
-puts [format "clock: %d balance buffers of about %.1f ps each, partitions less top %.1f ps at SS" $::delay_count $step [slow_gap]]
+puts [format "clock: %d balance buffers of about %.1f ps each, partitions less top %.1f ps at SS" $::delay_count $step [expr {[slow_gap] + $balance_lead}]]
 
 # The trunk, its balance buffers and the branches to the partitions are kept as built. On the global routes
 # of run 027 the design repair buffered the centre net, once towards the east branch and twice towards the

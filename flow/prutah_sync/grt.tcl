@@ -11,6 +11,7 @@ set_thread_count $thread_count
 
 read_top_liberty_corners $macros $views
 read_db $results/cts.odb
+source_layout_hook
 build_timing_graph
 set ::clock_tree_built 1
 read_sdc_strictly $::env(SDC_FILE)

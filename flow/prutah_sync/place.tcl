@@ -12,6 +12,11 @@ set_thread_count $thread_count
 read_kit_liberty $macros
 read_liberty $::env(PARTITION_LIB)
 read_db $results/floorplan.odb
+
+# settings of the place-and-route tool's own, where the make fragment names a file of them
+if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
+  source $::env(LAYOUT_HOOK)
+}
 read_sdc_strictly $::env(SDC_FILE)
 set_kit_rules
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
