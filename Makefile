@@ -5,6 +5,7 @@ all: place-sync_chain
 include tools/tools.mk
 include flow/flow.mk
 -include flow/top.mk
+include flow/handoff.mk
 -include tb/*.mk tb/unit/*.mk
 include flow/dft.mk
 include ci.mk
