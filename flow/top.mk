@@ -6,7 +6,7 @@ PRUTAH_SYNC ?= $(BUILD)/prutah_sync
 PRUTAH_SYNC_MACROS := fakeram7_128x64
 PRUTAH_SYNC_SDC := constraints/prutah_sync.func.sdc
 PRUTAH_SYNC_RTL = $(shell python3 scripts/rtl_files.py prutah_sync $(RTL_DIRS) --blackbox sync_chain)
-PRUTAH_SYNC_LATE_FLOW := $(addprefix flow/prutah_sync/,partition_views.tcl closing.tcl cts.tcl grt.tcl route.tcl final.tcl routed_image.tcl)
+PRUTAH_SYNC_LATE_FLOW := $(addprefix flow/prutah_sync/,partition_views.tcl closing.tcl cts.tcl grt.tcl route.tcl final.tcl)
 PRUTAH_SYNC_FLOW := $(filter-out $(PRUTAH_SYNC_LATE_FLOW),$(wildcard flow/prutah_sync/*.tcl flow/common/*.tcl))
 PRUTAH_SYNC_IMAGE ?= doc/images/prutah_sync_placed.png
 PARTITION_VIEWS ?= $(PRUTAH_SYNC)/views
@@ -106,13 +106,17 @@ $(PRUTAH_SYNC)/final.gds: $(PRUTAH_SYNC)/final.odb $(PRUTAH_SYNC)/klayout.lyt $(
 	  || { grep -E 'ERROR' $(PRUTAH_SYNC)/gds.log | head -20; rm -f $@; false; }
 	@grep -E 'WARNING|ERROR' $(PRUTAH_SYNC)/gds.log | sort | uniq -c | sort -rn | head -5
 
+# Picture of the whole block from the merged GDS, the partitions' layout included, drawn by KLayout with the
+# platform's layer file. The SRAMs are empty cells in the GDS, so their LEF outlines are drawn over them.
 PRUTAH_SYNC_ROUTED_IMAGE ?= doc/images/prutah_sync_routed.png
-$(PRUTAH_SYNC)/final.png: $(PRUTAH_SYNC)/final.odb
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PRUTAH_SYNC)/final.def IMAGE_FILE=$(PRUTAH_SYNC)/final_large.png \
-	PARTITION_LEF=$(PARTITION_LEF) PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(VIEWER) -threads $(THREADS) -no_init -exit flow/prutah_sync/routed_image.tcl > $@.log 2>&1 || { tail -20 $@.log; false; }
-	$(IMAGE_CONVERT) $(PRUTAH_SYNC)/final_large.png -strip -resize 900x -colors 16 PNG8:$@
-	@rm -f $@.log $(PRUTAH_SYNC)/final_large.png
+PICTURE_MACRO_LEFS = $(foreach macro,$(PRUTAH_SYNC_MACROS) $(SYNC_CHAIN_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+$(PRUTAH_SYNC)/final.png: $(PRUTAH_SYNC)/final.gds scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd gds=$< -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  -rd lefs="$(PICTURE_MACRO_LEFS)" -rd out=$(PRUTAH_SYNC)/final_full.png -rd width=900 > $@.log 2>&1 \
+	  || { tail -20 $@.log; false; }
+	@grep '^layout_picture' $@.log
+	$(IMAGE_CONVERT) $(PRUTAH_SYNC)/final_full.png -strip -colors 16 PNG8:$@
+	@rm -f $@.log $(PRUTAH_SYNC)/final_full.png
 
 $(PRUTAH_SYNC_ROUTED_IMAGE): $(PRUTAH_SYNC)/final.png
 	@mkdir -p $(@D)
@@ -137,9 +141,10 @@ cts-prutah_sync: $(PRUTAH_SYNC)/cts.odb
 grt-prutah_sync: $(PRUTAH_SYNC)/grt.odb
 route-prutah_sync: $(PRUTAH_SYNC)/route.odb
 final-prutah_sync: $(PRUTAH_SYNC)/final.odb $(PRUTAH_SYNC)/final.gds $(PRUTAH_SYNC_ROUTED_IMAGE) $(PARTITION_VIEW_FILES) $(PARTITION_LEF)
+image-prutah_sync: $(PRUTAH_SYNC_ROUTED_IMAGE)
 
 .PHONY: synth-prutah_sync floorplan-prutah_sync place-prutah_sync cts-prutah_sync grt-prutah_sync route-prutah_sync \
-  final-prutah_sync partition-views-prutah_sync
+  final-prutah_sync image-prutah_sync partition-views-prutah_sync
 
 # The flow's checks at the top, seen to fail on spoiled copies of the placed DEF and of the constraints: an
 # east output without delay, a misspelt ring port, a cell off its site, overlapping SRAMs, an SRAM off the M4
