@@ -69,6 +69,41 @@ The SRAMs, the clock gates and the reset and handshake synchronizers sit behind
 the wrappers ``sram_256x128``, ``regfile_64x64``, ``sram_128x64``,
 ``clock_gate`` and ``synchronizer``.
 
+Size
+----
+
+The plan estimated 30,000 cells for the partition and 16,000 for the top
+level's own logic. The planned size is now the synthesized count at
+``ANALYSIS_WIDTH`` 5, the lowest accepted width: 38,472 cells for the partition
+(run 018) and 19,613 for the top (run 026), 1.28 and 1.23 times the estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Planned size, after synthesis
+     - Cell limit
+   * - partition
+     - 30,000
+     - 38,472 (run 018)
+     - 60,000
+   * - top
+     - 16,000
+     - 19,613 (run 026)
+     - 32,000
+
+The estimate did not count in full the delay lines that the analysis path
+holds in flip-flops, 4,576 bits in the Golay correlator and 3,611 registers in
+the FFT (run records 018 and 020). Each such bit is one flip-flop on a clock
+gated by the valid bit. At the top, the chain alignment, the capture timeout and
+the payload hold of the second design review (PRUTAH-SYNC design review, rows
+R18 to R20) added about 600 registers.
+
+The cell limits of 60,000 and 32,000 are ceilings of twice the estimates, and
+are not moved. The sign-off configurations of both levels hold each count to
+its limit as it stands (size ratio 1.0).
+
 Clocks, modes and resets
 ------------------------
 
