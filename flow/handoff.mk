@@ -86,8 +86,8 @@ $(PRUTAH_SYNC_HANDOFF_WORK)/prutah_sync.lef: $(PRUTAH_SYNC_HANDOFF_WORK)/prutah_
 
 # A layout file older than the DEF that it was streamed from, or than the partition GDS merged into it, is
 # stale: stream it again with make final-LEVEL. $(call handoff_fresh,GDS,sources)
-handoff_fresh = for source in $(2); do test -s $$source || { echo "handoff: $$source is missing"; exit 1; }; \
-  test ! $$source -nt $(1) || { echo "handoff: $(1) is older than $$source"; exit 1; }; done
+handoff_fresh = for file in $(1) $(2); do test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done; \
+  for source in $(2); do test ! $$source -nt $(1) || { echo "handoff: $(1) is older than $$source"; exit 1; }; done
 
 # copies under their hand-off names, each input checked first, and the manifest of name, checksum and
 # source: $(call handoff_collect,folder,source:name ...)
