@@ -1,9 +1,9 @@
 # Hand-off views for chip integration, one folder a revision with a subfolder a level: GDS, abstract, timing
-# views at SS, TT and FF, final netlist, SPEF and the constraints of each mode, with a manifest of sources and
-# checksums. The partition's abstract and timing views are those that the top flow writes from the routed
-# partition (flow/top.mk). The top's are written here from its final database, with the partition's timing
-# views loaded. Nothing is routed or streamed again here: the GDS, netlist and SPEF are taken as the run left
-# them, and a missing or stale one stops the target.
+# views at SS, TT and FF, final netlist, SPEF, the constraints of each mode and the pins by edge, with a
+# manifest of sources and checksums. The partition's abstract and timing views are those that the top flow
+# writes from the routed partition (flow/top.mk). The top's are written here from its final database, with the
+# partition's timing views loaded. Nothing is routed or streamed again here: the GDS, netlist and SPEF are
+# taken as the run left them, and a missing or stale one stops the target.
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
@@ -102,19 +102,27 @@ define handoff_collect
 	@echo "handoff: $(1), $$(wc -l < $(1)/manifest.tsv) files"
 endef
 
+# the pins by edge, from the final DEF
+define handoff_pins
+	@mkdir -p $(2)
+	python3 scripts/pins_by_edge.py $(1) > $(2)/pins.txt || { cat $(2)/pins.txt; false; }
+endef
+
 handoff-level-sync_chain: $(PARTITION_VIEW_FILES) $(PARTITION_LEF) $(SYNC_CHAIN_HANDOFF_SDCS)
 	@$(call handoff_fresh,$(SYNC_CHAIN)/final.gds,$(SYNC_CHAIN)/final.def)
+	$(call handoff_pins,$(SYNC_CHAIN)/final.def,$(SYNC_CHAIN_HANDOFF_WORK))
 	$(call handoff_collect,$(HANDOFF_OUT)/sync_chain,$(SYNC_CHAIN)/final.gds:sync_chain.gds \
 	  $(PARTITION_LEF):sync_chain.lef $(foreach lib,$(PARTITION_HANDOFF_LIBS),$(lib):$(notdir $(lib))) \
 	  $(SYNC_CHAIN)/final.v:sync_chain.v $(SYNC_CHAIN)/final.spef:sync_chain.spef \
-	  $(foreach sdc,$(SYNC_CHAIN_HANDOFF_SDCS),$(sdc):$(notdir $(sdc))))
+	  $(foreach sdc,$(SYNC_CHAIN_HANDOFF_SDCS),$(sdc):$(notdir $(sdc))) $(SYNC_CHAIN_HANDOFF_WORK)/pins.txt:sync_chain_pins.txt)
 
 handoff-level-prutah_sync: $(PRUTAH_SYNC_HANDOFF_VIEWS) $(PRUTAH_SYNC_HANDOFF_WORK)/prutah_sync.lef
 	@$(call handoff_fresh,$(PRUTAH_SYNC)/final.gds,$(PRUTAH_SYNC)/final.def $(SYNC_CHAIN)/final.gds)
+	$(call handoff_pins,$(PRUTAH_SYNC)/final.def,$(PRUTAH_SYNC_HANDOFF_WORK))
 	$(call handoff_collect,$(HANDOFF_OUT)/prutah_sync,$(PRUTAH_SYNC)/final.gds:prutah_sync.gds \
 	  $(PRUTAH_SYNC_HANDOFF_WORK)/prutah_sync.lef:prutah_sync.lef \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(PRUTAH_SYNC_HANDOFF_WORK)/prutah_sync_$(corner).lib:prutah_sync_$(corner).lib) \
 	  $(PRUTAH_SYNC)/final.v:prutah_sync.v $(PRUTAH_SYNC)/final.spef:prutah_sync.spef \
-	  $(foreach sdc,$(PRUTAH_SYNC_HANDOFF_SDCS),$(sdc):$(notdir $(sdc))))
+	  $(foreach sdc,$(PRUTAH_SYNC_HANDOFF_SDCS),$(sdc):$(notdir $(sdc))) $(PRUTAH_SYNC_HANDOFF_WORK)/pins.txt:prutah_sync_pins.txt)
 
 .PHONY: handoff-base handoff-eco handoff-level-sync_chain handoff-level-prutah_sync
