@@ -57,7 +57,7 @@ $(SYNC_CHAIN_HANDOFF_WORK)/views.stamp: FORCE
 
 $(PRUTAH_SYNC_HANDOFF_WORK)/views.stamp: $(PARTITION_HANDOFF_LIBS) FORCE
 	$(call stamp,$(PRUTAH_SYNC)/final.odb $(PRUTAH_SYNC)/final.spef $(PRUTAH_SYNC_MODE_SDCS) $(PARTITION_HANDOFF_LIBS) \
-	  flow/handoff/views.tcl flow/prutah_sync/settings.tcl)
+	  flow/handoff/views.tcl flow/prutah_sync/settings.tcl flow/prutah_sync/closing.tcl flow/sync_chain/closing.tcl)
 
 $(SYNC_CHAIN_HANDOFF_SDCS): export LEVEL := sync_chain
 $(SYNC_CHAIN_HANDOFF_SDCS): export SOURCE_DIR := $(SYNC_CHAIN)

@@ -52,3 +52,13 @@ if {$view eq "abstract"} {
   report_clock_latency -digits 1
   write_timing_model -library_name ${design}_$view -cell_name $design $results/${design}_$view.lib
 }
+
+# At the top, the mean clock arrival at its registers and, through the partitions' views, at theirs, as the
+# final stage reports it at SS and FF; the final stage does not time TT.
+if {[info exists partition_master] && $view in {slow typical fast}} {
+  source $flow_dir/../prutah_sync/closing.tcl
+  set partition_views [list [[lindex [sta::scenes] 0] name] ${partition_master}_$corner_name.lib]
+  set channel [open $results/${design}_$view.arrivals.rpt w]
+  report_hierarchy_arrivals $channel $::env(PARTITION_VIEWS)
+  close $channel
+}
