@@ -16,6 +16,15 @@ top.
 
 ![routed block](doc/images/prutah_sync_routed.png)
 
+The routed block of run 031, the base revision rebuilt on commit 1835190,
+drawn from its GDS with the four partitions' layout merged (`make
+image-prutah_sync`). The kit has no layout for the SRAMs, so their outlines
+are hatched in white: three SRAMs at the outer end and the register file at
+the spine edge of each partition, and the response store in the middle of the
+spine. The routed partition alone, from its DEF in run 024:
+
+<img src="doc/images/sync_chain_routed.png" alt="routed partition" width="400">
+
 ## Status
 
 This is the base revision at 962 MHz (1,040 ps). The RTL was frozen at commit
@@ -114,6 +123,8 @@ Other targets:
 | `make flat-timing` | setup at SS and hold at FF of the whole block in one OpenSTA session a corner, both levels' netlists and parasitics, with the clock insertion delay of each level and the skew over the block |
 | `make hierarchy-targets` | SLVT share at each level and over the block, the plain channel widths, the IR drop of both levels added and the routed partition's utilization |
 | `make hierarchy-selftest` | both of the above on spoiled copies of their inputs, where each must fail, and on sound ones, where the channel, IR drop and utilization checks must pass |
+| `make handoff-base`, `make handoff-eco` | the hand-off views of each level of a revision for chip integration, in `build/handoff/base` or `build/handoff/eco` (see `doc/integration.rst`) |
+| `make image-prutah_sync` | the picture above, from the merged GDS |
 
 `build/` holds every built file and can be a link to a larger disk.
 
@@ -123,6 +134,7 @@ Other targets:
 |---|---|
 | `doc/spec.rst` | the specification: architecture, formats, schedules, outlines, budgets |
 | `doc/interface.rst` | ports, registers and what happens where requests meet |
+| `doc/integration.rst` | what chip integration needs: pins, clocks, budgets, supplies and the hand-off views |
 | `doc/design_review.rst` | the review of the plan and the runs that cover it |
 | `runs/` | the runs table and a record of each run that decided something |
 | `tools/README.rst` | the tools, their versions and which runs each step |
