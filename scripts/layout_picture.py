@@ -2,8 +2,6 @@
 #   -rd lefs="FILE ..." -rd out=PNG [-rd width=PIXELS]
 # The SRAM macros have no layout in the kit, so they stand in the GDS as empty cells. Each empty cell that a LEF
 # names gets its outline from the LEF's SIZE on a layer of its own, drawn over the rest.
-import re
-import sys
 
 import pya
 
@@ -32,7 +30,7 @@ layout = pya.Layout()
 layout.read(gds)
 tops = layout.top_cells()
 if len(tops) != 1:
-    sys.exit("layout_picture: %s has %d top cells" % (gds, len(tops)))
+    raise RuntimeError("layout_picture: %s has %d top cells" % (gds, len(tops)))
 
 sizes = macro_sizes(lefs.split())
 outline = layout.layer(*outline_layer)
@@ -43,7 +41,7 @@ for cell in layout.each_cell():
         drawn.append(cell.name)
 empty = [cell.name for cell in layout.each_cell() if cell.bbox().empty()]
 if empty:
-    sys.exit("layout_picture: empty cells without a LEF size: %s" % ", ".join(empty))
+    raise RuntimeError("layout_picture: empty cells without a LEF size: %s" % ", ".join(empty))
 print("layout_picture: outlines of %s" % (", ".join(sorted(drawn)) or "no empty cell"))
 
 view = pya.LayoutView()
