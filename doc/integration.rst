@@ -42,7 +42,7 @@ Every signal pin is 0.024 um wide and reaches 0.084 um into the block, on M4
 on the west and east edges and on M5 on the south edge, centred on a track of
 its layer. The north edge has no signal pin. Places are in microns from the
 lower left corner along the edge, read from the final DEF of run 031 by
-``scripts/pins_by_edge.py``. They are those of the floorplan of run 029.
+``scripts/pins_by_edge.py``.
 
 .. list-table:: West edge, inputs on ``clk``, M4
    :header-rows: 1
