@@ -19,7 +19,7 @@ top.
 The routed block of run 031, the base revision rebuilt on commit 1835190,
 drawn from its GDS with the four partitions' layout merged (`make
 image-prutah_sync`). The kit has no layout for the SRAMs, so their outlines
-are hatched in white: three SRAMs at the outer end and the register file at
+are hatched in white: three SRAMs at the east end and the register file at
 the spine edge of each partition, and the response store in the middle of the
 spine. The routed partition alone, from its DEF in run 024:
 
