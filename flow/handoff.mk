@@ -80,14 +80,18 @@ $(SYNC_CHAIN_HANDOFF_SDCS) $(PRUTAH_SYNC_HANDOFF_SDCS): HANDOFF_VIEW_SDC = $(HAN
 $(SYNC_CHAIN_HANDOFF_SDCS) $(PRUTAH_SYNC_HANDOFF_VIEWS):
 	$(call layout_stage,flow/handoff/views.tcl,$(@D)/$(LEVEL)_$(VIEW).log,$(@D),,$(HANDOFF_VIEW_SDC))
 
-# each pin's wire goes into its port, as in the partition's abstract for the top
+# each pin's wire goes into its port and the vias of the edge band stand as cut obstructions, as in the
+# partition's abstract for the top
 $(PRUTAH_SYNC_HANDOFF_WORK)/prutah_sync.lef: $(PRUTAH_SYNC_HANDOFF_WORK)/prutah_sync_drawn.lef scripts/abstract_pin_shapes.py
-	python3 scripts/abstract_pin_shapes.py $< $@
+	python3 scripts/abstract_pin_shapes.py $< $@ --def $(PRUTAH_SYNC)/final.def \
+	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --band 1.0
 
-# A layout file older than the DEF that it was streamed from, or than the partition GDS merged into it, is
-# stale: stream it again with make final-LEVEL. $(call handoff_fresh,GDS,sources)
-handoff_fresh = for file in $(1) $(2); do test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done; \
-  for source in $(2); do test ! $$source -nt $(1) || { echo "handoff: $(1) is older than $$source"; exit 1; }; done
+# A GDS is current when every input that its stamp holds still has the checksum recorded there, the DEF that
+# it was streamed from and a merged partition GDS among them: else stream it again with make final-LEVEL.
+# $(call handoff_fresh,GDS)
+handoff_fresh = test -s $(1) || { echo "handoff: $(1) is missing or empty"; exit 1; }; \
+  test -s $(dir $(1))gds.stamp || { echo "handoff: $(dir $(1))gds.stamp is missing or empty"; exit 1; }; \
+  tail -n +2 $(dir $(1))gds.stamp | sha256sum --check --quiet || { echo "handoff: $(1) is stale against its stamp"; exit 1; }
 
 # copies under their hand-off names, each input checked first, and the manifest of name, checksum and
 # source: $(call handoff_collect,folder,source:name ...)
@@ -109,7 +113,7 @@ define handoff_pins
 endef
 
 handoff-level-sync_chain: $(PARTITION_VIEW_FILES) $(PARTITION_LEF) $(SYNC_CHAIN_HANDOFF_SDCS)
-	@$(call handoff_fresh,$(SYNC_CHAIN)/final.gds,$(SYNC_CHAIN)/final.def)
+	@$(call handoff_fresh,$(SYNC_CHAIN)/final.gds)
 	$(call handoff_pins,$(SYNC_CHAIN)/final.def,$(SYNC_CHAIN_HANDOFF_WORK))
 	$(call handoff_collect,$(HANDOFF_OUT)/sync_chain,$(SYNC_CHAIN)/final.gds:sync_chain.gds \
 	  $(PARTITION_LEF):sync_chain.lef $(foreach lib,$(PARTITION_HANDOFF_LIBS),$(lib):$(notdir $(lib))) \
@@ -117,7 +121,7 @@ handoff-level-sync_chain: $(PARTITION_VIEW_FILES) $(PARTITION_LEF) $(SYNC_CHAIN_
 	  $(foreach sdc,$(SYNC_CHAIN_HANDOFF_SDCS),$(sdc):$(notdir $(sdc))) $(SYNC_CHAIN_HANDOFF_WORK)/pins.txt:sync_chain_pins.txt)
 
 handoff-level-prutah_sync: $(PRUTAH_SYNC_HANDOFF_VIEWS) $(PRUTAH_SYNC_HANDOFF_WORK)/prutah_sync.lef
-	@$(call handoff_fresh,$(PRUTAH_SYNC)/final.gds,$(PRUTAH_SYNC)/final.def $(SYNC_CHAIN)/final.gds)
+	@$(call handoff_fresh,$(PRUTAH_SYNC)/final.gds)
 	$(call handoff_pins,$(PRUTAH_SYNC)/final.def,$(PRUTAH_SYNC_HANDOFF_WORK))
 	$(call handoff_collect,$(HANDOFF_OUT)/prutah_sync,$(PRUTAH_SYNC)/final.gds:prutah_sync.gds \
 	  $(PRUTAH_SYNC_HANDOFF_WORK)/prutah_sync.lef:prutah_sync.lef \
