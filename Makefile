@@ -10,5 +10,6 @@ include flow/handoff.mk
 include flow/dft.mk
 include ci.mk
 include signoff.mk
+include eco/eco.mk
 
 .PHONY: all

@@ -684,6 +684,47 @@ its own, without credit for the top's clock-to-output. ``scan_en`` is held by
 case analysis, low in the functional mode and high in the shift mode. In the
 shift mode every other port has 45% of the 10 ns period.
 
+Port budgets at 1.0 GHz
+-----------------------
+
+The clock ECO raises ``clk`` from 1,040 ps to 1,000 ps. The outside times of
+the section Partition port budgets are the top's wires at the slow corner and
+do not follow the period, so the budgets are derived again from the same sums
+and stay as they are. The partition gives up the 40 ps behind each port,
+where its port paths have ample slack, and the top keeps the whole of its
+side. The ring clock (20 ns) and the shift mode (10 ns) are unchanged.
+
+.. list-table:: Port budgets in the functional mode at 1,000 ps
+   :header-rows: 1
+
+   * - Interface
+     - Outside time
+     - Budget
+     - Left to the partition
+   * - samples in
+     - 117 ps
+     - input delay 150 ps
+     - 818.8 ps
+   * - samples out
+     - 98 ps
+     - output delay 150 ps
+     - 818.8 ps
+   * - estimator inputs, reset, scan in
+     - 251 ps
+     - input delay 350 ps
+     - 618.8 ps
+   * - estimator outputs, scan out
+     - 230 ps
+     - output delay 350 ps
+     - 618.8 ps
+
+The setup uncertainty of ``clk`` stays at the base revision's 31.2 ps, which
+is 3% of 1,040 ps and 1.2 ps more than 3% of the new period, since the locked
+limits hold it at no less. The constraints therefore give it as a number. On
+the base revision's routed partition at 1,000 ps, the worst path from an input
+port kept 361.6 ps of setup slack and the worst path to an output port
+178.6 ps (run 030, before its round).
+
 Partition outline
 -----------------
 
