@@ -29,6 +29,12 @@ CTS_OPTIONS = -max_skew 30 -max_slew 60
 # settings of the place-and-route tool's own that a level's stages source after reading the database
 PRUTAH_SYNC_HOOK := tools/hooks/prutah_sync.tcl
 
+# The repair's own options in the ECO rounds (eco/eco.mk), which OpenROAD's command lacks: setup repair moves
+# no cell and rebuilds no logic, and hold repair pads only the ends that miss the margin, not the 576 that it
+# would otherwise keep in hand for coupling and variation (453 buffers in the first try of run 030).
+ECO_REPAIR_OPTIONS = -skip_remap -skip_cell_moves
+ECO_HOLD_OPTIONS = -hold_missed_only
+
 # one layout stage, an OpenROAD script run by the place-and-route tool:
 # $(call layout_stage,script,log,results folder,netlist,SDC)
 define layout_stage
