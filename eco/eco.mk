@@ -26,4 +26,34 @@ $(ECO_SDC_FILES) &: $(ECO_CONSTRAINTS)/constraints.stamp
 
 eco-constraints: $(ECO_SDC_FILES)
 
-.PHONY: eco-constraints
+# partition: the round, then the final stage of the base revision on its result
+$(ECO_SYNC_CHAIN)/round1.stamp: $(SYNC_CHAIN)/route.odb $(ECO_SYNC_CHAIN_SDC) FORCE
+	$(call stamp,$(SYNC_CHAIN)/route.odb $(ECO_SYNC_CHAIN_SDC) eco/sync_chain/round1.tcl eco/round.tcl $(SYNC_CHAIN_CLOSING),$(ECO_REPAIR_OPTIONS) $(ECO_HOLD_OPTIONS))
+
+$(ECO_SYNC_CHAIN)/route.odb: export ECO_START := $(SYNC_CHAIN)/route.odb
+$(ECO_SYNC_CHAIN)/route.odb: export ECO_REPAIR_OPTIONS := $(ECO_REPAIR_OPTIONS)
+$(ECO_SYNC_CHAIN)/route.odb: export ECO_HOLD_OPTIONS := $(ECO_HOLD_OPTIONS)
+$(ECO_SYNC_CHAIN)/route.odb: $(ECO_SYNC_CHAIN)/round1.stamp
+	$(call layout_stage,eco/sync_chain/round1.tcl,$(ECO_SYNC_CHAIN)/round1.log,$(ECO_SYNC_CHAIN),$(SYNC_CHAIN)/synth.v,$(ECO_SYNC_CHAIN_SDC))
+	@cat $(ECO_SYNC_CHAIN)/reports/round1_figures.rpt
+
+$(ECO_SYNC_CHAIN)/final.stamp: $(ECO_SYNC_CHAIN)/route.odb FORCE
+	$(call stamp,$(ECO_SYNC_CHAIN)/route.odb $(ECO_SYNC_CHAIN_SDC) flow/sync_chain/final.tcl $(SYNC_CHAIN_CLOSING))
+
+$(ECO_SYNC_CHAIN)/final.odb: $(ECO_SYNC_CHAIN)/final.stamp
+	$(call layout_stage,flow/sync_chain/final.tcl,$(ECO_SYNC_CHAIN)/final.log,$(ECO_SYNC_CHAIN),$(SYNC_CHAIN)/synth.v,$(ECO_SYNC_CHAIN_SDC))
+
+# The GDS follows the final DEF's contents, not its date, so that the top merges the stream that the
+# partition's own checks judged.
+$(ECO_SYNC_CHAIN)/gds.stamp: $(ECO_SYNC_CHAIN)/final.odb $(SYNC_CHAIN)/klayout.lyt FORCE
+	$(call stamp,$(ECO_SYNC_CHAIN)/final.def $(SYNC_CHAIN)/klayout.lyt $(SYNC_CHAIN_CELL_GDS))
+
+$(ECO_SYNC_CHAIN)/final.gds: $(ECO_SYNC_CHAIN)/gds.stamp
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=sync_chain -rd in_def=$(ECO_SYNC_CHAIN)/final.def \
+	  -rd in_files="$(SYNC_CHAIN_CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(SYNC_CHAIN)/klayout.lyt \
+	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(ECO_SYNC_CHAIN)/gds.log 2>&1 || { grep -E 'ERROR' $(ECO_SYNC_CHAIN)/gds.log | head -20; rm -f $@; false; }
+	@grep -E 'WARNING|ERROR' $(ECO_SYNC_CHAIN)/gds.log | sort | uniq -c | sort -rn | head -5
+
+eco-sync_chain: $(ECO_SYNC_CHAIN)/final.odb $(ECO_SYNC_CHAIN)/final.gds
+
+.PHONY: eco-constraints eco-sync_chain
