@@ -56,4 +56,47 @@ $(ECO_SYNC_CHAIN)/final.gds: $(ECO_SYNC_CHAIN)/gds.stamp
 
 eco-sync_chain: $(ECO_SYNC_CHAIN)/final.odb $(ECO_SYNC_CHAIN)/final.gds
 
-.PHONY: eco-constraints eco-sync_chain
+# cells that each level's round changed, against the limits
+ECO_CHANGES = python3 scripts/eco_changes.py --changed-limit $(ECO_CHANGED_LIMIT) --moved-limit $(ECO_MOVED_LIMIT)
+
+eco-changes-sync_chain: $(ECO_SYNC_CHAIN)/route.odb
+	$(ECO_CHANGES) --level sync_chain --base $(SYNC_CHAIN)/route.def --round $(ECO_SYNC_CHAIN)/route.def \
+	  --figures $(ECO_SYNC_CHAIN)/reports/changes.rpt
+
+eco-changes: eco-changes-sync_chain
+
+# The count of changes, seen to fail on made-up rounds from the partition's base DEF: 2.5% of its RVT logic
+# cells moved by a site (1.3% of its cells), 10% swapped to LVT (5.2%), one register moved, one cell given
+# another function and a DEF cut short. It must pass on the base against itself and on a round that swaps 5%
+# of the RVT logic cells and moves 0.8% (2.6% and 0.4% of the cells).
+ECO_SELFTEST := $(ECO)/selftest
+ECO_BASE_DEF := $(SYNC_CHAIN)/route.def
+
+# placed RVT cells of the base DEF that are neither registers nor clock cells, counted as they pass
+ECO_RVT_LOGIC = /^COMPONENTS/{ on = 1 } /^END COMPONENTS/{ on = 0 } \
+  on && / \+ PLACED \( / && /_ASAP7_75t_R / && !/ (SDF|DFF|ICG|CKINV)/ && !/clkbuf/{ count++ }
+ECO_TO_LVT = sub(/_ASAP7_75t_R /, "_ASAP7_75t_L ")
+ECO_ONE_SITE = $$(NF-4) += 54
+
+eco-selftest: $(SYNC_CHAIN)/route.odb
+	@rm -rf $(ECO_SELFTEST) && mkdir -p $(ECO_SELFTEST)
+	awk '$(ECO_RVT_LOGIC) on && last != count && count % 40 == 0 { $(ECO_ONE_SITE) } { last = count } 1' $(ECO_BASE_DEF) > $(ECO_SELFTEST)/moved.def
+	awk '$(ECO_RVT_LOGIC) on && last != count && count % 10 == 0 { $(ECO_TO_LVT) } { last = count } 1' $(ECO_BASE_DEF) > $(ECO_SELFTEST)/swapped.def
+	awk '$(ECO_RVT_LOGIC) on && last != count && count % 20 == 0 { $(ECO_TO_LVT) } \
+	  on && last != count && count % 130 == 0 { $(ECO_ONE_SITE) } { last = count } 1' $(ECO_BASE_DEF) > $(ECO_SELFTEST)/sound.def
+	awk '!done && /^    - .* SDFHx1_ASAP7_75t_R .*\+ PLACED \( /{ $(ECO_ONE_SITE); done = 1 } 1' $(ECO_BASE_DEF) > $(ECO_SELFTEST)/register.def
+	awk '!done && /^    - .* NAND2x1_ASAP7_75t_R .*\+ PLACED \( /{ sub(/NAND2x1_/, "NOR2x1_"); done = 1 } 1' $(ECO_BASE_DEF) > $(ECO_SELFTEST)/function.def
+	head -c 20000000 $(ECO_BASE_DEF) > $(ECO_SELFTEST)/short.def
+	@for case in moved:1:'moved over its limit' swapped:1:'added, resized and swapped over its limit' \
+	    register:1:'registers and clock cells changed over its limit' function:1:'other function, same name over its limit' \
+	    short:2:'cannot read' base:0:'every change within its limit' sound:0:'every change within its limit'; do \
+	  name=$${case%%:*}; rest=$${case#*:}; expected_status=$${rest%%:*}; expected=$${rest#*:}; \
+	  if [ $$name = base ]; then def=$(ECO_BASE_DEF); else def=$(ECO_SELFTEST)/$$name.def; fi; \
+	  $(ECO_CHANGES) --level selftest --base $(ECO_BASE_DEF) --round $$def > $(ECO_SELFTEST)/$$name.log 2>&1; status=$$?; \
+	  echo "$$name: exit $$status, $$(grep -m 1 -E "^(FAIL|pass) " $(ECO_SELFTEST)/$$name.log)"; \
+	  test $$status -eq $$expected_status || { echo "selftest: $$name exits $$status, not $$expected_status"; tail -n 12 $(ECO_SELFTEST)/$$name.log; exit 1; }; \
+	  grep -q "$$expected" $(ECO_SELFTEST)/$$name.log || { echo "selftest: no '$$expected' in $$name.log"; exit 1; }; \
+	done
+	@echo "selftest: the count of changes failed on each spoiled round and passed on each sound one"
+
+.PHONY: eco-constraints eco-sync_chain eco-changes eco-changes-sync_chain eco-selftest
