@@ -43,16 +43,16 @@ $(ECO_SYNC_CHAIN)/final.stamp: $(ECO_SYNC_CHAIN)/route.odb FORCE
 $(ECO_SYNC_CHAIN)/final.odb: $(ECO_SYNC_CHAIN)/final.stamp
 	$(call layout_stage,flow/sync_chain/final.tcl,$(ECO_SYNC_CHAIN)/final.log,$(ECO_SYNC_CHAIN),$(SYNC_CHAIN)/synth.v,$(ECO_SYNC_CHAIN_SDC))
 
-# The GDS follows the final DEF's contents, not its date, so that the top merges the stream that the
-# partition's own checks judged.
+# The GDS follows its inputs' contents and carries one fixed date, as the base revision's streams do.
 $(ECO_SYNC_CHAIN)/gds.stamp: $(ECO_SYNC_CHAIN)/final.odb $(SYNC_CHAIN)/klayout.lyt FORCE
-	$(call stamp,$(ECO_SYNC_CHAIN)/final.def $(SYNC_CHAIN)/klayout.lyt $(SYNC_CHAIN_CELL_GDS))
+	$(call stamp,$(ECO_SYNC_CHAIN)/final.def $(SYNC_CHAIN)/klayout.lyt $(SYNC_CHAIN_CELL_GDS) $(FLOW_HOME)/util/def2stream.py scripts/gds_dates.py)
 
 $(ECO_SYNC_CHAIN)/final.gds: $(ECO_SYNC_CHAIN)/gds.stamp
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=sync_chain -rd in_def=$(ECO_SYNC_CHAIN)/final.def \
 	  -rd in_files="$(SYNC_CHAIN_CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(SYNC_CHAIN)/klayout.lyt \
 	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(ECO_SYNC_CHAIN)/gds.log 2>&1 || { grep -E 'ERROR' $(ECO_SYNC_CHAIN)/gds.log | head -20; rm -f $@; false; }
 	@grep -E 'WARNING|ERROR' $(ECO_SYNC_CHAIN)/gds.log | sort | uniq -c | sort -rn | head -5
+	python3 scripts/gds_dates.py $@
 
 eco-sync_chain: $(ECO_SYNC_CHAIN)/final.odb $(ECO_SYNC_CHAIN)/final.gds
 
