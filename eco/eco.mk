@@ -56,6 +56,69 @@ $(ECO_SYNC_CHAIN)/final.gds: $(ECO_SYNC_CHAIN)/gds.stamp
 
 eco-sync_chain: $(ECO_SYNC_CHAIN)/final.odb $(ECO_SYNC_CHAIN)/final.gds
 
+# The partition's ECO views for the top, from its ECO final database, one session a view as for the base.
+ECO_PARTITION_DRAWN_LEF := $(ECO_PARTITION_VIEWS)/sync_chain_drawn.lef
+ECO_PARTITION_VIEW_FILES := $(ECO_PARTITION_DRAWN_LEF) $(foreach corner,slow fast typical,$(ECO_PARTITION_VIEWS)/sync_chain_$(corner).lib)
+ECO_PRUTAH_SYNC_VIEW_LIBS := $(foreach corner,slow fast,$(ECO_PARTITION_VIEWS)/sync_chain_$(corner).lib)
+
+$(ECO_PARTITION_VIEWS)/views.stamp: $(ECO_SYNC_CHAIN)/final.odb FORCE
+	$(call stamp,$(ECO_SYNC_CHAIN)/final.odb $(ECO_SYNC_CHAIN)/final.spef $(ECO_SYNC_CHAIN_SDC) flow/prutah_sync/partition_views.tcl)
+
+$(ECO_PARTITION_DRAWN_LEF): export VIEW := abstract
+$(ECO_PARTITION_VIEWS)/sync_chain_slow.lib: export VIEW := slow
+$(ECO_PARTITION_VIEWS)/sync_chain_fast.lib: export VIEW := fast
+$(ECO_PARTITION_VIEWS)/sync_chain_typical.lib: export VIEW := typical
+$(ECO_PARTITION_VIEW_FILES): export PARTITION_DIR := $(ECO_SYNC_CHAIN)
+$(ECO_PARTITION_VIEW_FILES): export PARTITION_MACROS := $(SYNC_CHAIN_MACROS)
+$(ECO_PARTITION_VIEW_FILES): $(ECO_PARTITION_VIEWS)/views.stamp
+	$(call layout_stage,flow/prutah_sync/partition_views.tcl,$(ECO_PARTITION_VIEWS)/views_$(VIEW).log,$(ECO_PARTITION_VIEWS),,$(ECO_SYNC_CHAIN_SDC))
+
+$(ECO_PARTITION_LEF): $(ECO_PARTITION_DRAWN_LEF) scripts/abstract_pin_shapes.py
+	python3 scripts/abstract_pin_shapes.py $< $@ --def $(ECO_SYNC_CHAIN)/final.def \
+	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --band 1.0
+
+# top: the round on the partition's ECO views, then the final stage of the base revision on its result
+$(ECO_PRUTAH_SYNC)/round1.stamp: $(PRUTAH_SYNC)/route.odb $(ECO_PRUTAH_SYNC_SDC) $(ECO_PRUTAH_SYNC_VIEW_LIBS) FORCE
+	$(call stamp,$(PRUTAH_SYNC)/route.odb $(ECO_PRUTAH_SYNC_SDC) $(ECO_PRUTAH_SYNC_VIEW_LIBS) eco/prutah_sync/round1.tcl eco/round.tcl $(PRUTAH_SYNC_CLOSING),$(ECO_REPAIR_OPTIONS) $(ECO_HOLD_OPTIONS))
+
+$(ECO_PRUTAH_SYNC)/route.odb: export ECO_START := $(PRUTAH_SYNC)/route.odb
+$(ECO_PRUTAH_SYNC)/route.odb: export ECO_REPAIR_OPTIONS := $(ECO_REPAIR_OPTIONS)
+$(ECO_PRUTAH_SYNC)/route.odb: export ECO_HOLD_OPTIONS := $(ECO_HOLD_OPTIONS)
+$(ECO_PRUTAH_SYNC)/route.odb: export PARTITION_VIEWS := $(ECO_PARTITION_VIEWS)
+$(ECO_PRUTAH_SYNC)/route.odb: LAYOUT_HOOK := $(PRUTAH_SYNC_HOOK)
+$(ECO_PRUTAH_SYNC)/route.odb: $(ECO_PRUTAH_SYNC)/round1.stamp
+	$(call layout_stage,eco/prutah_sync/round1.tcl,$(ECO_PRUTAH_SYNC)/round1.log,$(ECO_PRUTAH_SYNC),$(PRUTAH_SYNC)/synth.v,$(ECO_PRUTAH_SYNC_SDC))
+	@cat $(ECO_PRUTAH_SYNC)/reports/round1_figures.rpt
+
+$(ECO_PRUTAH_SYNC)/final.stamp: $(ECO_PRUTAH_SYNC)/route.odb $(ECO_PRUTAH_SYNC_VIEW_LIBS) FORCE
+	$(call stamp,$(ECO_PRUTAH_SYNC)/route.odb $(ECO_PRUTAH_SYNC_SDC) $(ECO_PRUTAH_SYNC_VIEW_LIBS) flow/prutah_sync/final.tcl $(PRUTAH_SYNC_CLOSING))
+
+$(ECO_PRUTAH_SYNC)/final.odb: export PARTITION_VIEWS := $(ECO_PARTITION_VIEWS)
+$(ECO_PRUTAH_SYNC)/final.odb: $(ECO_PRUTAH_SYNC)/final.stamp
+	$(call layout_stage,flow/prutah_sync/final.tcl,$(ECO_PRUTAH_SYNC)/final.log,$(ECO_PRUTAH_SYNC),$(PRUTAH_SYNC)/synth.v,$(ECO_PRUTAH_SYNC_SDC))
+
+# GDS of the top with the partition's ECO GDS merged, its abstract named in the technology file
+ECO_PRUTAH_SYNC_LEFS = $(filter-out $(abspath $(PARTITION_LEF)),$(PRUTAH_SYNC_LEFS)) $(abspath $(ECO_PARTITION_LEF))
+
+$(ECO_PRUTAH_SYNC)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt eco/eco.mk
+	@mkdir -p $(@D)
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(ECO_PRUTAH_SYNC_LEFS),<lef-files>$(lef)</lef-files>)|' \
+	  -e 's|<produce-placement-blockages>true|<produce-placement-blockages>false|' $< > $@
+
+$(ECO_PRUTAH_SYNC)/gds.stamp: $(ECO_PRUTAH_SYNC)/final.odb $(ECO_PRUTAH_SYNC)/klayout.lyt $(ECO_PARTITION_LEF) $(ECO_SYNC_CHAIN)/final.gds FORCE
+	$(call stamp,$(ECO_PRUTAH_SYNC)/final.def $(ECO_PRUTAH_SYNC)/klayout.lyt $(ECO_PARTITION_LEF) $(SYNC_CHAIN_CELL_GDS) \
+	  $(ECO_SYNC_CHAIN)/final.gds $(FLOW_HOME)/util/def2stream.py scripts/gds_dates.py)
+
+$(ECO_PRUTAH_SYNC)/final.gds: $(ECO_PRUTAH_SYNC)/gds.stamp
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=prutah_sync -rd in_def=$(ECO_PRUTAH_SYNC)/final.def \
+	  -rd in_files="$(SYNC_CHAIN_CELL_GDS) $(ECO_SYNC_CHAIN)/final.gds" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(ECO_PRUTAH_SYNC)/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(ECO_PRUTAH_SYNC)/gds.log 2>&1 \
+	  || { grep -E 'ERROR' $(ECO_PRUTAH_SYNC)/gds.log | head -20; rm -f $@; false; }
+	@grep -E 'WARNING|ERROR' $(ECO_PRUTAH_SYNC)/gds.log | sort | uniq -c | sort -rn | head -5
+	python3 scripts/gds_dates.py $@
+
+eco-prutah_sync: $(ECO_PRUTAH_SYNC)/final.odb $(ECO_PRUTAH_SYNC)/final.gds $(ECO_PARTITION_VIEW_FILES) $(ECO_PARTITION_LEF)
+
 # cells that each level's round changed, against the limits
 ECO_CHANGES = python3 scripts/eco_changes.py --changed-limit $(ECO_CHANGED_LIMIT) --moved-limit $(ECO_MOVED_LIMIT)
 
@@ -63,7 +126,12 @@ eco-changes-sync_chain: $(ECO_SYNC_CHAIN)/route.odb
 	$(ECO_CHANGES) --level sync_chain --base $(SYNC_CHAIN)/route.def --round $(ECO_SYNC_CHAIN)/route.def \
 	  --figures $(ECO_SYNC_CHAIN)/reports/changes.rpt
 
-eco-changes: eco-changes-sync_chain
+eco-changes-prutah_sync: $(ECO_PRUTAH_SYNC)/route.odb
+	$(ECO_CHANGES) --level prutah_sync --base $(PRUTAH_SYNC)/route.def --round $(ECO_PRUTAH_SYNC)/route.def \
+	  --figures $(ECO_PRUTAH_SYNC)/reports/changes.rpt
+
+eco-changes:
+	@$(MAKE) --no-print-directory -k eco-changes-sync_chain eco-changes-prutah_sync
 
 # The count of changes, seen to fail on made-up rounds from the partition's base DEF: 2.5% of its RVT logic
 # cells moved by a site (1.3% of its cells), 10% swapped to LVT (5.2%), one register moved, one cell given
@@ -99,4 +167,4 @@ eco-selftest: $(SYNC_CHAIN)/route.odb
 	done
 	@echo "selftest: the count of changes failed on each spoiled round and passed on each sound one"
 
-.PHONY: eco-constraints eco-sync_chain eco-changes eco-changes-sync_chain eco-selftest
+.PHONY: eco-constraints eco-sync_chain eco-prutah_sync eco-changes eco-changes-sync_chain eco-changes-prutah_sync eco-selftest

@@ -1,0 +1,87 @@
+set eco_dir [file dirname [file dirname [file normalize [info script]]]]
+set flow_dir [file join [file dirname $eco_dir] flow prutah_sync]
+source $flow_dir/settings.tcl
+source $flow_dir/../common/setup.tcl
+source $flow_dir/../common/report.tcl
+source $flow_dir/../common/checks.tcl
+source $flow_dir/closing.tcl
+source $eco_dir/round.tcl
+
+set results $::env(RESULTS_DIR)
+set views $::env(PARTITION_VIEWS)
+set_thread_count $thread_count
+
+# the base revision's routed top under the ECO's constraints, the partitions timed by the views of their
+# ECO revision
+read_top_liberty_corners $macros $views
+read_db $::env(ECO_START)
+source_layout_hook
+build_timing_graph
+set ::clock_tree_built 1
+read_sdc_strictly $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_kit_rules
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
+set_routing_adjustments
+
+# timing before the round
+extract_for_timing $results/round1_start.spef
+set figures [open $results/reports/round1_figures.rpt w]
+round_figures $figures before
+report_round_paths $results/reports/round1_before_paths.rpt
+
+# margins in ps, as for the partition's round
+set eco_setup_margin 5.0
+set eco_hold_margin 10.0
+
+set kept [concat [keep_clock_tree_and_registers clk] [keep_clock_tree_and_registers ring_clk]]
+set placement [placement_record]
+set nets [net_record]
+
+# Setup at SS by sizes and threshold voltages, then buffers and pin swaps for what is left, and hold at both
+# corners. The repair's own options (ECO_REPAIR_OPTIONS and ECO_HOLD_OPTIONS, set beside the tool's name)
+# keep it from moving cells and rebuilding logic, and have hold repair pad only the ends that miss the margin.
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap \
+  -skip_buffer_removal -skip_last_gasp {*}$::env(ECO_REPAIR_OPTIONS)
+if {[worst_slack -max -scene slow] < $eco_setup_margin} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_last_gasp {*}$::env(ECO_REPAIR_OPTIONS)
+}
+repair_timing -hold -hold_margin $eco_hold_margin {*}$::env(ECO_HOLD_OPTIONS)
+
+legalize_changed $placement
+set changed [changed_nets $placement $nets]
+puts "route: [destroy_wires $changed] wires destroyed of [llength $changed] nets whose pins changed or moved"
+global_route -end_incremental
+set route_calls [route_changed $results/reports/route_drc.rpt $min_routing_layer $max_routing_layer]
+
+# ASAP7's technology LEF has no antenna rules, so this finds nothing there; it stays for a kit that has them
+set antenna_violations [check_antennas -report_file $results/reports/route_antenna.rpt]
+if {$antenna_violations > 0} {
+  error "antennas: $antenna_violations nets break the antenna rules after routing"
+}
+
+release $kept
+check_placement -verbose
+global_connect
+check_supplies {VDD VSS}
+
+write_db $results/route.odb
+write_def $results/route.def
+
+# timing after the round, on extracted wires
+extract_for_timing $results/route.spef
+round_figures $figures after
+puts $figures "nets_rerouted [llength $changed]"
+puts $figures "route_calls $route_calls"
+close $figures
+report_round_paths $results/reports/round1_after_paths.rpt
+set channel [open $results/reports/round1_hierarchy.rpt w]
+report_hierarchy_arrivals $channel $views
+close $channel
+report_stage $results/reports/route_summary.rpt
+set summary [open $results/reports/route_summary.rpt a]
+puts $summary "antenna_violations $antenna_violations"
+corner_figures $summary
+close $summary
