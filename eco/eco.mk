@@ -133,6 +133,11 @@ eco-changes-prutah_sync: $(ECO_PRUTAH_SYNC)/route.odb
 eco-changes:
 	@$(MAKE) --no-print-directory -k eco-changes-sync_chain eco-changes-prutah_sync
 
+# one line of runs/eco_rounds.csv from a level's round: make record-eco-sync_chain RUN=030
+record-eco-%:
+	python3 scripts/record_eco_round.py --run $(RUN) --level $* --round 1 --figures $(ECO)/$*/reports/round1_figures.rpt \
+	  --changes $(ECO)/$*/reports/changes.rpt
+
 # The count of changes, seen to fail on made-up rounds from the partition's base DEF: 2.5% of its RVT logic
 # cells moved by a site (1.3% of its cells), 10% swapped to LVT (5.2%), one register moved, one cell given
 # another function and a DEF cut short. It must pass on the base against itself and on a round that swaps 5%
