@@ -1,0 +1,84 @@
+ECO revision at 1.0 GHz
+=======================
+
+The 1.0 GHz timing ECO of PRUTAH-SYNC raises ``clk`` from 1,040 ps to
+1,000 ps on the routed layouts of the base revision. Netlist, outline, pins,
+macros, registers and clock tree stay as they are. Each level gets rounds of
+sizing, threshold voltage swaps and, where these do not suffice, buffers,
+and then the base revision's final stage. The base build and its scripts are
+left unchanged, and every ECO file is built in ``build/eco``.
+
+Constraints
+-----------
+
+The ECO's constraints are a patch, ``eco/constraints.patch``, which
+``make eco-constraints`` applies to copies of ``constraints/*.sdc`` in
+``build/eco/constraints``. The patch must fit exactly, so a change to the base
+constraints stops the ECO until the patch is made again. It sets the period of
+``clk`` at both levels to 1,000 ps, keeps its setup uncertainty at the locked
+31.2 ps as a number, and brings the bound on the ring handshake in the top's
+shift mode to the new ``clk`` period, as its comment asks. The port budgets
+stay those of the base revision (PRUTAH-SYNC specification, section Port
+budgets at 1.0 GHz).
+
+Rounds
+------
+
+``eco/sync_chain/round1.tcl`` and ``eco/prutah_sync/round1.tcl`` read the
+level's routed database of the base revision, extract it and time it under
+the ECO's constraints, and then
+
+1. mark the clock tree's cells and nets and every register as not to be
+   touched (``eco/round.tcl``),
+2. repair setup at SS with sizes and threshold voltages alone, then, if the
+   margin is still missed, with buffers and pin swaps as well, and hold at both
+   corners where it misses its margin, without moving cells or rebuilding
+   logic,
+3. lock every cell that the repair left as it was and legalize the rest,
+4. destroy the wires of every net whose pins changed or moved, route the
+   global routes of the session again and route in detail, again without the
+   wires of any net whose pin the router cannot reach (DRT-1231),
+5. write ``route.odb`` and ``route.def`` into ``build/eco/LEVEL`` with the
+   timing before and after (``reports/round1_figures.rpt``).
+
+The base revision's ``final.tcl`` then runs on that folder with the ECO's
+constraints. The top's round and final stage time the partitions by views
+written from the partition's ECO final database, one session a corner, and
+the top's GDS merges the partition's ECO GDS.
+
+.. list-table:: Targets
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make eco-constraints``
+     - the patched constraints in ``build/eco/constraints``
+   * - ``make eco-sync_chain``
+     - the partition's round, final stage and GDS
+   * - ``make eco-prutah_sync``
+     - the partition's ECO views, the top's round, final stage and GDS
+   * - ``make eco-changes``
+     - the count of changed cells on each level against the limits
+   * - ``make eco-selftest``
+     - that count on made-up rounds, where it must fail, and on sound ones
+
+Limits of a round
+-----------------
+
+A round may add, resize or swap at most 4% of the level's placed cells and
+move at most 1%. ``scripts/eco_changes.py`` compares the base revision's
+routed DEF with the round's and counts standard cells with the taps, without
+fill and macros. It also fails where a cell keeps its name and takes another
+function, or where a register or a cell on a clock net is changed or moved.
+The sign-off configurations ``signoff/sync_chain_eco.toml`` and
+``signoff/prutah_sync_eco.toml`` keep logic, ports, pins, pin order, outline
+and clock tree from the base revision's routed DEF. They leave placement out,
+since legalization moves the cells that a round sizes.
+
+Records
+-------
+
+``make record-eco-LEVEL RUN=N`` appends the round's figures before and after
+and its count of changes to ``runs/eco_rounds.csv``
+(``scripts/record_eco_round.py``), which holds no other lines. Run 030 made the
+first round of both levels (run record 030).

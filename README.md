@@ -38,7 +38,10 @@ The deck finds 45 via spacing markers (13 on V4, 32 on V5) where the top's
 wires land on the partitions' pins, and the levels check finds that the
 partition GDS merged at the top was streamed again after the partition's
 passing run judged it, since its make rule follows file dates and the stream
-carries a date. The 1.0 GHz ECO is not started.
+carries a date. The 1.0 GHz timing ECO has had its first round at both levels
+(run 030, `eco/README.rst`): the partition met setup at 1,000 ps with 46 cells
+sized or swapped, and the top with four swaps. Neither level's ECO revision is
+signed off yet.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -64,7 +67,7 @@ carries a date. The 1.0 GHz ECO is not started.
 | mutants caught | 26 of 30, 14 of 20 | partition 28 and 19, top 27 and 17 (sign-off) | 024, 029 | 89f0022, 082036c |
 | scan shift, every chain | | 4 chains of the partition and 20 of the top shifted, each its flow's length (`make scan-shift-*`) | 024, 029 | fc54336 |
 | no unknown control output after reset | | four-state runs on the RTL and both placed netlists pass (`make four-state-*`) | 024, 029 | fc54336 |
-| 1.0 GHz by timing ECO | signed off | not started | | |
+| 1.0 GHz by timing ECO | signed off | round 1 at 1,000 ps: partition setup +5.1 ps at SS and hold +14.9 ps at FF (sign-off timing +7.7 ps and +15.0 ps), top +13.8 ps and +15.9 ps (sign-off timing +22.1 ps and +14.6 ps), no whole sign-off run | 030 | 2bd54b1 |
 
 The partition synthesizes to 1.3 times its planned size. Its delay lines are
 flip-flops (4,576 bits in the correlator, 3,611 registers in the FFT), which the
@@ -125,6 +128,8 @@ Other targets:
 | `make hierarchy-selftest` | both of the above on spoiled copies of their inputs, where each must fail, and on sound ones, where the channel, IR drop and utilization checks must pass |
 | `make handoff-base`, `make handoff-eco` | the hand-off views of each level of a revision for chip integration, in `build/handoff/base` or `build/handoff/eco` (see `doc/integration.rst`) |
 | `make image-prutah_sync` | the picture above, from the merged GDS |
+| `make eco-sync_chain`, `make eco-prutah_sync` | the 1.0 GHz ECO round and final stage of each level, see `eco/README.rst` |
+| `make eco-changes`, `make eco-selftest` | the count of each round's changed cells against its limits, and that count on spoiled rounds |
 
 `build/` holds every built file and can be a link to a larger disk.
 
