@@ -46,6 +46,10 @@ constraints. The top's round and final stage time the partitions by views
 written from the partition's ECO final database, one session a corner, and
 the top's GDS merges the partition's ECO GDS.
 
+``make handoff-eco`` (``flow/handoff.mk``) collects the hand-off views of the
+ECO revision from these folders, with the patched constraints and the
+partition views that the top's round was timed with.
+
 .. list-table:: Targets
    :header-rows: 1
 

@@ -1,16 +1,22 @@
 # The 1.0 GHz timing ECO: one round a level on the base revision's routed database under the ECO's
-# constraints, then the base revision's final stage and GDS, all in $(ECO). The base revision's build stays
-# as it is. Stages rerun when the contents of their inputs change, as in the flow.
+# constraints, then the base revision's final stage and GDS, all in $(ECO_BUILD). The base revision's build
+# stays as it is. Stages rerun when the contents of their inputs change, as in the flow.
 
-ECO ?= $(BUILD)/eco
-ECO_CONSTRAINTS := $(ECO)/constraints
+# flow/handoff.mk collects the ECO revision from these folders and takes its constraints from ECO_SDC_DIR
+ECO_BUILD ?= $(BUILD)/eco
+ECO_CONSTRAINTS := $(ECO_BUILD)/constraints
+ECO_SDC_DIR := $(ECO_CONSTRAINTS)
 ECO_SDC_FILES := $(addprefix $(ECO_CONSTRAINTS)/,sync_chain.func.sdc sync_chain.shift.sdc prutah_sync.func.sdc prutah_sync.shift.sdc)
-ECO_SYNC_CHAIN := $(ECO)/sync_chain
+ECO_SYNC_CHAIN := $(ECO_BUILD)/sync_chain
 ECO_SYNC_CHAIN_SDC := $(ECO_CONSTRAINTS)/sync_chain.func.sdc
-ECO_PRUTAH_SYNC := $(ECO)/prutah_sync
+ECO_PRUTAH_SYNC := $(ECO_BUILD)/prutah_sync
 ECO_PRUTAH_SYNC_SDC := $(ECO_CONSTRAINTS)/prutah_sync.func.sdc
 ECO_PARTITION_VIEWS := $(ECO_PRUTAH_SYNC)/views
 ECO_PARTITION_LEF := $(ECO_PARTITION_VIEWS)/sync_chain.lef
+
+# The hand-off's own make points SYNC_CHAIN and PRUTAH_SYNC at the ECO's folders, whose files it takes as they
+# stand. The ECO's rules would meet the flow's there, so they are left out of that make.
+ifneq ($(SYNC_CHAIN),$(ECO_SYNC_CHAIN))
 
 # limits of a round at each level, shares of the base revision's placed cells
 ECO_CHANGED_LIMIT := 0.04
@@ -135,14 +141,14 @@ eco-changes:
 
 # one line of runs/eco_rounds.csv from a level's round: make record-eco-sync_chain RUN=030
 record-eco-%:
-	python3 scripts/record_eco_round.py --run $(RUN) --level $* --round 1 --figures $(ECO)/$*/reports/round1_figures.rpt \
-	  --changes $(ECO)/$*/reports/changes.rpt
+	python3 scripts/record_eco_round.py --run $(RUN) --level $* --round 1 --figures $(ECO_BUILD)/$*/reports/round1_figures.rpt \
+	  --changes $(ECO_BUILD)/$*/reports/changes.rpt
 
 # The count of changes, seen to fail on made-up rounds from the partition's base DEF: 2.5% of its RVT logic
 # cells moved by a site (1.3% of its cells), 10% swapped to LVT (5.2%), one register moved, one cell given
 # another function and a DEF cut short. It must pass on the base against itself and on a round that swaps 5%
 # of the RVT logic cells and moves 0.8% (2.6% and 0.4% of the cells).
-ECO_SELFTEST := $(ECO)/selftest
+ECO_SELFTEST := $(ECO_BUILD)/selftest
 ECO_BASE_DEF := $(SYNC_CHAIN)/route.def
 
 # placed RVT cells of the base DEF that are neither registers nor clock cells, counted as they pass
@@ -171,5 +177,7 @@ eco-selftest: $(SYNC_CHAIN)/route.odb
 	  grep -q "$$expected" $(ECO_SELFTEST)/$$name.log || { echo "selftest: no '$$expected' in $$name.log"; exit 1; }; \
 	done
 	@echo "selftest: the count of changes failed on each spoiled round and passed on each sound one"
+
+endif
 
 .PHONY: eco-constraints eco-sync_chain eco-prutah_sync eco-changes eco-changes-sync_chain eco-changes-prutah_sync eco-selftest
