@@ -44,7 +44,7 @@ round keeps 5.1 ps:
 The top's round (``make eco-prutah_sync``) ran on the base revision's routed
 top with the partition's ECO views. It met setup at exactly 0.0 ps before the
 round and needed four threshold voltage swaps, which keep their pins, so no
-wire was drawn again. The runs are those of commit 2bd54b1, four threads, on
+wire was drawn again. The runs are those of commit 3c9d703, four threads, on
 the base build of both levels at commit 33dc079, in ``build/eco``.
 
 .. list-table:: Round 1 at 1,000 ps, flow, extracted (``runs/eco_rounds.csv``)

@@ -67,7 +67,7 @@ signed off yet.
 | mutants caught | 26 of 30, 14 of 20 | partition 28 and 19, top 27 and 17 (sign-off) | 024, 029 | 89f0022, 082036c |
 | scan shift, every chain | | 4 chains of the partition and 20 of the top shifted, each its flow's length (`make scan-shift-*`) | 024, 029 | fc54336 |
 | no unknown control output after reset | | four-state runs on the RTL and both placed netlists pass (`make four-state-*`) | 024, 029 | fc54336 |
-| 1.0 GHz by timing ECO | signed off | round 1 at 1,000 ps: partition setup +5.1 ps at SS and hold +14.9 ps at FF (sign-off timing +7.7 ps and +15.0 ps), top +13.8 ps and +15.9 ps (sign-off timing +22.1 ps and +14.6 ps), no whole sign-off run | 030 | 2bd54b1 |
+| 1.0 GHz by timing ECO | signed off | round 1 at 1,000 ps: partition setup +5.1 ps at SS and hold +14.9 ps at FF (sign-off timing +7.7 ps and +15.0 ps), top +13.8 ps and +15.9 ps (sign-off timing +22.1 ps and +14.6 ps), no whole sign-off run | 030 | 3c9d703 |
 
 The partition synthesizes to 1.3 times its planned size. Its delay lines are
 flip-flops (4,576 bits in the correlator, 3,611 registers in the FFT), which the
