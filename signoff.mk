@@ -1,23 +1,47 @@
-# every level from RTL to GDS, then the sign-off command on each level and the project's own checks;
-# it runs outside CI
+# Both revisions from RTL to GDS, the sign-off command on each level of each, and the project's own checks;
+# it runs outside CI. Each sign-off run is a target of its own, so that make -j 2 runs two side by side.
+# make release passes --release to every run, which then also holds the release bars and leaves nothing open.
 SIGNOFF_CORES ?= 4
+SIGNOFF_OPTIONS ?=
+SIGNOFF_RUNS := sync_chain prutah_sync sync_chain_eco prutah_sync_eco
 SYNC_CHAIN_SIGNOFF ?= $(BUILD)/signoff/sync_chain
 PRUTAH_SYNC_SIGNOFF ?= $(BUILD)/signoff/prutah_sync
+SYNC_CHAIN_ECO_SIGNOFF ?= $(BUILD)/signoff/sync_chain_eco
+PRUTAH_SYNC_ECO_SIGNOFF ?= $(BUILD)/signoff/prutah_sync_eco
+SIGNOFF_STATUSES := $(foreach run,$(SIGNOFF_RUNS),$(BUILD)/signoff/$(run).status)
 
-signoff-layouts: final-sync_chain final-prutah_sync
+signoff-layouts: final-sync_chain final-prutah_sync eco-sync_chain eco-prutah_sync
 
-signoff-own: scan-shift-sync_chain scan-shift-prutah_sync four-state-prutah_sync check-floorplan-sync_chain
+# The scan chains and the reset values are those of the placed netlists, which the ECO keeps.
+signoff-own: scan-shift-sync_chain scan-shift-prutah_sync four-state-prutah_sync check-floorplan-sync_chain eco-changes
 
-# The checks across the hierarchy come last, since the IR drop sum reads both sign-off runs. They run whatever
-# the sign-off runs gave, whose exit statuses are kept and judged at the end. The recursive make stands on a
-# line of its own, so that make -n does not start the sign-off command.
-signoff: signoff-layouts signoff-own
-	signoff run -j $(SIGNOFF_CORES) signoff/sync_chain.toml --out $(SYNC_CHAIN_SIGNOFF); echo $$? > $(SYNC_CHAIN_SIGNOFF).status
-	signoff run -j $(SIGNOFF_CORES) signoff/prutah_sync.toml --out $(PRUTAH_SYNC_SIGNOFF); echo $$? > $(PRUTAH_SYNC_SIGNOFF).status
-	$(MAKE) --no-print-directory -k signoff-hierarchy
-	test "$$(cat $(SYNC_CHAIN_SIGNOFF).status $(PRUTAH_SYNC_SIGNOFF).status)" = "$$(printf '0\n0')"
+# one sign-off run a configuration, after every layout, with its exit status kept
+$(SIGNOFF_STATUSES): $(BUILD)/signoff/%.status: signoff-layouts
+	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) signoff/$*.toml --out $(BUILD)/signoff/$*; echo $$? > $@
 
-.PHONY: signoff signoff-layouts signoff-own
+# The checks across the hierarchy come last, since the IR drop sum reads the sign-off runs, first on the base
+# revision and then, in a make of its own, on the ECO's files. They run whatever the sign-off runs gave, and
+# every status is judged at the end. The recursive makes stand on lines of their own, so that make -n does
+# not start the sign-off command.
+signoff: signoff-layouts signoff-own $(SIGNOFF_STATUSES)
+	$(MAKE) --no-print-directory -k signoff-hierarchy; echo $$? > $(BUILD)/signoff/hierarchy.status
+	$(MAKE) --no-print-directory -k signoff-hierarchy-eco; echo $$? > $(BUILD)/signoff/hierarchy_eco.status
+	@for status in $(SIGNOFF_STATUSES) $(BUILD)/signoff/hierarchy.status $(BUILD)/signoff/hierarchy_eco.status; do \
+	  echo "$$status: $$(cat $$status)"; done
+	test "$$(cat $(SIGNOFF_STATUSES) $(BUILD)/signoff/hierarchy.status $(BUILD)/signoff/hierarchy_eco.status | sort -u)" = 0
+
+# the ECO revision's files in place of the base revision's, with the SLVT cap of 25% at each level
+signoff-hierarchy-eco:
+	$(MAKE) --no-print-directory -k signoff-hierarchy SYNC_CHAIN=$(ECO_SYNC_CHAIN) PRUTAH_SYNC=$(ECO_PRUTAH_SYNC) \
+	  PRUTAH_SYNC_SDC=$(ECO_PRUTAH_SYNC_SDC) PARTITION_VIEWS=$(ECO_PARTITION_VIEWS) FLAT_TIMING=$(ECO_BUILD)/flat_timing \
+	  SYNC_CHAIN_SIGNOFF=$(SYNC_CHAIN_ECO_SIGNOFF) PRUTAH_SYNC_SIGNOFF=$(PRUTAH_SYNC_ECO_SIGNOFF) SLVT_LEVEL_LIMIT=0.25
+
+# the release: both revisions signed off with the release bars, then the hand-off views of both
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_OPTIONS=--release
+	$(MAKE) --no-print-directory handoff-base handoff-eco
+
+.PHONY: signoff signoff-layouts signoff-own signoff-hierarchy-eco release
 
 # Checks of the whole block that the sign-off command does not make, on the final netlists, parasitics and
 # DEFs of both levels and the two sign-off runs. Each runs alone on an existing build.
@@ -56,10 +80,11 @@ flat-timing: $(FLAT_SUMMARIES)
 
 # The targets of both levels together. The partition abstract is named, not made, so that these run on an
 # existing build. SLVT: 21% at each level in the base revision (PRUTAH-SYNC design review, row R15), 25% over
-# the block, the partition counted once for each instance.
+# the block, the partition counted once for each instance. The ECO revision keeps 25% at each level.
+SLVT_LEVEL_LIMIT ?= 0.21
 slvt-share: $(PRUTAH_SYNC)/final.def $(SYNC_CHAIN)/final.def
 	python3 scripts/slvt_share.py --top-def $(PRUTAH_SYNC)/final.def --partition-def $(SYNC_CHAIN)/final.def \
-	  --instances $(words $(PARTITION_INSTANCES)) --level-limit 0.21 --block-limit 0.25
+	  --instances $(words $(PARTITION_INSTANCES)) --level-limit $(SLVT_LEVEL_LIMIT) --block-limit 0.25
 
 # plain channels of at most 10 um between the partitions, the response store and the block edge
 channel-widths: $(PRUTAH_SYNC)/final.def
