@@ -891,13 +891,14 @@ module prutah_sync_tb;
 
   // Release edge R, the first at which rst_n is sampled high, chosen so that the first ring edge after it
   // lies between low and high periods after R, and at least two ring edges ahead, so that the requests of
-  // the plan can be sent from that edge on.
+  // the plan can be sent from that edge on. The reset ends after the capture at release_edge, so R is the
+  // edge after it.
   task automatic choose_release(input int k, input real low, input real high);
     real release_ns;
     real distance;
     int  ring_steps;
     for (int j = 1; j < 4000; j++) begin
-      release_ns = $realtime + real'(j) * period_ns;
+      release_ns = $realtime + real'(j + 1) * period_ns;
       ring_steps = int'($ceil((release_ns - last_ring_ns) / RING_PERIOD_NS));
       distance = (ring_edge_ns(ring_edge + ring_steps) - release_ns) / period_ns;
       if (ring_steps >= 3 && distance > low && distance < high) begin
@@ -907,8 +908,8 @@ module prutah_sync_tb;
         for (int m = 0; m < release_requests[plan_index]; m++)
           release_tags[plan_index][m] = ring_send_at(release_ring_edge[plan_index] + m,
                                                      release_messages[plan_index][m]);
-        $display("main reset %0d: released at capture %0d, first ring edge %.2f periods later (ring cycle %0d)",
-                 plan_index, release_edge, distance, release_ring_edge[plan_index]);
+        $display("main reset %0d: sampled high from capture %0d, first ring edge %.2f periods later (ring cycle %0d)",
+                 plan_index, release_edge + 1, distance, release_ring_edge[plan_index]);
         return;
       end
     end
