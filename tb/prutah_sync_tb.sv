@@ -1218,6 +1218,7 @@ module prutah_sync_tb;
   // to the middle of its response. The tolerance adds to the model's the spread of that error's turn
   // over the four blocks, whose middles lie 128 samples from the response's middle on average.
   int  store_h1_packet = -1;
+  bit  store_check = 1'b1;
 
   task automatic check_store();
     int packet;
@@ -1243,7 +1244,7 @@ module prutah_sync_tb;
     real largest_ratio;
     h2_packet = last_estimated_packet;
     h1_packet = store_h1_packet >= 0 ? store_h1_packet : h2_packet;
-    if (response_words == 0)
+    if (response_words == 0 || !store_check)
       return;
     if (h2_packet < 0) begin
       fail("response store: no packet was estimated");
@@ -1545,6 +1546,63 @@ module prutah_sync_tb;
     ring_expect(1'b0, 12'h001, '0, DONE, 1'b1, read_data);
     wait_estimate(1);
     ring_expect(1'b0, 12'h004, '0, DONE, 1'b1, 32'd2);
+  endtask
+
+  // A CONTROL write captured at ring edge Q raises the node's request at Q + 1, and the main side carries it
+  // out and raises the acknowledge about five clk cycles later. The ring side first samples the acknowledge
+  // at Q + 2. Edge L + 3, at which the node takes rst_n, is placed before_ns to before_ns plus a period
+  // before Q + 2, while the acknowledge is high and before any ring edge has seen it, which the ports cannot
+  // show (the register ring's unit bench does). The write is then answered retry and the node withdraws its
+  // request at the third ring edge after L + 3. The requests from the first ring edge after the release R
+  // follow the rule for a node that held a request, and every read that is done returns CONTROL's reset
+  // value, so the write was carried out at most once and not again after the reset.
+  task automatic reset_acknowledge(input real before_ns, input int length, input real release_low,
+                                   input real release_high, input int requests, input logic [31:0] old_data);
+    int  plan;
+    int  tag;
+    int  outcome;
+    real capture_ns;
+    real placed_ns;
+    logic [31:0] data;
+    plan = reset_plans;
+    tag = ring_send_at(ring_edge + 3, request(1'b1, 12'h001, old_data));
+    capture_ns = ring_edge_ns(ring_edge + 3);
+    reset_from[plan] = -1;
+    reset_at_ns[plan] = capture_ns + 2.0 * RING_PERIOD_NS - before_ns - 4.0 * period_ns;
+    reset_length[plan] = length;
+    reset_release_low[plan] = release_low;
+    reset_release_high[plan] = release_high;
+    release_messages[plan][0] = request(1'b1, 12'h001, 32'h0000_4201);
+    for (int m = 1; m < requests; m++)
+      release_messages[plan][m] = request(1'b0, 12'h001, '0);
+    release_requests[plan] = requests;
+    reset_plans++;
+
+    ring_wait_reply(tag, outcome, data);
+    placed_ns = capture_ns + 2.0 * RING_PERIOD_NS - (reset_low_ns[plan] + 3.0 * period_ns);
+    $display("main reset %0d: edge L + 3 %.2f ns before the second ring edge after the write's capture, write %s",
+             plan, placed_ns, outcome_name(outcome));
+    if (placed_ns < before_ns - 0.01 || placed_ns > before_ns + period_ns + 0.01)
+      fail($sformatf("main reset %0d: edge L + 3 %.2f ns before the second ring edge after the capture, placed at %.2f",
+                     plan, placed_ns, before_ns));
+    if (outcome != RETRY)
+      fail($sformatf("ring write whose acknowledge met rst_n was %s, expected retry", outcome_name(outcome)));
+    check_release_requests(plan, 1'b1);
+    ring_expect(1'b0, 12'h001, '0, DONE, 1'b1, 32'h00FF_4001);
+  endtask
+
+  // The phase feeds no packet, so the response store is not read back.
+  task automatic scenario_reset_acknowledge();
+    feed_limit = 0;
+    store_check = 1'b0;
+
+    // a short reset, whose release follows the withdrawal, then a write and a read that must be done
+    reset_acknowledge(6.0, 8, 0.25, 1000.0, 6, 32'h0020_4701);
+    ring_expect(1'b1, 12'h001, 32'h0000_4101, DONE, 1'b0, '0);
+    ring_expect(1'b0, 12'h001, '0, DONE, 1'b1, 32'h0000_4101);
+
+    // a reset of 40 cycles, whose first ring edge comes just after R + 5, so that the second request is taken
+    reset_acknowledge(2.5, 40, 5.25, 5.75, 3, 32'h0030_4801);
   endtask
 
   // read with a mask, for STATUS while the sequencer may be busy
@@ -2470,6 +2528,7 @@ module prutah_sync_tb;
     drop_edge = -1;
     rotation_640_check = 1'b0;
     store_h1_packet = -1;
+    store_check = 1'b1;
     last_estimated_packet = -1;
     last_coarse_packet = -1;
     for (int p = 0; p < MAX_PACKETS; p++)
@@ -2536,6 +2595,9 @@ module prutah_sync_tb;
         finish_phase();
         next_phase("reset_ring", "traffic");
         scenario_reset_ring();
+        finish_phase();
+        next_phase("reset_acknowledge", "traffic");
+        scenario_reset_acknowledge();
       end
       "fade": begin
         scenario_fade();
