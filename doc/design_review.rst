@@ -190,4 +190,5 @@ stood.
        request line low after its reset, and the ring side withdraws its
        request when the main side is not ready. The interface document now
        also gives the earlier withdrawal on an acknowledge already seen.
-     - register ring unit bench, reset runs a1 to a10, b1 to b7, c1 to c3
+     - bench run ``ring``, its phase ``reset_acknowledge``, and the register
+       ring unit bench, reset runs a1 to a10, b1 to b7, c1 to c3

@@ -116,7 +116,7 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make bench` | the top-level testbench, twelve runs of eighteen phases |
+| `make bench` | the top-level testbench, twelve runs of nineteen phases |
 | `make unit-fft` and the other `unit-*` targets | unit benches, see `tb/unit/README.rst` |
 | `make place-sync_chain` | the partition through placement |
 | `make views-sync_chain` | the partition's abstract and timing views for the top |
