@@ -192,3 +192,40 @@ stood.
        also gives the earlier withdrawal on an acknowledge already seen.
      - bench run ``ring``, its phase ``reset_acknowledge``, and the register
        ring unit bench, reset runs a1 to a10, b1 to b7, c1 to c3
+
+Coverage on the frozen RTL and the final netlists
+-------------------------------------------------
+
+The sign-off command runs all twelve bench runs on the frozen RTL (check
+``bench``) and on each level's synthesized and final netlists (check
+``gatesim``, from three random start states and from all ones), in both
+revisions. Every serious row that a bench run covers is therefore covered on
+the final netlists of the release run. The rows whose cover is not a bench run
+stand as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Row
+     - On the frozen RTL
+     - On the final netlists and layouts
+   * - R5, R6
+     - not applicable
+     - the floorplan check on the placed partition (``make
+       check-floorplan-sync_chain``) and the sign-off command's placement and
+       macro checks on each level
+   * - R7
+     - four-state run on the RTL
+     - four-state runs on both placed netlists, which the ECO keeps, and bench
+       run ``reset_main`` in gatesim
+   * - R8
+     - unit benches of the FFT and both derotators at widths 5 and 8
+     - bench run ``offset_max`` in gatesim, at width 5 only
+   * - R9
+     - the delay line's unit bench
+     - bench run ``reset_main`` in gatesim
+   * - R21
+     - the register ring unit bench, all its reset runs
+     - bench run ``ring``, phase ``reset_acknowledge``, in gatesim, for the
+       case of a reset before the ring side has seen the acknowledge only
