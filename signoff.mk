@@ -15,9 +15,13 @@ signoff-layouts: final-sync_chain final-prutah_sync eco-sync_chain eco-prutah_sy
 # The scan chains and the reset values are those of the placed netlists, which the ECO keeps.
 signoff-own: scan-shift-sync_chain scan-shift-prutah_sync four-state-prutah_sync check-floorplan-sync_chain eco-changes
 
-# one sign-off run a configuration, after every layout, with its exit status kept
+# One sign-off run a configuration, after every layout, with its exit status kept. The top's levels check
+# needs the passing run of its partition on the same GDS, so each revision's partition runs first.
 $(SIGNOFF_STATUSES): $(BUILD)/signoff/%.status: signoff-layouts
 	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) signoff/$*.toml --out $(BUILD)/signoff/$*; echo $$? > $@
+
+$(BUILD)/signoff/prutah_sync.status: $(BUILD)/signoff/sync_chain.status
+$(BUILD)/signoff/prutah_sync_eco.status: $(BUILD)/signoff/sync_chain_eco.status
 
 # The checks across the hierarchy come last, since the IR drop sum reads the sign-off runs, first on the base
 # revision and then, in a make of its own, on the ECO's files. They run whatever the sign-off runs gave, and
