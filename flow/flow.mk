@@ -35,6 +35,9 @@ $(SYNC_CHAIN)/place.stamp: $(SYNC_CHAIN)/floorplan.odb FORCE
 $(SYNC_CHAIN)/place.odb: $(SYNC_CHAIN)/place.stamp
 	$(call layout_stage,flow/sync_chain/place.tcl,$(SYNC_CHAIN)/place.log,$(SYNC_CHAIN),$(SYNC_CHAIN)/synth.v,$(SYNC_CHAIN_SDC))
 
+# the placed netlist and log, which the scan checks read, come with the database
+$(SYNC_CHAIN)/place.v $(SYNC_CHAIN)/place.def $(SYNC_CHAIN)/place.log: $(SYNC_CHAIN)/place.odb ;
+
 # stages after placement share their settings and procedures in closing.tcl
 SYNC_CHAIN_CLOSING := $(SYNC_CHAIN_FLOW) flow/sync_chain/closing.tcl
 

@@ -20,6 +20,13 @@ PARTITION_DRAWN_LEF := $(PARTITION_VIEWS)/sync_chain_drawn.lef
 PARTITION_VIEW_FILES := $(PARTITION_DRAWN_LEF) $(foreach corner,slow fast typical,$(PARTITION_VIEWS)/sync_chain_$(corner).lib)
 
 $(PARTITION_VIEWS)/views.stamp: FORCE
+
+# The views follow the routed partition, which a parallel make must finish first. The makes that point
+# SYNC_CHAIN at the ECO's folder (the hand-off's and the ECO's checks across the hierarchy) take its files
+# as they stand, so the rule stays out of them.
+ifeq ($(SYNC_CHAIN),$(BUILD)/sync_chain)
+$(PARTITION_VIEWS)/views.stamp: $(SYNC_CHAIN)/final.odb
+endif
 	$(call stamp,$(SYNC_CHAIN)/final.odb $(SYNC_CHAIN)/final.spef $(SYNC_CHAIN_SDC) flow/prutah_sync/partition_views.tcl)
 
 $(PARTITION_DRAWN_LEF): export VIEW := abstract
@@ -63,6 +70,8 @@ $(PRUTAH_SYNC)/place.odb: export PARTITION_LEF := $(PARTITION_LEF)
 $(PRUTAH_SYNC)/place.odb: export PARTITION_LIB := $(PARTITION_LIB)
 $(PRUTAH_SYNC)/place.odb: $(PRUTAH_SYNC)/place.stamp
 	$(call layout_stage,flow/prutah_sync/place.tcl,$(PRUTAH_SYNC)/place.log,$(PRUTAH_SYNC),$(PRUTAH_SYNC)/synth.v,$(PRUTAH_SYNC_SDC))
+
+$(PRUTAH_SYNC)/place.v $(PRUTAH_SYNC)/place.def $(PRUTAH_SYNC)/place.log: $(PRUTAH_SYNC)/place.odb ;
 
 # stages after placement share their settings and procedures in the top's closing.tcl, which sources the
 # partition's
