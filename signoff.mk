@@ -13,7 +13,8 @@ SIGNOFF_STATUSES := $(foreach run,$(SIGNOFF_RUNS),$(BUILD)/signoff/$(run).status
 signoff-layouts: final-sync_chain final-prutah_sync eco-sync_chain eco-prutah_sync
 
 # The scan chains and the reset values are those of the placed netlists, which the ECO keeps.
-signoff-own: scan-shift-sync_chain scan-shift-prutah_sync four-state-prutah_sync check-floorplan-sync_chain eco-changes
+signoff-own: scan-shift-sync_chain scan-shift-prutah_sync four-state-prutah_sync check-floorplan-sync_chain \
+  eco-changes-sync_chain eco-changes-prutah_sync
 
 # One sign-off run a configuration, after every layout, with its exit status kept. The top's levels check
 # needs the passing run of its partition on the same GDS, so each revision's partition runs first.
@@ -43,7 +44,8 @@ signoff-hierarchy-eco:
 # the release: both revisions signed off with the release bars, then the hand-off views of both
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_OPTIONS=--release
-	$(MAKE) --no-print-directory handoff-base handoff-eco
+	$(MAKE) --no-print-directory handoff-base
+	$(MAKE) --no-print-directory handoff-eco
 
 .PHONY: signoff signoff-layouts signoff-own signoff-hierarchy-eco release
 
