@@ -18,6 +18,7 @@ def main():
     parser.add_argument("--prefix", action="append", required=True, help="name prefix of the buffers counted")
     parser.add_argument("--macro", action="append", default=[], help="master name pattern of SRAMs")
     parser.add_argument("--block", action="append", default=[], help="master name of hardened blocks")
+    parser.add_argument("--by-unit", action="store_true", help="count registers by the unit they stand in")
     args = parser.parse_args()
 
     text = open(args.def_file).read()
@@ -61,6 +62,9 @@ def main():
         if cell in args.block:
             return "hardened block"
         if cell.startswith(("DFF", "SDF", "ASYNC", "DHL", "DLL")):
+            if args.by_unit:
+                unit = re.split(r"[/.]", instance)[0]
+                return "register in " + (unit if unit.startswith("u_") else "the level itself")
             return "register"
         return "other cell"
 
@@ -85,10 +89,10 @@ def main():
             continue
         total += 1
         counts[end_kind(instance, set()) if instance in driven else "not a buffer"] += 1
-    print(f"{'ends on':24} {'buffers':>8}")
+    print(f"{"ends on":34} {'buffers':>8}")
     for name, count in counts.most_common():
-        print(f"{name:24} {count:8}")
-    print(f"{'total':24} {total:8}")
+        print(f"{name:34} {count:8}")
+    print(f"{"total":34} {total:8}")
 
 
 if __name__ == "__main__":
