@@ -89,10 +89,10 @@ def main():
             continue
         total += 1
         counts[end_kind(instance, set()) if instance in driven else "not a buffer"] += 1
-    print(f"{"ends on":34} {'buffers':>8}")
+    print(f"{'ends on':34} {'buffers':>8}")
     for name, count in counts.most_common():
         print(f"{name:34} {count:8}")
-    print(f"{"total":34} {total:8}")
+    print(f"{'total':34} {total:8}")
 
 
 if __name__ == "__main__":
