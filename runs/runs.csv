@@ -90,3 +90,9 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,utiliza
 029,fc54336,top,grt,0.6,0.0,6.1,0,-,42026,4713.7,34.79,
 029,fc54336,top,route,35.8,0.0,10.9,0,0,42026,4713.7,34.79,0 router violations on the first call
 029,fc54336,top,final,35.8,0.0,10.9,0,0,42026,4713.7,34.79,"GDS with the routed partition of run 024 merged; flat hold -0.58 ps on two input ports, flat setup +32.88 ps"
+031,33dc079,partition,final,32.8,0.0,14.9,0,0,49466,8103.9,53.76,"rebuilt from an empty build on the flow of run 024, with the same figures"
+031,33dc079,top,place,-19.8,-120.5,6.7,-,-,29698,3639.9,26.86,abstract with the partition's band vias as cut obstructions; no crosstalk cures; ideal clocks
+031,33dc079,top,cts,42.8,0.0,20.0,-,-,31867,3842.0,28.36,"balance aimed 30 ps of top lead: partitions less top 106.4 ps before, 41.5 ps after two balance buffers, on placed wires"
+031,33dc079,top,grt,28.2,0.0,17.5,0,-,33758,4018.7,29.66,"no crosstalk cures: 17 design-rule buffers where run 029 took 4,694; 1,850 hold buffers"
+031,33dc079,top,route,40.0,0.0,15.9,0,0,33758,4018.7,29.66,
+031,33dc079,top,final,40.0,0.0,15.9,0,0,33758,4018.7,29.66,"flat timing: setup +32.88 ps, hold +16.67 ps, partitions less top +6.5 ps on the routes"
