@@ -4,84 +4,25 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/setup.tcl
+source $flow_dir/timing_session.tcl
 
 set corner $::env(FLAT_CORNER)
 set reports $::env(REPORTS)
 set instances $::env(PARTITION_INSTANCES)
-set macros {fakeram7_128x64 fakeram_256x128 fakeregfile_64x64}
 file mkdir $reports
 set start [clock seconds]
 
 # Liberty 1212 is the kit's timing groups from output ports, which the timer skips.
 suppress_msg 1212
-read_kit_liberty $macros $corner
-read_verilog $::env(PARTITION_NETLIST)
-read_verilog $::env(TOP_NETLIST)
-link_design prutah_sync
-puts "flat timing: linked after [expr {[clock seconds] - $start}] s"
-
-# parasitics
-read_spef $::env(TOP_SPEF)
-foreach instance $instances {
-  read_spef -path $instance $::env(PARTITION_SPEF)
-}
-report_parasitic_annotation -report_unannotated > $reports/annotation.rpt
-
-# Drivers of nets with no other pin (unread outputs of full adders and SRAMs) need no parasitics. The
-# rest are counted.
-set unannotated_loaded {}
-foreach line [lrange [split [read [set channel [open $reports/annotation.rpt]]] "\n"] 1 end] {
-  set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} continue
-  if {[string first / $name] < 0} {
-    set pin [get_ports -quiet $name]
-    set net [get_nets -quiet $name]
-  } else {
-    set pin [get_pins -quiet $name]
-    set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : {}}]
-  }
-  if {![llength $pin] || ($net ni {{} NULL} && [llength [get_pins -quiet -of_objects $net]] > 1)} {
-    lappend unannotated_loaded $name
-  }
-}
-close $channel
-
-# Constraints, with the tree built, so that the port delays count from the mean clock arrival at the
-# registers. Flat, that mean takes the partitions' registers too, where the top alone sees only its own.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-
-# The top's constraints name only the response store's SRAMs. The partition's SRAMs and register file
-# have typical views too, and take the doubled derate that the partition's own constraints give them.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
+read_flat_block $corner $instances
+puts "flat timing: netlists and parasitics read after [expr {[clock seconds] - $start}] s"
+set unannotated_loaded [unannotated_loaded_drivers $reports/annotation.rpt]
+read_flat_constraints $::env(SDC_FILE)
 
 puts "flat timing: parasitics and constraints read after [expr {[clock seconds] - $start}] s"
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $reports/check_setup.rpt
 
-if {$corner eq "SS"} {
-  set side max
-  set check setup
-} else {
-  set side min
-  set check hold
-}
-
-proc slack_of {paths} {
-  if {![llength $paths]} { return "none" }
-  return [format %.2f [get_property [lindex $paths 0] slack]]
-}
-
-proc write_paths {file paths} {
-  set channel [open $file w]
-  puts $channel [format "%-10s %-70s %s" slack_ps startpoint endpoint]
-  foreach path $paths {
-    puts $channel [format "%-10.2f %-70s %s" [get_property $path slack] [get_full_name [get_property $path startpoint]] \
-      [get_full_name [get_property $path endpoint]]]
-  }
-  close $channel
-}
+lassign [corner_check $corner] side check
 
 # figures in ps, with the worst paths that end at the top's own registers and ports
 set summary [open $reports/summary.txt w]
@@ -125,7 +66,7 @@ puts "flat timing: paths after [expr {[clock seconds] - $start}] s"
 set arrivals [open $reports/clock_arrivals.tsv w]
 puts $arrivals "pin\tclock\tlate_ps\tearly_ps"
 set macro_clock_pins {}
-foreach macro $macros {
+foreach macro $block_macros {
   set cells [get_cells -quiet -hierarchical -filter "ref_name == $macro" *]
   if {[llength $cells]} { lappend macro_clock_pins {*}[get_pins -of_objects $cells -filter "is_clock == 1"] }
 }
