@@ -54,6 +54,58 @@ flat-timing: $(FLAT_SUMMARIES)
 	cat $(FLAT_TIMING)/flat_clock.rpt; \
 	exit $$status
 
+# Worst slack and path of each class of endpoint (flow/common/endpoint_classes.tcl) and the low end of the
+# endpoint slack histogram, for the partition alone, the top alone on the partitions' timing views and the
+# whole block flat, setup at SS and hold at FF in the functional mode, one OpenSTA session a level and corner.
+# The period is the constraints'. Another revision names its netlists, parasitics, views and constraints by
+# these variables. Run it with -j 2 at most.
+TIMING_CLASSES := $(BUILD)/timing_classes
+CLASS_LEVELS := sync_chain prutah_sync flat
+ENDPOINT_CLASSES ?= flow/common/endpoint_classes.tcl
+CLASSES_PARTITION_NETLIST ?= $(SYNC_CHAIN)/final.v
+CLASSES_PARTITION_SPEF ?= $(SYNC_CHAIN)/final.spef
+CLASSES_PARTITION_SDC ?= $(SYNC_CHAIN_SDC)
+CLASSES_TOP_NETLIST ?= $(PRUTAH_SYNC)/final.v
+CLASSES_TOP_SPEF ?= $(PRUTAH_SYNC)/final.spef
+CLASSES_TOP_SDC ?= $(PRUTAH_SYNC_SDC)
+CLASSES_VIEWS ?= $(PARTITION_VIEWS)
+CLASSES_SCRIPTS := flow/common/timing_classes.tcl flow/common/timing_session.tcl flow/common/setup.tcl \
+  flow/common/report.tcl $(ENDPOINT_CLASSES)
+
+# $(call classes_session,level,corner,inputs,folder)
+classes_session = LEVEL=$(1) CORNER=$(2) REPORTS=$(4)/$(1)_$(2) ENDPOINT_CLASSES=$(ENDPOINT_CLASSES) \
+  PARTITION_INSTANCES="$(PARTITION_INSTANCES)" PLATFORM_DIR=$(PLATFORM_DIR) $(3) \
+  /usr/bin/time -f "%e s, peak %M kB" -o $(4)/$(1)_$(2).time \
+  $(STA) -threads $(THREADS) -no_splash -exit flow/common/timing_classes.tcl > $(4)/$(1)_$(2).log 2>&1 \
+  || { grep -E '^Error|terminated' $(4)/$(1)_$(2).log | tail -n 5; false; }
+
+$(TIMING_CLASSES)/sync_chain_%/summary.txt: $(CLASSES_PARTITION_NETLIST) $(CLASSES_PARTITION_SPEF) $(CLASSES_PARTITION_SDC) \
+  $(CLASSES_SCRIPTS)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(call classes_session,sync_chain,$*,PARTITION_NETLIST=$(CLASSES_PARTITION_NETLIST) \
+	  PARTITION_SPEF=$(CLASSES_PARTITION_SPEF) SDC_FILE=$(CLASSES_PARTITION_SDC),$(TIMING_CLASSES))
+
+# the slow view for setup at SS, the fast one for hold
+$(TIMING_CLASSES)/prutah_sync_%/summary.txt: $(CLASSES_TOP_NETLIST) $(CLASSES_TOP_SPEF) $(CLASSES_TOP_SDC) \
+  $(CLASSES_VIEWS)/sync_chain_slow.lib $(CLASSES_VIEWS)/sync_chain_fast.lib $(CLASSES_SCRIPTS)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(call classes_session,prutah_sync,$*,TOP_NETLIST=$(CLASSES_TOP_NETLIST) TOP_SPEF=$(CLASSES_TOP_SPEF) \
+	  PARTITION_VIEW=$(CLASSES_VIEWS)/sync_chain_$(if $(filter SS,$*),slow,fast).lib SDC_FILE=$(CLASSES_TOP_SDC),$(TIMING_CLASSES))
+
+$(TIMING_CLASSES)/flat_%/summary.txt: $(CLASSES_PARTITION_NETLIST) $(CLASSES_PARTITION_SPEF) $(CLASSES_TOP_NETLIST) \
+  $(CLASSES_TOP_SPEF) $(CLASSES_TOP_SDC) $(CLASSES_SCRIPTS)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(call classes_session,flat,$*,PARTITION_NETLIST=$(CLASSES_PARTITION_NETLIST) PARTITION_SPEF=$(CLASSES_PARTITION_SPEF) \
+	  TOP_NETLIST=$(CLASSES_TOP_NETLIST) TOP_SPEF=$(CLASSES_TOP_SPEF) SDC_FILE=$(CLASSES_TOP_SDC),$(TIMING_CLASSES))
+
+CLASS_SESSIONS := $(foreach level,$(CLASS_LEVELS),$(foreach corner,$(FLAT_CORNERS),$(level)_$(corner)))
+CLASSES_SUMMARIES := $(foreach session,$(CLASS_SESSIONS),$(TIMING_CLASSES)/$(session)/summary.txt)
+CLASSES_JUDGE = python3 scripts/timing_classes.py --levels $(CLASS_LEVELS) --corners $(FLAT_CORNERS) \
+  --unannotated-limit $(UNANNOTATED_LIMIT) --reports
+
+timing-classes: $(CLASSES_SUMMARIES)
+	$(CLASSES_JUDGE) $(TIMING_CLASSES)
+
 # The targets of both levels together. The partition abstract is named, not made, so that these run on an
 # existing build. SLVT: 21% at each level in the base revision (PRUTAH-SYNC design review, row R15), 25% over
 # the block, the partition counted once for each instance.
@@ -83,7 +135,7 @@ hierarchy-targets:
 
 signoff-hierarchy: flat-timing hierarchy-targets
 
-.PHONY: flat-timing hierarchy-targets signoff-hierarchy $(HIERARCHY_TARGETS)
+.PHONY: flat-timing timing-classes hierarchy-targets signoff-hierarchy $(HIERARCHY_TARGETS)
 
 # The checks across the hierarchy, seen to fail on spoiled copies of their inputs: a flat session on a top
 # SPEF cut short; the judges on the sessions' reports with negative setup slack, an unconstrained endpoint, a
