@@ -106,6 +106,36 @@ CLASSES_JUDGE = python3 scripts/timing_classes.py --levels $(CLASS_LEVELS) --cor
 timing-classes: $(CLASSES_SUMMARIES)
 	$(CLASSES_JUDGE) $(TIMING_CLASSES)
 
+# The classes seen to fail: a session with a class whose pattern matches nothing, and the formatter on copies
+# of the sessions' reports with a summary line it does not know, a session that stopped early, an endpoint
+# list missing, an error in a session's log and a worst path that disagrees with its class's endpoints. The
+# hierarchy checks' expect_failure writes its logs to the folder below.
+CLASSES_SELFTEST := $(TIMING_CLASSES)/selftest
+
+# $(call spoiled_classes,case,file,script)
+spoiled_classes = rm -rf $(CLASSES_SELFTEST)/$(1) && mkdir -p $(CLASSES_SELFTEST)/$(1) && \
+  cp -r $(foreach session,$(CLASS_SESSIONS),$(TIMING_CLASSES)/$(session) $(TIMING_CLASSES)/$(session).log) $(CLASSES_SELFTEST)/$(1) && \
+  sed -i -e '$(3)' $(CLASSES_SELFTEST)/$(1)/$(2)
+
+timing-classes-selftest: HIERARCHY_SELFTEST = $(CLASSES_SELFTEST)
+timing-classes-selftest: $(CLASSES_SUMMARIES)
+	@rm -rf $(CLASSES_SELFTEST) && mkdir -p $(CLASSES_SELFTEST)
+	sed 's|u_fft/\*|u_fast_fourier/*|' $(ENDPOINT_CLASSES) > $(CLASSES_SELFTEST)/misnamed_classes.tcl
+	@$(call expect_failure,misnamed_class,$(call classes_session,sync_chain,SS,PARTITION_NETLIST=$(CLASSES_PARTITION_NETLIST) \
+	  PARTITION_SPEF=$(CLASSES_PARTITION_SPEF) SDC_FILE=$(CLASSES_PARTITION_SDC) \
+	  ENDPOINT_CLASSES=$(CLASSES_SELFTEST)/misnamed_classes.tcl,$(CLASSES_SELFTEST)),class fft matches nothing at sync_chain)
+	@$(call spoiled_classes,unknown_line,prutah_sync_SS/summary.txt,$$ a slack_histogram 12)
+	@$(call expect_failure,unknown_line,$(CLASSES_JUDGE) $(CLASSES_SELFTEST)/unknown_line,FAIL  prutah_sync at SS.*not understood)
+	@$(call spoiled_classes,stopped,flat_FF/summary.txt,/^complete /d)
+	@$(call expect_failure,stopped,$(CLASSES_JUDGE) $(CLASSES_SELFTEST)/stopped,FAIL  flat at FF.*stops before the end)
+	@$(call spoiled_classes,no_endpoints,sync_chain_FF/summary.txt,) && rm $(CLASSES_SELFTEST)/no_endpoints/sync_chain_FF/endpoints.tsv
+	@$(call expect_failure,no_endpoints,$(CLASSES_JUDGE) $(CLASSES_SELFTEST)/no_endpoints,FAIL  sync_chain at FF.*endpoints.tsv missing)
+	@$(call spoiled_classes,log_error,flat_SS.log,$$ a Error: read_spef failed)
+	@$(call expect_failure,log_error,$(CLASSES_JUDGE) $(CLASSES_SELFTEST)/log_error,FAIL  flat at SS.*1 errors)
+	@$(call spoiled_classes,worst_path,sync_chain_SS/classes.tsv,/^correlator\t/s/^\(\([^\t]*\t\)\{4\}\)[^\t]*/\1-999.00/)
+	@$(call expect_failure,worst_path,$(CLASSES_JUDGE) $(CLASSES_SELFTEST)/worst_path,FAIL  sync_chain at SS: class correlator: worst path)
+	@echo "selftest: the classes session and formatter failed on each spoiled input"
+
 # The targets of both levels together. The partition abstract is named, not made, so that these run on an
 # existing build. SLVT: 21% at each level in the base revision (PRUTAH-SYNC design review, row R15), 25% over
 # the block, the partition counted once for each instance.
@@ -135,7 +165,7 @@ hierarchy-targets:
 
 signoff-hierarchy: flat-timing hierarchy-targets
 
-.PHONY: flat-timing timing-classes hierarchy-targets signoff-hierarchy $(HIERARCHY_TARGETS)
+.PHONY: flat-timing timing-classes timing-classes-selftest hierarchy-targets signoff-hierarchy $(HIERARCHY_TARGETS)
 
 # The checks across the hierarchy, seen to fail on spoiled copies of their inputs: a flat session on a top
 # SPEF cut short; the judges on the sessions' reports with negative setup slack, an unconstrained endpoint, a
