@@ -84,6 +84,88 @@ flat-timing: $(FLAT_SUMMARIES)
 	cat $(FLAT_TIMING)/flat_clock.rpt; \
 	exit $$status
 
+# Worst slack and path of each class of endpoint (flow/common/endpoint_classes.tcl) and the low end of the
+# endpoint slack histogram, for the partition alone, the top alone on the partitions' timing views and the
+# whole block flat, setup at SS and hold at FF in the functional mode, one OpenSTA session a level and corner.
+# The period is the constraints'. Another revision names its netlists, parasitics, views and constraints by
+# these variables. Run it with -j 2 at most.
+TIMING_CLASSES := $(BUILD)/timing_classes
+CLASS_LEVELS := sync_chain prutah_sync flat
+ENDPOINT_CLASSES ?= flow/common/endpoint_classes.tcl
+CLASSES_PARTITION_NETLIST ?= $(SYNC_CHAIN)/final.v
+CLASSES_PARTITION_SPEF ?= $(SYNC_CHAIN)/final.spef
+CLASSES_PARTITION_SDC ?= $(SYNC_CHAIN_SDC)
+CLASSES_TOP_NETLIST ?= $(PRUTAH_SYNC)/final.v
+CLASSES_TOP_SPEF ?= $(PRUTAH_SYNC)/final.spef
+CLASSES_TOP_SDC ?= $(PRUTAH_SYNC_SDC)
+CLASSES_VIEWS ?= $(PARTITION_VIEWS)
+CLASSES_SCRIPTS := flow/common/timing_classes.tcl flow/common/timing_session.tcl flow/common/setup.tcl \
+  flow/common/report.tcl $(ENDPOINT_CLASSES)
+
+# $(call classes_session,level,corner,inputs,folder)
+classes_session = LEVEL=$(1) CORNER=$(2) REPORTS=$(4)/$(1)_$(2) ENDPOINT_CLASSES=$(ENDPOINT_CLASSES) \
+  PARTITION_INSTANCES="$(PARTITION_INSTANCES)" PLATFORM_DIR=$(PLATFORM_DIR) $(3) \
+  /usr/bin/time -f "%e s, peak %M kB" -o $(4)/$(1)_$(2).time \
+  $(STA) -threads $(THREADS) -no_splash -exit flow/common/timing_classes.tcl > $(4)/$(1)_$(2).log 2>&1 \
+  || { grep -E '^Error|terminated' $(4)/$(1)_$(2).log | tail -n 5; false; }
+
+$(TIMING_CLASSES)/sync_chain_%/summary.txt: $(CLASSES_PARTITION_NETLIST) $(CLASSES_PARTITION_SPEF) $(CLASSES_PARTITION_SDC) \
+  $(CLASSES_SCRIPTS)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(call classes_session,sync_chain,$*,PARTITION_NETLIST=$(CLASSES_PARTITION_NETLIST) \
+	  PARTITION_SPEF=$(CLASSES_PARTITION_SPEF) SDC_FILE=$(CLASSES_PARTITION_SDC),$(TIMING_CLASSES))
+
+# the slow view for setup at SS, the fast one for hold
+$(TIMING_CLASSES)/prutah_sync_%/summary.txt: $(CLASSES_TOP_NETLIST) $(CLASSES_TOP_SPEF) $(CLASSES_TOP_SDC) \
+  $(CLASSES_VIEWS)/sync_chain_slow.lib $(CLASSES_VIEWS)/sync_chain_fast.lib $(CLASSES_SCRIPTS)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(call classes_session,prutah_sync,$*,TOP_NETLIST=$(CLASSES_TOP_NETLIST) TOP_SPEF=$(CLASSES_TOP_SPEF) \
+	  PARTITION_VIEW=$(CLASSES_VIEWS)/sync_chain_$(if $(filter SS,$*),slow,fast).lib SDC_FILE=$(CLASSES_TOP_SDC),$(TIMING_CLASSES))
+
+$(TIMING_CLASSES)/flat_%/summary.txt: $(CLASSES_PARTITION_NETLIST) $(CLASSES_PARTITION_SPEF) $(CLASSES_TOP_NETLIST) \
+  $(CLASSES_TOP_SPEF) $(CLASSES_TOP_SDC) $(CLASSES_SCRIPTS)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(call classes_session,flat,$*,PARTITION_NETLIST=$(CLASSES_PARTITION_NETLIST) PARTITION_SPEF=$(CLASSES_PARTITION_SPEF) \
+	  TOP_NETLIST=$(CLASSES_TOP_NETLIST) TOP_SPEF=$(CLASSES_TOP_SPEF) SDC_FILE=$(CLASSES_TOP_SDC),$(TIMING_CLASSES))
+
+CLASS_SESSIONS := $(foreach level,$(CLASS_LEVELS),$(foreach corner,$(FLAT_CORNERS),$(level)_$(corner)))
+CLASSES_SUMMARIES := $(foreach session,$(CLASS_SESSIONS),$(TIMING_CLASSES)/$(session)/summary.txt)
+CLASSES_JUDGE = python3 scripts/timing_classes.py --levels $(CLASS_LEVELS) --corners $(FLAT_CORNERS) \
+  --unannotated-limit $(UNANNOTATED_LIMIT) --reports
+
+timing-classes: $(CLASSES_SUMMARIES)
+	$(CLASSES_JUDGE) $(TIMING_CLASSES)
+
+# The classes seen to fail: a session with a class whose pattern matches nothing, and the formatter on copies
+# of the sessions' reports with a summary line it does not know, a session that stopped early, an endpoint
+# list missing, an error in a session's log and a worst path that disagrees with its class's endpoints. The
+# hierarchy checks' expect_failure writes its logs to the folder below.
+CLASSES_SELFTEST := $(TIMING_CLASSES)/selftest
+
+# $(call spoiled_classes,case,file,script)
+spoiled_classes = rm -rf $(CLASSES_SELFTEST)/$(1) && mkdir -p $(CLASSES_SELFTEST)/$(1) && \
+  cp -r $(foreach session,$(CLASS_SESSIONS),$(TIMING_CLASSES)/$(session) $(TIMING_CLASSES)/$(session).log) $(CLASSES_SELFTEST)/$(1) && \
+  sed -i -e '$(3)' $(CLASSES_SELFTEST)/$(1)/$(2)
+
+timing-classes-selftest: HIERARCHY_SELFTEST = $(CLASSES_SELFTEST)
+timing-classes-selftest: $(CLASSES_SUMMARIES)
+	@rm -rf $(CLASSES_SELFTEST) && mkdir -p $(CLASSES_SELFTEST)
+	sed 's|u_fft/\*|u_fast_fourier/*|' $(ENDPOINT_CLASSES) > $(CLASSES_SELFTEST)/misnamed_classes.tcl
+	@$(call expect_failure,misnamed_class,$(call classes_session,sync_chain,SS,PARTITION_NETLIST=$(CLASSES_PARTITION_NETLIST) \
+	  PARTITION_SPEF=$(CLASSES_PARTITION_SPEF) SDC_FILE=$(CLASSES_PARTITION_SDC) \
+	  ENDPOINT_CLASSES=$(CLASSES_SELFTEST)/misnamed_classes.tcl,$(CLASSES_SELFTEST)),class fft matches nothing at sync_chain)
+	@$(call spoiled_classes,unknown_line,prutah_sync_SS/summary.txt,$$ a slack_histogram 12)
+	@$(call expect_failure,unknown_line,$(CLASSES_JUDGE) $(CLASSES_SELFTEST)/unknown_line,FAIL  prutah_sync at SS.*not understood)
+	@$(call spoiled_classes,stopped,flat_FF/summary.txt,/^complete /d)
+	@$(call expect_failure,stopped,$(CLASSES_JUDGE) $(CLASSES_SELFTEST)/stopped,FAIL  flat at FF.*stops before the end)
+	@$(call spoiled_classes,no_endpoints,sync_chain_FF/summary.txt,) && rm $(CLASSES_SELFTEST)/no_endpoints/sync_chain_FF/endpoints.tsv
+	@$(call expect_failure,no_endpoints,$(CLASSES_JUDGE) $(CLASSES_SELFTEST)/no_endpoints,FAIL  sync_chain at FF.*endpoints.tsv missing)
+	@$(call spoiled_classes,log_error,flat_SS.log,$$ a Error: read_spef failed)
+	@$(call expect_failure,log_error,$(CLASSES_JUDGE) $(CLASSES_SELFTEST)/log_error,FAIL  flat at SS.*1 errors)
+	@$(call spoiled_classes,worst_path,sync_chain_SS/classes.tsv,/^correlator\t/s/^\(\([^\t]*\t\)\{4\}\)[^\t]*/\1-999.00/)
+	@$(call expect_failure,worst_path,$(CLASSES_JUDGE) $(CLASSES_SELFTEST)/worst_path,FAIL  sync_chain at SS: class correlator: worst path)
+	@echo "selftest: the classes session and formatter failed on each spoiled input"
+
 # The targets of both levels together. The partition abstract is named, not made, so that these run on an
 # existing build. SLVT: 21% at each level in the base revision (PRUTAH-SYNC design review, row R15), 25% over
 # the block, the partition counted once for each instance. The ECO revision keeps 25% at each level.
@@ -114,7 +196,7 @@ hierarchy-targets:
 
 signoff-hierarchy: flat-timing hierarchy-targets
 
-.PHONY: flat-timing hierarchy-targets signoff-hierarchy $(HIERARCHY_TARGETS)
+.PHONY: flat-timing timing-classes timing-classes-selftest hierarchy-targets signoff-hierarchy $(HIERARCHY_TARGETS)
 
 # The checks across the hierarchy, seen to fail on spoiled copies of their inputs: a flat session on a top
 # SPEF cut short; the judges on the sessions' reports with negative setup slack, an unconstrained endpoint, a
