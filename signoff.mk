@@ -56,7 +56,7 @@ PARTITION_INSTANCES := u_chain0 u_chain1 u_chain2 u_chain3
 FLAT_TIMING := $(BUILD)/flat_timing
 FLAT_CORNERS := SS FF
 FLAT_TIMING_INPUTS := $(SYNC_CHAIN)/final.v $(SYNC_CHAIN)/final.spef $(PRUTAH_SYNC)/final.v $(PRUTAH_SYNC)/final.spef \
-  $(PRUTAH_SYNC_SDC) flow/common/flat_timing.tcl flow/common/setup.tcl
+  $(PRUTAH_SYNC_SDC) flow/timing/flat_timing.tcl flow/common/setup.tcl
 
 # drivers of loaded nets that may stay without parasitics
 UNANNOTATED_LIMIT ?= 0
@@ -68,7 +68,7 @@ $(FLAT_TIMING)/%/summary.txt: $(FLAT_TIMING_INPUTS)
 	  PARTITION_NETLIST=$(SYNC_CHAIN)/final.v PARTITION_SPEF=$(SYNC_CHAIN)/final.spef TOP_NETLIST=$(PRUTAH_SYNC)/final.v \
 	  TOP_SPEF=$(PRUTAH_SYNC)/final.spef SDC_FILE=$(PRUTAH_SYNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  /usr/bin/time -f "%e s, peak %M kB" -o $(FLAT_TIMING)/$*.time \
-	  $(STA) -threads $(THREADS) -no_splash -exit flow/common/flat_timing.tcl > $(FLAT_TIMING)/$*.log 2>&1 \
+	  $(STA) -threads $(THREADS) -no_splash -exit flow/timing/flat_timing.tcl > $(FLAT_TIMING)/$*.log 2>&1 \
 	  || { grep -E '^Error' $(FLAT_TIMING)/$*.log | tail -n 5; false; }
 
 FLAT_SUMMARIES := $(foreach corner,$(FLAT_CORNERS),$(FLAT_TIMING)/$(corner)/summary.txt)
@@ -84,14 +84,14 @@ flat-timing: $(FLAT_SUMMARIES)
 	cat $(FLAT_TIMING)/flat_clock.rpt; \
 	exit $$status
 
-# Worst slack and path of each class of endpoint (flow/common/endpoint_classes.tcl) and the low end of the
+# Worst slack and path of each class of endpoint (flow/timing/endpoint_classes.tcl) and the low end of the
 # endpoint slack histogram, for the partition alone, the top alone on the partitions' timing views and the
 # whole block flat, setup at SS and hold at FF in the functional mode, one OpenSTA session a level and corner.
 # The period is the constraints'. Another revision names its netlists, parasitics, views and constraints by
 # these variables. Run it with -j 2 at most.
 TIMING_CLASSES := $(BUILD)/timing_classes
 CLASS_LEVELS := sync_chain prutah_sync flat
-ENDPOINT_CLASSES ?= flow/common/endpoint_classes.tcl
+ENDPOINT_CLASSES ?= flow/timing/endpoint_classes.tcl
 CLASSES_PARTITION_NETLIST ?= $(SYNC_CHAIN)/final.v
 CLASSES_PARTITION_SPEF ?= $(SYNC_CHAIN)/final.spef
 CLASSES_PARTITION_SDC ?= $(SYNC_CHAIN_SDC)
@@ -99,14 +99,14 @@ CLASSES_TOP_NETLIST ?= $(PRUTAH_SYNC)/final.v
 CLASSES_TOP_SPEF ?= $(PRUTAH_SYNC)/final.spef
 CLASSES_TOP_SDC ?= $(PRUTAH_SYNC_SDC)
 CLASSES_VIEWS ?= $(PARTITION_VIEWS)
-CLASSES_SCRIPTS := flow/common/timing_classes.tcl flow/common/timing_session.tcl flow/common/setup.tcl \
+CLASSES_SCRIPTS := flow/timing/timing_classes.tcl flow/timing/timing_session.tcl flow/common/setup.tcl \
   flow/common/report.tcl $(ENDPOINT_CLASSES)
 
 # $(call classes_session,level,corner,inputs,folder)
 classes_session = LEVEL=$(1) CORNER=$(2) REPORTS=$(4)/$(1)_$(2) ENDPOINT_CLASSES=$(ENDPOINT_CLASSES) \
   PARTITION_INSTANCES="$(PARTITION_INSTANCES)" PLATFORM_DIR=$(PLATFORM_DIR) $(3) \
   /usr/bin/time -f "%e s, peak %M kB" -o $(4)/$(1)_$(2).time \
-  $(STA) -threads $(THREADS) -no_splash -exit flow/common/timing_classes.tcl > $(4)/$(1)_$(2).log 2>&1 \
+  $(STA) -threads $(THREADS) -no_splash -exit flow/timing/timing_classes.tcl > $(4)/$(1)_$(2).log 2>&1 \
   || { grep -E '^Error|terminated' $(4)/$(1)_$(2).log | tail -n 5; false; }
 
 $(TIMING_CLASSES)/sync_chain_%/summary.txt: $(CLASSES_PARTITION_NETLIST) $(CLASSES_PARTITION_SPEF) $(CLASSES_PARTITION_SDC) \
@@ -231,7 +231,7 @@ hierarchy-selftest: $(FLAT_SUMMARIES)
 	@$(call expect_failure,short_spef,FLAT_CORNER=SS REPORTS=$(HIERARCHY_SELFTEST)/short_spef_reports \
 	  PARTITION_INSTANCES="$(PARTITION_INSTANCES)" PARTITION_NETLIST=$(SYNC_CHAIN)/final.v PARTITION_SPEF=$(SYNC_CHAIN)/final.spef \
 	  TOP_NETLIST=$(PRUTAH_SYNC)/final.v TOP_SPEF=$(HIERARCHY_SELFTEST)/short.spef SDC_FILE=$(PRUTAH_SYNC_SDC) \
-	  PLATFORM_DIR=$(PLATFORM_DIR) $(STA) -threads $(THREADS) -no_splash -exit flow/common/flat_timing.tcl,^Error)
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(STA) -threads $(THREADS) -no_splash -exit flow/timing/flat_timing.tcl,^Error)
 	@$(call spoiled_reports,negative_setup,SS/summary.txt,s/^wns_ps .*/wns_ps -3.00/)
 	@$(call expect_failure,negative_setup,$(FLAT_JUDGE) $(HIERARCHY_SELFTEST)/negative_setup,FAIL  SS setup slack at least 0)
 	@$(call spoiled_reports,unconstrained,FF/summary.txt,) && echo 'Warning: There is 1 unconstrained endpoint.' \

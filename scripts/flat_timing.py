@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Judge the flat timing sessions of flow/common/flat_timing.tcl: setup at the slow corner and hold at the fast
+"""Judge the flat timing sessions of flow/timing/flat_timing.tcl: setup at the slow corner and hold at the fast
 one, both at least 0, every loaded net annotated up to a stated count, no endpoint unconstrained or unclocked,
 and every cell with a timing view but fill and taps; exit 1 otherwise, or where a session's reports are
 missing or incomplete."""

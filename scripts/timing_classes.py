@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Format the sessions of flow/common/timing_classes.tcl into one report for each level and corner, with the
+"""Format the sessions of flow/timing/timing_classes.tcl into one report for each level and corner, with the
 worst slack and path of each class of endpoint and the endpoint slack histogram in 5 ps bins from the worst
 slack up to 60 ps above it, and print a short table of all levels. Slack is reported, not judged. Exit 1
 where a session's reports are missing, incomplete or hold a line that is not understood, where a class

@@ -3,7 +3,7 @@
 # constraints with propagated clocks. scripts/flat_timing.py judges what it writes to REPORTS.
 
 set flow_dir [file dirname [file normalize [info script]]]
-source $flow_dir/setup.tcl
+source $flow_dir/../common/setup.tcl
 source $flow_dir/timing_session.tcl
 
 set corner $::env(FLAT_CORNER)

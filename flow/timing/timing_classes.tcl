@@ -4,9 +4,9 @@
 # ENDPOINT_CLASSES. scripts/timing_classes.py formats what it writes to REPORTS.
 
 set flow_dir [file dirname [file normalize [info script]]]
-source $flow_dir/setup.tcl
+source $flow_dir/../common/setup.tcl
 source $flow_dir/timing_session.tcl
-source $flow_dir/report.tcl
+source $flow_dir/../common/report.tcl
 source $::env(ENDPOINT_CLASSES)
 
 set level $::env(LEVEL)
