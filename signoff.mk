@@ -41,9 +41,10 @@ signoff-hierarchy-eco:
 	  PRUTAH_SYNC_SDC=$(ECO_PRUTAH_SYNC_SDC) PARTITION_VIEWS=$(ECO_PARTITION_VIEWS) FLAT_TIMING=$(ECO_BUILD)/flat_timing \
 	  SYNC_CHAIN_SIGNOFF=$(SYNC_CHAIN_ECO_SIGNOFF) PRUTAH_SYNC_SIGNOFF=$(PRUTAH_SYNC_ECO_SIGNOFF) SLVT_LEVEL_LIMIT=0.25
 
-# the release: both revisions signed off with the release bars, then the hand-off views of both
+# The release: both revisions signed off with the release bars, each run writing its figures to
+# runs/signoff.csv, which is then committed, and the hand-off views of both.
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_OPTIONS=--release
+	$(MAKE) --no-print-directory signoff SIGNOFF_OPTIONS="--release --record"
 	$(MAKE) --no-print-directory handoff-base
 	$(MAKE) --no-print-directory handoff-eco
 

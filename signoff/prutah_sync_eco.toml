@@ -22,6 +22,10 @@ sdc = ["build/eco/constraints/prutah_sync.func.sdc"]
 name = "shift"
 sdc = ["build/eco/constraints/prutah_sync.shift.sdc"]
 
+# the workload runs at the ECO's clock, whose activity the power and IR drop checks take
+[power]
+workload = "test=workload +period_ns=1.0"
+
 # main clock at 1.0 GHz
 [[goal]]
 figure = "period_ns"

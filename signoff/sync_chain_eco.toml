@@ -18,6 +18,10 @@ sdc = ["build/eco/constraints/sync_chain.func.sdc"]
 name = "shift"
 sdc = ["build/eco/constraints/sync_chain.shift.sdc"]
 
+# the workload runs at the ECO's clock, whose activity the power and IR drop checks take
+[power]
+workload = "test=workload +period_ns=1.0"
+
 # main clock at 1.0 GHz
 [[goal]]
 figure = "period_ns"
