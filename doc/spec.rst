@@ -864,7 +864,7 @@ spine.
    * - channels as placed
      - west 5.040 um, middle 9.960 um, east 5.000 um
 
-.. list-table:: Macros
+.. list-table:: Macros, as placed in run 031
    :header-rows: 1
 
    * - Instance
@@ -872,22 +872,22 @@ spine.
      - Lower left corner (um)
    * - ``u_chain0``
      - R0
-     - 5.040, 147.392
+     - 5.040, 146.880
    * - ``u_chain2``
      - R0
-     - 198.144, 147.392
+     - 200.976, 146.880
    * - ``u_chain1``
      - MX
-     - 5.040, 0.016
+     - 5.040, 0.048
    * - ``u_chain3``
      - MX
-     - 198.144, 0.016
+     - 200.976, 0.048
    * - response store, chains 0 and 1
      - R0, pins facing west
-     - 148.662 and 171.382, 117.984
+     - 151.536 and 174.256, 119.856
    * - response store, chains 2 and 3
      - MY, pins facing east
-     - 198.102 and 220.822, 117.984
+     - 200.976 and 223.696, 119.856
 
 The four ``fakeram7_128x64`` (16.72 x 21.6 um) stand in a row at the centre of
 the spine, where the four response buses meet. Each keeps a pin channel of

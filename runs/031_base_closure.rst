@@ -44,7 +44,8 @@ top cut and a partition band cut:
      - 0
 
 The sign-off command's deck, which judges 216 of the top's 1,080 windows,
-TOPDRC.
+found no marker outside the 14 rules that stock blocks break too (88,977
+markers there, not judged), where run 029 had 45.
 
 The levels check
 ----------------
@@ -55,8 +56,9 @@ each stream carried the clock's date. Both levels' streams now follow the
 checksums of their inputs in a stamp, as the stages do, and
 ``scripts/gds_dates.py`` sets every date record to one value, so that a stream
 of the same layout gives the same bytes (two streams of the partition compared
-equal). The top's run found the partition's passing run on the same GDS:
-TOPLEVELS.
+equal). The top's run found the partition's passing run on the same GDS, and the
+levels check passed. It now also counts each partition copy's power from that
+run, so the top's power figure holds the whole block.
 
 Flat hold and the top's clock tree
 ----------------------------------
@@ -134,10 +136,10 @@ run 029 lost 13 ps of hold between global route and sign-off.
      - +40.0 ps, +15.9 ps
    * - setup and hold, sign-off
      - +33.5 ps, +6.9 ps
-     - TOPSLACK
+     - +47.1 ps, +14.6 ps
    * - power on the workload, sign-off
-     - 24.9 mW
-     - TOPPOWER
+     - 24.9 mW, the top alone
+     - 180.6 mW with the four partitions, 24.6 mW the top alone
    * - flat setup at SS, partitions and top
      - +32.88 ps, +36.25 ps
      - +32.88 ps, +40.12 ps
@@ -149,14 +151,22 @@ run 029 lost 13 ps of hold between global route and sign-off.
      - 89.0 ps
    * - deck markers outside the stock rules
      - 45
-     - TOPMARKERS
+     - 0
 
 Sign-off
 --------
 
 The partition's whole run on this build gave SIGNOFF PASS (29 checks, from a
 checkout of commit 33dc079), with setup +40.5 ps at SS and hold +14.9 ps at FF
-as in run 024. TOPRESULT
+as in run 024. The top's whole run (from a checkout of commit 9dc5f1b) passed
+every check but three. The deck and the levels check failed only on their
+pending rows of run 029, under which nothing failed any more, and the record
+check on the figures that the fixes moved (cell area 3,830.6 against
+4,525.6 um2, wire length 325,718 against 345,070 um, and the power, which now
+holds the partitions). Setup is +47.1 ps at SS, hold +14.6 ps at FF, skew at
+the top's registers 37.2 ps, IR drop 0.73% on VDD and 0.66% on VSS, coverage
+99.9% of lines and 99.8% of branches, mutants 27 of 30 and 17 of 20. The rows
+went, and the release run records the new figures.
 
 The release run (run 032) repeats both levels, and the ECO revision, from a
 clean checkout with ``make release``.
