@@ -19,7 +19,9 @@ signoff-own: scan-shift-sync_chain scan-shift-prutah_sync four-state-prutah_sync
 # One sign-off run a configuration, after every layout, with its exit status kept. The top's levels check
 # needs the passing run of its partition on the same GDS, so each revision's partition runs first.
 $(SIGNOFF_STATUSES): $(BUILD)/signoff/%.status: signoff-layouts
-	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) signoff/$*.toml --out $(BUILD)/signoff/$*; echo $$? > $@
+	@mkdir -p $(@D)
+	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) $(if $(filter $*,$(SIGNOFF_RECORD)),--record) signoff/$*.toml \
+	  --out $(BUILD)/signoff/$*; echo $$? > $@
 
 $(BUILD)/signoff/prutah_sync.status: $(BUILD)/signoff/sync_chain.status
 $(BUILD)/signoff/prutah_sync_eco.status: $(BUILD)/signoff/sync_chain_eco.status
@@ -41,10 +43,11 @@ signoff-hierarchy-eco:
 	  PRUTAH_SYNC_SDC=$(ECO_PRUTAH_SYNC_SDC) PARTITION_VIEWS=$(ECO_PARTITION_VIEWS) FLAT_TIMING=$(ECO_BUILD)/flat_timing \
 	  SYNC_CHAIN_SIGNOFF=$(SYNC_CHAIN_ECO_SIGNOFF) PRUTAH_SYNC_SIGNOFF=$(PRUTAH_SYNC_ECO_SIGNOFF) SLVT_LEVEL_LIMIT=0.25
 
-# The release: both revisions signed off with the release bars, each run writing its figures to
-# runs/signoff.csv, which is then committed, and the hand-off views of both.
+# The release: both revisions signed off with the release bars, which compare each run's figures with
+# runs/signoff.csv, and the hand-off views of both. A release cannot write that file: after a change that
+# moves the figures, a make signoff with SIGNOFF_RECORD naming the configurations writes their rows first.
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_OPTIONS="--release --record"
+	$(MAKE) --no-print-directory signoff SIGNOFF_OPTIONS=--release
 	$(MAKE) --no-print-directory handoff-base
 	$(MAKE) --no-print-directory handoff-eco
 
