@@ -6,9 +6,8 @@ time ``prutah_sync`` in its base revision at 1,040 ps: the outline and pins,
 the clocks and their insertion delays, the port budgets, the supplies, and the
 hand-off views with what they leave out. Ports and their functions are those
 of the interface document (PRUTAH-SYNC interface). Figures read from the
-build's reports are those of run 031, the base revision rebuilt on commit
-1835190, whose partition repeats run 024 figure for figure and whose record is
-not yet written. Sign-off figures are those of runs 024 and 029.
+build's reports are those of run 031, which run 032 repeated byte for byte
+from a clean checkout, and sign-off figures are those of run 032.
 
 Outline
 -------
@@ -259,13 +258,25 @@ M1 and M2 rails and of the M6 straps at the block's edges.
      - 0.54 um
      - rails along the rows
 
-Static IR drop at sign-off is 0.99% on VDD and 0.95% on VSS for both levels
+Static IR drop at sign-off is 0.99% on VDD and 0.94% on VSS for both levels
 added, against 2% of the supply, with each level fed on every strap of its top
-layer (runs 024 and 029). The chip's grid must reach every M7 strap for these
-figures to hold. Power on the bench's workload at TT is 39.0 mW for each
-partition (run 024) and 24.9 mW at the top (run 029), whose run counts the
-partitions as macros without power data, so about 181 mW for the block, with
-the SRAMs at the estimates of the sign-off configurations.
+layer (run 032). The chip's grid must reach every M7 strap for these figures
+to hold. Power on the bench's workload at TT is 39.0 mW for each partition and
+180.6 mW for the block, the four partitions included (run 032), with the SRAMs
+at the estimates of the sign-off configurations.
+
+The ECO revision
+----------------
+
+The ECO revision runs ``clk`` at 1,000 ps. It keeps the base revision's
+outline, pins, pin order, macros, registers and clock tree, which its sign-off
+holds against the base's routed layout, so the tables above hold for it as
+they stand. Its setup uncertainty of ``clk`` stays at 31.2 ps. The block's
+port delays are given in nanoseconds and do not change. Of the block's cells
+its round swapped or resized 188 and moved 20, and no port's driver or load
+changed (run 032). Power on the workload at 1,000 ps is 184.8 mW for the
+block, and the static IR drop of both levels added is 1.02% on VDD and 0.97%
+on VSS (run 032).
 
 Views
 -----
@@ -338,14 +349,14 @@ What the views leave out
      - Power is that of the sign-off runs above.
    * - The SPEF is the flow's extraction with the platform's rules.
      - The sign-off command extracts the layout again. Its setup slack differed
-       from the flow's by 7.7 ps at the partition (run 024) and 2.3 ps at the
-       top (run 029).
+       from the flow's by 7.7 ps at the partition and 7.1 ps at the top
+       (run 032).
    * - The GDS has no metal fill.
      - Density fill is the chip's.
    * - The hand-off constraints are written at SS.
      - Their reference pins are the registers nearest the mean arrival at SS.
        At FF another register may lie nearer the mean.
-   * - The top of the base revision is not signed off (run 029).
-     - The deck finds 45 via spacing markers at the partitions' pins, the
-       levels check finds the merged partition GDS streamed again, and the
-       flat hold of the whole block misses by 0.58 ps on two input ports.
+   * - The abstract keeps the block's own shapes in a 1 um band along each
+       edge, vias there as cut obstructions.
+     - The chip's router may use free tracks of that band. It must keep the
+       deck's spacing to the block's shapes there, which the abstract gives.

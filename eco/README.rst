@@ -84,5 +84,7 @@ Records
 
 ``make record-eco-LEVEL RUN=N`` appends the round's figures before and after
 and its count of changes to ``runs/eco_rounds.csv``
-(``scripts/record_eco_round.py``), which holds no other lines. Run 030 made the
-first round of both levels (run record 030).
+(``scripts/record_eco_round.py``). Run 030 made the first round of both
+levels (run record 030), and run 032 made it again from a clean checkout with
+the same layouts, signed off both levels of the ECO revision and added the
+round's row for the whole block read flat (run record 032).

@@ -16,88 +16,95 @@ top.
 
 ![routed block](doc/images/prutah_sync_routed.png)
 
-The routed block of run 031, the base revision rebuilt on commit 1835190,
-drawn from its GDS with the four partitions' layout merged (`make
-image-prutah_sync`). The kit has no layout for the SRAMs, so their outlines
-are hatched in white: three SRAMs at the east end and the register file at
-the spine edge of each partition, and the response store in the middle of the
-spine. The routed partition alone, from its DEF in run 024:
+The routed block of run 032, drawn from its GDS with the four partitions'
+layout merged (`make image-prutah_sync`). The kit has no layout for the SRAMs,
+so their outlines are hatched in white: three SRAMs at the east end and the
+register file at the spine edge of each partition, and the response store in
+the middle of the spine. The routed partition alone, from its DEF:
 
 <img src="doc/images/sync_chain_routed.png" alt="routed partition" width="400">
 
 ## Status
 
-This is the base revision at 962 MHz (1,040 ps). The RTL was frozen at commit
-4b69108, after the runs of the second design review. Both levels are routed to
-GDS on the frozen RTL: the partition in run 024, the top with the routed
-partition merged in run 029. The sign-off command passes the partition
-(SIGNOFF PASS, recorded in `runs/signoff.csv`). The top is not signed off: its
-whole run passes 27 checks, timing, clocks, electrical, routing, IR drop, LVS,
-equivalence, crossings, bench, coverage and mutants among them, and fails two.
-The deck finds 45 via spacing markers (13 on V4, 32 on V5) where the top's
-wires land on the partitions' pins, and the levels check finds that the
-partition GDS merged at the top was streamed again after the partition's
-passing run judged it, since its make rule follows file dates and the stream
-carries a date. The 1.0 GHz timing ECO has had its first round at both levels
-(run 030, `eco/README.rst`): the partition met setup at 1,000 ps with 46 cells
-sized or swapped, and the top with four swaps. Neither level's ECO revision is
-signed off yet.
+Both revisions are built from one checkout: the base revision at 962 MHz
+(1,040 ps) and the ECO revision at 1.0 GHz (1,000 ps), which the 1.0 GHz
+timing ECO makes from the base revision's routed databases with one round a
+level (`eco/README.rst`). The RTL was frozen at commit 4b69108.
 
-| Target | Specification | Measured | Run | Commit |
+Run 032 is `make signoff` on commit 6a4af4b, from a clean checkout whose
+empty build had made every layout of both revisions on commit b1c43ab (the
+commits between change no layout input). It gave SIGNOFF PASS for all four
+configurations, the partition and the top of each revision, and every check of
+the project's own passed (run record 032). The ECO revision is equivalent to the frozen netlist
+(the sign-off's equiv and frozen checks) and changed 0.08% of the block's
+cells. `signoff/pending` is empty. The release bars (`make release`) have not
+been run: they compare each run with the figures that run 032 wrote to
+`runs/signoff.csv`, committed after the run with its record.
+
+| Check | Base, partition | Base, top | ECO, partition | ECO, top |
 |---|---|---|---|---|
-| latency on every chain | exactly 1,536 cycles | 1,536 in all twelve runs | bench | 1aace3c |
-| throughput | 2 samples a cycle a chain | 2.000 over a full-rate stretch | bench `workload` | 1aace3c |
-| coarse loop | at most 30 cycles | 24 to 25 | bench, all runs | 1aace3c |
-| partition cells | 30,000 planned, 60,000 ceiling | 38,472 after synthesis, 49,466 routed with taps | 018, 024 | 13eb388, c70945b |
-| top cells | 16,000 planned, 32,000 ceiling | 19,613 after synthesis, 42,026 routed with taps | 026, 029 | 4b69108, fc54336 |
-| partition setup, SS, extracted | 0 ps or more at 1,040 ps | +40.5 ps (sign-off) | 024 | 89f0022 |
-| partition hold, FF, extracted | 0 ps or more | +14.9 ps (sign-off) | 024 | 89f0022 |
-| top setup, SS, extracted | 0 ps or more at 1,040 ps | +33.5 ps (sign-off, routed partition views) | 029 | 082036c |
-| top hold, FF, extracted | 0 ps or more | +6.9 ps (sign-off) | 029 | 082036c |
-| flat setup of the whole block, SS | 0 ps or more at 1,040 ps | +32.88 ps inside each partition, +36.25 ps at the top's endpoints (`make flat-timing`, estimate) | 024, 029 | fc54336 |
-| flat hold of the whole block, FF | 0 ps or more | -0.58 ps on two input ports of the top, +16.67 ps inside each partition (`make flat-timing`, estimate), missed | 024, 029 | fc54336 |
-| clock insertion and skew, clk | | partitions 536 ps and top 573 ps on average at SS, 93.2 ps over all sinks of the block (`make flat-timing`) | 024, 029 | fc54336 |
-| partition utilization | 54% of the placeable area, routed | 49.71% placed, 53.76% routed | 024 | c70945b |
-| SLVT share | at most 25% (21% in the base revision) | partition 2.26%, top 2.66%, 2.33% over the block, routed (`make slvt-share`) | 024, 029 | fc54336 |
-| plain channels | at most 10 um | west 5.040 um, middle 9.960 um, east 5.000 um | 029 | fc54336 |
-| block aspect ratio | 1.5:1 | 1.4997 (391.952 x 261.360 um) | 029 | fc54336 |
-| static IR drop, each rail | 2% over both levels | VDD 0.99% (partition 0.26%, top 0.73%), VSS 0.95% (sign-off of each level, `make ir-drop-sum`) | 024, 029 | 89f0022, 082036c |
-| power on the workload | | partition 39.0 mW, top 24.9 mW (sign-off, macros by their estimates) | 024, 029 | 89f0022, 082036c |
-| coverage, lines and branches | 90% | partition 100% and 100%, top 99.9% and 99.8% (sign-off) | 024, 029 | 89f0022, 082036c |
-| mutants caught | 26 of 30, 14 of 20 | partition 28 and 19, top 27 and 17 (sign-off) | 024, 029 | 89f0022, 082036c |
-| scan shift, every chain | | 4 chains of the partition and 20 of the top shifted, each its flow's length (`make scan-shift-*`) | 024, 029 | fc54336 |
-| no unknown control output after reset | | four-state runs on the RTL and both placed netlists pass (`make four-state-*`) | 024, 029 | fc54336 |
-| 1.0 GHz by timing ECO | signed off | round 1 at 1,000 ps: partition setup +5.1 ps at SS and hold +14.9 ps at FF (sign-off timing +7.7 ps and +15.0 ps), top +13.8 ps and +15.9 ps (sign-off timing +22.1 ps and +14.6 ps), no whole sign-off run | 030 | 3c9d703 |
+| verdict | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 30 checks |
+| period of `clk` | 1,040 ps | 1,040 ps | 1,000 ps | 1,000 ps |
+| setup at SS, extracted | +40.5 ps | +47.1 ps | +7.7 ps | +22.1 ps |
+| hold at FF, extracted | +14.9 ps | +14.6 ps | +15.0 ps | +14.6 ps |
+| clock skew at the level's registers | 23.9 ps | 37.2 ps | 23.9 ps | 37.2 ps |
+| power on the workload, TT | 39.0 mW | 180.6 mW with the partitions | 39.9 mW | 184.8 mW with the partitions |
+| coverage, lines and branches | 100%, 100% | 99.9%, 99.8% | 100%, 100% | 99.9%, 99.8% |
+| mutants caught, all and control (26 of 30, 14 of 20 required) | 28, 19 | 27, 17 | 28, 19 | 27, 17 |
+| kept against the base's routed layout | | | logic, ports, pins, pin order, outline, clock tree | the same |
 
-The partition synthesizes to 1.3 times its planned size. Its delay lines are
-flip-flops (4,576 bits in the correlator, 3,611 registers in the FFT), which the
-plan's estimate did not count in full. They are clock-gated by their valid bits,
-and the analysis width is set to 5, the accepted value nearest the planned size
-(run records 018 and 020). The top synthesizes to 1.23 times its planned size
-since the chain alignment, the capture timeout and the payload hold of the
-second design review (rows R18 to R21) added about 600 registers. The
-partition's outline is sized for 54% after routing, which leaves room for the
-8% that the clock tree and the hold buffers before the SRAM inputs add (run
-record 024).
+The base revision's targets, from run 032 unless another run is named:
+
+| Target | Specification | Measured |
+|---|---|---|
+| latency on every chain | exactly 1,536 cycles | 1,536 in all twelve bench runs, on the RTL and both netlists of each level |
+| throughput | 2 samples a cycle a chain | 2.000 over a full-rate stretch (bench `workload`) |
+| coarse loop | at most 30 cycles | 25 |
+| partition cells | 30,000 planned, 60,000 ceiling | 38,472 after synthesis, 49,466 routed with taps |
+| top cells | 16,000 planned, 32,000 ceiling | 19,613 after synthesis, 33,758 routed with taps |
+| flat setup of the whole block, SS | 0 ps or more at 1,040 ps | +32.88 ps (`make flat-timing`, estimate) |
+| flat hold of the whole block, FF | 0 ps or more | +16.67 ps (estimate) |
+| clock of the whole block, SS | | skew 89.0 ps over all sinks, partitions' mean 6.5 ps after the top's |
+| partition outline | at most 21,500 um2 | 21,290.5 um2, 53.76% routed utilization (54% planned) |
+| block outline | at most 103,500 um2, 1.5:1 | 102,441 um2, 391.952 x 261.360 um, 1.4997 |
+| plain channels | at most 10 um | 5.040, 9.960 and 5.000 um |
+| SLVT share | at most 21% a level, 25% over the block | partition 2.26%, top 4.73%, block 2.62% |
+| static IR drop, both levels added | 2% per rail | VDD 0.99%, VSS 0.94% |
+| scan shift | every chain | 4 chains of the partition and 20 of the top |
+| no unknown control output after reset | | four-state runs on the RTL and both placed netlists pass |
+
+The ECO revision's targets, from run 032:
+
+| Target | Specification | Measured |
+|---|---|---|
+| cells changed in a round, each level | at most 4% added, resized or swapped, 1% moved | partition 46 (0.09%) and 5 moved (0.01%), top 4 (0.01%) and none moved |
+| flat setup of the whole block, SS | 0 ps or more at 1,000 ps | +5.36 ps, from -7.12 ps before the round (estimate) |
+| flat hold of the whole block, FF | 0 ps or more | +16.67 ps (estimate) |
+| SLVT share | at most 25% a level and over the block | partition 2.30%, top 4.74%, block 2.65% |
+| static IR drop, both levels added | 2% per rail | VDD 1.02%, VSS 0.97% |
+| equivalence with the frozen netlist | proved | sign-off equiv and frozen logic pass on both levels |
+| bench on the ECO netlists | 1,536 cycles, one derotation phase over the chains | all twelve runs pass in gatesim on both levels' synthesized and ECO netlists (cells without delay, at the design file's 1.04 ns clock; run `rate_1ghz` feeds the 1.0 GHz valid pattern), and the workload runs at 1,000 ps for power |
+
+The partition synthesizes to 1.28 times its planned size and the top to 1.23
+times, for the reasons that the specification's section Size gives. Each
+routed partition holds 4,652 hold buffers, all but 5 before registers, most of
+them in the correlator and the FFT, where one flip-flop feeds the next, and 3
+before SRAM inputs (run record 031). The top's global-route repair no longer buffers nets into and
+over the partitions against crosstalk, which no sign-off limit asks for, and
+the top fell from 42,026 to 33,758 cells (run record 031).
 
 The flat timing reads the final netlists and parasitics of both levels in one
 OpenSTA session a corner, with the top's functional constraints. Its slack
-rests on the SRAMs' typical views, so it is an estimate, and on the flow's
-extraction, which differs from the sign-off command's. Its hold misses by
-0.58 ps on two input ports of the top, because the port delays count from the
-mean clock arrival at the registers, which the partitions' real trees move
-37 ps earlier than the top's tree (run record 028).
+rests on the SRAMs' typical views and on the flow's extraction, so it is an
+estimate. The top's clock tree now leads the partitions' on placed wires by
+what routing adds, and on the routes the two means lie 6.5 ps apart.
 
-`make signoff` has not yet been run whole from a clean checkout. Its stages were
-run one by one for the figures above: the partition flow (run 024, rebuilt from
-the fixed outline byte for byte), the top flow (run 029), the sign-off command
-on each level, the flat timing, the targets across the hierarchy, the scan
-shift and the four-state runs.
-
-Open items are listed in `signoff/pending`, each with its figure: the top's
-via spacing markers at the partition pins and its levels check, the flat hold
-of two input ports, and the locked cell limits, which are twice the
-requirement's size estimates.
+Nothing stands open in `signoff/pending`. The locked cell limits of 60,000 and
+32,000 are twice the requirement's size estimates, which the sign-off command
+reads as planned sizes; the configurations hold them as ceilings with a size
+ratio of 1.0. The deck judges 216 of the top's 1,080 windows in each run, and
+`scripts/band_via_gaps.py` measured every via near the partitions' edges over
+the whole block (run record 031). The release bars have not been run.
 
 ## Using the repository
 
@@ -122,7 +129,8 @@ Other targets:
 | `make views-sync_chain` | the partition's abstract and timing views for the top |
 | `make place-prutah_sync` | the top through placement |
 | `make bench-cases` | the test cases, from the reference model in `model/` |
-| `make signoff` | both levels to GDS, the sign-off command on each and the project's own checks (not yet run whole from a clean checkout) |
+| `make signoff` | both levels of both revisions to GDS, the sign-off command on each of the four configurations in `signoff/`, the scan shift, four-state, floorplan and ECO change checks, and the flat timing and the targets across the hierarchy on each revision; `SIGNOFF_RECORD` names the configurations whose runs write their figures to `runs/signoff.csv`, and `make -j 4` runs two sign-off runs side by side |
+| `make release` | `make signoff` with the release bars, then the hand-off views of both revisions |
 | `make flat-timing` | setup at SS and hold at FF of the whole block in one OpenSTA session a corner, both levels' netlists and parasitics, with the clock insertion delay of each level and the skew over the block |
 | `make timing-classes` | the worst slack and path of each class of endpoint (the partition's units, the top's, the partition edge, the SRAM and register-file inputs, the output ports) and the endpoints in 5 ps bins up to 60 ps above the worst slack, for the partition alone, the top alone on the partitions' timing views and the whole block flat, setup at SS and hold at FF, in `build/timing_classes` |
 | `make timing-classes-selftest` | the same on a class that matches nothing and on spoiled copies of its reports, where each must fail |
