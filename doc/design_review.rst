@@ -200,7 +200,7 @@ The sign-off command runs all twelve bench runs on the frozen RTL (check
 ``bench``) and on each level's synthesized and final netlists (check
 ``gatesim``, from three random start states and from all ones), in both
 revisions. Every serious row that a bench run covers is therefore covered on
-the final netlists of the release run. The rows whose cover is not a bench run
+the final netlists of run 032. The rows whose cover is not a bench run
 stand as follows.
 
 .. list-table::
