@@ -87,11 +87,11 @@ The ECO revision's targets, from run 032:
 
 The partition synthesizes to 1.28 times its planned size and the top to 1.23
 times, for the reasons that the specification's section Size gives. Each
-routed partition holds 4,652 hold buffers, all but 5 before registers, most of
-them in the correlator and the FFT, where one flip-flop feeds the next, and 3
-before SRAM inputs (run record 031). The top's global-route repair no longer buffers nets into and
-over the partitions against crosstalk, which no sign-off limit asks for, and
-the top fell from 42,026 to 33,758 cells (run record 031).
+routed partition holds 4,652 hold buffers, 4,647 of them before registers,
+most in the correlator and the FFT, where one flip-flop feeds the next, and 3
+before SRAM inputs (run record 031). The top's global-route repair no longer
+buffers nets into and over the partitions against crosstalk, which no sign-off
+limit asks for, and the top fell from 42,026 to 33,758 cells (run record 031).
 
 The flat timing reads the final netlists and parasitics of both levels in one
 OpenSTA session a corner, with the top's functional constraints. Its slack
@@ -104,7 +104,7 @@ Nothing stands open in `signoff/pending`. The locked cell limits of 60,000 and
 reads as planned sizes; the configurations hold them as ceilings with a size
 ratio of 1.0. The deck judges 216 of the top's 1,080 windows in each run, and
 `scripts/band_via_gaps.py` measured every via near the partitions' edges over
-the whole block (run record 031). The release bars have not been run.
+the whole block (run record 031).
 
 ## Using the repository
 
