@@ -263,6 +263,30 @@ and the targets across the hierarchy.
 ``make handoff-base`` and ``make handoff-eco`` then collected the hand-off
 views of both revisions from the same build.
 
-Not run: the release bars (``make release``), which compare with the figures
-that this run wrote and that were committed after it, and take as long again.
-The sign-off command's deck judges 216 of the top's 1,080 windows in each run.
+Release runs
+------------
+
+With the figures committed (commit 7384e0d), ``signoff run --release`` ran on
+each configuration on the same build, all four side by side, each to its own
+folder (``build/signoff/release_*``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict with the release bars
+   * - ``signoff/sync_chain.toml``
+     - SIGNOFF PASS, 29 checks, record within 2%
+   * - ``signoff/sync_chain_eco.toml``
+     - SIGNOFF PASS, 30 checks, record within 2%
+   * - ``signoff/prutah_sync.toml``
+     - SIGNOFF PASS, 30 checks, record within 2%
+   * - ``signoff/prutah_sync_eco.toml``
+     - stopped unfinished after 16 of its checks had passed, to end the session
+       between runs; not judged
+
+The base revision and the ECO revision's partition are thus released. ``make
+release``, which runs all four after the layouts and then collects the
+hand-off views, has not run whole, and the ECO revision's top has no release
+run yet; its sign-off run of this record passed. The sign-off command's deck
+judges 216 of the top's 1,080 windows in each run.

@@ -37,9 +37,11 @@ commits between change no layout input). It gave SIGNOFF PASS for all four
 configurations, the partition and the top of each revision, and every check of
 the project's own passed (run record 032). The ECO revision is equivalent to the frozen netlist
 (the sign-off's equiv and frozen checks) and changed 0.08% of the block's
-cells. `signoff/pending` is empty. The release bars (`make release`) have not
-been run: they compare each run with the figures that run 032 wrote to
-`runs/signoff.csv`, committed after the run with its record.
+cells. `signoff/pending` is empty. With the figures that run 032 wrote to
+`runs/signoff.csv` committed (commit 7384e0d), `signoff run --release` passed
+on the base revision's partition and top and on the ECO revision's partition.
+The ECO revision's top has no release run yet, since its run was stopped
+unfinished to end the session, so release 1.0 is not yet declared.
 
 | Check | Base, partition | Base, top | ECO, partition | ECO, top |
 |---|---|---|---|---|
