@@ -326,6 +326,11 @@ abstract and timing views are those that the top was built and timed with,
 written by the top flow from the routed partition
 (``make partition-views-prutah_sync``).
 
+Release 1.0 is commit 2921230. ``make release`` on that commit writes both
+revisions' views after the sign-off runs with the release bars, and run record
+033 gives the leading digits of each stream's checksum, against which a
+rebuilt ``manifest.tsv`` can be compared.
+
 What the views leave out
 ------------------------
 

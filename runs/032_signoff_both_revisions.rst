@@ -285,8 +285,6 @@ folder (``build/signoff/release_*``):
      - stopped unfinished after 16 of its checks had passed, to end the session
        between runs; not judged
 
-The base revision and the ECO revision's partition are thus released. ``make
-release``, which runs all four after the layouts and then collects the
-hand-off views, has not run whole, and the ECO revision's top has no release
-run yet; its sign-off run of this record passed. The sign-off command's deck
-judges 216 of the top's 1,080 windows in each run.
+The ECO revision's top passed its release run on the same build afterwards,
+and ``make release`` ran whole from a clean checkout in run 033. The sign-off
+command's deck judges 216 of the top's 1,080 windows in each run.

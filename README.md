@@ -37,11 +37,13 @@ commits between change no layout input). It gave SIGNOFF PASS for all four
 configurations, the partition and the top of each revision, and every check of
 the project's own passed (run record 032). The ECO revision is equivalent to the frozen netlist
 (the sign-off's equiv and frozen checks) and changed 0.08% of the block's
-cells. `signoff/pending` is empty. With the figures that run 032 wrote to
-`runs/signoff.csv` committed (commit 7384e0d), `signoff run --release` passed
-on the base revision's partition and top and on the ECO revision's partition.
-The ECO revision's top has no release run yet, since its run was stopped
-unfinished to end the session, so release 1.0 is not yet declared.
+cells. `signoff/pending` is empty.
+
+Release 1.0 is commit 2921230. Run 033 is `make release` on that commit from a
+clean checkout with an empty build. It rebuilt every layout of both revisions
+byte for byte as in run 032, gave SIGNOFF PASS with the release bars for all
+four configurations, passed every check of the project's own and collected
+the hand-off views of both revisions (run record 033).
 
 | Check | Base, partition | Base, top | ECO, partition | ECO, top |
 |---|---|---|---|---|
