@@ -64,23 +64,23 @@ SLOW_CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach family,$(CELL_LIB_FAMILIES)
 # control rule is off there, since it takes every stitched scan input for a pulse that the RTL lacks. Then the
 # RTL's own reference, registers free and the rule on. The checker refuses paths through links and inputs
 # beside its job, so it runs in the folder's real path with the inputs one folder below. Only exit 0 passes.
-# $(call equivalence,TOP,RTL files,netlist,synthesis folder,macro Liberty,outputs removed,inputs held at 0,clocks)
+# $(call equivalence,TOP,RTL files,netlist,synthesis folder,macro Liberty,outputs removed,inputs held at 0,clocks,folder)
 define equivalence
-	@rm -rf $(4)/equiv && mkdir -p $(4)/equiv/in
+	@rm -rf $(9) && mkdir -p $(9)/in
 	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(SLOW_CELL_LIBS) $(5)) $(addprefix --remove-port ,$(6)) \
-	  --findings $(4)/equiv/in/ref_findings.txt -o $(4)/equiv/in/ref.v $(2) > $(4)/equiv/ref.log 2>&1 \
-	  || { tail -20 $(4)/equiv/ref.log; false; }
-	python3 scripts/netlist_without_ports.py $(3) $(4)/equiv/in/netlist.v --top $(1) $(addprefix --port ,$(6))
-	python3 scripts/netlist_without_ports.py $(4)/synth_words.v $(4)/equiv/in/words.v --top $(1) $(addprefix --port ,$(6))
-	cp -r $(4)/stages $(4)/equiv/in/stages
+	  --findings $(9)/in/ref_findings.txt -o $(9)/in/ref.v $(2) > $(9)/ref.log 2>&1 \
+	  || { tail -20 $(9)/ref.log; false; }
+	python3 scripts/netlist_without_ports.py $(3) $(9)/in/netlist.v --top $(1) $(addprefix --port ,$(6))
+	python3 scripts/netlist_without_ports.py $(4)/synth_words.v $(9)/in/words.v --top $(1) $(addprefix --port ,$(6))
+	cp -r $(4)/stages $(9)/in/stages
 	@libraries=$$(printf "'%s', " $(SLOW_CELL_LIBS) $(5) | sed 's/, $$//'); \
 	clocks=$$(printf "'%s', " $(8) | sed 's/, $$//'); \
 	constants=$$(printf "%s: 0, " $(7) | sed 's/, $$//'); \
 	for job in registers rtl; do \
 	  sed -e "s|TOP|$(1)|g" -e "s|LIBERTY|$$libraries|" -e "s|CONSTANTS|$$constants|" -e "s|CLOCKS|$$clocks|" \
-	    -e "s|THREADS|$(THREADS)|" tools/equiv_$$job.yaml > $(4)/equiv/$$job.yaml; \
+	    -e "s|THREADS|$(THREADS)|" tools/equiv_$$job.yaml > $(9)/$$job.yaml; \
 	done
-	@cd $$(realpath $(4)/equiv) && for job in registers rtl; do \
+	@cd $$(realpath $(9)) && for job in registers rtl; do \
 	  start=$$(date +%s); $(EQUIV) --config $$job.yaml > $$job.out 2>&1; status=$$?; \
 	  echo "$$job: exit $$status after $$(( $$(date +%s) - start )) s" | tee -a equiv.rpt; \
 	  grep -h 'Verdict' $$job.log $$job.out 2>/dev/null | head -n 1 | sed 's/^.*Verdict/Verdict/' | tee -a equiv.rpt; \
