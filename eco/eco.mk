@@ -62,6 +62,10 @@ $(ECO_SYNC_CHAIN)/final.gds: $(ECO_SYNC_CHAIN)/gds.stamp
 
 eco-sync_chain: $(ECO_SYNC_CHAIN)/final.odb $(ECO_SYNC_CHAIN)/final.gds
 
+# the ECO's routed netlist against the RTL, in the same two proofs as the base revision's
+equiv-eco-sync_chain: $(ECO_SYNC_CHAIN)/final.odb
+	$(call equivalence,sync_chain,$(SYNC_CHAIN_RTL),$(ECO_SYNC_CHAIN)/final.v,$(SYNC_CHAIN),$(SYNC_CHAIN_MACRO_LIBS),scan_out,scan_en,clk,$(ECO_SYNC_CHAIN)/equiv_final)
+
 # The partition's ECO views for the top, from its ECO final database, one session a view as for the base.
 ECO_PARTITION_DRAWN_LEF := $(ECO_PARTITION_VIEWS)/sync_chain_drawn.lef
 ECO_PARTITION_VIEW_FILES := $(ECO_PARTITION_DRAWN_LEF) $(foreach corner,slow fast typical,$(ECO_PARTITION_VIEWS)/sync_chain_$(corner).lib)
@@ -180,4 +184,4 @@ eco-selftest: $(SYNC_CHAIN)/route.odb
 
 endif
 
-.PHONY: eco-constraints eco-sync_chain eco-prutah_sync eco-changes eco-changes-sync_chain eco-changes-prutah_sync eco-selftest
+.PHONY: eco-constraints eco-sync_chain equiv-eco-sync_chain eco-prutah_sync eco-changes eco-changes-sync_chain eco-changes-prutah_sync eco-selftest

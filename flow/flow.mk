@@ -129,7 +129,11 @@ wire-trial: $(BUILD)/wire_trial/reports/wire_trial.rpt
 
 # the placed netlist, the last of the flow, against the RTL with scan held off and the scan outputs removed
 equiv-sync_chain: $(SYNC_CHAIN)/place.odb
-	$(call equivalence,sync_chain,$(SYNC_CHAIN_RTL),$(SYNC_CHAIN)/place.v,$(SYNC_CHAIN),$(SYNC_CHAIN_MACRO_LIBS),scan_out,scan_en,clk)
+	$(call equivalence,sync_chain,$(SYNC_CHAIN_RTL),$(SYNC_CHAIN)/place.v,$(SYNC_CHAIN),$(SYNC_CHAIN_MACRO_LIBS),scan_out,scan_en,clk,$(SYNC_CHAIN)/equiv)
+
+# the routed netlist, with its clock tree, hold buffers, fill and taps, in the same two proofs
+equiv-final-sync_chain: $(SYNC_CHAIN)/final.odb
+	$(call equivalence,sync_chain,$(SYNC_CHAIN_RTL),$(SYNC_CHAIN)/final.v,$(SYNC_CHAIN),$(SYNC_CHAIN_MACRO_LIBS),scan_out,scan_en,clk,$(SYNC_CHAIN)/equiv_final)
 
 synth-sync_chain: $(SYNC_CHAIN)/synth.v
 floorplan-sync_chain: $(SYNC_CHAIN)/floorplan.odb
@@ -152,7 +156,7 @@ ci-sync_chain: check-floorplan-sync_chain equiv-sync_chain
 record-sync_chain:
 	python3 scripts/record_run.py --run $(RUN) --level partition --stage $(STAGE) --folder $(SYNC_CHAIN) --note '$(NOTE)'
 
-.PHONY: FORCE wire-trial record-sync_chain ci-sync_chain cts-sync_chain grt-sync_chain route-sync_chain final-sync_chain equiv-sync_chain synth-sync_chain floorplan-sync_chain place-sync_chain views-sync_chain check-floorplan-sync_chain
+.PHONY: FORCE wire-trial record-sync_chain ci-sync_chain cts-sync_chain grt-sync_chain route-sync_chain final-sync_chain equiv-sync_chain equiv-final-sync_chain synth-sync_chain floorplan-sync_chain place-sync_chain views-sync_chain check-floorplan-sync_chain
 FORCE:
 
 # the floorplan check, seen to fail on spoiled copies of the placed DEF and of the settings: a turned SRAM, a
