@@ -88,6 +88,27 @@ define equivalence
 	done
 endef
 
+# Equivalence of a level whose partitions are black boxes, compared at their pins: the RTL's own reference
+# alone, registers free. The control rule is off, since the level has more than one clock, so glitches on
+# clocks and resets go unchecked here. Fill and tap cells are ignored.
+# $(call boxed_equivalence,TOP,RTL files,netlist,boxes,macro Liberty,outputs removed,inputs held at 0,clocks,folder)
+define boxed_equivalence
+	@rm -rf $(9) && mkdir -p $(9)/in
+	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(SLOW_CELL_LIBS) $(5)) $(addprefix --blackbox ,$(4)) \
+	  $(addprefix --remove-port ,$(6)) --findings $(9)/in/ref_findings.txt -o $(9)/in/ref.v $(2) > $(9)/ref.log 2>&1 \
+	  || { tail -20 $(9)/ref.log; false; }
+	python3 scripts/netlist_without_ports.py $(3) $(9)/in/netlist.v --top $(1) $(addprefix --port ,$(6))
+	@libraries=$$(printf "'%s', " $(SLOW_CELL_LIBS) $(5) | sed 's/, $$//'); \
+	clocks=$$(printf "'%s', " $(8) | sed 's/, $$//'); \
+	constants=$$(printf "%s: 0, " $(7) | sed 's/, $$//'); \
+	sed -e "s|TOP|$(1)|g" -e "s|LIBERTY|$$libraries|" -e "s|CONSTANTS|$$constants|" -e "s|CLOCKS|$$clocks|" \
+	  -e "s|THREADS|$(THREADS)|" tools/equiv_boxed.yaml > $(9)/boxed.yaml
+	@cd $$(realpath $(9)) && start=$$(date +%s); $(EQUIV) --config boxed.yaml > boxed.out 2>&1; status=$$?; \
+	echo "boxed: exit $$status after $$(( $$(date +%s) - start )) s" | tee -a equiv.rpt; \
+	grep -h 'Verdict' boxed.log boxed.out 2>/dev/null | head -n 1 | sed 's/^.*Verdict/Verdict/' | tee -a equiv.rpt; \
+	test $$status -eq 0 || { tail -n 5 boxed.out; exit 1; }
+endef
+
 # the top-level bench in the simulator, four states; tb/bench.mk appends the files and plusargs of each run
 BENCH_SIM = $(SIM) sim --top prutah_sync_tb --timescale 1ns/1ps --seed 1 --threads $(THREADS)
 bench-poppy: bench-sim
