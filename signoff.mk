@@ -12,9 +12,11 @@ SIGNOFF_STATUSES := $(foreach run,$(SIGNOFF_RUNS),$(BUILD)/signoff/$(run).status
 
 signoff-layouts: final-sync_chain final-prutah_sync eco-sync_chain eco-prutah_sync
 
-# The scan chains and the reset values are those of the placed netlists, which the ECO keeps.
+# The scan chains and the reset values are those of the placed netlists, which the ECO keeps. The routed
+# netlists of both levels and both revisions are proved against the RTL.
 signoff-own: scan-shift-sync_chain scan-shift-prutah_sync four-state-prutah_sync check-floorplan-sync_chain \
-  eco-changes-sync_chain eco-changes-prutah_sync
+  eco-changes-sync_chain eco-changes-prutah_sync equiv-final-sync_chain equiv-final-prutah_sync \
+  equiv-eco-sync_chain equiv-eco-prutah_sync
 
 # One sign-off run a configuration, after every layout, with its exit status kept. The top's levels check
 # needs the passing run of its partition on the same GDS, so each revision's partition runs first.

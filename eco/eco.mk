@@ -129,6 +129,9 @@ $(ECO_PRUTAH_SYNC)/final.gds: $(ECO_PRUTAH_SYNC)/gds.stamp
 
 eco-prutah_sync: $(ECO_PRUTAH_SYNC)/final.odb $(ECO_PRUTAH_SYNC)/final.gds $(ECO_PARTITION_VIEW_FILES) $(ECO_PARTITION_LEF)
 
+equiv-eco-prutah_sync: $(ECO_PRUTAH_SYNC)/final.odb
+	$(call boxed_equivalence,prutah_sync,$(PRUTAH_SYNC_RTL),$(ECO_PRUTAH_SYNC)/final.v,sync_chain,$(PRUTAH_SYNC_MACRO_LIBS),scan_out,scan_en,clk ring_clk,$(ECO_PRUTAH_SYNC)/equiv_final)
+
 # cells that each level's round changed, against the limits
 ECO_CHANGES = python3 scripts/eco_changes.py --changed-limit $(ECO_CHANGED_LIMIT) --moved-limit $(ECO_MOVED_LIMIT)
 
@@ -184,4 +187,4 @@ eco-selftest: $(SYNC_CHAIN)/route.odb
 
 endif
 
-.PHONY: eco-constraints eco-sync_chain equiv-eco-sync_chain eco-prutah_sync eco-changes eco-changes-sync_chain eco-changes-prutah_sync eco-selftest
+.PHONY: eco-constraints eco-sync_chain equiv-eco-sync_chain eco-prutah_sync equiv-eco-prutah_sync eco-changes eco-changes-sync_chain eco-changes-prutah_sync eco-selftest

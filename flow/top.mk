@@ -12,7 +12,8 @@ PRUTAH_SYNC_IMAGE ?= doc/images/prutah_sync_placed.png
 PARTITION_VIEWS ?= $(PRUTAH_SYNC)/views
 PARTITION_LEF := $(PARTITION_VIEWS)/sync_chain.lef
 PARTITION_LIB := $(PARTITION_VIEWS)/sync_chain_slow.lib
-PRUTAH_SYNC_LIBS = $(foreach macro,$(PRUTAH_SYNC_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) $(PARTITION_LIB)
+PRUTAH_SYNC_MACRO_LIBS = $(foreach macro,$(PRUTAH_SYNC_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+PRUTAH_SYNC_LIBS = $(PRUTAH_SYNC_MACRO_LIBS) $(PARTITION_LIB)
 
 # Views of the routed partition: the abstract and the timing views at three corners, each from a session of
 # its own, with the clock propagated through the partition's routed tree and its extracted wires.
@@ -161,8 +162,13 @@ route-prutah_sync: $(PRUTAH_SYNC)/route.odb
 final-prutah_sync: $(PRUTAH_SYNC)/final.odb $(PRUTAH_SYNC)/final.gds $(PRUTAH_SYNC_ROUTED_IMAGE) $(PARTITION_VIEW_FILES) $(PARTITION_LEF)
 image-prutah_sync: $(PRUTAH_SYNC_ROUTED_IMAGE)
 
+# the routed netlist against the RTL, the partitions compared at their pins, scan held off and the scan
+# outputs removed
+equiv-final-prutah_sync: $(PRUTAH_SYNC)/final.odb
+	$(call boxed_equivalence,prutah_sync,$(PRUTAH_SYNC_RTL),$(PRUTAH_SYNC)/final.v,sync_chain,$(PRUTAH_SYNC_MACRO_LIBS),scan_out,scan_en,clk ring_clk,$(PRUTAH_SYNC)/equiv_final)
+
 .PHONY: synth-prutah_sync floorplan-prutah_sync place-prutah_sync cts-prutah_sync grt-prutah_sync route-prutah_sync \
-  final-prutah_sync image-prutah_sync partition-views-prutah_sync
+  final-prutah_sync image-prutah_sync partition-views-prutah_sync equiv-final-prutah_sync
 
 # The flow's checks at the top, seen to fail on spoiled copies of the placed DEF and of the constraints: an
 # east output without delay, a misspelt ring port, a cell off its site, overlapping SRAMs, an SRAM off the M4
