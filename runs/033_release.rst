@@ -120,7 +120,8 @@ The deck judges a draw of windows in each run, 46 of the partition's 228 and
 metal and vias to the cells' pins and extracts no device. Paths through the
 SRAMs and the register file rest on typical-only timing views, and their power
 and IR drop on the figures that the configurations give, so those figures are
-estimates. Equivalence leaves 1,201 of the partition's 36,458 compare points
-and 281 of the top's 13,877 to 20,000 random cycles, and compares with
-``scan_en`` at 0. Glitch power is not counted, since the activity comes from a
+estimates. The sign-off command's rtl check leaves 1,201 of the partition's 36,458
+compare points and 281 of the top's 13,877 to 20,000 random cycles, and
+compares with ``scan_en`` at 0. Run 034 then proved the same routed netlists
+equal to the RTL with the equivalence checker. Glitch power is not counted, since the activity comes from a
 run without cell delays.

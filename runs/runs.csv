@@ -100,3 +100,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,utiliza
 032,b1c43ab,top,final,40.0,0.0,15.9,0,0,33758,4018.7,29.66,"clean checkout and empty build; the same DEF and GDS as run 031; SIGNOFF PASS at 1,040 ps, and its ECO revision at 1,000 ps"
 033,2921230,partition,final,32.8,0.0,14.9,0,0,49466,8103.9,53.76,"release 1.0: make release from a clean checkout; the same DEF and GDS as run 032; SIGNOFF PASS with the release bars at 1,040 ps and in the ECO revision at 1,000 ps"
 033,2921230,top,final,40.0,0.0,15.9,0,0,33758,4018.7,29.66,"release 1.0: make release from a clean checkout; the same DEF and GDS as run 032; SIGNOFF PASS with the release bars at 1,040 ps and in the ECO revision at 1,000 ps"
+034,64bc13a,partition,final,32.8,0.0,14.9,0,0,49466,8103.9,53.76,"routed netlists of both revisions proved equal to the RTL on run 032's build"
+034,64bc13a,top,final,40.0,0.0,15.9,0,0,33758,4018.7,29.66,"routed netlists of both revisions proved equal to the RTL, partitions as black boxes, on run 032's build"

@@ -76,6 +76,7 @@ The base revision's targets, from run 032 unless another run is named:
 | static IR drop, both levels added | 2% per rail | VDD 0.99%, VSS 0.94% |
 | scan shift | every chain | 4 chains of the partition and 20 of the top |
 | no unknown control output after reset | | four-state runs on the RTL and both placed netlists pass |
+| routed netlists equal to the RTL | | proved at both levels, the top with the partitions as black boxes (run 034) |
 
 The ECO revision's targets, from run 032:
 
@@ -86,7 +87,7 @@ The ECO revision's targets, from run 032:
 | flat hold of the whole block, FF | 0 ps or more | +16.67 ps (estimate) |
 | SLVT share | at most 25% a level and over the block | partition 2.30%, top 4.74%, block 2.65% |
 | static IR drop, both levels added | 2% per rail | VDD 1.02%, VSS 0.97% |
-| equivalence with the frozen netlist | proved | sign-off equiv and frozen logic pass on both levels |
+| equivalence with the frozen netlist | proved | sign-off equiv and frozen logic pass on both levels, and both routed netlists are proved equal to the RTL (run 034) |
 | bench on the ECO netlists | 1,536 cycles, one derotation phase over the chains | all twelve runs pass in gatesim on both levels' synthesized and ECO netlists (cells without delay, at the design file's 1.04 ns clock; run `rate_1ghz` feeds the 1.0 GHz valid pattern), and the workload runs at 1,000 ps for power |
 
 The partition synthesizes to 1.28 times its planned size and the top to 1.23
@@ -133,7 +134,7 @@ Other targets:
 | `make views-sync_chain` | the partition's abstract and timing views for the top |
 | `make place-prutah_sync` | the top through placement |
 | `make bench-cases` | the test cases, from the reference model in `model/` |
-| `make signoff` | both levels of both revisions to GDS, the sign-off command on each of the four configurations in `signoff/`, the scan shift, four-state, floorplan and ECO change checks, and the flat timing and the targets across the hierarchy on each revision; `SIGNOFF_RECORD` names the configurations whose runs write their figures to `runs/signoff.csv`, and `make -j 4` runs two sign-off runs side by side |
+| `make signoff` | both levels of both revisions to GDS, the sign-off command on each of the four configurations in `signoff/`, the scan shift, four-state, floorplan and ECO change checks, the proofs of the routed netlists against the RTL, and the flat timing and the targets across the hierarchy on each revision; `SIGNOFF_RECORD` names the configurations whose runs write their figures to `runs/signoff.csv`, and `make -j 4` runs two sign-off runs side by side |
 | `make release` | `make signoff` with the release bars, then the hand-off views of both revisions |
 | `make flat-timing` | setup at SS and hold at FF of the whole block in one OpenSTA session a corner, both levels' netlists and parasitics, with the clock insertion delay of each level and the skew over the block |
 | `make timing-classes` | the worst slack and path of each class of endpoint (the partition's units, the top's, the partition edge, the SRAM and register-file inputs, the output ports) and the endpoints in 5 ps bins up to 60 ps above the worst slack, for the partition alone, the top alone on the partitions' timing views and the whole block flat, setup at SS and hold at FF, in `build/timing_classes` |
@@ -143,6 +144,7 @@ Other targets:
 | `make handoff-base`, `make handoff-eco` | the hand-off views of each level of a revision for chip integration, in `build/handoff/base` or `build/handoff/eco` (see `doc/integration.rst`) |
 | `make image-prutah_sync` | the picture above, from the merged GDS |
 | `make eco-sync_chain`, `make eco-prutah_sync` | the 1.0 GHz ECO round and final stage of each level, see `eco/README.rst` |
+| `make equiv-final-sync_chain`, `make equiv-final-prutah_sync`, `make equiv-eco-sync_chain`, `make equiv-eco-prutah_sync` | the routed netlist of each level and revision proved equal to the RTL, the top's partitions as black boxes |
 | `make eco-changes`, `make eco-selftest` | the count of each round's changed cells against its limits, and that count on spoiled rounds |
 
 `build/` holds every built file and can be a link to a larger disk.
