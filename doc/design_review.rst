@@ -200,8 +200,10 @@ The sign-off command runs all twelve bench runs on the frozen RTL (check
 ``bench``) and on each level's synthesized and final netlists (check
 ``gatesim``, from three random start states and from all ones), in both
 revisions. Every serious row that a bench run covers is therefore covered on
-the final netlists of run 032. The rows whose cover is not a bench run
-stand as follows.
+the final netlists of run 032. The routed netlists of both levels and both
+revisions are also proved equal to the frozen RTL with ``scan_en`` at 0 (run
+034), so what the RTL's runs show of the functional mode holds for them. The
+rows whose cover is not a bench run stand as follows.
 
 .. list-table::
    :header-rows: 1
