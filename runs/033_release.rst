@@ -112,11 +112,52 @@ of SHA-256 checksums. The streams' checksums begin as follows.
      - 954ad966506f356f
      - eb62315252a0fa0f
 
+Further draws of the deck
+-------------------------
+
+The deck judges a random draw of windows in each run. After the release,
+``signoff run --only drc --seed N`` drew other windows on the release build,
+each run to its own folder. No draw found a marker outside the rules that
+stock blocks break too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Draws, the release's and seeds
+     - Windows a draw
+     - Markers judged
+     - Time a draw
+   * - ``sync_chain``
+     - release, 1, 2, 3
+     - 46 of 228
+     - 0
+     - about 20 minutes on 2 cores
+   * - ``sync_chain_eco``
+     - release, 1
+     - 46 of 228
+     - 0
+     - the same
+   * - ``prutah_sync``
+     - release, 1, 2
+     - 216 of 1,080
+     - 0
+     - about 80 minutes on 3 cores
+   * - ``prutah_sync_eco``
+     - release, 1, 2
+     - 216 of 1,080
+     - 0
+     - the same
+
+The command does not say which windows it drew, so draws may overlap, and
+part of each die was judged by none of them.
+
 What the release leaves out
 ---------------------------
 
 The deck judges a draw of windows in each run, 46 of the partition's 228 and
-216 of the top's 1,080. The kit has no LVS deck, so the layout check traces
+216 of the top's 1,080, and the further draws above leave part of each die
+unjudged. The kit has no LVS deck, so the layout check traces
 metal and vias to the cells' pins and extracts no device. Paths through the
 SRAMs and the register file rest on typical-only timing views, and their power
 and IR drop on the figures that the configurations give, so those figures are

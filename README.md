@@ -107,7 +107,10 @@ what routing adds, and on the routes the two means lie 6.5 ps apart.
 Nothing stands open in `signoff/pending`. The locked cell limits of 60,000 and
 32,000 are twice the requirement's size estimates, which the sign-off command
 reads as planned sizes; the configurations hold them as ceilings with a size
-ratio of 1.0. The deck judges 216 of the top's 1,080 windows in each run, and
+ratio of 1.0. The deck judges a random draw of windows in each run, 46 of the
+partition's 228 and 216 of the top's 1,080. Three draws on each top and four
+on the base partition found no marker outside the stock rules (run record
+033), but part of each die was judged by none, and
 `scripts/band_via_gaps.py` measured every via near the partitions' edges over
 the whole block (run record 031).
 
