@@ -39,11 +39,17 @@ the project's own passed (run record 032). The ECO revision is equivalent to the
 (the sign-off's equiv and frozen checks) and changed 0.08% of the block's
 cells. `signoff/pending` is empty.
 
-Release 1.0 is commit 2921230. Run 033 is `make release` on that commit from a
-clean checkout with an empty build. It rebuilt every layout of both revisions
-byte for byte as in run 032, gave SIGNOFF PASS with the release bars for all
-four configurations, passed every check of the project's own and collected
-the hand-off views of both revisions (run record 033).
+Release 1.0 is commit 2921230, tagged `release-1.0`. Run 033 is `make
+release` on that commit from a clean checkout with an empty build. It rebuilt
+every layout of both revisions byte for byte as in run 032, gave SIGNOFF PASS
+with the release bars for all four configurations, passed every check of the
+project's own and collected the hand-off views of both revisions (run record
+033). The commits after it change no layout input. They add the proofs of the
+routed netlists against the RTL to `make signoff` (run 034) and record further
+draws of the sign-off deck.
+
+The table gives the sign-off figures of run 032, which the release runs of
+run 033 repeated.
 
 | Check | Base, partition | Base, top | ECO, partition | ECO, top |
 |---|---|---|---|---|
