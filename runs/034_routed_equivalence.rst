@@ -25,7 +25,7 @@ those of release 1.0 (run record 033), at four threads.
    * - Target
      - Netlist
      - Jobs
-     - Verdict
+     - Result
      - Boxes compared at their pins
      - Fill and tap cells ignored
    * - ``equiv-final-sync_chain``
@@ -53,19 +53,18 @@ those of release 1.0 (run record 033), at four threads.
      - 8
      - 337,829
 
-The checker reports::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace,
-    with registers free (not paired one to one), assuming inputs held at constants: scan_en=0;
-    ... boxes, compared at their pins alone: 8; instances dropped: 0 in the golden, 337829 in
-    the candidate
+Every job ended with exit 0. The top's jobs compared eight boxes at their pins
+and left out only the 337,829 fill and tap cells. ``tools/README.rst``, section
+Equivalence, gives the checker's verdict lines.
 
 Each proof was seen to fail on a spoiled copy. With the first ``NAND2x1`` of
 the routed partition made a ``NOR2x1`` (``u_coarse_derotator/_2181_``), the
-register-by-register job ended with exit 2 (``unmatched-registers
-u_coarse_derotator.q_odd_3[0]$_DFF_P_:data differs``). With the same spoil at
-the top (``_23224_``), the top's job ended ``NOT-EQUIVALENT`` with exit 1.
-Either fails the target, since only exit 0 passes.
+register-by-register job ended with exit 2, naming the data of the register
+``u_coarse_derotator.q_odd_3[0]`` as different. With the same spoil at the top
+(``_23224_``), the top's job found the netlists different and ended with exit
+1. Either fails the target, since only exit 0 passes. The spoiled copies were
+made by ``awk`` in folders outside the repository and run with the jobs that
+the targets write.
 
 What these proofs leave out
 ---------------------------
