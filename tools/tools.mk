@@ -22,9 +22,13 @@ define synthesize
 endef
 
 # The tree builder's own bounds, which OpenROAD's command lacks: skew held to 30 ps, so that the tree spends
-# none of it on data paths, and the slew at the register clock pins aimed at 60 ps, sign-off's limit at the
-# typical corner, here at the slow one.
-CTS_OPTIONS = -max_skew 30 -max_slew 60
+# none of it on data paths, and the slew at the register clock pins aimed at 80 ps at the slow corner, which
+# came to 48 ps at the typical one, where sign-off's limit is 60 ps (run 035).
+CTS_OPTIONS = -max_skew 30 -max_slew 80
+
+# The hold repair's own options in the base flow: pad only the ends that miss their class's margin, and keep
+# nothing further in hand, since the margins come from measured losses.
+HOLD_OPTIONS = -hold_missed_only
 
 # settings of the place-and-route tool's own that a level's stages source after reading the database
 PRUTAH_SYNC_HOOK := tools/hooks/prutah_sync.tcl
@@ -39,7 +43,7 @@ ECO_HOLD_OPTIONS = -hold_missed_only
 # $(call layout_stage,script,log,results folder,netlist,SDC)
 define layout_stage
 	@mkdir -p $(3)/reports
-	RESULTS_DIR=$(3) NETLIST=$(4) SDC_FILE=$(5) PLATFORM_DIR=$(PLATFORM_DIR) CTS_OPTIONS="$(CTS_OPTIONS)" LAYOUT_HOOK=$(LAYOUT_HOOK) \
+	RESULTS_DIR=$(3) NETLIST=$(4) SDC_FILE=$(5) PLATFORM_DIR=$(PLATFORM_DIR) CTS_OPTIONS="$(CTS_OPTIONS)" HOLD_OPTIONS="$(HOLD_OPTIONS)" LAYOUT_HOOK=$(LAYOUT_HOOK) \
 	$(PNR) -threads $(THREADS) -no_init -exit -log $(2) $(1) > /dev/null 2>&1 \
 	  || { grep -E '^Error|ERROR' $(2) | tail -20; false; }
 endef
