@@ -122,6 +122,34 @@ proc serpentine {flops columns} {
   return $order
 }
 
+proc serpentine_columns {count} {
+  return [expr {2 * max(1, int(round(sqrt($count / 400.0))))}]
+}
+
+# Order of a chain's flops: the flops of one clock net (one clock gate's, or the free clock's) stay together,
+# each group in a serpentine, and the groups follow a serpentine of their centres. A link between flops of
+# two gates' branches is timed against the skew between the branches, and such links took most of the hold
+# buffers of release 1.0.
+proc clock_group_order {members} {
+  set groups [dict create]
+  foreach member $members {
+    set net [[[lindex $member 0] findITerm CLK] getNet]
+    dict lappend groups [expr {$net eq "NULL" ? "" : [$net getName]}] $member
+  }
+  set centres {}
+  dict for {name group} $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap member $group { lindex $member 1 }]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $group { lindex $member 2 }]] / [llength $group]}]
+    lappend centres [list $name $x $y]
+  }
+  set order {}
+  foreach centre [serpentine $centres [serpentine_columns [llength $members]]] {
+    set group [dict get $groups [lindex $centre 0]]
+    lappend order {*}[serpentine $group [serpentine_columns [llength $group]]]
+  }
+  return $order
+}
+
 # stitch the placed scan flops into balanced chains: the die is cut into as many strips from west to east
 # as there are chains, each with an equal share of the flops
 proc stitch_scan_chains {chains scan_in scan_out} {
@@ -139,9 +167,8 @@ proc stitch_scan_chains {chains scan_in scan_out} {
     set first [expr {$chain * $count / $chains}]
     set last [expr {($chain + 1) * $count / $chains - 1}]
     set members [lrange $flops $first $last]
-    set columns [expr {2 * max(1, int(round(sqrt([llength $members] / 400.0))))}]
     set previous [port_net "$scan_in\[$chain\]"]
-    foreach member [serpentine $members $columns] {
+    foreach member [clock_group_order $members] {
       set inst [lindex $member 0]
       [$inst findITerm SI] connect $previous
       set output [$inst findITerm QN]
