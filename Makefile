@@ -10,6 +10,7 @@ include flow/handoff.mk
 include flow/dft.mk
 include ci.mk
 include signoff.mk
+include flow/timing/hold_losses.mk
 include eco/eco.mk
 
 .PHONY: all

@@ -39,16 +39,16 @@ $(SYNC_CHAIN)/place.odb: $(SYNC_CHAIN)/place.stamp
 $(SYNC_CHAIN)/place.v $(SYNC_CHAIN)/place.def $(SYNC_CHAIN)/place.log: $(SYNC_CHAIN)/place.odb ;
 
 # stages after placement share their settings and procedures in closing.tcl
-SYNC_CHAIN_CLOSING := $(SYNC_CHAIN_FLOW) flow/sync_chain/closing.tcl
+SYNC_CHAIN_CLOSING := $(SYNC_CHAIN_FLOW) flow/sync_chain/closing.tcl eco/round.tcl
 
 $(SYNC_CHAIN)/cts.stamp: $(SYNC_CHAIN)/place.odb FORCE
-	$(call stamp,$(SYNC_CHAIN)/place.odb $(SYNC_CHAIN_SDC) flow/sync_chain/cts.tcl $(SYNC_CHAIN_CLOSING),$(CTS_OPTIONS))
+	$(call stamp,$(SYNC_CHAIN)/place.odb $(SYNC_CHAIN_SDC) flow/sync_chain/cts.tcl $(SYNC_CHAIN_CLOSING),$(CTS_OPTIONS) $(HOLD_OPTIONS))
 
 $(SYNC_CHAIN)/cts.odb: $(SYNC_CHAIN)/cts.stamp
 	$(call layout_stage,flow/sync_chain/cts.tcl,$(SYNC_CHAIN)/cts.log,$(SYNC_CHAIN),$(SYNC_CHAIN)/synth.v,$(SYNC_CHAIN_SDC))
 
 $(SYNC_CHAIN)/grt.stamp: $(SYNC_CHAIN)/cts.odb FORCE
-	$(call stamp,$(SYNC_CHAIN)/cts.odb $(SYNC_CHAIN_SDC) flow/sync_chain/grt.tcl $(SYNC_CHAIN_CLOSING))
+	$(call stamp,$(SYNC_CHAIN)/cts.odb $(SYNC_CHAIN_SDC) flow/sync_chain/grt.tcl $(SYNC_CHAIN_CLOSING),$(HOLD_OPTIONS))
 
 $(SYNC_CHAIN)/grt.odb: $(SYNC_CHAIN)/grt.stamp
 	$(call layout_stage,flow/sync_chain/grt.tcl,$(SYNC_CHAIN)/grt.log,$(SYNC_CHAIN),$(SYNC_CHAIN)/synth.v,$(SYNC_CHAIN_SDC))

@@ -76,14 +76,14 @@ $(PRUTAH_SYNC)/place.v $(PRUTAH_SYNC)/place.def $(PRUTAH_SYNC)/place.log: $(PRUT
 
 # stages after placement share their settings and procedures in the top's closing.tcl, which sources the
 # partition's
-PRUTAH_SYNC_CLOSING := $(PRUTAH_SYNC_FLOW) flow/prutah_sync/closing.tcl flow/sync_chain/closing.tcl
+PRUTAH_SYNC_CLOSING := $(PRUTAH_SYNC_FLOW) flow/prutah_sync/closing.tcl flow/sync_chain/closing.tcl eco/round.tcl
 PRUTAH_SYNC_VIEW_LIBS := $(foreach corner,slow fast,$(PARTITION_VIEWS)/sync_chain_$(corner).lib)
 
 $(PRUTAH_SYNC)/cts.stamp: $(PRUTAH_SYNC)/place.odb $(PRUTAH_SYNC_VIEW_LIBS) FORCE
-	$(call stamp,$(PRUTAH_SYNC)/place.odb $(PRUTAH_SYNC_SDC) $(PRUTAH_SYNC_VIEW_LIBS) flow/prutah_sync/cts.tcl $(PRUTAH_SYNC_CLOSING) $(PRUTAH_SYNC_HOOK),$(CTS_OPTIONS))
+	$(call stamp,$(PRUTAH_SYNC)/place.odb $(PRUTAH_SYNC_SDC) $(PRUTAH_SYNC_VIEW_LIBS) flow/prutah_sync/cts.tcl $(PRUTAH_SYNC_CLOSING) $(PRUTAH_SYNC_HOOK),$(CTS_OPTIONS) $(HOLD_OPTIONS))
 
 $(PRUTAH_SYNC)/grt.stamp: $(PRUTAH_SYNC)/cts.odb $(PRUTAH_SYNC_VIEW_LIBS) FORCE
-	$(call stamp,$(PRUTAH_SYNC)/cts.odb $(PRUTAH_SYNC_SDC) $(PRUTAH_SYNC_VIEW_LIBS) flow/prutah_sync/grt.tcl $(PRUTAH_SYNC_CLOSING))
+	$(call stamp,$(PRUTAH_SYNC)/cts.odb $(PRUTAH_SYNC_SDC) $(PRUTAH_SYNC_VIEW_LIBS) flow/prutah_sync/grt.tcl $(PRUTAH_SYNC_CLOSING),$(HOLD_OPTIONS))
 
 $(PRUTAH_SYNC)/route.stamp: $(PRUTAH_SYNC)/grt.odb $(PRUTAH_SYNC_VIEW_LIBS) FORCE
 	$(call stamp,$(PRUTAH_SYNC)/grt.odb $(PRUTAH_SYNC_SDC) $(PRUTAH_SYNC_VIEW_LIBS) flow/prutah_sync/route.tcl $(PRUTAH_SYNC_CLOSING))

@@ -28,10 +28,10 @@ set figures [open $results/reports/round1_figures.rpt w]
 round_figures $figures before
 report_round_paths $results/reports/round1_before_paths.rpt
 
-# Margins in ps. The wires are routed already, so hold keeps 10 ps rather than the flow's 20, which was for
-# the routes to come; the top's flat timing reads hold inside a partition 4 to 6 ps worse than alone.
+# Margins in ps. The wires are routed and extracted already, so hold keeps only the most that the sign-off's
+# extraction read worse than the flow's at one endpoint of release 1.0's partition, 4.9 ps (run record 035).
 set eco_setup_margin 5.0
-set eco_hold_margin 10.0
+set eco_hold_margin 5.0
 
 set kept [keep_clock_tree_and_registers clk]
 set placement [placement_record]
@@ -46,6 +46,12 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_
 if {[worst_slack -max -scene slow] < $eco_setup_margin} {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_last_gasp {*}$::env(ECO_REPAIR_OPTIONS)
 }
+
+# hold under the crosstalk bound first, the coupling of the extracted wires removed at FF, then with the margin
+# on the wires as extracted
+read_spef -corner fast -coupling_reduction_factor 0 $results/round1_start.spef
+repair_timing -hold -hold_margin 0 {*}$::env(ECO_HOLD_OPTIONS)
+read_spef -corner fast $results/round1_start.spef
 repair_timing -hold -hold_margin $eco_hold_margin {*}$::env(ECO_HOLD_OPTIONS)
 
 legalize_changed $placement

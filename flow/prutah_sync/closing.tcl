@@ -20,6 +20,14 @@ set delay_buffer BUFx4_ASAP7_75t_R
 # top's registers this many picoseconds before the partitions' at SS.
 set balance_lead 30.0
 
+# The top's registers stand in groups far apart along the spine, so its leaf clusters take up to 64 sinks, the
+# most that the tree builder fills: fewer leaf buffers for nearly the same wire (run record 035).
+set clock_cluster_size 64
+
+# Hold margins of the top's classes, found as the partition's are (run record 035). Flat timing took up to
+# 0.9 ps from the estimator's registers, which the edge and register classes carry.
+set hold_margins {edge 5.0 macro_inputs 5.0 registers 8.0}
+
 # Global route: capacity kept back on each layer for the detailed router. With the partition's 0.15 the
 # first route of the top overflowed by 233 over SRAM 0 and in the rows above and below it, where the spine's
 # east-west wires have only M6 over the SRAMs and the two bands of rows beside them (508 after repair).

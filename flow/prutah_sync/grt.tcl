@@ -30,7 +30,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_with_scan_enable
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_by_class
 detailed_placement
 global_route -end_incremental
 global_route_without_overflow $results/reports/grt_congestion.rpt

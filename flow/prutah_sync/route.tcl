@@ -4,6 +4,7 @@ source $flow_dir/../common/setup.tcl
 source $flow_dir/../common/report.tcl
 source $flow_dir/../common/checks.tcl
 source $flow_dir/closing.tcl
+source $flow_dir/../../eco/round.tcl
 
 set results $::env(RESULTS_DIR)
 set views $::env(PARTITION_VIEWS)
@@ -44,6 +45,8 @@ set antenna_violations [check_antennas -report_file $results/reports/route_anten
 if {$antenna_violations > 0} {
   error "antennas: $antenna_violations nets break the antenna rules after routing"
 }
+
+meet_crosstalk_bound $results/route_bound.spef $results/reports/route_drc.rpt {clk ring_clk}
 
 write_db $results/route.odb
 write_def $results/route.def

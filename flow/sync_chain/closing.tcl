@@ -4,18 +4,110 @@
 # corners: the kit's SS for setup, SS and FF for hold
 set timing_corners {slow SS fast FF}
 
-# clock tree: M5 wire for the estimate, buffers of the flops' threshold voltage
+# Clock tree: M5 wire for the estimate, buffers of the flops' threshold voltage. Clusters of 48 sinks with the
+# slew aim of tools.mk, where release 1.0 had 24, took the clock network's power 12% lower (run record 035).
 set clock_wire_layer M5
 set clock_min_routing_layer M4
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set clock_cluster_size 24
+set clock_cluster_size 48
 set macro_clock_pin_names {clk rclk wclk}
 
-# Repair margins in ps. Routing took 6 to 9 ps of hold at FF from the sample inputs, and a margin of 10 ps
-# left them 1.4 ps at sign-off (run 021, first try), where the top's flat timing may take 4 to 6 more.
 set setup_margin 0.0
-set hold_margin 20.0
+
+# Hold margins in ps above the constraints' uncertainty of 8 ps, by class of endpoint. Each is the most hold
+# that an endpoint of the class lost from the global-route repair to the extracted routes of release 1.0,
+# over the endpoints that the repair had left within 10 ps of its margin, plus what flat timing took from
+# the class, rounded up to whole picoseconds (run record 035). Flat timing took nothing inside the
+# partition. The crosstalk bound is met on the routed database by the route stage.
+set hold_uncertainty 8.0
+set hold_margins {edge 12.0 macro_inputs 9.0 registers 10.0}
+
+# Classes of hold endpoint: paths from the data inputs, and at the top from the partitions' outputs and into
+# their pins, SRAM and register-file inputs, and the other registers. Returns a dict of endpoint names.
+proc hold_classes {} {
+  set starts [get_ports [lmap port [all_inputs -no_clocks] {
+    expr {[get_name $port] in {scan_en rst_n} ? [continue] : [get_name $port]}
+  }]]
+  set partitions [get_cells -quiet -filter "ref_name == sync_chain" *]
+  if {[llength $partitions]} {
+    lappend starts {*}[get_pins -of_objects $partitions -filter "direction == output"]
+  }
+  set classes [dict create]
+  foreach pin [get_fanout -from $starts -endpoints_only] {
+    dict set classes [get_full_name $pin] edge
+  }
+  foreach pin [get_pins -quiet -of_objects $partitions -filter "direction == input"] {
+    dict set classes [get_full_name $pin] edge
+  }
+  foreach cell [get_cells -quiet -filter "ref_name =~ fake*" *] {
+    foreach pin [get_pins -of_objects $cell] {
+      dict set classes [get_full_name $pin] macro_inputs
+    }
+  }
+  return $classes
+}
+
+# Hold repair with each class's margin. The least margin is the repair's own, which the output ports take,
+# and each class's excess over it is hold uncertainty on the clock pins of its endpoints for the repair
+# alone: a register whose inputs fall in two classes takes the larger margin. The repair's own options
+# (HOLD_OPTIONS, set beside the tool's name) keep no slack in hand beyond the margins.
+proc repair_hold_by_class {} {
+  global hold_uncertainty hold_margins
+  set least [tcl::mathfunc::min {*}[dict values $hold_margins]]
+  set classes [hold_classes]
+  set margin_of [dict create]
+  foreach pin [sta::endpoints] {
+    set name [get_full_name $pin]
+    set class [expr {[dict exists $classes $name] ? [dict get $classes $name] : "registers"}]
+    set margin [dict get $hold_margins $class]
+    set owner [get_cells -quiet [file dirname $name]]
+    if {![llength $owner]} continue
+    foreach clock_pin [get_pins -quiet -of_objects $owner -filter "is_clock == 1"] {
+      set key [get_full_name $clock_pin]
+      if {![dict exists $margin_of $key] || [dict get $margin_of $key] < $margin} {
+        dict set margin_of $key $margin
+      }
+    }
+  }
+  set by_margin [dict create]
+  dict for {key margin} $margin_of { dict lappend by_margin $margin $key }
+  dict for {margin keys} $by_margin {
+    set_clock_uncertainty -hold [expr {$hold_uncertainty + $margin - $least}] [get_pins $keys]
+    puts [format "hold: margin %.1f ps at %d clock pins" $margin [llength $keys]]
+  }
+  repair_timing -hold -hold_margin $least {*}$::env(HOLD_OPTIONS)
+  unset_clock_uncertainty -hold [get_pins [dict keys $margin_of]]
+}
+
+# Crosstalk bound of hold: at FF the extracted wires' coupling is taken as removed (Miller factor 0), as
+# when every neighbour switches with the victim. Ends that miss it get hold cells while the clock trees and
+# the registers stay, and the changed nets are routed again as in an ECO round (eco/round.tcl).
+proc meet_crosstalk_bound {spef drc_report clock_ports} {
+  global platform min_routing_layer max_routing_layer
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast -coupling_reduction_factor 0 $spef
+  set bound [worst_slack -min -scene fast]
+  puts [format "crosstalk bound: hold at FF %.2f ps before the cure" $bound]
+  if {$bound >= 0} { return }
+  set kept {}
+  foreach port $clock_ports { lappend kept {*}[keep_clock_tree_and_registers $port] }
+  set placement [placement_record]
+  set nets [net_record]
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 0 {*}$::env(HOLD_OPTIONS)
+  legalize_changed $placement
+  set changed [changed_nets $placement $nets]
+  puts "crosstalk bound: [destroy_wires $changed] wires destroyed of [llength $changed] nets whose pins changed or moved"
+  global_route -end_incremental
+  route_changed $drc_report $min_routing_layer $max_routing_layer
+  release $kept
+  check_placement -verbose
+  global_connect
+  check_supplies {VDD VSS}
+}
 
 # Global route: capacity kept back on each layer for the detailed router. With the platform's 0.25, and
 # with 0.20, one gcell of M2 at the west edge of the SRAM bank stayed over capacity after repair.

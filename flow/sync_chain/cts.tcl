@@ -41,7 +41,7 @@ check_constraints_complete
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_by_class
 detailed_placement
 
 # legality; new buffers take their supplies from the global connections
