@@ -5,11 +5,13 @@ set macros {fakeram7_128x64}
 set partition_master sync_chain
 set thread_count 4
 
-# outline: channels beside the partitions, the spine takes the height that gives 1.5:1
+# Outline: channels beside the partitions, the spine takes the height that gives 1.5:1. The west and east
+# channels are 7.5 um wide, so that the spine keeps its planned 36 um beside the partitions refitted in run
+# 035: with 5 um it came to 32.7 um, and the global route overflowed at 227 gcell edges in it.
 set aspect_ratio 1.5
-set west_channel 5.0
+set west_channel 7.5
 set middle_channel 10.0
-set east_channel 5.0
+set east_channel 7.5
 set row_height 0.27
 
 # place_macro puts a block's pins on the tracks, so partitions move by up to one pitch of their pin layers

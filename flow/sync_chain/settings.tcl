@@ -8,12 +8,12 @@ set placement_seed 1
 # outline: whole rows of 0.27 um and whole sites of 0.054 um, die and core alike, a multiple of 8 rows so
 # that the SRAM pins meet the M4 tracks. Until RTL freeze auto derived both from the netlist of each run: the
 # width that gives the target utilization at each height, and the height whose block spine comes nearest
-# the planned one. They are now fixed at the outline that run 024 fitted to the frozen netlist; the
-# floorplan report still gives the fitted outline.
+# the planned one. They are fixed at the outline that run 035 fitted to the frozen netlist with the growth
+# below; the floorplan report still gives the fitted outline.
 set row_height 0.27
 set site_width 0.054
-set core_rows 424
-set core_sites 3444
+set core_rows 416
+set core_sites 3387
 
 # block rule of the level above, 2 w + channels = aspect (2 h + spine), and the spine that holds the
 # response store and the top's logic
@@ -26,9 +26,9 @@ set spine_tolerance 5.0
 set target_utilization 0.54
 set utilization_tolerance 0.02
 
-# growth from the placed netlist to the routed one (clock tree, hold buffers and repair), 8.15% in run 021,
+# growth from the placed netlist to the routed one (clock tree, hold buffers and repair), 2.7% in run 035,
 # which the outline leaves room for
-set closing_growth 0.08
+set closing_growth 0.027
 
 # share of SLVT cells
 set slvt_limit 0.21
