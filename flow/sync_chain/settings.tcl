@@ -15,10 +15,10 @@ set site_width 0.054
 set core_rows 416
 set core_sites 3387
 
-# block rule of the level above, 2 w + channels = aspect (2 h + spine), and the spine that holds the
-# response store and the top's logic
+# block rule of the level above, 2 w + channels = aspect (2 h + spine), with channels of 7.5, 10 and 7.5 um,
+# and the spine that holds the response store and the top's logic
 set block_aspect_ratio 1.5
-set block_channels 20.0
+set block_channels 25.0
 set spine_target 36.0
 set spine_tolerance 5.0
 
