@@ -19,6 +19,7 @@ def main():
     parser.add_argument("--macro", action="append", default=[], help="master name pattern of SRAMs")
     parser.add_argument("--block", action="append", default=[], help="master name of hardened blocks")
     parser.add_argument("--by-unit", action="store_true", help="count registers by the unit they stand in")
+    parser.add_argument("--by-pin", action="store_true", help="count registers by the pin that the chain ends on")
     args = parser.parse_args()
 
     text = open(args.def_file).read()
@@ -62,10 +63,13 @@ def main():
         if cell in args.block:
             return "hardened block"
         if cell.startswith(("DFF", "SDF", "ASYNC", "DHL", "DLL")):
+            name = "register"
             if args.by_unit:
                 unit = re.split(r"[/.]", instance)[0]
-                return "register in " + (unit if unit.startswith("u_") else "the level itself")
-            return "register"
+                name += " in " + (unit if unit.startswith("u_") else "the level itself")
+            if args.by_pin:
+                name += ", pin " + pin
+            return name
         return "other cell"
 
     def end_kind(buffer, seen):
