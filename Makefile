@@ -11,6 +11,7 @@ include flow/dft.mk
 include ci.mk
 include signoff.mk
 include flow/timing/hold_losses.mk
+include flow/timing/crosstalk.mk
 include eco/eco.mk
 
 .PHONY: all
