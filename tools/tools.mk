@@ -43,7 +43,8 @@ ECO_HOLD_OPTIONS = -hold_missed_only
 # $(call layout_stage,script,log,results folder,netlist,SDC)
 define layout_stage
 	@mkdir -p $(3)/reports
-	RESULTS_DIR=$(3) NETLIST=$(4) SDC_FILE=$(5) PLATFORM_DIR=$(PLATFORM_DIR) CTS_OPTIONS="$(CTS_OPTIONS)" HOLD_OPTIONS="$(HOLD_OPTIONS)" LAYOUT_HOOK=$(LAYOUT_HOOK) \
+	RESULTS_DIR=$(3) NETLIST=$(4) SDC_FILE=$(5) PLATFORM_DIR=$(PLATFORM_DIR) CTS_OPTIONS="$(CTS_OPTIONS)" HOLD_OPTIONS="$(HOLD_OPTIONS)" \
+	ECO_REPAIR_OPTIONS="$(ECO_REPAIR_OPTIONS)" LAYOUT_HOOK=$(LAYOUT_HOOK) \
 	$(PNR) -threads $(THREADS) -no_init -exit -log $(2) $(1) > /dev/null 2>&1 \
 	  || { grep -E '^Error|ERROR' $(2) | tail -20; false; }
 endef
