@@ -54,7 +54,7 @@ $(SYNC_CHAIN)/grt.odb: $(SYNC_CHAIN)/grt.stamp
 	$(call layout_stage,flow/sync_chain/grt.tcl,$(SYNC_CHAIN)/grt.log,$(SYNC_CHAIN),$(SYNC_CHAIN)/synth.v,$(SYNC_CHAIN_SDC))
 
 $(SYNC_CHAIN)/route.stamp: $(SYNC_CHAIN)/grt.odb FORCE
-	$(call stamp,$(SYNC_CHAIN)/grt.odb $(SYNC_CHAIN_SDC) flow/sync_chain/route.tcl $(SYNC_CHAIN_CLOSING))
+	$(call stamp,$(SYNC_CHAIN)/grt.odb $(SYNC_CHAIN_SDC) flow/sync_chain/route.tcl $(SYNC_CHAIN_CLOSING),$(HOLD_OPTIONS) $(ECO_REPAIR_OPTIONS))
 
 $(SYNC_CHAIN)/route.odb: $(SYNC_CHAIN)/route.stamp
 	$(call layout_stage,flow/sync_chain/route.tcl,$(SYNC_CHAIN)/route.log,$(SYNC_CHAIN),$(SYNC_CHAIN)/synth.v,$(SYNC_CHAIN_SDC))

@@ -86,7 +86,7 @@ $(PRUTAH_SYNC)/grt.stamp: $(PRUTAH_SYNC)/cts.odb $(PRUTAH_SYNC_VIEW_LIBS) FORCE
 	$(call stamp,$(PRUTAH_SYNC)/cts.odb $(PRUTAH_SYNC_SDC) $(PRUTAH_SYNC_VIEW_LIBS) flow/prutah_sync/grt.tcl $(PRUTAH_SYNC_CLOSING),$(HOLD_OPTIONS))
 
 $(PRUTAH_SYNC)/route.stamp: $(PRUTAH_SYNC)/grt.odb $(PRUTAH_SYNC_VIEW_LIBS) FORCE
-	$(call stamp,$(PRUTAH_SYNC)/grt.odb $(PRUTAH_SYNC_SDC) $(PRUTAH_SYNC_VIEW_LIBS) flow/prutah_sync/route.tcl $(PRUTAH_SYNC_CLOSING))
+	$(call stamp,$(PRUTAH_SYNC)/grt.odb $(PRUTAH_SYNC_SDC) $(PRUTAH_SYNC_VIEW_LIBS) flow/prutah_sync/route.tcl $(PRUTAH_SYNC_CLOSING),$(HOLD_OPTIONS) $(ECO_REPAIR_OPTIONS))
 
 $(PRUTAH_SYNC)/final.stamp: $(PRUTAH_SYNC)/route.odb $(PRUTAH_SYNC_VIEW_LIBS) FORCE
 	$(call stamp,$(PRUTAH_SYNC)/route.odb $(PRUTAH_SYNC_SDC) $(PRUTAH_SYNC_VIEW_LIBS) flow/prutah_sync/final.tcl $(PRUTAH_SYNC_CLOSING))

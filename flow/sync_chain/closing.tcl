@@ -80,33 +80,46 @@ proc repair_hold_by_class {} {
   unset_clock_uncertainty -hold [get_pins [dict keys $margin_of]]
 }
 
-# Crosstalk bound of hold: at FF the extracted wires' coupling is taken as removed (Miller factor 0), as
-# when every neighbour switches with the victim. Ends that miss it get hold cells while the clock trees and
-# the registers stay, and the changed nets are routed again as in an ECO round (eco/round.tcl).
+# Crosstalk bound: setup at SS with the extracted wires' coupling doubled (Miller factor 2), as when every
+# neighbour switches against the victim, and hold at FF with it removed (factor 0), as when every neighbour
+# switches with it. Ends that miss the bound get larger drivers or buffers on their own nets (setup) and hold
+# cells (hold), while the clock trees and the registers stay, and the changed nets are routed again as in an
+# ECO round (eco/round.tcl). The repair's own options (ECO_REPAIR_OPTIONS and HOLD_OPTIONS, set beside the
+# tool's name) keep it from moving cells and rebuilding logic. The new wires couple anew, so the bound is
+# timed again after each pass, three at most.
 proc meet_crosstalk_bound {spef drc_report clock_ports} {
   global platform min_routing_layer max_routing_layer
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast -coupling_reduction_factor 0 $spef
-  set bound [worst_slack -min -scene fast]
-  puts [format "crosstalk bound: hold at FF %.2f ps before the cure" $bound]
-  if {$bound >= 0} { return }
-  set kept {}
-  foreach port $clock_ports { lappend kept {*}[keep_clock_tree_and_registers $port] }
-  set placement [placement_record]
-  set nets [net_record]
-  global_route -start_incremental
-  repair_timing -hold -hold_margin 0 {*}$::env(HOLD_OPTIONS)
-  legalize_changed $placement
-  set changed [changed_nets $placement $nets]
-  puts "crosstalk bound: [destroy_wires $changed] wires destroyed of [llength $changed] nets whose pins changed or moved"
-  global_route -end_incremental
-  route_changed $drc_report $min_routing_layer $max_routing_layer
-  release $kept
-  check_placement -verbose
-  global_connect
-  check_supplies {VDD VSS}
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef -corner slow -coupling_reduction_factor 2 $spef
+    read_spef -corner fast -coupling_reduction_factor 0 $spef
+    set setup_bound [worst_slack -max -scene slow]
+    set hold_bound [worst_slack -min -scene fast]
+    puts [format "crosstalk bound: setup at SS %.2f ps, hold at FF %.2f ps before pass %d" $setup_bound $hold_bound $pass]
+    if {$setup_bound >= 0 && $hold_bound >= 0} { return }
+    set kept {}
+    foreach port $clock_ports { lappend kept {*}[keep_clock_tree_and_registers $port] }
+    set placement [placement_record]
+    set nets [net_record]
+    global_route -start_incremental
+    if {$setup_bound < 0} {
+      repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_buffer_removal {*}$::env(ECO_REPAIR_OPTIONS)
+    }
+    if {[worst_slack -min -scene fast] < 0} {
+      repair_timing -hold -hold_margin 0 {*}$::env(HOLD_OPTIONS)
+    }
+    legalize_changed $placement
+    set changed [changed_nets $placement $nets]
+    puts "crosstalk bound: [destroy_wires $changed] wires destroyed of [llength $changed] nets whose pins changed or moved"
+    global_route -end_incremental
+    route_changed $drc_report $min_routing_layer $max_routing_layer
+    release $kept
+    check_placement -verbose
+    global_connect
+    check_supplies {VDD VSS}
+  }
+  puts "crosstalk bound: still missed after three passes, see make crosstalk-bound"
 }
 
 # Global route: capacity kept back on each layer for the detailed router. With the platform's 0.25, and
