@@ -21,7 +21,8 @@ set delay_buffer BUFx4_ASAP7_75t_R
 set balance_lead 30.0
 
 # The top's registers stand in groups far apart along the spine, so its leaf clusters take up to 64 sinks, the
-# most that the tree builder fills: fewer leaf buffers for nearly the same wire (run record 035).
+# most that the tree builder fills: fewer leaf buffers for nearly the same wire. With the hook's clock setting
+# that took the top's clock network from 2.09 to 1.86 mW at sign-off (run record 035).
 set clock_cluster_size 64
 
 # Hold margins of the top's classes, found as the partition's are (run record 035). Flat timing took up to

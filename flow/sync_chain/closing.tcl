@@ -4,8 +4,9 @@
 # corners: the kit's SS for setup, SS and FF for hold
 set timing_corners {slow SS fast FF}
 
-# Clock tree: M5 wire for the estimate, buffers of the flops' threshold voltage. Clusters of 48 sinks with the
-# slew aim of tools.mk, where release 1.0 had 24, took the clock network's power 12% lower (run record 035).
+# Clock tree: M5 wire for the estimate, buffers of the flops' threshold voltage. Clusters of 48 sinks, where
+# release 1.0 had 24, with the slew aim of tools.mk took the clock network's power from 3.68 to 3.30 mW at
+# sign-off (run record 035).
 set clock_wire_layer M5
 set clock_min_routing_layer M4
 set clock_root_buffer BUFx12_ASAP7_75t_R
