@@ -579,7 +579,10 @@ length (2,972 and 2,973 flip-flops in run 018) from ``scan_in[3:0]`` to
 ``scan_out[3:0]``. The top has three chains on ``clk`` (block chains 16 to 18)
 and one on ``ring_clk`` (chain 19), of 1,080, 1,081, 1,081 and 346 flip-flops
 in run 019. Each chain keeps to one clock, so no lockup latch is needed, and no
-chain ends on the first stage of a synchronizer. The scan flip-flops have an
+chain ends on the first stage of a synchronizer. Within a partition chain the
+flip-flops behind one clock gate follow each other, so that a scan link crosses
+between two gates' branches, whose skew it must bear at hold, only where one
+group ends (release 1.1, run record 035). The scan flip-flops have an
 inverted output only, so a chain inverts its data at every stage.
 
 The partitions' scan pins stand at the middle of their spine edges, up to
@@ -734,15 +737,15 @@ flush with the north and east edges, with their pins facing west into channels
 of 5.4 um. The register file stands at the middle of the south edge with a
 channel of 5.4 um on its west side. Under and beside the macros a halo of
 2.16 um keeps no rows. The utilization of the routed partition, standard cells
-and taps over the rows left, is 54%. The clock tree, the hold buffers before the
-SRAM inputs and the repairs on the global routes add about 8% of cell area
-after placement (8.15% in run 021), so the outline is sized for 54% after that
-growth, and the placed partition stands near 50%.
+and taps over the rows left, is 54%. The clock tree, the hold buffers and the
+repairs on the global routes add cell area after placement, 8.15% in run 021
+with a blanket hold margin and 2.7% in run 035 with margins by class of
+endpoint, so the outline is sized for 54% after that growth.
 
 The height is chosen so that the spine of the block (section Block outline)
 comes out near 36 um, which holds the four response SRAMs of 21.6 um with room
-above and below them for the top's logic. With the channels of 5, 10 and 5 um,
-the block rule gives w = 1.5 h + 17 for a spine of 36 um. The rows and sites,
+above and below them for the top's logic. With the channels of 7.5, 10 and
+7.5 um, the block rule gives w = 1.5 h + 14.5 for a spine of 36 um. The rows and sites,
 the area that placement will fill and the macros' keep-outs then give w h, and
 with it h. The height is rounded to a multiple of 8 rows, which keeps the SRAMs'
 lower edge, and so their M4 pins, on the 48 nm track pitch. The width is the
@@ -780,21 +783,27 @@ runs 014 (49,965 cells, 195.102 x 118.800 um) and 015. Each 8-row step moves
 the spine by about 9 um, so the spine stays within 5 um of 36 um, which the
 floorplan check holds, as it holds the placed utilization to 54% less the growth,
 +-2%. At RTL freeze the rows and sites of the last run were fixed in the flow
-settings.
+settings. Release 1.1 fitted them again when its margins by class of endpoint
+took the routed partition to 51.9%.
 
-.. list-table:: Frozen outline, fitted to the netlist of run 018 in run 024
+.. list-table:: Outline, fitted to the frozen netlist
    :header-rows: 1
 
    * - Item
-     - Value
+     - Release 1.0, run 024
+     - Release 1.1, run 035
    * - outline
      - 424 rows x 3,444 sites, 185.976 x 114.480 um
-   * - block spine, (2 w + 20) / 1.5 - 2 h
-     - 32.34 um
+     - 416 rows x 3,387 sites, 182.898 x 112.320 um
+   * - block spine, (2 w + channels) / 1.5 - 2 h
+     - 32.34 um, channels of 20 um
+     - 35.89 um, channels of 25 um
    * - utilization after placement
      - 49.71%
+     - 52.25%
    * - utilization after routing
      - 53.76%
+     - 53.82%
 
 .. list-table:: Partition pins by edge (R0)
    :header-rows: 1
@@ -831,12 +840,12 @@ Block outline
 The block is a rectangle 1.5 times as wide as it is tall, routed on M1 to M7.
 The four partitions stand in two columns and two rows, flush with the north and
 south edges, around a horizontal spine that holds the top level's logic. The
-width is that of two partitions and three plain channels, of 5 um on the west,
-10 um in the middle and 5 um on the east. The spine takes the rest of the
-height. With a partition outline of w by h, the spine height s follows from
+width is that of two partitions and three plain channels, of 7.5 um on the
+west, 10 um in the middle and 7.5 um on the east. The spine takes the rest of
+the height. With a partition outline of w by h, the spine height s follows from
 ::
 
-   2 w + 20 = 1.5 (2 h + s)
+   2 w + 25 = 1.5 (2 h + s)
 
 and is rounded to whole rows of 0.27 um. The flow takes w and h from the
 partition's abstract at every run, so the outline follows the partition.
@@ -844,27 +853,38 @@ partition's abstract at every run, so the outline follows the partition.
 The partitions stand on the 48 nm grid of the M5 tracks, which keeps their
 south-edge pins on track. The west channel is widened to whole pitches, and
 the middle channel narrowed to them, since a plain channel may be at most
-10 um wide. The lower partitions are mirrored (MX), and stand 16 nm above the
-south edge, where their M6 pins meet the M6 tracks. The upper ones stand at R0
+10 um wide. The lower partitions are mirrored (MX), and stand a few
+nanometres above the south edge (32 nm in release 1.1), where their M6 pins
+meet the M6 tracks. The upper ones stand at R0
 on the 64 nm grid just below the north edge. Each partition's south edge, with
 its estimator interface, clock, reset and scan pins, therefore faces the
 spine.
 
-.. list-table:: Block outline on the frozen partition, run 027
+.. list-table:: Block outline on the fitted partition
    :header-rows: 1
 
    * - Item
-     - Value
+     - Release 1.0, run 027
+     - Release 1.1, run 035
    * - partition outline w x h
      - 185.976 x 114.480 um
+     - 182.898 x 112.320 um
    * - spine s
      - 120 rows, 32.400 um
+     - 133 rows, 35.910 um
    * - block
      - 391.952 x 261.360 um, aspect ratio 1.4997
+     - 390.798 x 260.550 um, aspect ratio 1.4999
    * - channels as placed
      - west 5.040 um, middle 9.960 um, east 5.000 um
+     - west 7.536 um, middle 9.966 um, east 7.500 um
 
-.. list-table:: Macros, as placed in run 031
+Release 1.0 had channels of 5 um on the west and east. With the partition of
+release 1.1 they left a spine of 32.7 um, in which the top's global route
+overflowed beside the response SRAMs (run record 035), so release 1.1 widens
+them to 7.5 um and keeps the planned spine.
+
+.. list-table:: Macros, as placed in run 035
    :header-rows: 1
 
    * - Instance
@@ -872,22 +892,22 @@ spine.
      - Lower left corner (um)
    * - ``u_chain0``
      - R0
-     - 5.040, 146.880
+     - 7.536, 148.224
    * - ``u_chain2``
      - R0
-     - 200.976, 146.880
+     - 200.400, 148.224
    * - ``u_chain1``
      - MX
-     - 5.040, 0.048
+     - 7.536, 0.032
    * - ``u_chain3``
      - MX
-     - 200.976, 0.048
+     - 200.400, 0.032
    * - response store, chains 0 and 1
      - R0, pins facing west
-     - 151.536 and 174.256, 119.856
+     - 150.959 and 173.679, 119.472
    * - response store, chains 2 and 3
      - MY, pins facing east
-     - 200.976 and 223.696, 119.856
+     - 200.399 and 223.119, 119.472
 
 The four ``fakeram7_128x64`` (16.72 x 21.6 um) stand in a row at the centre of
 the spine, where the four response buses meet. Each keeps a pin channel of
