@@ -5,9 +5,10 @@ This document gives chip integration what it needs to place, clock, power and
 time ``prutah_sync`` in its base revision at 1,040 ps: the outline and pins,
 the clocks and their insertion delays, the port budgets, the supplies, and the
 hand-off views with what they leave out. Ports and their functions are those
-of the interface document (PRUTAH-SYNC interface). Figures read from the
-build's reports are those of run 031, which run 032 repeated byte for byte
-from a clean checkout, and sign-off figures are those of run 032.
+of the interface document (PRUTAH-SYNC interface). The figures are those of
+release 1.1. Figures read from the build are those of run 035 on commit
+7e62db2, whose layouts the release run repeats, and sign-off figures are those
+of the sign-off runs of run 035.
 
 Outline
 -------
@@ -18,14 +19,14 @@ Outline
    * - Item
      - Value
    * - outline
-     - 391.952 x 261.360 um, origin at the lower left corner
+     - 390.798 x 260.550 um, origin at the lower left corner
    * - routing layers used
      - M1 to M7, M8 and M9 free over the whole block
    * - standard cells with taps, without fill
-     - top 33,758, each partition 49,466 (run 031)
+     - top 31,523, each partition 44,725 (run 035)
    * - partitions
-     - ``u_chain0`` to ``u_chain3`` of ``sync_chain``, 185.976 x 114.480 um,
-       hardened and placed inside the block
+     - ``u_chain0`` to ``u_chain3`` of ``sync_chain``, 182.898 x 112.320 um
+       (416 rows x 3,387 sites), hardened and placed inside the block
    * - macros
      - 12 ``fakeram_256x128`` and 4 ``fakeregfile_64x64`` in the partitions,
        4 ``fakeram7_128x64`` at the top
@@ -40,8 +41,9 @@ Pins
 Every signal pin is 0.024 um wide and reaches 0.084 um into the block, on M4
 on the west and east edges and on M5 on the south edge, centred on a track of
 its layer. The north edge has no signal pin. Places are in microns from the
-lower left corner along the edge, read from the final DEF of run 031 by
-``scripts/pins_by_edge.py``.
+lower left corner along the edge, read from the final DEF of run 035 by
+``scripts/pins_by_edge.py``. The split of the scan pins by chain was read from
+the same DEF pin by pin.
 
 .. list-table:: West edge, inputs on ``clk``, M4
    :header-rows: 1
@@ -49,13 +51,13 @@ lower left corner along the edge, read from the final DEF of run 031 by
    * - Ports
      - Place along the edge (um)
    * - ``in1_q``, ``in1_i``, ``in1_valid``
-     - 29.772 to 30.876, 32.988 to 34.092, 77.292
+     - 25.212 to 26.316, 30.156 to 31.260, 74.268
    * - ``in3_i``, ``in3_valid``, ``in3_q``
-     - 114.684 to 115.788, 116.316, 116.364 to 117.468
+     - 112.524 to 113.628, 114.444, 114.492 to 115.596
    * - ``in2_valid``, ``in2_i``, ``in2_q``
-     - 142.956, 144.588 to 145.692, 145.740 to 146.844
+     - 142.764, 145.932 to 147.036, 147.084 to 148.188
    * - ``in0_valid``, ``in0_i``, ``in0_q``
-     - 146.892, 228.348 to 229.452, 234.204 to 235.308
+     - 148.236, 228.588 to 229.692, 234.588 to 235.692
 
 .. list-table:: East edge, outputs on ``clk``, M4
    :header-rows: 1
@@ -63,20 +65,20 @@ lower left corner along the edge, read from the final DEF of run 031 by
    * - Ports
      - Place along the edge (um)
    * - ``out3_q``, ``out3_i``, ``out3_valid``
-     - 28.860 to 29.964, 84.540 to 85.644, 114.492
+     - 28.380 to 29.484, 82.908 to 84.012, 112.332
    * - ``out1_q``, ``out1_i``, ``out1_valid``
-     - 114.540 to 115.644, 115.692 to 116.796, 117.660
-   * - ``status_timeout``, ``status_mismatch``, ``est_coarse_valid``,
-       ``status_busy``, ``est_invalid``
-     - 121.260, 121.548, 121.884, 122.412, 122.652
-   * - ``est_coarse_step``, ``est_step``, ``est_phase``, ``est_valid``
-     - 122.700 to 123.612, 123.660 to 124.572, 125.004 to 125.916, 125.964
-   * - ``est_cef_start``, ``est_timing``, ``est_index``
-     - 126.012 to 126.732, 127.020 to 127.740, 128.412 to 129.132
+     - 112.380 to 113.484, 113.532 to 114.636, 115.356
+   * - ``est_coarse_valid``, ``est_invalid``, ``status_timeout``,
+       ``status_busy``, ``status_mismatch``
+     - 118.092, 118.236, 118.620, 118.956, 119.004
+   * - ``est_coarse_step``, ``est_step``, ``est_cef_start``
+     - 119.052 to 119.964, 120.012 to 120.924, 120.972 to 121.692
+   * - ``est_phase``, ``est_timing``, ``est_valid``, ``est_index``
+     - 121.932 to 122.844, 122.892 to 123.612, 124.908, 125.196 to 125.916
    * - ``out0_valid``, ``out0_i``, ``out0_q``
-     - 143.628, 144.492 to 145.596, 145.740 to 146.844
+     - 145.068, 145.836 to 146.940, 147.084 to 148.188
    * - ``out2_valid``, ``out2_i``, ``out2_q``
-     - 146.892, 173.532 to 174.636, 229.116 to 230.220
+     - 148.236, 174.348 to 175.452, 228.876 to 229.980
 
 .. list-table:: South edge, foot of the middle channel, M5
    :header-rows: 1
@@ -84,17 +86,17 @@ lower left corner along the edge, read from the final DEF of run 031 by
    * - Ports
      - Place along the edge (um)
    * - ``clk``, ``ring_clk``
-     - 191.820, 197.484
+     - 191.244, 198.156
    * - ``rst_n``, ``ring_rst_n``, ``scan_en``
-     - 193.212, 194.076, 196.908
+     - 192.396, 193.356, 195.372
    * - ``scan_in``, ``scan_out``, chains 0 to 7 and 16 to 19
-     - 191.052 to 192.924
+     - 190.476 to 192.204
    * - ``scan_in``, ``scan_out``, chains 8 to 15
-     - 200.220 to 200.940
+     - 199.644 to 200.364
    * - ``ring_in_*``, 52 pins
-     - 192.108 to 199.788
+     - 191.436 to 199.068
    * - ``ring_out_*``, 52 pins
-     - 193.452 to 199.980
+     - 192.636 to 199.452
 
 Clocks
 ------
@@ -120,50 +122,56 @@ partitions against the top's registers. ``ring_clk`` is asynchronous to
      - 10 ns
      - the ring node and the ring side of the handshake
 
-.. list-table:: Insertion delay of ``clk`` from the block's pin, run 031
+The partition's tree gathers the registers in leaf clusters of 48 sinks and the
+top's in clusters of 64, both built for a clock slew of 80 ps at SS.
+
+.. list-table:: Insertion delay of ``clk`` from the block's pin, run 035
    :header-rows: 1
 
    * - Corner
      - Top registers, mean (range)
      - Partition registers, mean (range)
-     - Clock tree paths of the block's timing view
+     - Top registers, mean at sign-off
    * - SS
-     - 513.7 ps (485.6 to 551.8)
-     - 542.0 ps (541.4 to 542.6)
-     - 486.4 to 592.5 ps
+     - 540.2 ps (510.0 to 561.2)
+     - 559.7 ps (558.6 to 560.7)
+     - 549.2 ps
    * - TT
-     - 358.1 ps (340.4 to 381.4)
-     - 380.9 ps (380.5 to 381.3)
-     - 343.4 to 417.0 ps
+     - not timed
+     - not timed
+     - 384.2 ps
    * - FF
-     - 268.7 ps (254.1 to 286.8)
-     - 289.2 ps (288.9 to 289.6)
-     - 257.4 to 317.3 ps
+     - 283.4 ps (268.4 to 300.3)
+     - 303.3 ps (302.5 to 304.0)
+     - 291.1 ps
 
-The figures come from the sessions that write the timing views
-(``make handoff-base``), with the partitions' registers reached through the
-partitions' own views and the ``clk`` pin driven with no transition. With the
-constraints' ``BUFx4_ASAP7_75t_R`` at the pin, the final stage of run 031 reads
-524.8 and 553.1 ps at SS and 273.5 and 297.8 ps at FF, and it does not time TT.
-The clock tree paths are the shortest and longest rising-edge paths of each
-corner's view at an input transition of 20 ps. The top's SRAM clock pins are
-reached at up to 597.6 ps at SS.
+The first two columns are those of the final stage, with the constraints'
+``BUFx4_ASAP7_75t_R`` at the pin and the partitions' registers reached through
+the partitions' own timing views. The final stage does not time TT. The last
+column is the mean arrival that the sign-off command measures on its own
+extraction, with the constraints' driver as well. The sign-off runs of run 035
+put the skew at the top's registers at 47.4 ps and at the partition's at
+23.1 ps, and the worst clock slew at TT at 56.3 ps at the top and
+51.7 ps in the partition, against their limit of 60 ps.
 
-.. list-table:: Insertion delay of ``ring_clk`` from the block's pin, run 031
+.. list-table:: Insertion delay of ``ring_clk`` from the block's pin, run 035
    :header-rows: 1
 
    * - Corner
      - Final clock report, range at the registers
-     - Clock tree paths of the block's timing view
+     - Mean at sign-off
    * - SS
-     - 125.8 to 148.2 ps
-     - 118.5 to 126.4 ps
+     - 124.4 to 146.4 ps
+     - 139.5 ps
    * - TT
-     - 75.4 to 89.3 ps, in the session of the TT view
-     - 86.3 to 92.0 ps
+     - not timed
+     - 97.1 ps
    * - FF
-     - 65.8 to 78.0 ps
-     - 66.8 to 71.5 ps
+     - 65.1 to 76.9 ps
+     - 73.3 ps
+
+The range of the final clock report runs from the earliest register with the
+early derate to the latest with the late derate.
 
 Port budgets
 ------------
@@ -171,11 +179,12 @@ Port budgets
 Every port delay counts from the mean clock arrival at the block's registers.
 The hand-off constraints name that point as a reference pin, a register whose
 clock arrives nearest the mean at SS. A chip register that drives or takes a
-port must therefore be clocked near that mean, 524.8 ps after the block's
-``clk`` pin at SS in run 031, with the constraints' driver at the pin. Every
-minimum delay is 0, so the block meets hold without credit for the chip's
-clock-to-output. The partition's own budgets inside the block are those of the
-specification (PRUTAH-SYNC specification, section Partition port budgets).
+port must therefore be clocked near that mean, 540.2 ps after the block's
+``clk`` pin at SS in the final stage of run 035, with the constraints' driver at
+the pin. Every minimum delay is 0, so the block meets hold without credit for
+the chip's clock-to-output. The partition's own budgets inside the block are
+those of the specification (PRUTAH-SYNC specification, section Partition port
+budgets).
 
 .. list-table:: Functional mode, ``scan_en`` held at 0
    :header-rows: 1
@@ -221,9 +230,12 @@ Supplies
 --------
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V (SS), 0.70 V (TT)
-and 0.77 V (FF). Their pins are vertical M7 straps over the whole height of
-the block, 37 for each supply, 0.544 um wide and 10.8 um apart, ``VSS``
-centred at 2.000 um plus multiples of 10.8 um and ``VDD`` 0.640 um to its east.
+and 0.77 V (FF). Their pins are vertical M7 straps, 37 for each supply and
+0.544 um wide. Thirty-six of each run over the whole height of the block
+10.8 um apart, ``VSS`` centred at 2.000 um plus multiples of 10.8 um and
+``VDD`` 0.640 um to its east. The last of each stands by the east edge,
+``VDD`` centred at 387.280 um and ``VSS`` at 387.920 um, and is broken across
+the spine from 117.239 um to 140.592 um (``VDD``) and 140.208 um (``VSS``).
 The chip's grid joins them from M8. The pin shapes also include the ends of the
 M1 and M2 rails and of the M6 straps at the block's edges.
 
@@ -258,25 +270,33 @@ M1 and M2 rails and of the M6 straps at the block's edges.
      - 0.54 um
      - rails along the rows
 
-Static IR drop at sign-off is 0.99% on VDD and 0.94% on VSS for both levels
+Static IR drop at sign-off is 1.32% on VDD and 1.54% on VSS for both levels
 added, against 2% of the supply, with each level fed on every strap of its top
-layer (run 032). The chip's grid must reach every M7 strap for these figures
-to hold. Power on the bench's workload at TT is 39.0 mW for each partition and
-180.6 mW for the block, the four partitions included (run 032), with the SRAMs
-at the estimates of the sign-off configurations.
+layer. The partition's share is 0.66% on VDD and 0.91% on VSS, the top's 0.66%
+and 0.64% (sign-off runs of run 035). The chip's grid must reach every M7 strap
+for these figures to hold. Power on the bench's workload at TT is 38.3 mW for
+each partition and 24.3 mW for the top alone, with the SRAMs at the estimates
+of the sign-off configurations (sign-off runs of run 035). The block with its
+four partitions therefore takes 177.6 mW. These runs left out the sign-off
+command's levels check, which adds the partitions' power into the top's figure,
+so the block's figure is the sum of the two runs' own figures.
 
 The ECO revision
 ----------------
 
 The ECO revision runs ``clk`` at 1,000 ps. It keeps the base revision's
 outline, pins, pin order, macros, registers and clock tree, which its sign-off
-holds against the base's routed layout, so the tables above hold for it as
-they stand. Its setup uncertainty of ``clk`` stays at 31.2 ps. The block's
-port delays are given in nanoseconds and do not change. Of the block's cells
-its round swapped or resized 188 and moved 20, and no port's driver or load
-changed (run 032). Power on the workload at 1,000 ps is 184.8 mW for the
-block, and the static IR drop of both levels added is 1.02% on VDD and 0.97%
-on VSS (run 032).
+holds against the base's routed layout, so the tables above hold for it as they
+stand. Its final stage reads the base's clock arrivals within 0.3 ps, and its
+sign-off the same mean arrivals. Its setup uncertainty of ``clk`` stays at 31.2
+ps. The port delays on ``clk`` are fixed times, not shares of its period, and
+do not change. Of the block's cells its round swapped or resized 490 and moved
+49 (run 035). No output's driver changed. Three inputs, ``ring_in_done``,
+``ring_in_address[2]`` and ``ring_in_node[3]``, drive a ``BUFx4_ASAP7_75t_R``
+where the base revision has a ``BUFx2_ASAP7_75t_R``. Power on the workload at
+1,000 ps is 39.2 mW for each partition and 25.0 mW for the top alone, 181.8 mW
+for the block summed in the same way, and the static IR drop of both levels
+added is 1.36% on VDD and 1.59% on VSS (sign-off runs of run 035).
 
 Views
 -----
@@ -326,10 +346,10 @@ abstract and timing views are those that the top was built and timed with,
 written by the top flow from the routed partition
 (``make partition-views-prutah_sync``).
 
-Release 1.0 is commit 2921230. ``make release`` on that commit writes both
-revisions' views after the sign-off runs with the release bars, and run record
-033 gives the leading digits of each stream's checksum, against which a
-rebuilt ``manifest.tsv`` can be compared.
+``make release`` writes both revisions' views after the sign-off runs with the
+release bars. The record of each release run gives the leading digits of each
+stream's checksum, against which a rebuilt ``manifest.tsv`` can be compared,
+run 033 for release 1.0 (commit 2921230) and run 036 for release 1.1.
 
 What the views leave out
 ------------------------
@@ -347,15 +367,14 @@ What the views leave out
        memories are merged.
    * - The abstract has no antenna data.
      - The chip's antenna check does not see the gates and diodes behind the
-       block's pins. Every input drives a single cell, a buffer of strength 2 to
-       4 or, for one input, an inverter, and each clock a
-       ``BUFx12_ASAP7_75t_R`` (run 031).
+       block's pins. Every input drives a single buffer of strength 2 to 4,
+       and each clock a ``BUFx12_ASAP7_75t_R`` (run 035, both revisions).
    * - The timing views hold no power data.
      - Power is that of the sign-off runs above.
    * - The SPEF is the flow's extraction with the platform's rules.
-     - The sign-off command extracts the layout again. Its setup slack differed
-       from the flow's by 7.7 ps at the partition and 7.1 ps at the top
-       (run 032).
+     - The sign-off command extracts the layout again. Its setup slack at SS
+       was 7.2 ps above the flow's at the partition and 9.9 ps above it at the
+       top (sign-off runs of run 035).
    * - The GDS has no metal fill.
      - Density fill is the chip's.
    * - The hand-off constraints are written at SS.
