@@ -31,7 +31,8 @@ the ECO's constraints, and then
 1. mark the clock tree's cells and nets and every register as not to be
    touched (``eco/round.tcl``),
 2. repair setup at SS with sizes and threshold voltages alone, then, if the
-   margin is still missed, with buffers and pin swaps as well, and hold at both
+   margin is still missed, with buffers and pin swaps as well, then hold at FF
+   under the crosstalk bound (the extracted coupling removed) and at both
    corners where it misses its margin, without moving cells or rebuilding
    logic,
 3. lock every cell that the repair left as it was and legalize the rest,
@@ -87,4 +88,7 @@ and its count of changes to ``runs/eco_rounds.csv``
 (``scripts/record_eco_round.py``). Run 030 made the first round of both
 levels (run record 030), and run 032 made it again from a clean checkout with
 the same layouts, signed off both levels of the ECO revision and added the
-round's row for the whole block read flat (run record 032).
+round's row for the whole block read flat (run record 032). Release 1.1 made
+the round again on its own base revision (run record 035), with the hold
+margins of 5 ps in the partition and 8 ps at the top that the gap between the
+flow's extraction and the sign-off's asks for.
