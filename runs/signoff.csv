@@ -3,63 +3,63 @@ prutah_sync,aspect_ratio,1.49966
 prutah_sync,bench_coarse_loop_cycles,25
 prutah_sync,bench_latency_cycles,1536
 prutah_sync,bench_samples_per_cycle,2
-prutah_sync,cell_area_um2,3830.65
-prutah_sync,core_area_um2,102435
-prutah_sync,die_area_um2,102441
+prutah_sync,cell_area_um2,3621.29
+prutah_sync,core_area_um2,101822
+prutah_sync,die_area_um2,101822
 prutah_sync,excepted_endpoints,276
 prutah_sync,exceptions,10
-prutah_sync,hold_slack_ns,0.014633
+prutah_sync,hold_slack_ns,0.006594
 prutah_sync,max_delays_ns,1.04
 prutah_sync,period_ns,1.04
-prutah_sync,power_mw,180.562
-prutah_sync,setup_slack_ns,0.047073
-prutah_sync,synth_cells,19613
+prutah_sync,power_mw,177.562
+prutah_sync,setup_slack_ns,0.033518
+prutah_sync,synth_cells,19614
 prutah_sync,timed_endpoints,19316
-prutah_sync,wire_length_um,325718
+prutah_sync,wire_length_um,328740
 prutah_sync_eco,aspect_ratio,1.49966
 prutah_sync_eco,bench_coarse_loop_cycles,25
 prutah_sync_eco,bench_latency_cycles,1536
 prutah_sync_eco,bench_samples_per_cycle,2
-prutah_sync_eco,cell_area_um2,3830.65
-prutah_sync_eco,core_area_um2,102435
-prutah_sync_eco,die_area_um2,102441
+prutah_sync_eco,cell_area_um2,3621.42
+prutah_sync_eco,core_area_um2,101822
+prutah_sync_eco,die_area_um2,101822
 prutah_sync_eco,excepted_endpoints,276
 prutah_sync_eco,exceptions,10
-prutah_sync_eco,hold_slack_ns,0.014633
+prutah_sync_eco,hold_slack_ns,0.007255
 prutah_sync_eco,max_delays_ns,1
 prutah_sync_eco,period_ns,1
-prutah_sync_eco,power_mw,184.847
-prutah_sync_eco,setup_slack_ns,0.022111
-prutah_sync_eco,synth_cells,19613
+prutah_sync_eco,power_mw,181.768
+prutah_sync_eco,setup_slack_ns,0.015068
+prutah_sync_eco,synth_cells,19614
 prutah_sync_eco,timed_endpoints,19316
-prutah_sync_eco,wire_length_um,325719
+prutah_sync_eco,wire_length_um,328743
 sync_chain,bench_coarse_loop_cycles,25
 sync_chain,bench_latency_cycles,1536
 sync_chain,bench_samples_per_cycle,2
-sync_chain,cell_area_um2,8044.73
-sync_chain,core_area_um2,21290.5
-sync_chain,die_area_um2,21290.5
+sync_chain,cell_area_um2,7653.39
+sync_chain,core_area_um2,20543.1
+sync_chain,die_area_um2,20543.1
 sync_chain,excepted_endpoints,0
 sync_chain,exceptions,2
-sync_chain,hold_slack_ns,0.014918
+sync_chain,hold_slack_ns,0.00728
 sync_chain,period_ns,1.04
-sync_chain,power_mw,38.9895
-sync_chain,setup_slack_ns,0.040494
+sync_chain,power_mw,38.3206
+sync_chain,setup_slack_ns,0.026363
 sync_chain,synth_cells,38472
 sync_chain,timed_endpoints,48814
-sync_chain,wire_length_um,211395
+sync_chain,wire_length_um,211580
 sync_chain_eco,bench_coarse_loop_cycles,25
 sync_chain_eco,bench_latency_cycles,1536
 sync_chain_eco,bench_samples_per_cycle,2
-sync_chain_eco,cell_area_um2,8044.79
-sync_chain_eco,core_area_um2,21290.5
-sync_chain_eco,die_area_um2,21290.5
+sync_chain_eco,cell_area_um2,7653.68
+sync_chain_eco,core_area_um2,20543.1
+sync_chain_eco,die_area_um2,20543.1
 sync_chain_eco,excepted_endpoints,0
 sync_chain_eco,exceptions,2
-sync_chain_eco,hold_slack_ns,0.015023
+sync_chain_eco,hold_slack_ns,0.007281
 sync_chain_eco,period_ns,1
-sync_chain_eco,power_mw,39.8875
-sync_chain_eco,setup_slack_ns,0.007745
+sync_chain_eco,power_mw,39.2014
+sync_chain_eco,setup_slack_ns,0.010264
 sync_chain_eco,synth_cells,38472
 sync_chain_eco,timed_endpoints,48814
-sync_chain_eco,wire_length_um,211391
+sync_chain_eco,wire_length_um,211592
