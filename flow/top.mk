@@ -64,8 +64,10 @@ $(PRUTAH_SYNC)/floorplan.odb: export PARTITION_LIB := $(PARTITION_LIB)
 $(PRUTAH_SYNC)/floorplan.odb: $(PRUTAH_SYNC)/floorplan.stamp
 	$(call layout_stage,flow/prutah_sync/floorplan.tcl,$(PRUTAH_SYNC)/floorplan.log,$(PRUTAH_SYNC),$(PRUTAH_SYNC)/synth.v,$(PRUTAH_SYNC_SDC))
 
-$(PRUTAH_SYNC)/place.stamp: $(PRUTAH_SYNC)/floorplan.odb FORCE
-	$(call stamp,$(PRUTAH_SYNC)/floorplan.odb $(PRUTAH_SYNC_SDC) $(PRUTAH_SYNC_FLOW))
+# The placement is timed through the partition's slow view, so a new view places the top again even where the
+# floorplan comes out the same.
+$(PRUTAH_SYNC)/place.stamp: $(PRUTAH_SYNC)/floorplan.odb $(PARTITION_LEF) $(PARTITION_LIB) FORCE
+	$(call stamp,$(PRUTAH_SYNC)/floorplan.odb $(PRUTAH_SYNC_SDC) $(PARTITION_LEF) $(PARTITION_LIB) $(PRUTAH_SYNC_FLOW))
 
 $(PRUTAH_SYNC)/place.odb: export PARTITION_LEF := $(PARTITION_LEF)
 $(PRUTAH_SYNC)/place.odb: export PARTITION_LIB := $(PARTITION_LIB)
