@@ -341,6 +341,45 @@ Results
      - 2.62%
      - 3.24%
 
+The top placed again
+--------------------
+
+The first try at the release (``make release`` on commit 68e8939 from a clean
+checkout) built the partition byte for byte as above, but placed the top
+otherwise. The top's placement is timed through the partition's slow view, and
+its stamp held only the floorplan. After the partition's last change above
+(three nets of the crosstalk cure) the views changed and the floorplan did not,
+so the top of this run had kept a placement made with the previous views. Two
+placements from the clean build's floorplan agreed with each other and with the
+clean build. The stamp now holds the abstract and the slow view (commit
+5c2af6d), the release try was stopped, and the top and its ECO round were made
+again here, equal to the clean build's.
+
+.. list-table:: The top on stale and on current partition views
+   :header-rows: 1
+
+   * - Figure
+     - Placed with the previous views
+     - Placed again
+   * - cells with taps
+     - 31,523
+     - 31,105
+   * - hold buffers
+     - 1,890
+     - 1,501
+   * - setup at SS and hold at FF, flow, extracted
+     - +23.6 ps, +6.9 ps
+     - +74.7 ps, +5.2 ps
+   * - crosstalk bound before the route stage's cure
+     - setup +1.23 ps, hold -7.85 ps
+     - setup +9.85 ps, hold -16.29 ps
+   * - crosstalk bound after the cure
+     - setup +1.23 ps, hold +2.19 ps
+     - setup +9.63 ps, hold +0.19 ps
+   * - ECO round at 1,000 ps, setup before and after
+     - -16.4 ps, +6.5 ps
+     - +34.7 ps, +34.7 ps
+
 Failed or unchecked
 -------------------
 

@@ -106,7 +106,7 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,utiliza
 035,7e62db2,partition,cts,28.0,0.0,9.3,-,-,44686,7709.3,53.81,"hold margins by class (edge 12, SRAM inputs 9, registers 10 ps); clusters of 48 sinks, slew aim 80 ps"
 035,7e62db2,partition,grt,10.6,0.0,9.9,0,-,44723,7711.1,53.82,
 035,7e62db2,partition,final,19.2,0.0,7.2,0,0,44725,7711.2,53.82,"757 hold buffers; crosstalk bound cured in one pass (hold -3.21 to +0.81 ps); sign-off checks other than the decks pass; clock network 3.30 mW"
-035,7e62db2,top,place,-12.4,-22.1,6.6,-,-,29426,3611.4,22.66,"block 390.798 x 260.550 um with channels of 7.5 um; with 5 um the grt stage overflowed at 227 gcell edges"
+035,7e62db2,top,place,-12.4,-22.1,6.6,-,-,29426,3611.4,22.66,"block 390.798 x 260.550 um with channels of 7.5 um; with 5 um the grt stage overflowed at 227 gcell edges; placed with the partition's previous views, which the stamp did not hold (fixed in 5c2af6d)"
 035,7e62db2,top,cts,44.0,0.0,5.7,-,-,31046,3764.5,23.62,"hold margins by class (edge 5, SRAM inputs 5, registers 8 ps); clusters of 64 sinks, registers drawn together"
 035,7e62db2,top,grt,33.3,0.0,-0.5,0,-,31513,3809.6,23.91,
 035,7e62db2,top,final,23.6,0.0,6.9,0,0,31523,3810.2,23.91,"1,890 hold buffers; crosstalk bound cured in one pass (hold -7.85 to +2.19 ps); flat +19.68 and +7.11 ps; clock network 1.86 mW"

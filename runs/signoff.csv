@@ -3,36 +3,36 @@ prutah_sync,aspect_ratio,1.49966
 prutah_sync,bench_coarse_loop_cycles,25
 prutah_sync,bench_latency_cycles,1536
 prutah_sync,bench_samples_per_cycle,2
-prutah_sync,cell_area_um2,3621.29
+prutah_sync,cell_area_um2,3595.66
 prutah_sync,core_area_um2,101822
 prutah_sync,die_area_um2,101822
 prutah_sync,excepted_endpoints,276
 prutah_sync,exceptions,10
-prutah_sync,hold_slack_ns,0.006594
+prutah_sync,hold_slack_ns,0.002137
 prutah_sync,max_delays_ns,1.04
 prutah_sync,period_ns,1.04
-prutah_sync,power_mw,177.562
-prutah_sync,setup_slack_ns,0.033518
+prutah_sync,power_mw,177.589
+prutah_sync,setup_slack_ns,0.086326
 prutah_sync,synth_cells,19614
 prutah_sync,timed_endpoints,19316
-prutah_sync,wire_length_um,328740
+prutah_sync,wire_length_um,326800
 prutah_sync_eco,aspect_ratio,1.49966
 prutah_sync_eco,bench_coarse_loop_cycles,25
 prutah_sync_eco,bench_latency_cycles,1536
 prutah_sync_eco,bench_samples_per_cycle,2
-prutah_sync_eco,cell_area_um2,3621.42
+prutah_sync_eco,cell_area_um2,3596.04
 prutah_sync_eco,core_area_um2,101822
 prutah_sync_eco,die_area_um2,101822
 prutah_sync_eco,excepted_endpoints,276
 prutah_sync_eco,exceptions,10
-prutah_sync_eco,hold_slack_ns,0.007255
+prutah_sync_eco,hold_slack_ns,0.006803
 prutah_sync_eco,max_delays_ns,1
 prutah_sync_eco,period_ns,1
-prutah_sync_eco,power_mw,181.768
-prutah_sync_eco,setup_slack_ns,0.015068
+prutah_sync_eco,power_mw,181.796
+prutah_sync_eco,setup_slack_ns,0.046328
 prutah_sync_eco,synth_cells,19614
 prutah_sync_eco,timed_endpoints,19316
-prutah_sync_eco,wire_length_um,328743
+prutah_sync_eco,wire_length_um,326801
 sync_chain,bench_coarse_loop_cycles,25
 sync_chain,bench_latency_cycles,1536
 sync_chain,bench_samples_per_cycle,2
