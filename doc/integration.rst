@@ -6,9 +6,12 @@ time ``prutah_sync`` in its base revision at 1,040 ps: the outline and pins,
 the clocks and their insertion delays, the port budgets, the supplies, and the
 hand-off views with what they leave out. Ports and their functions are those
 of the interface document (PRUTAH-SYNC interface). The figures are those of
-release 1.1. Figures read from the build are those of run 035 on commit
-7e62db2, whose layouts the release run repeats, and sign-off figures are those
-of the sign-off runs of run 035.
+release 1.1. Figures read from the build are those of the build of run 035
+after the top was placed again (commit 5c2af6d), which the release run, run
+036 on commit 3aac661, repeats byte for byte. Sign-off figures are those of the
+sign-off runs of run 035 on that build, whole runs for the partition and
+record runs of the logic, layout, timing, bench and levels checks for the
+top.
 
 Outline
 -------
@@ -23,7 +26,7 @@ Outline
    * - routing layers used
      - M1 to M7, M8 and M9 free over the whole block
    * - standard cells with taps, without fill
-     - top 31,523, each partition 44,725 (run 035)
+     - top 31,105, each partition 44,725 (run 035)
    * - partitions
      - ``u_chain0`` to ``u_chain3`` of ``sync_chain``, 182.898 x 112.320 um
        (416 rows x 3,387 sites), hardened and placed inside the block
@@ -133,25 +136,25 @@ top's in clusters of 64, both built for a clock slew of 80 ps at SS.
      - Partition registers, mean (range)
      - Top registers, mean at sign-off
    * - SS
-     - 540.2 ps (510.0 to 561.2)
-     - 559.7 ps (558.6 to 560.7)
-     - 549.2 ps
+     - 541.7 ps (528.7 to 559.2)
+     - 557.1 ps (556.5 to 557.7)
+     - 550.2 ps
    * - TT
      - not timed
      - not timed
-     - 384.2 ps
+     - 383.9 ps
    * - FF
-     - 283.4 ps (268.4 to 300.3)
-     - 303.3 ps (302.5 to 304.0)
-     - 291.1 ps
+     - 283.4 ps (275.4 to 294.4)
+     - 301.7 ps (301.3 to 302.0)
+     - 289.3 ps
 
 The first two columns are those of the final stage, with the constraints'
 ``BUFx4_ASAP7_75t_R`` at the pin and the partitions' registers reached through
 the partitions' own timing views. The final stage does not time TT. The last
 column is the mean arrival that the sign-off command measures on its own
 extraction, with the constraints' driver as well. The sign-off runs of run 035
-put the skew at the top's registers at 47.4 ps and at the partition's at
-23.1 ps, and the worst clock slew at TT at 56.3 ps at the top and
+put the skew at the top's registers at 30.2 ps and at the partition's at
+23.1 ps, and the worst clock slew at TT at 44.3 ps at the top and
 51.7 ps in the partition, against their limit of 60 ps.
 
 .. list-table:: Insertion delay of ``ring_clk`` from the block's pin, run 035
@@ -161,14 +164,14 @@ put the skew at the top's registers at 47.4 ps and at the partition's at
      - Final clock report, range at the registers
      - Mean at sign-off
    * - SS
-     - 124.4 to 146.4 ps
-     - 139.5 ps
+     - 121.1 to 143.2 ps
+     - 136.2 ps
    * - TT
      - not timed
-     - 97.1 ps
+     - 94.6 ps
    * - FF
-     - 65.1 to 76.9 ps
-     - 73.3 ps
+     - 63.8 to 75.4 ps
+     - 71.3 ps
 
 The range of the final clock report runs from the earliest register with the
 early derate to the latest with the late derate.
@@ -179,7 +182,7 @@ Port budgets
 Every port delay counts from the mean clock arrival at the block's registers.
 The hand-off constraints name that point as a reference pin, a register whose
 clock arrives nearest the mean at SS. A chip register that drives or takes a
-port must therefore be clocked near that mean, 540.2 ps after the block's
+port must therefore be clocked near that mean, 541.7 ps after the block's
 ``clk`` pin at SS in the final stage of run 035, with the constraints' driver at
 the pin. Every minimum delay is 0, so the block meets hold without credit for
 the chip's clock-to-output. The partition's own budgets inside the block are
@@ -270,16 +273,17 @@ M1 and M2 rails and of the M6 straps at the block's edges.
      - 0.54 um
      - rails along the rows
 
-Static IR drop at sign-off is 1.32% on VDD and 1.54% on VSS for both levels
+Static IR drop at sign-off is 1.33% on VDD and 1.55% on VSS for both levels
 added, against 2% of the supply, with each level fed on every strap of its top
-layer. The partition's share is 0.66% on VDD and 0.91% on VSS, the top's 0.66%
-and 0.64% (sign-off runs of run 035). The chip's grid must reach every M7 strap
-for these figures to hold. Power on the bench's workload at TT is 38.3 mW for
-each partition and 24.3 mW for the top alone, with the SRAMs at the estimates
-of the sign-off configurations (sign-off runs of run 035). The block with its
-four partitions therefore takes 177.6 mW. These runs left out the sign-off
-command's levels check, which adds the partitions' power into the top's figure,
-so the block's figure is the sum of the two runs' own figures.
+layer. Each figure is the partition's percentage plus the top's as the IR logs
+of their sign-off runs give them, 0.66% on VDD and 0.91% on VSS for the
+partition and 0.67% and 0.64% for the top (sign-off runs of run 035). The
+chip's grid must reach every M7 strap for these figures to hold. Power on the
+bench's workload at TT is 38.3 mW for each partition and 177.6 mW for the
+block with its four partitions, with the SRAMs at the estimates of the sign-off
+configurations (sign-off runs of run 035). The top's run includes the sign-off
+command's levels check, which counts each partition at the 38.32 mW of its own
+run, so the top alone takes 24.3 mW.
 
 The ECO revision
 ----------------
@@ -287,16 +291,17 @@ The ECO revision
 The ECO revision runs ``clk`` at 1,000 ps. It keeps the base revision's
 outline, pins, pin order, macros, registers and clock tree, which its sign-off
 holds against the base's routed layout, so the tables above hold for it as they
-stand. Its final stage reads the base's clock arrivals within 0.3 ps, and its
+stand. Its final stage reads the base's clock arrivals within 0.2 ps, and its
 sign-off the same mean arrivals. Its setup uncertainty of ``clk`` stays at 31.2
 ps. The port delays on ``clk`` are fixed times, not shares of its period, and
-do not change. Of the block's cells its round swapped or resized 490 and moved
-49 (run 035). No output's driver changed. Three inputs, ``ring_in_done``,
-``ring_in_address[2]`` and ``ring_in_node[3]``, drive a ``BUFx4_ASAP7_75t_R``
-where the base revision has a ``BUFx2_ASAP7_75t_R``. Power on the workload at
-1,000 ps is 39.2 mW for each partition and 25.0 mW for the top alone, 181.8 mW
-for the block summed in the same way, and the static IR drop of both levels
-added is 1.36% on VDD and 1.59% on VSS (sign-off runs of run 035).
+do not change. Of the block's cells its round swapped or resized 479, moved 47
+and added 4, the four being hold buffers at the top (run 035). No output's
+driver changed. Three inputs, ``ring_in_address[2]``, ``ring_in_data[26]`` and
+``ring_in_node[3]``, drive a ``BUFx4_ASAP7_75t_R`` where the base revision has
+a ``BUFx2_ASAP7_75t_R``. Power on the workload at 1,000 ps is 39.2 mW for each
+partition and 181.8 mW for the block, of which the top alone takes 25.0 mW
+counted in the same way, and the static IR drop of both levels added is 1.39%
+on VDD and 1.59% on VSS (sign-off runs of run 035).
 
 Views
 -----
@@ -373,7 +378,7 @@ What the views leave out
      - Power is that of the sign-off runs above.
    * - The SPEF is the flow's extraction with the platform's rules.
      - The sign-off command extracts the layout again. Its setup slack at SS
-       was 7.2 ps above the flow's at the partition and 9.9 ps above it at the
+       was 7.2 ps above the flow's at the partition and 11.6 ps above it at the
        top (sign-off runs of run 035).
    * - The GDS has no metal fill.
      - Density fill is the chip's.
