@@ -200,9 +200,10 @@ The sign-off command runs all twelve bench runs on the frozen RTL (check
 ``bench``) and on each level's synthesized and final netlists (check
 ``gatesim``, from three random start states and from all ones), in both
 revisions. Every serious row that a bench run covers is therefore covered on
-the final netlists of run 032. The routed netlists of both levels and both
-revisions are also proved equal to the frozen RTL with ``scan_en`` at 0 (run
-034), so what the RTL's runs show of the functional mode holds for them. The
+the final netlists of release 1.1 (run 036), as it was on those of release 1.0
+(run 033). The routed netlists of both levels and both revisions are also
+proved equal to the frozen RTL with ``scan_en`` at 0 (runs 034 and 036), so
+what the RTL's runs show of the functional mode holds for them. The
 rows whose cover is not a bench run stand as follows.
 
 .. list-table::
@@ -219,8 +220,8 @@ rows whose cover is not a bench run stand as follows.
        macro checks on each level
    * - R7
      - four-state run on the RTL
-     - four-state runs on both placed netlists, which the ECO keeps, and bench
-       run ``reset_main`` in gatesim
+     - four-state runs on both placed netlists of release 1.1, which the ECO
+       keeps, and bench run ``reset_main`` in gatesim
    * - R8
      - unit benches of the FFT and both derotators at widths 5 and 8
      - bench run ``offset_max`` in gatesim, at width 5 only

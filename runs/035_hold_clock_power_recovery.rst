@@ -6,10 +6,11 @@ uncertainty, which left 4,652 hold buffers in each partition and 3,954 at the
 top. This run traced them to their cause, replaced the blanket margin by
 margins measured for each class of endpoint, met the crosstalk bound on the
 routed database, cut the clock network's power and refitted both outlines.
-Every stage ran on commits f88a193 to 7e62db2 in a build whose synthesized
+Every stage ran on commits f88a193 to 5c2af6d in a build whose synthesized
 netlists are those of release 1.0, at four threads. The sign-off figures below
-come from ``signoff run --record`` with every group but the decks on the final
-layouts of commit 7e62db2; run record 036 gives the release run.
+come from ``signoff run --record`` on the final layouts, the partitions whole
+and the tops with every group but the decks and the function checks. Run record
+036 gives the release run, which built the same layouts.
 
 Hold buffers at their cause
 ---------------------------
@@ -63,7 +64,8 @@ one group ends.
 
 At the top the buffers before the sample pipeline's input registers (1,353 in
 release 1.0) stay where the input ports' minimum delay asks for them, and the
-response SRAMs' inputs keep 525 of 638 for their 50 ps hold time.
+response SRAMs' inputs keep 344 of 638 for their 50 ps hold time (the top
+placed again, section The top placed again).
 
 Hold margins from measured losses
 ---------------------------------
@@ -168,10 +170,10 @@ miss on their own nets (``meet_crosstalk_bound``). ::
 
     partition: crosstalk bound: setup at SS 18.13 ps, hold at FF -3.21 ps before pass 1
     partition: crosstalk bound: setup at SS 18.13 ps, hold at FF 0.81 ps before pass 2
-    top:       crosstalk bound: setup at SS 1.23 ps, hold at FF -7.85 ps before pass 1
-    top:       crosstalk bound: setup at SS 1.23 ps, hold at FF 2.19 ps before pass 2
+    top:       crosstalk bound: setup at SS 9.85 ps, hold at FF -16.29 ps before pass 1
+    top:       crosstalk bound: setup at SS 9.63 ps, hold at FF 0.19 ps before pass 2
 
-On the top's previous placement the doubled coupling took setup to -42.18 ps at
+On an earlier placement of the top the doubled coupling took setup to -42.18 ps at
 ``u_estimator.total_imag[22]``, behind a flop and an inverter that drove
 13 to 17 fF with slews near 200 ps. One pass sized seven drivers up and swapped
 seven to a faster threshold voltage, and setup stood at +10.79 ps.
@@ -254,7 +256,9 @@ Sign-off
 Each configuration ran ``signoff run --record --only logic,layout,timing,bench``
 on the final layouts, and every check that ran passed. The partition's runs
 were made again whole, so that the top's levels check and its power, which
-counts the partitions from their own runs, have a whole run to read.
+counts the partitions from their own runs, have a whole run to read. The tops'
+figures are those of the top placed again on commit 5c2af6d (section The top
+placed again).
 
 .. list-table:: Sign-off figures of run 035
    :header-rows: 1
@@ -266,40 +270,47 @@ counts the partitions from their own runs, have a whole run to read.
      - ECO, top
    * - setup at SS, hold at FF
      - +26.4 ps, +7.3 ps
-     - +33.5 ps, +6.6 ps
+     - +86.3 ps, +2.1 ps
      - +10.3 ps, +7.3 ps
-     - +15.1 ps, +7.3 ps
+     - +46.3 ps, +6.8 ps
    * - clock network power, workload at TT
      - 3.30 mW, from 3.68
-     - 1.86 mW, from 2.09
+     - 1.90 mW, from 2.09
      - 3.43 mW, from 3.83
-     - 1.94 mW, from 2.18
+     - 1.98 mW, from 2.18
    * - level's own power, workload at TT
      - 38.32 mW, from 38.99
-     - 24.28 mW, from 24.60
+     - 24.31 mW, from 24.60
      - 39.20 mW, from 39.89
-     - 24.96 mW, from 25.30
+     - 24.99 mW, from 25.30
    * - cell area
      - 7,653.4 um2, from 8,044.7
-     - 3,621.3 um2, from 3,830.6
+     - 3,595.7 um2, from 3,830.6
      - 7,653.7 um2
-     - 3,621.4 um2
+     - 3,596.0 um2
    * - clock slew at TT, skew at the level's registers
      - 51.7 ps, 23.1 ps
-     - 56.3 ps, 47.4 ps
+     - 44.3 ps, 30.2 ps
      - 51.7 ps, 23.1 ps
-     - 56.3 ps, 47.4 ps
+     - 44.3 ps, 30.2 ps
    * - static IR drop, worst rail
      - 0.91%
-     - 0.66%
-     - 0.94%
      - 0.67%
+     - 0.94%
+     - 0.70%
 
 The partition's worst drop rose from 0.28% to 0.91% of VSS, at the north end
 of the SRAMs' pin channel, where the three SRAM clock buffers now stand in the
-top row. Both levels added stay within 2% on each rail, 1.32% on VDD and
-1.54% on VSS. The top's clock slew of 56.3 ps is the nearest of these figures
-to its limit of 60 ps.
+top row. Both levels added stay within 2% on each rail (run record 036).
+
+The top's clock network came to 1.90 mW, 9.1% below release 1.0's 2.09 mW and
+short of the 10% aimed at (1.88 mW). On the stale placement it had read
+1.86 mW. Two more tries on the placed-again top, with the slew aimed at 90 and
+95 ps, read 1.939 and 1.969 mW in the project's own session against 1.944 mW,
+with a clock slew at TT of 57.5 and 82.5 ps, so neither was taken. In that
+session 1.49 of the top's 1.94 mW is switching power of the clock nets, whose
+load is mostly the 4,209 flops' clock pins and the wire to registers that stand
+in groups far apart along the spine, which the tree's settings barely move.
 
 Results
 -------
@@ -318,10 +329,10 @@ Results
      - 757
    * - top cells, routed with taps
      - 33,758
-     - 31,523
+     - 31,105
    * - top hold buffers
      - 3,954
-     - 1,890
+     - 1,501
    * - partition outline
      - 185.976 x 114.480 um, 21,290.5 um2
      - 182.898 x 112.320 um, 20,543.1 um2
@@ -336,10 +347,10 @@ Results
      - 7.536, 9.966, 7.500 um
    * - flat setup at SS, flat hold at FF
      - +32.88 ps, +16.67 ps
-     - +19.68 ps, +7.11 ps
+     - +19.68 ps, +5.20 ps
    * - SLVT over the block
      - 2.62%
-     - 3.24%
+     - 3.51%
 
 The top placed again
 --------------------

@@ -3,3 +3,7 @@ release,commit,run,revision,level,gds_sha256
 1.0,292123018153cbb1806ba863cc35c715589ccd2d,033,base,prutah_sync,13e26f7283695aac286e05d2097e72ca9c1f427956710d799ec3a0fd45fe80bc
 1.0,292123018153cbb1806ba863cc35c715589ccd2d,033,eco,sync_chain,954ad966506f356fd1bca9a713f64287d6ba7c6b6116ebb52e535526e0895c99
 1.0,292123018153cbb1806ba863cc35c715589ccd2d,033,eco,prutah_sync,eb62315252a0fa0f97cad8ee687de87a04dc106d52734c03f1cd32d660d21158
+1.1,3aac6616c2f02cd0f6797d878240c4a849dd5607,036,base,sync_chain,130dad8b5663157bbac60b407653f50d08b80363331747878ed184201f7a03ea
+1.1,3aac6616c2f02cd0f6797d878240c4a849dd5607,036,base,prutah_sync,6ed3e71fd96b330e1ef838250a879b7c16087c3520c37197bdbbfb8fae260091
+1.1,3aac6616c2f02cd0f6797d878240c4a849dd5607,036,eco,sync_chain,a53002c68c43baa9dcc979870d8e921e20fc1faf2948f1fafbf65d7e6a1325c4
+1.1,3aac6616c2f02cd0f6797d878240c4a849dd5607,036,eco,prutah_sync,bd764678aa81c8b5b2de391641335299480ad96bf622cfcc66ec2a655facf325

@@ -110,3 +110,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,utiliza
 035,7e62db2,top,cts,44.0,0.0,5.7,-,-,31046,3764.5,23.62,"hold margins by class (edge 5, SRAM inputs 5, registers 8 ps); clusters of 64 sinks, registers drawn together"
 035,7e62db2,top,grt,33.3,0.0,-0.5,0,-,31513,3809.6,23.91,
 035,7e62db2,top,final,23.6,0.0,6.9,0,0,31523,3810.2,23.91,"1,890 hold buffers; crosstalk bound cured in one pass (hold -7.85 to +2.19 ps); flat +19.68 and +7.11 ps; clock network 1.86 mW"
+036,3aac661,partition,final,19.2,0.0,7.2,0,0,44725,7711.2,53.82,"release 1.1: make release from a clean checkout; the same DEF and GDS as run 035; SIGNOFF PASS with the release bars at 1,040 ps and in the ECO revision at 1,000 ps"
+036,3aac661,top,final,74.7,0.0,5.2,0,0,31105,3784.6,23.75,"release 1.1: make release from a clean checkout; the same DEF and GDS as run 035 with the top placed again; SIGNOFF PASS with the release bars; flat +19.68 and +5.20 ps, ECO flat +5.53 and +8.16 ps"
