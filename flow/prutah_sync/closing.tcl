@@ -26,8 +26,12 @@ set balance_lead 30.0
 set clock_cluster_size 64
 
 # Hold margins of the top's classes, found as the partition's are (run record 035). Flat timing took up to
-# 0.9 ps from the estimator's registers, which the edge and register classes carry.
-set hold_margins {edge 5.0 macro_inputs 5.0 registers 8.0}
+# 0.9 ps from the estimator's registers, which the edge and register classes carry. The SRAM inputs' 8 ps
+# covers the 7.38 ps that addr_in[5] of SRAM 0 lost on release 1.1's own layout (make hold-losses, run 035).
+set hold_margins {edge 5.0 macro_inputs 8.0 registers 8.0}
+
+# The top's leaf clock nets run at double spacing: their coupling is switched capacitance of the clock.
+set clock_leaf_spacing 1
 
 # Global route: capacity kept back on each layer for the detailed router. With the partition's 0.15 the
 # first route of the top overflowed by 233 over SRAM 0 and in the rows above and below it, where the spine's

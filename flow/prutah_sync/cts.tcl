@@ -155,6 +155,9 @@ check_placement -verbose
 global_connect
 check_supplies {VDD VSS}
 
+# non-default rules of the clock nets
+rule_clock_nets $clock_leaf_spacing
+
 write_db $results/cts.odb
 write_def $results/cts.def
 write_verilog $results/cts.v

@@ -35,6 +35,30 @@ proc hold_port_buffers {name patterns} {
     }
 }
 
+# The broadcast nets into the partitions run on the upper layers at double spacing, and so do the nets of the
+# buffers that the repair puts on them, which take the rule over. A tree of root buffers, repeaters and a
+# buffer between each pair of partition pins, kept as built, was tried in its place (run record 037).
+proc rule_broadcast_nets {} {
+  global broadcast_pins broadcast_layers
+  set block [ord::get_db_block]
+  create_ndr -name broadcast -spacing *2
+  set names {}
+  foreach name {u_chain0 u_chain1 u_chain2 u_chain3} {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
+      if {![llength [lmap pattern $broadcast_pins { expr {[string match $pattern $pin] ? 1 : [continue]} }]]} continue
+      set net_name [[$iterm getNet] getName]
+      if {$net_name ni $names} { lappend names $net_name }
+    }
+  }
+  foreach name $names {
+    assign_ndr -ndr broadcast -net $name
+  }
+  set_net_routing -layers $broadcast_layers [get_nets $names]
+  puts "broadcast: [llength $names] nets into the partitions on $broadcast_layers at double spacing"
+}
+
 # first placement, then the scan chains by location
 global_placement -skip_io -density $placement_density
 stitch_top_chains
@@ -58,6 +82,7 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 hold_port_buffers west_channel {in0_* in1_*}
 hold_port_buffers east_channel {out2_* out3_*}
 hold_port_buffers south_ports {rst_n ring_* scan_*}
+rule_broadcast_nets
 repair_design
 set_case_analysis 0 [get_ports $scan_enable]
 

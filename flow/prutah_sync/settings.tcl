@@ -37,6 +37,12 @@ set tap_distance 25
 set placement_density 0.6
 set port_buffer BUFx2_ASAP7_75t_R
 
+# Broadcast to the partitions: the nets of the estimator and the control into these pins, which cross the
+# spine. Release 1.1 routed them partly on M2 beside their neighbours, and the crosstalk bound took up to 193 ps
+# from them at the top (run record 037).
+set broadcast_pins {coarse_load coarse_step* derot_* cef_start* cfg_* resp_ack}
+set broadcast_layers M4-M7
+
 # scan: chains 16 to 18 on clk, chain 19 on ring_clk
 set scan_enable scan_en
 set scan_in scan_in

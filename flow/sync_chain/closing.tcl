@@ -89,7 +89,7 @@ proc repair_hold_by_class {} {
 # tool's name) keep it from moving cells and rebuilding logic. The new wires couple anew, so the bound is
 # timed again after each pass, three at most.
 proc meet_crosstalk_bound {spef drc_report clock_ports} {
-  global platform min_routing_layer max_routing_layer
+  global platform min_routing_layer max_routing_layer crosstalk_setup_margin crosstalk_hold_margin
   for {set pass 1} {$pass <= 3} {incr pass} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $spef
@@ -98,17 +98,17 @@ proc meet_crosstalk_bound {spef drc_report clock_ports} {
     set setup_bound [worst_slack -max -scene slow]
     set hold_bound [worst_slack -min -scene fast]
     puts [format "crosstalk bound: setup at SS %.2f ps, hold at FF %.2f ps before pass %d" $setup_bound $hold_bound $pass]
-    if {$setup_bound >= 0 && $hold_bound >= 0} { return }
+    if {$setup_bound >= $crosstalk_setup_margin && $hold_bound >= $crosstalk_hold_margin} { return }
     set kept {}
     foreach port $clock_ports { lappend kept {*}[keep_clock_tree_and_registers $port] }
     set placement [placement_record]
     set nets [net_record]
     global_route -start_incremental
-    if {$setup_bound < 0} {
-      repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_buffer_removal {*}$::env(ECO_REPAIR_OPTIONS)
+    if {$setup_bound < $crosstalk_setup_margin} {
+      repair_timing -setup -setup_margin $crosstalk_setup_margin -skip_gate_cloning -skip_buffer_removal {*}$::env(ECO_REPAIR_OPTIONS)
     }
-    if {[worst_slack -min -scene fast] < 0} {
-      repair_timing -hold -hold_margin 0 {*}$::env(HOLD_OPTIONS)
+    if {[worst_slack -min -scene fast] < $crosstalk_hold_margin} {
+      repair_timing -hold -hold_margin $crosstalk_hold_margin {*}$::env(HOLD_OPTIONS)
     }
     legalize_changed $placement
     set changed [changed_nets $placement $nets]
@@ -122,6 +122,43 @@ proc meet_crosstalk_bound {spef drc_report clock_ports} {
   }
   puts "crosstalk bound: still missed after three passes, see make crosstalk-bound"
 }
+
+# The bound is met with these margins in ps, since the sign-off's extraction and the project's analysis differ
+# from the flow's. On the top of release 1.2's trial layouts the flow read hold under the bound up to 2.8 ps
+# better than the analysis (make crosstalk-bound) at the registers of the input ports.
+set crosstalk_setup_margin 2.0
+set crosstalk_hold_margin 3.0
+
+# Clock nets above the leaves, from the root through the tree's buffers and clock gates to the leaf buffers and
+# the partitions' clock pins, run at double spacing, so that no long clock wire lies at minimum spacing beside
+# a signal; the crosstalk bound doubles every coupling capacitance, on the clock too. The router keeps wider
+# rules on ASAP7 only as tapers (DRT-9973), so the rule widens the spacing alone. The leaf nets, whose load is
+# the registers' clock pins, get the same rule where the level asks for it.
+proc rule_clock_nets {leaf_spacing} {
+  global clock_spacing_rule
+  create_ndr -name $clock_spacing_rule -spacing *2
+  set trunk 0
+  set leaves 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} continue
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] && ![regexp {^(BUF|ICG)} [$master getName]]} { set leaf 1 }
+    }
+    if {!$leaf} {
+      assign_ndr -ndr $clock_spacing_rule -net [$net getName]
+      incr trunk
+    } elseif {$leaf_spacing} {
+      assign_ndr -ndr $clock_spacing_rule -net [$net getName]
+      incr leaves
+    }
+  }
+  puts "clock: $trunk nets above the leaves and $leaves leaf nets at double spacing"
+}
+set clock_spacing_rule clock_spacing
+set clock_leaf_spacing 0
 
 # Global route: capacity kept back on each layer for the detailed router. With the platform's 0.25, and
 # with 0.20, one gcell of M2 at the west edge of the SRAM bank stayed over capacity after repair.

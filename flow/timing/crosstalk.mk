@@ -75,6 +75,12 @@ crosstalk-bound: $(CROSSTALK_SUMMARIES)
 	@status=0; $(CROSSTALK_JUDGE) $(CROSSTALK) > $(CROSSTALK)/crosstalk_bound.rpt || status=1; \
 	cat $(CROSSTALK)/crosstalk_bound.rpt; exit $$status
 
+# the ECO revision's files in place of the base revision's, at its own clock
+crosstalk-bound-eco:
+	$(MAKE) --no-print-directory crosstalk-bound SYNC_CHAIN=$(ECO_SYNC_CHAIN) PRUTAH_SYNC=$(ECO_PRUTAH_SYNC) \
+	  SYNC_CHAIN_SDC=$(ECO_SYNC_CHAIN_SDC) PRUTAH_SYNC_SDC=$(ECO_PRUTAH_SYNC_SDC) PARTITION_VIEWS=$(ECO_PARTITION_VIEWS) \
+	  CROSSTALK=$(ECO_BUILD)/crosstalk
+
 # The bound seen to fail: a session on a partition SPEF cut short, and the judge on copies of the sessions'
 # reports with a summary line it does not know, an error in a session's log, a session missing, a session
 # that stopped early, a slack under the bound below 0 and a top setup session at factor 2 that read the SPEF
@@ -110,4 +116,4 @@ crosstalk-bound-selftest: $(CROSSTALK_SUMMARIES)
 	@$(call expect_success,partition_only,$(CROSSTALK_JUDGE) $(CROSSTALK) --levels sync_chain)
 	@echo "selftest: the crosstalk session and judge failed on each spoiled input and passed on the partition alone"
 
-.PHONY: crosstalk-bound crosstalk-bound-selftest
+.PHONY: crosstalk-bound crosstalk-bound-eco crosstalk-bound-selftest
