@@ -191,6 +191,19 @@ proc round_figures {channel label} {
   puts $channel [format "%s_output_setup_wns_ps %.1f" $label [get_property [lindex $outputs 0] slack]]
 }
 
+# the same under the crosstalk bound, on the extracted wires of spef: setup at SS with the coupling doubled and
+# hold at FF with it removed; the wires are read back at factor 1 after
+proc round_bound_figures {channel label spef} {
+  read_spef -corner slow -coupling_reduction_factor 2 $spef
+  read_spef -corner fast -coupling_reduction_factor 0 $spef
+  puts $channel [format "%s_setup_bound_wns_ps %.1f" $label [worst_slack -max -scene slow]]
+  puts $channel [format "%s_setup_bound_tns_ps %.1f" $label [total_negative_slack -max -scene slow]]
+  puts $channel [format "%s_hold_bound_wns_ps %.1f" $label [worst_slack -min -scene fast]]
+  puts $channel [format "%s_hold_bound_tns_ps %.1f" $label [total_negative_slack -min -scene fast]]
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
 proc report_round_paths {file} {
   report_checks -path_delay max -scene slow -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} > $file
   report_checks -path_delay min -scene fast -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} >> $file

@@ -1,8 +1,8 @@
-run,level,round,setup_wns_before_ps,setup_tns_before_ps,setup_wns_after_ps,setup_tns_after_ps,hold_wns_before_ps,hold_tns_before_ps,hold_wns_after_ps,hold_tns_after_ps,cells_added,cells_resized,cells_swapped,cells_moved,placed_cells
-030,sync_chain,1,-7.2,-66.2,5.1,0.0,14.9,0.0,14.9,0.0,0,10,36,5,49466
-030,prutah_sync,1,0.0,0.0,13.8,0.0,15.9,0.0,15.9,0.0,0,0,4,0,33758
-032,block,1,-7.1,-123.3,5.4,0.0,16.7,0.0,16.7,0.0,0,40,148,20,231622
-035,sync_chain,1,-20.8,-401.2,5.2,0.0,7.2,0.0,7.2,0.0,0,19,100,11,44725
-035,prutah_sync,1,-16.4,-39.1,6.5,0.0,6.9,0.0,7.7,0.0,0,5,9,5,31523
-036,sync_chain,1,-20.8,-401.2,5.2,0.0,7.2,0.0,7.2,0.0,0,19,100,11,44725
-036,prutah_sync,1,34.7,0.0,34.7,0.0,5.2,0.0,8.1,0.0,4,3,0,3,31105
+run,level,round,setup_wns_before_ps,setup_tns_before_ps,setup_wns_after_ps,setup_tns_after_ps,hold_wns_before_ps,hold_tns_before_ps,hold_wns_after_ps,hold_tns_after_ps,cells_added,cells_resized,cells_swapped,cells_moved,placed_cells,setup_bound_wns_before_ps,setup_bound_tns_before_ps,setup_bound_wns_after_ps,setup_bound_tns_after_ps,hold_bound_wns_before_ps,hold_bound_tns_before_ps,hold_bound_wns_after_ps,hold_bound_tns_after_ps
+030,sync_chain,1,-7.2,-66.2,5.1,0.0,14.9,0.0,14.9,0.0,0,10,36,5,49466,,,,,,,,
+030,prutah_sync,1,0.0,0.0,13.8,0.0,15.9,0.0,15.9,0.0,0,0,4,0,33758,,,,,,,,
+032,block,1,-7.1,-123.3,5.4,0.0,16.7,0.0,16.7,0.0,0,40,148,20,231622,,,,,,,,
+035,sync_chain,1,-20.8,-401.2,5.2,0.0,7.2,0.0,7.2,0.0,0,19,100,11,44725,,,,,,,,
+035,prutah_sync,1,-16.4,-39.1,6.5,0.0,6.9,0.0,7.7,0.0,0,5,9,5,31523,,,,,,,,
+036,sync_chain,1,-20.8,-401.2,5.2,0.0,7.2,0.0,7.2,0.0,0,19,100,11,44725,,,,,,,,
+036,prutah_sync,1,34.7,0.0,34.7,0.0,5.2,0.0,8.1,0.0,4,3,0,3,31105,,,,,,,,

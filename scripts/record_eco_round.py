@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Append one ECO round of a level to runs/eco_rounds.csv from the round's figures and its count of changes."""
+"""Append one ECO round of a level to runs/eco_rounds.csv from the round's figures and its count of changes.
+The rounds before release 1.2 recorded no figures under the crosstalk bound, and their bound columns are empty."""
 
 import argparse
 import csv
@@ -7,7 +8,10 @@ from pathlib import Path
 
 COLUMNS = ["run", "level", "round", "setup_wns_before_ps", "setup_tns_before_ps", "setup_wns_after_ps",
            "setup_tns_after_ps", "hold_wns_before_ps", "hold_tns_before_ps", "hold_wns_after_ps", "hold_tns_after_ps",
-           "cells_added", "cells_resized", "cells_swapped", "cells_moved", "placed_cells"]
+           "cells_added", "cells_resized", "cells_swapped", "cells_moved", "placed_cells",
+           "setup_bound_wns_before_ps", "setup_bound_tns_before_ps", "setup_bound_wns_after_ps",
+           "setup_bound_tns_after_ps", "hold_bound_wns_before_ps", "hold_bound_tns_before_ps",
+           "hold_bound_wns_after_ps", "hold_bound_tns_after_ps"]
 
 # column: figure of round1_figures.rpt or changes.rpt
 FIGURES = {
@@ -17,6 +21,10 @@ FIGURES = {
     "hold_wns_after_ps": "after_hold_wns_ps", "hold_tns_after_ps": "after_hold_tns_ps",
     "cells_added": "cells_added", "cells_resized": "cells_resized", "cells_swapped": "cells_swapped",
     "cells_moved": "cells_moved", "placed_cells": "placed_cells",
+    "setup_bound_wns_before_ps": "before_setup_bound_wns_ps", "setup_bound_tns_before_ps": "before_setup_bound_tns_ps",
+    "setup_bound_wns_after_ps": "after_setup_bound_wns_ps", "setup_bound_tns_after_ps": "after_setup_bound_tns_ps",
+    "hold_bound_wns_before_ps": "before_hold_bound_wns_ps", "hold_bound_tns_before_ps": "before_hold_bound_tns_ps",
+    "hold_bound_wns_after_ps": "after_hold_bound_wns_ps", "hold_bound_tns_after_ps": "after_hold_bound_tns_ps",
 }
 
 
@@ -48,6 +56,10 @@ def main():
     row.update({column: found[name] for column, name in FIGURES.items()})
     path = Path(arguments.csv)
     new = not path.exists()
+    if not new:
+        header = path.read_text().splitlines()[0].split(",")
+        if header != COLUMNS:
+            raise SystemExit(f"record: the columns of {path} are not {','.join(COLUMNS)}")
     with path.open("a", newline="") as handle:
         writer = csv.DictWriter(handle, fieldnames=COLUMNS)
         if new:

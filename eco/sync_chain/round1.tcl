@@ -26,6 +26,7 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routi
 extract_for_timing $results/round1_start.spef
 set figures [open $results/reports/round1_figures.rpt w]
 round_figures $figures before
+round_bound_figures $figures before $results/round1_start.spef
 report_round_paths $results/reports/round1_before_paths.rpt
 
 # Margins in ps. The wires are routed and extracted already, so hold keeps only the most that the sign-off's
@@ -47,10 +48,22 @@ if {[worst_slack -max -scene slow] < $eco_setup_margin} {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_last_gasp {*}$::env(ECO_REPAIR_OPTIONS)
 }
 
+# setup under the crosstalk bound, the coupling of the extracted wires doubled at SS, by sizes and threshold
+# voltages first and then buffers, as above
+read_spef -corner slow -coupling_reduction_factor 2 $results/round1_start.spef
+if {[worst_slack -max -scene slow] < $crosstalk_setup_margin} {
+  repair_timing -setup -setup_margin $crosstalk_setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal \
+    -skip_last_gasp {*}$::env(ECO_REPAIR_OPTIONS)
+}
+if {[worst_slack -max -scene slow] < $crosstalk_setup_margin} {
+  repair_timing -setup -setup_margin $crosstalk_setup_margin -skip_buffer_removal -skip_last_gasp {*}$::env(ECO_REPAIR_OPTIONS)
+}
+read_spef -corner slow $results/round1_start.spef
+
 # hold under the crosstalk bound first, the coupling of the extracted wires removed at FF, then with the margin
 # on the wires as extracted
 read_spef -corner fast -coupling_reduction_factor 0 $results/round1_start.spef
-repair_timing -hold -hold_margin 0 {*}$::env(ECO_HOLD_OPTIONS)
+repair_timing -hold -hold_margin $crosstalk_hold_margin {*}$::env(ECO_HOLD_OPTIONS)
 read_spef -corner fast $results/round1_start.spef
 repair_timing -hold -hold_margin $eco_hold_margin {*}$::env(ECO_HOLD_OPTIONS)
 
@@ -71,12 +84,19 @@ check_placement -verbose
 global_connect
 check_supplies {VDD VSS}
 
+# the routed round under the crosstalk bound again, since its new wires couple anew
+meet_crosstalk_bound $results/route_bound.spef $results/reports/route_drc.rpt clk
+check_placement -verbose
+global_connect
+check_supplies {VDD VSS}
+
 write_db $results/route.odb
 write_def $results/route.def
 
 # timing after the round, on extracted wires
 extract_for_timing $results/route.spef
 round_figures $figures after
+round_bound_figures $figures after $results/route.spef
 puts $figures "nets_rerouted [llength $changed]"
 puts $figures "route_calls $route_calls"
 close $figures
