@@ -40,3 +40,5 @@ power-selftest:
 	@echo "selftest: the breakdown failed on each spoiled input and passed on both revisions"
 
 .PHONY: power-breakdown power-selftest
+
+include power_idle.mk
