@@ -12,6 +12,7 @@ include ci.mk
 include signoff.mk
 include flow/timing/hold_losses.mk
 include flow/timing/crosstalk.mk
+include flow/timing/coupling.mk
 include power.mk
 include eco/eco.mk
 
