@@ -50,6 +50,39 @@ proc set_routing_adjustments {} {
 }
 
 # settings of the place-and-route tool's own, where the make fragment names a file of them
+# Cells that drive the broadcast nets into the partitions, back from the partitions' pins through buffers and
+# inverters to the first other cell, get drive x3 at least in their threshold voltage. With slack to spare
+# the repair left INVx1 and BUFx2 there, whose edges the crosstalk bound slowed most (make coupling-nets).
+proc strengthen_broadcast_drivers {} {
+  global partition_instances broadcast_pins broadcast_drive
+  set block [ord::get_db_block]
+  set seen {}
+  set resized 0
+  foreach name $partition_instances {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
+      if {![llength [lmap pattern $broadcast_pins { expr {[string match $pattern $pin] ? 1 : [continue]} }]]} continue
+      set net [$iterm getNet]
+      while {$net ne "NULL"} {
+        set driver [lindex [lmap term [$net getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {[$inst getName] in $seen} break
+        if {![regexp {^(INV|BUF)x(p?[0-9]+)[a-z]*_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> kind strength flavor]} break
+        lappend seen [$inst getName]
+        if {[string match p* $strength] || $strength < $broadcast_drive} {
+          replace_cell [$inst getName] ${kind}x${broadcast_drive}_ASAP7_75t_$flavor
+          incr resized
+        }
+        set net [[lindex [lmap term [$inst getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }] 0] getNet]
+      }
+    }
+  }
+  puts "broadcast: $resized of [llength $seen] buffers and inverters on the broadcast nets resized to x$broadcast_drive"
+}
+set broadcast_drive 3
+
 proc source_layout_hook {} {
   if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
     uplevel #0 [list source $::env(LAYOUT_HOOK)]

@@ -30,6 +30,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_with_scan_enable
 repair_timing -setup -setup_margin $setup_margin
+strengthen_broadcast_drivers
 repair_hold_by_class
 detailed_placement
 global_route -end_incremental

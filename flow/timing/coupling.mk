@@ -123,4 +123,29 @@ coupling-nets: $(COUPLING_INPUTS)
 	@status=0; $(COUPLING_REPORT) > $(COUPLING)/coupling_nets.rpt || status=1; \
 	cat $(COUPLING)/coupling_nets.rpt; exit $$status
 
-.PHONY: coupling-nets
+# the ECO revision's files in place of the base revision's, its worst bound paths compared with those of the
+# base revision's run
+coupling-nets-eco:
+	$(MAKE) --no-print-directory coupling-nets SYNC_CHAIN=$(ECO_SYNC_CHAIN) PRUTAH_SYNC=$(ECO_PRUTAH_SYNC) \
+	  SYNC_CHAIN_SDC=$(ECO_SYNC_CHAIN_SDC) PRUTAH_SYNC_SDC=$(ECO_PRUTAH_SYNC_SDC) PARTITION_VIEWS=$(ECO_PARTITION_VIEWS) \
+	  CROSSTALK=$(ECO_BUILD)/crosstalk COUPLING=$(ECO_BUILD)/coupling COUPLING_NAME=eco \
+	  COUPLING_COMPARE=$(COUPLING) COUPLING_COMPARE_NAME=base
+
+# The report seen to fail on a session table cut short and on a missing table of worst paths, and to pass on
+# the run it copies.
+COUPLING_SELFTEST := $(COUPLING)/selftest
+coupling_copy = rm -rf $(COUPLING_SELFTEST)/$(1) && mkdir -p $(COUPLING_SELFTEST)/$(1) && \
+  cp -r $(filter-out $(COUPLING_SELFTEST),$(wildcard $(COUPLING)/*)) $(COUPLING_SELFTEST)/$(1)/
+
+coupling-nets-selftest: HIERARCHY_SELFTEST = $(COUPLING_SELFTEST)
+coupling-nets-selftest: $(COUPLING_INPUTS)
+	@mkdir -p $(COUPLING_SELFTEST)
+	@$(call coupling_copy,cut_short) && head -n 1000 $(COUPLING)/prutah_sync_SS_bound/nets.tsv \
+	  | head -c -20 > $(COUPLING_SELFTEST)/cut_short/prutah_sync_SS_bound/nets.tsv
+	@$(call expect_failure,cut_short,$(subst report $(COUPLING),report $(COUPLING_SELFTEST)/cut_short,$(COUPLING_REPORT)),fields, not)
+	@$(call coupling_copy,no_through) && rm $(COUPLING_SELFTEST)/no_through/flat_SS_through/through.tsv
+	@$(call expect_failure,no_through,$(subst report $(COUPLING),report $(COUPLING_SELFTEST)/no_through,$(COUPLING_REPORT)),missing)
+	@$(call expect_success,as_run,$(COUPLING_REPORT))
+	@echo "selftest: the coupling report failed on each spoiled run and passed on the run itself"
+
+.PHONY: coupling-nets coupling-nets-eco coupling-nets-selftest
