@@ -88,13 +88,22 @@ $(ECO_PARTITION_LEF): $(ECO_PARTITION_DRAWN_LEF) scripts/abstract_pin_shapes.py
 	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --band 1.0
 
 # top: the round on the partition's ECO views, then the final stage of the base revision on its result
-$(ECO_PRUTAH_SYNC)/round1.stamp: $(PRUTAH_SYNC)/route.odb $(ECO_PRUTAH_SYNC_SDC) $(ECO_PRUTAH_SYNC_VIEW_LIBS) FORCE
-	$(call stamp,$(PRUTAH_SYNC)/route.odb $(ECO_PRUTAH_SYNC_SDC) $(ECO_PRUTAH_SYNC_VIEW_LIBS) eco/prutah_sync/round1.tcl eco/round.tcl $(PRUTAH_SYNC_CLOSING),$(ECO_REPAIR_OPTIONS) $(ECO_HOLD_OPTIONS))
+# The top's wires stand as routed beside the base revision's partition abstract. Where the ECO abstract has new
+# obstructions, the round blocks them and routes the top's nets beside them again.
+ECO_ABSTRACT_CHANGES := $(ECO_PRUTAH_SYNC)/abstract_changes.tcl
+$(ECO_ABSTRACT_CHANGES): $(PARTITION_LEF) $(ECO_PARTITION_LEF) $(PRUTAH_SYNC)/route.odb scripts/abstract_changes.py
+	@mkdir -p $(@D)
+	python3 scripts/abstract_changes.py --base-lef $(PARTITION_LEF) --eco-lef $(ECO_PARTITION_LEF) \
+	  --top-def $(PRUTAH_SYNC)/route.def --instances $(PARTITION_INSTANCES) --tcl $@
+
+$(ECO_PRUTAH_SYNC)/round1.stamp: $(PRUTAH_SYNC)/route.odb $(ECO_PRUTAH_SYNC_SDC) $(ECO_PRUTAH_SYNC_VIEW_LIBS) $(ECO_ABSTRACT_CHANGES) FORCE
+	$(call stamp,$(PRUTAH_SYNC)/route.odb $(ECO_PRUTAH_SYNC_SDC) $(ECO_PRUTAH_SYNC_VIEW_LIBS) $(ECO_ABSTRACT_CHANGES) eco/prutah_sync/round1.tcl eco/round.tcl $(PRUTAH_SYNC_CLOSING),$(ECO_REPAIR_OPTIONS) $(ECO_HOLD_OPTIONS))
 
 $(ECO_PRUTAH_SYNC)/route.odb: export ECO_START := $(PRUTAH_SYNC)/route.odb
 $(ECO_PRUTAH_SYNC)/route.odb: export ECO_REPAIR_OPTIONS := $(ECO_REPAIR_OPTIONS)
 $(ECO_PRUTAH_SYNC)/route.odb: export ECO_HOLD_OPTIONS := $(ECO_HOLD_OPTIONS)
 $(ECO_PRUTAH_SYNC)/route.odb: export PARTITION_VIEWS := $(ECO_PARTITION_VIEWS)
+$(ECO_PRUTAH_SYNC)/route.odb: export ECO_ABSTRACT_CHANGES := $(ECO_ABSTRACT_CHANGES)
 $(ECO_PRUTAH_SYNC)/route.odb: LAYOUT_HOOK := $(PRUTAH_SYNC_HOOK)
 $(ECO_PRUTAH_SYNC)/route.odb: $(ECO_PRUTAH_SYNC)/round1.stamp
 	$(call layout_stage,eco/prutah_sync/round1.tcl,$(ECO_PRUTAH_SYNC)/round1.log,$(ECO_PRUTAH_SYNC),$(PRUTAH_SYNC)/synth.v,$(ECO_PRUTAH_SYNC_SDC))

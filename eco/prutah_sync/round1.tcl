@@ -41,6 +41,16 @@ set kept [concat [keep_clock_tree_and_registers clk] [keep_clock_tree_and_regist
 set placement [placement_record]
 set nets [net_record]
 
+# new obstructions of the partitions' ECO abstract, blocked at the top, and the top's nets beside them
+source $::env(ECO_ABSTRACT_CHANGES)
+set abstract_blockages {}
+foreach shape $abstract_changes {
+  lassign $shape layer x1 y1 x2 y2
+  lappend abstract_blockages [odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]]
+}
+puts "route: [llength $abstract_blockages] new obstructions of the partitions' ECO abstract, [llength $abstract_nets] top nets beside them"
+
 # Setup at SS by sizes and threshold voltages, then buffers and pin swaps for what is left, and hold at both
 # corners. The repair's own options (ECO_REPAIR_OPTIONS and ECO_HOLD_OPTIONS, set beside the tool's name)
 # keep it from moving cells and rebuilding logic, and have hold repair pad only the ends that miss the margin.
@@ -71,7 +81,7 @@ read_spef -corner fast $results/round1_start.spef
 repair_timing -hold -hold_margin $eco_hold_margin {*}$::env(ECO_HOLD_OPTIONS)
 
 legalize_changed $placement
-set changed [changed_nets $placement $nets]
+set changed [lsort -unique [concat [changed_nets $placement $nets] $abstract_nets]]
 puts "route: [destroy_wires $changed] wires destroyed of [llength $changed] nets whose pins changed or moved"
 global_route -end_incremental
 set route_calls [route_changed $results/reports/route_drc.rpt $min_routing_layer $max_routing_layer]
@@ -92,6 +102,8 @@ meet_crosstalk_bound $results/route_bound.spef $results/reports/route_drc.rpt {c
 check_placement -verbose
 global_connect
 check_supplies {VDD VSS}
+
+foreach blockage $abstract_blockages { odb::dbObstruction_destroy $blockage }
 
 write_db $results/route.odb
 write_def $results/route.def
