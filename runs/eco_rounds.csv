@@ -6,3 +6,5 @@ run,level,round,setup_wns_before_ps,setup_tns_before_ps,setup_wns_after_ps,setup
 035,prutah_sync,1,-16.4,-39.1,6.5,0.0,6.9,0.0,7.7,0.0,0,5,9,5,31523,,,,,,,,
 036,sync_chain,1,-20.8,-401.2,5.2,0.0,7.2,0.0,7.2,0.0,0,19,100,11,44725,,,,,,,,
 036,prutah_sync,1,34.7,0.0,34.7,0.0,5.2,0.0,8.1,0.0,4,3,0,3,31105,,,,,,,,
+037,sync_chain,1,-18.1,-286.0,4.9,0.0,6.2,0.0,6.2,0.0,0,19,91,8,44721,-19.1,-370.1,2.1,0.0,3.4,0.0,3.4,0.0
+037,prutah_sync,1,8.6,0.0,8.6,0.0,5.3,0.0,8.3,0.0,6,8,6,2,30609,-15.7,-40.3,3.1,0.0,3.2,0.0,3.2,0.0

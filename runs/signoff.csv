@@ -1,65 +1,65 @@
 name,figure,value
-prutah_sync,aspect_ratio,1.49966
+prutah_sync,aspect_ratio,1.4999
 prutah_sync,bench_coarse_loop_cycles,25
 prutah_sync,bench_latency_cycles,1536
 prutah_sync,bench_samples_per_cycle,2
-prutah_sync,cell_area_um2,3595.66
+prutah_sync,cell_area_um2,3561.69
 prutah_sync,core_area_um2,101822
 prutah_sync,die_area_um2,101822
 prutah_sync,excepted_endpoints,276
 prutah_sync,exceptions,10
-prutah_sync,hold_slack_ns,0.002137
+prutah_sync,hold_slack_ns,0.006133
 prutah_sync,max_delays_ns,1.04
 prutah_sync,period_ns,1.04
-prutah_sync,power_mw,177.589
-prutah_sync,setup_slack_ns,0.086326
-prutah_sync,synth_cells,19614
+prutah_sync,power_mw,177.567
+prutah_sync,setup_slack_ns,0.067754
+prutah_sync,synth_cells,19452
 prutah_sync,timed_endpoints,19316
-prutah_sync,wire_length_um,326800
-prutah_sync_eco,aspect_ratio,1.49966
+prutah_sync,wire_length_um,321805
+prutah_sync_eco,aspect_ratio,1.4999
 prutah_sync_eco,bench_coarse_loop_cycles,25
 prutah_sync_eco,bench_latency_cycles,1536
 prutah_sync_eco,bench_samples_per_cycle,2
-prutah_sync_eco,cell_area_um2,3596.04
+prutah_sync_eco,cell_area_um2,3562.24
 prutah_sync_eco,core_area_um2,101822
 prutah_sync_eco,die_area_um2,101822
 prutah_sync_eco,excepted_endpoints,276
 prutah_sync_eco,exceptions,10
-prutah_sync_eco,hold_slack_ns,0.006803
+prutah_sync_eco,hold_slack_ns,0.007322
 prutah_sync_eco,max_delays_ns,1
 prutah_sync_eco,period_ns,1
-prutah_sync_eco,power_mw,181.796
-prutah_sync_eco,setup_slack_ns,0.046328
-prutah_sync_eco,synth_cells,19614
+prutah_sync_eco,power_mw,181.776
+prutah_sync_eco,setup_slack_ns,0.027562
+prutah_sync_eco,synth_cells,19452
 prutah_sync_eco,timed_endpoints,19316
-prutah_sync_eco,wire_length_um,326801
+prutah_sync_eco,wire_length_um,321812
 sync_chain,bench_coarse_loop_cycles,25
 sync_chain,bench_latency_cycles,1536
 sync_chain,bench_samples_per_cycle,2
-sync_chain,cell_area_um2,7653.39
+sync_chain,cell_area_um2,7653.49
 sync_chain,core_area_um2,20543.1
 sync_chain,die_area_um2,20543.1
 sync_chain,excepted_endpoints,0
 sync_chain,exceptions,2
-sync_chain,hold_slack_ns,0.00728
+sync_chain,hold_slack_ns,0.00657
 sync_chain,period_ns,1.04
-sync_chain,power_mw,38.3206
-sync_chain,setup_slack_ns,0.026363
+sync_chain,power_mw,38.3214
+sync_chain,setup_slack_ns,0.028974
 sync_chain,synth_cells,38472
 sync_chain,timed_endpoints,48814
-sync_chain,wire_length_um,211580
+sync_chain,wire_length_um,211654
 sync_chain_eco,bench_coarse_loop_cycles,25
 sync_chain_eco,bench_latency_cycles,1536
 sync_chain_eco,bench_samples_per_cycle,2
-sync_chain_eco,cell_area_um2,7653.68
+sync_chain_eco,cell_area_um2,7653.74
 sync_chain_eco,core_area_um2,20543.1
 sync_chain_eco,die_area_um2,20543.1
 sync_chain_eco,excepted_endpoints,0
 sync_chain_eco,exceptions,2
-sync_chain_eco,hold_slack_ns,0.007281
+sync_chain_eco,hold_slack_ns,0.006569
 sync_chain_eco,period_ns,1
-sync_chain_eco,power_mw,39.2014
-sync_chain_eco,setup_slack_ns,0.010264
+sync_chain_eco,power_mw,39.2028
+sync_chain_eco,setup_slack_ns,0.009563
 sync_chain_eco,synth_cells,38472
 sync_chain_eco,timed_endpoints,48814
-sync_chain_eco,wire_length_um,211592
+sync_chain_eco,wire_length_um,211647
