@@ -39,11 +39,12 @@ PRUTAH_SYNC_HOOK := tools/hooks/prutah_sync.tcl
 ECO_REPAIR_OPTIONS = -skip_remap -skip_cell_moves
 ECO_HOLD_OPTIONS = -hold_missed_only
 
-# one layout stage, an OpenROAD script run by the place-and-route tool:
-# $(call layout_stage,script,log,results folder,netlist,SDC)
+# one layout stage, an OpenROAD script run by the place-and-route tool, with more variables of the
+# environment in the optional sixth argument:
+# $(call layout_stage,script,log,results folder,netlist,SDC[,NAME=VALUE ...])
 define layout_stage
 	@mkdir -p $(3)/reports
-	RESULTS_DIR=$(3) NETLIST=$(4) SDC_FILE=$(5) PLATFORM_DIR=$(PLATFORM_DIR) CTS_OPTIONS="$(CTS_OPTIONS)" HOLD_OPTIONS="$(HOLD_OPTIONS)" \
+	$(6) RESULTS_DIR=$(3) NETLIST=$(4) SDC_FILE=$(5) PLATFORM_DIR=$(PLATFORM_DIR) CTS_OPTIONS="$(CTS_OPTIONS)" HOLD_OPTIONS="$(HOLD_OPTIONS)" \
 	ECO_REPAIR_OPTIONS="$(ECO_REPAIR_OPTIONS)" LAYOUT_HOOK=$(LAYOUT_HOOK) \
 	$(PNR) -threads $(THREADS) -no_init -exit -log $(2) $(1) > /dev/null 2>&1 \
 	  || { grep -E '^Error|ERROR' $(2) | tail -20; false; }
