@@ -13,9 +13,8 @@ hold_margin_arguments = $(shell sed -n 's/^set hold_margins {\(.*\)}/\1/p' $(1) 
 
 # $(call hold_table,level,database,parasitics,table,SDC)
 define hold_table
-	@mkdir -p $(HOLD_LOSSES)/$(1)
-	LEVEL=$(1) DATABASE=$(2) PARASITICS=$(3) ENDPOINTS=$(HOLD_LOSSES)/$(1)/$(4).tsv PARTITION_VIEWS=$(PARTITION_VIEWS) \
-	$(call layout_stage,flow/timing/hold_endpoints.tcl,$(HOLD_LOSSES)/$(1)/$(4).log,$(HOLD_LOSSES)/$(1),,$(5))
+	$(call layout_stage,flow/timing/hold_endpoints.tcl,$(HOLD_LOSSES)/$(1)/$(4).log,$(HOLD_LOSSES)/$(1),,$(5),\
+	  LEVEL=$(1) DATABASE=$(2) PARASITICS=$(3) ENDPOINTS=$(HOLD_LOSSES)/$(1)/$(4).tsv PARTITION_VIEWS=$(PARTITION_VIEWS))
 	@test -s $(HOLD_LOSSES)/$(1)/$(4).tsv || { echo "hold losses: no table $(4) of $(1)"; false; }
 endef
 
