@@ -60,7 +60,10 @@ def read_instances(run, partition_cell):
                 internal, switching, leakage, total = (float(value) for value in row[2:])
             except ValueError:
                 raise BreakdownError(f"{path} line {number}: a figure is not a number: {row}")
-            if not all(math.isfinite(value) and value >= 0 for value in (internal, switching, leakage, total)):
+            # A cell's internal power can be slightly negative where its Liberty tables give negative energy
+            # for some arcs (an AND3x2 of release 1.2's top, -0.7 pW); switching, leakage and the total cannot.
+            if not all(math.isfinite(value) for value in (internal, switching, leakage, total)) or \
+                    min(switching, leakage, total) < 0:
                 raise BreakdownError(f"{path} line {number}: a figure is negative or not finite: {row}")
             if abs(internal + switching + leakage - total) > 1e-6 * max(total, 1e-9):
                 raise BreakdownError(f"{path} line {number}: internal, switching and leakage do not add up to the total")
