@@ -200,9 +200,10 @@ The sign-off command runs all twelve bench runs on the frozen RTL (check
 ``bench``) and on each level's synthesized and final netlists (check
 ``gatesim``, from three random start states and from all ones), in both
 revisions. Every serious row that a bench run covers is therefore covered on
-the final netlists of release 1.1 (run 036), as it was on those of release 1.0
-(run 033). The routed netlists of both levels and both revisions are also
-proved equal to the frozen RTL with ``scan_en`` at 0 (runs 034 and 036), so
+the final netlists of release 1.2 (run 038), as it was on those of releases 1.0
+and 1.1 (runs 033 and 036). The routed netlists of both levels and both
+revisions are also proved equal to the frozen RTL with ``scan_en`` at 0 (runs
+034, 036 and 038), so
 what the RTL's runs show of the functional mode holds for them. The
 rows whose cover is not a bench run stand as follows.
 
@@ -220,7 +221,7 @@ rows whose cover is not a bench run stand as follows.
        macro checks on each level
    * - R7
      - four-state run on the RTL
-     - four-state runs on both placed netlists of release 1.1, which the ECO
+     - four-state runs on both placed netlists of release 1.2, which the ECO
        keeps, and bench run ``reset_main`` in gatesim
    * - R8
      - unit benches of the FFT and both derotators at widths 5 and 8
@@ -232,3 +233,37 @@ rows whose cover is not a bench run stand as follows.
      - the register ring unit bench, all its reset runs
      - bench run ``ring``, phase ``reset_acknowledge``, in gatesim, for the
        case of a reset before the ring side has seen the acknowledge only
+   * - R22
+     - not applicable
+     - ``make crosstalk-bound`` and ``make crosstalk-bound-eco`` on the
+       layouts of release 1.2 (run 037, which run 038 repeats): setup at SS with
+       the coupling doubled and hold at FF with it removed at each level and
+       flat, at 0 ps or more in both revisions; ``make coupling-nets`` lists the
+       nets whose delay the coupling moves most
+
+Release 1.1's crosstalk bound showed a case that the plan's review had not
+worked through. It stands as the last row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R22
+     - The estimator broadcasts its step, phase and control to the four
+       partitions across the spine. Repair left those nets with small cells on
+       long wires, partly on M2, and the clock nets had double spacing only at
+       the upper half of the partition's tree. With every coupling
+       capacitance doubled, the 1.0 GHz revision missed setup by 30.8 ps on
+       the paths into the partitions' ``coarse_step`` pins.
+     - serious
+     - The broadcast nets run on M4 to M7 at double spacing with their buffers
+       and inverters at x3 at least, every clock net above the leaves and the
+       top's leaf nets run at double spacing, and the ECO rounds repair setup
+       under the bound.
+     - ``make crosstalk-bound-eco``, run 037: +2.41, +8.82 and +2.41 ps at
+       the partition, the top and flat

@@ -6,12 +6,11 @@ time ``prutah_sync`` in its base revision at 1,040 ps: the outline and pins,
 the clocks and their insertion delays, the port budgets, the supplies, and the
 hand-off views with what they leave out. Ports and their functions are those
 of the interface document (PRUTAH-SYNC interface). The figures are those of
-release 1.1. Figures read from the build are those of the build of run 035
-after the top was placed again (commit 5c2af6d), which the release run, run
-036 on commit 3aac661, repeats byte for byte. Sign-off figures are those of the
-sign-off runs of run 035 on that build, whole runs for the partition and
-record runs of the logic, layout, timing, bench and levels checks for the
-top.
+release 1.2. Figures read from the build are those of the build of run 037 on
+commit c9baa48, whose layouts the release run, run 038 on commit df458e5,
+repeats byte for byte. Sign-off figures are those of the sign-off runs of run
+037 on that build, whole runs for the partitions and record runs without the
+deck for the tops.
 
 Outline
 -------
@@ -26,7 +25,7 @@ Outline
    * - routing layers used
      - M1 to M7, M8 and M9 free over the whole block
    * - standard cells with taps, without fill
-     - top 31,105, each partition 44,725 (run 035)
+     - top 30,609, each partition 44,721 (run 037)
    * - partitions
      - ``u_chain0`` to ``u_chain3`` of ``sync_chain``, 182.898 x 112.320 um
        (416 rows x 3,387 sites), hardened and placed inside the block
@@ -44,9 +43,12 @@ Pins
 Every signal pin is 0.024 um wide and reaches 0.084 um into the block, on M4
 on the west and east edges and on M5 on the south edge, centred on a track of
 its layer. The north edge has no signal pin. Places are in microns from the
-lower left corner along the edge, read from the final DEF of run 035 by
+lower left corner along the edge, read from the final DEF of run 037 by
 ``scripts/pins_by_edge.py``. The split of the scan pins by chain was read from
-the same DEF pin by pin.
+the same DEF pin by pin. The pin placer follows the top's placement, so the
+pins of release 1.2 stand up to 26 um from release 1.1's within their groups
+on the same edges, and the chip must take its pins from this table or the
+hand-off LEF.
 
 .. list-table:: West edge, inputs on ``clk``, M4
    :header-rows: 1
@@ -54,13 +56,13 @@ the same DEF pin by pin.
    * - Ports
      - Place along the edge (um)
    * - ``in1_q``, ``in1_i``, ``in1_valid``
-     - 25.212 to 26.316, 30.156 to 31.260, 74.268
-   * - ``in3_i``, ``in3_valid``, ``in3_q``
-     - 112.524 to 113.628, 114.444, 114.492 to 115.596
+     - 25.164 to 26.268, 30.252 to 31.356, 48.684
+   * - ``in3_i``, ``in3_q``, ``in3_valid``
+     - 112.380 to 113.484, 114.204 to 115.308, 115.692
    * - ``in2_valid``, ``in2_i``, ``in2_q``
-     - 142.764, 145.932 to 147.036, 147.084 to 148.188
+     - 143.436, 145.932 to 147.036, 147.084 to 148.188
    * - ``in0_valid``, ``in0_i``, ``in0_q``
-     - 148.236, 228.588 to 229.692, 234.588 to 235.692
+     - 148.236, 228.300 to 229.404, 234.492 to 235.596
 
 .. list-table:: East edge, outputs on ``clk``, M4
    :header-rows: 1
@@ -68,20 +70,22 @@ the same DEF pin by pin.
    * - Ports
      - Place along the edge (um)
    * - ``out3_q``, ``out3_i``, ``out3_valid``
-     - 28.380 to 29.484, 82.908 to 84.012, 112.332
-   * - ``out1_q``, ``out1_i``, ``out1_valid``
-     - 112.380 to 113.484, 113.532 to 114.636, 115.356
-   * - ``est_coarse_valid``, ``est_invalid``, ``status_timeout``,
-       ``status_busy``, ``status_mismatch``
-     - 118.092, 118.236, 118.620, 118.956, 119.004
-   * - ``est_coarse_step``, ``est_step``, ``est_cef_start``
-     - 119.052 to 119.964, 120.012 to 120.924, 120.972 to 121.692
-   * - ``est_phase``, ``est_timing``, ``est_valid``, ``est_index``
-     - 121.932 to 122.844, 122.892 to 123.612, 124.908, 125.196 to 125.916
+     - 28.332 to 29.436, 82.908 to 84.012, 112.332
+   * - ``out1_q``, ``out1_i``
+     - 112.380 to 113.484, 113.532 to 114.636
+   * - ``est_invalid``, ``status_timeout``, ``status_mismatch``,
+       ``status_busy``
+     - 115.164, 115.212, 115.500, 115.692
+   * - ``est_step``, ``est_coarse_step``, ``out1_valid``, ``est_cef_start``,
+       ``est_coarse_valid``
+     - 115.740 to 116.652, 116.700 to 117.612, 118.044, 118.188 to 118.908,
+       119.628
+   * - ``est_valid``, ``est_phase``, ``est_index``, ``est_timing``
+     - 123.084, 128.508 to 129.420, 139.548 to 140.268, 140.316 to 141.036
    * - ``out0_valid``, ``out0_i``, ``out0_q``
-     - 145.068, 145.836 to 146.940, 147.084 to 148.188
+     - 145.116, 145.932 to 147.036, 147.084 to 148.188
    * - ``out2_valid``, ``out2_i``, ``out2_q``
-     - 148.236, 174.348 to 175.452, 228.876 to 229.980
+     - 148.236, 174.444 to 175.548, 228.924 to 230.028
 
 .. list-table:: South edge, foot of the middle channel, M5
    :header-rows: 1
@@ -89,17 +93,17 @@ the same DEF pin by pin.
    * - Ports
      - Place along the edge (um)
    * - ``clk``, ``ring_clk``
-     - 191.244, 198.156
+     - 191.244, 195.564
    * - ``rst_n``, ``ring_rst_n``, ``scan_en``
-     - 192.396, 193.356, 195.372
+     - 191.820, 193.356, 195.612
    * - ``scan_in``, ``scan_out``, chains 0 to 7 and 16 to 19
-     - 190.476 to 192.204
+     - 190.476 to 191.724
    * - ``scan_in``, ``scan_out``, chains 8 to 15
      - 199.644 to 200.364
    * - ``ring_in_*``, 52 pins
-     - 191.436 to 199.068
+     - 191.868 to 197.004
    * - ``ring_out_*``, 52 pins
-     - 192.636 to 199.452
+     - 192.540 to 199.548
 
 Clocks
 ------
@@ -128,7 +132,7 @@ partitions against the top's registers. ``ring_clk`` is asynchronous to
 The partition's tree gathers the registers in leaf clusters of 48 sinks and the
 top's in clusters of 64, both built for a clock slew of 80 ps at SS.
 
-.. list-table:: Insertion delay of ``clk`` from the block's pin, run 035
+.. list-table:: Insertion delay of ``clk`` from the block's pin, run 037
    :header-rows: 1
 
    * - Corner
@@ -136,42 +140,43 @@ top's in clusters of 64, both built for a clock slew of 80 ps at SS.
      - Partition registers, mean (range)
      - Top registers, mean at sign-off
    * - SS
-     - 541.7 ps (528.7 to 559.2)
-     - 557.1 ps (556.5 to 557.7)
-     - 550.2 ps
+     - 529.0 ps (513.6 to 539.6)
+     - 553.3 ps (552.2 to 554.4)
+     - 539.5 ps
    * - TT
      - not timed
      - not timed
-     - 383.9 ps
+     - 377.9 ps
    * - FF
-     - 283.4 ps (275.4 to 294.4)
-     - 301.7 ps (301.3 to 302.0)
-     - 289.3 ps
+     - 278.5 ps (269.3 to 288.8)
+     - 299.6 ps (298.3 to 300.8)
+     - 286.2 ps
 
 The first two columns are those of the final stage, with the constraints'
 ``BUFx4_ASAP7_75t_R`` at the pin and the partitions' registers reached through
 the partitions' own timing views. The final stage does not time TT. The last
 column is the mean arrival that the sign-off command measures on its own
-extraction, with the constraints' driver as well. The sign-off runs of run 035
-put the skew at the top's registers at 30.2 ps and at the partition's at
-23.1 ps, and the worst clock slew at TT at 44.3 ps at the top and
-51.7 ps in the partition, against their limit of 60 ps.
+extraction, with the constraints' driver as well. The sign-off runs of run 037
+put the skew at the top's registers at 24.7 ps and at the partition's at
+23.3 ps, and the worst clock slew at TT at 53.3 ps at the top and
+51.5 ps in the partition, against their limit of 60 ps. The clock nets above
+the leaves run at double spacing at both levels, and the top's leaf nets too.
 
-.. list-table:: Insertion delay of ``ring_clk`` from the block's pin, run 035
+.. list-table:: Insertion delay of ``ring_clk`` from the block's pin, run 037
    :header-rows: 1
 
    * - Corner
      - Final clock report, range at the registers
      - Mean at sign-off
    * - SS
-     - 121.1 to 143.2 ps
-     - 136.2 ps
+     - 130.1 to 154.0 ps
+     - 146.9 ps
    * - TT
      - not timed
-     - 94.6 ps
+     - 102.0 ps
    * - FF
-     - 63.8 to 75.4 ps
-     - 71.3 ps
+     - 67.8 to 80.7 ps
+     - 76.9 ps
 
 The range of the final clock report runs from the earliest register with the
 early derate to the latest with the late derate.
@@ -182,8 +187,8 @@ Port budgets
 Every port delay counts from the mean clock arrival at the block's registers.
 The hand-off constraints name that point as a reference pin, a register whose
 clock arrives nearest the mean at SS. A chip register that drives or takes a
-port must therefore be clocked near that mean, 541.7 ps after the block's
-``clk`` pin at SS in the final stage of run 035, with the constraints' driver at
+port must therefore be clocked near that mean, 529.0 ps after the block's
+``clk`` pin at SS in the final stage of run 037, with the constraints' driver at
 the pin. Every minimum delay is 0, so the block meets hold without credit for
 the chip's clock-to-output. The partition's own budgets inside the block are
 those of the specification (PRUTAH-SYNC specification, section Partition port
@@ -273,17 +278,19 @@ M1 and M2 rails and of the M6 straps at the block's edges.
      - 0.54 um
      - rails along the rows
 
-Static IR drop at sign-off is 1.33% on VDD and 1.55% on VSS for both levels
+Static IR drop at sign-off is 1.42% on VDD and 1.54% on VSS for both levels
 added, against 2% of the supply, with each level fed on every strap of its top
 layer. Each figure is the partition's percentage plus the top's as the IR logs
-of their sign-off runs give them, 0.66% on VDD and 0.91% on VSS for the
-partition and 0.67% and 0.64% for the top (sign-off runs of run 035). The
+of their sign-off runs give them, 0.66% on VDD and 0.90% on VSS for the
+partition and 0.76% and 0.64% for the top (sign-off runs of run 037). The
 chip's grid must reach every M7 strap for these figures to hold. Power on the
 bench's workload at TT is 38.3 mW for each partition and 177.6 mW for the
 block with its four partitions, with the SRAMs at the estimates of the sign-off
-configurations (sign-off runs of run 035). The top's run includes the sign-off
+configurations (sign-off runs of run 037). The top's run includes the sign-off
 command's levels check, which counts each partition at the 38.32 mW of its own
-run, so the top alone takes 24.3 mW.
+run, so the top alone takes 24.3 mW. Over an idle stretch between packets the
+block takes 185.1 mW (``make power-idle``, run 037), since background noise at
+the inputs toggles them as often as a packet's samples do.
 
 The ECO revision
 ----------------
@@ -294,14 +301,13 @@ holds against the base's routed layout, so the tables above hold for it as they
 stand. Its final stage reads the base's clock arrivals within 0.2 ps, and its
 sign-off the same mean arrivals. Its setup uncertainty of ``clk`` stays at 31.2
 ps. The port delays on ``clk`` are fixed times, not shares of its period, and
-do not change. Of the block's cells its round swapped or resized 479, moved 47
-and added 4, the four being hold buffers at the top (run 035). No output's
-driver changed. Three inputs, ``ring_in_address[2]``, ``ring_in_data[26]`` and
-``ring_in_node[3]``, drive a ``BUFx4_ASAP7_75t_R`` where the base revision has
-a ``BUFx2_ASAP7_75t_R``. Power on the workload at 1,000 ps is 39.2 mW for each
-partition and 181.8 mW for the block, of which the top alone takes 25.0 mW
-counted in the same way, and the static IR drop of both levels added is 1.39%
-on VDD and 1.59% on VSS (sign-off runs of run 035).
+do not change. Of the block's cells its round swapped or resized 454, moved 34
+and added 6, the six being hold buffers at the top (run 037). No input's buffer
+changed. The output ``out1_q[7]`` is driven by a ``BUFx2_ASAP7_75t_L`` where
+the base revision has a ``BUFx2_ASAP7_75t_R``. Power on the workload at 1,000
+ps is 39.2 mW for each partition and 181.8 mW for the block, of which the top
+alone takes 25.0 mW counted in the same way, and the static IR drop of both
+levels added is 1.47% on VDD and 1.59% on VSS (sign-off runs of run 037).
 
 Views
 -----
@@ -354,7 +360,8 @@ written by the top flow from the routed partition
 ``make release`` writes both revisions' views after the sign-off runs with the
 release bars. The record of each release run gives the leading digits of each
 stream's checksum, against which a rebuilt ``manifest.tsv`` can be compared,
-run 033 for release 1.0 (commit 2921230) and run 036 for release 1.1.
+run 033 for release 1.0 (commit 2921230), run 036 for release 1.1 (commit
+3aac661) and run 038 for release 1.2 (commit df458e5).
 
 What the views leave out
 ------------------------
@@ -372,14 +379,14 @@ What the views leave out
        memories are merged.
    * - The abstract has no antenna data.
      - The chip's antenna check does not see the gates and diodes behind the
-       block's pins. Every input drives a single buffer of strength 2 to 4,
-       and each clock a ``BUFx12_ASAP7_75t_R`` (run 035, both revisions).
+       block's pins. Every input drives a single buffer of strength 2 to 6,
+       and each clock a ``BUFx12_ASAP7_75t_R`` (run 037, both revisions).
    * - The timing views hold no power data.
      - Power is that of the sign-off runs above.
    * - The SPEF is the flow's extraction with the platform's rules.
      - The sign-off command extracts the layout again. Its setup slack at SS
-       was 7.2 ps above the flow's at the partition and 11.6 ps above it at the
-       top (sign-off runs of run 035).
+       was 7.1 ps above the flow's at the partition and 19.2 ps above it at the
+       top (sign-off runs of run 037).
    * - The GDS has no metal fill.
      - Density fill is the chip's.
    * - The hand-off constraints are written at SS.

@@ -31,16 +31,24 @@ the ECO's constraints, and then
 1. mark the clock tree's cells and nets and every register as not to be
    touched (``eco/round.tcl``),
 2. repair setup at SS with sizes and threshold voltages alone, then, if the
-   margin is still missed, with buffers and pin swaps as well, then hold at FF
-   under the crosstalk bound (the extracted coupling removed) and at both
-   corners where it misses its margin, without moving cells or rebuilding
-   logic,
+   margin is still missed, with buffers and pin swaps as well, the same under
+   the crosstalk bound (the extracted coupling doubled at SS) with 2 ps in
+   hand, then hold at FF under the bound (the coupling removed) with 3 ps in
+   hand and at both corners where it misses its margin, without moving cells
+   or rebuilding logic,
 3. lock every cell that the repair left as it was and legalize the rest,
 4. destroy the wires of every net whose pins changed or moved, route the
    global routes of the session again and route in detail, again without the
-   wires of any net whose pin the router cannot reach (DRT-1231),
-5. write ``route.odb`` and ``route.def`` into ``build/eco/LEVEL`` with the
-   timing before and after (``reports/round1_figures.rpt``).
+   wires of any net whose pin the router cannot reach (DRT-1231); at the top
+   also the nets beside obstructions that the partition's ECO abstract adds to
+   its base abstract, with those obstructions blocked (``abstract_changes.tcl``
+   from ``scripts/abstract_changes.py``),
+5. time the routed round under the crosstalk bound again on its own
+   extraction and cure what misses, as the base revision's route stage does,
+6. write ``route.odb`` and ``route.def`` into ``build/eco/LEVEL`` with the
+   timing before and after, at factor 1 and under the bound
+   (``reports/round1_figures.rpt``), which ``make record-eco-LEVEL RUN=N``
+   adds to ``runs/eco_rounds.csv``.
 
 The base revision's ``final.tcl`` then runs on that folder with the ECO's
 constraints. The top's round and final stage time the partitions by views
