@@ -7,3 +7,7 @@ release,commit,run,revision,level,gds_sha256
 1.1,3aac6616c2f02cd0f6797d878240c4a849dd5607,036,base,prutah_sync,6ed3e71fd96b330e1ef838250a879b7c16087c3520c37197bdbbfb8fae260091
 1.1,3aac6616c2f02cd0f6797d878240c4a849dd5607,036,eco,sync_chain,a53002c68c43baa9dcc979870d8e921e20fc1faf2948f1fafbf65d7e6a1325c4
 1.1,3aac6616c2f02cd0f6797d878240c4a849dd5607,036,eco,prutah_sync,bd764678aa81c8b5b2de391641335299480ad96bf622cfcc66ec2a655facf325
+1.2,df458e5b4dbaa0e5b93205c425fc2c29c92ebed5,038,base,sync_chain,b171f0422e6166804b7578148b13e46b3abd535fbbf761c6323a91aeda5b07a5
+1.2,df458e5b4dbaa0e5b93205c425fc2c29c92ebed5,038,base,prutah_sync,6264056e34317cddaeaf5e628632930c6d2b1e8d584ad1169f05b891ece2ba6f
+1.2,df458e5b4dbaa0e5b93205c425fc2c29c92ebed5,038,eco,sync_chain,1c9528e7d8d579d30bff7a9338684428d6aa8577207be85e2e1b16ae03695a6a
+1.2,df458e5b4dbaa0e5b93205c425fc2c29c92ebed5,038,eco,prutah_sync,a6b54470d95aa5d0f9a95bc29c069eadc299cd77841efae4bd76fcea46636472

@@ -114,3 +114,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,utiliza
 036,3aac661,top,final,74.7,0.0,5.2,0,0,31105,3784.6,23.75,"release 1.1: make release from a clean checkout; the same DEF and GDS as run 035 with the top placed again; SIGNOFF PASS with the release bars; flat +19.68 and +5.20 ps, ECO flat +5.53 and +8.16 ps"
 037,c9baa48,partition,final,21.9,0.0,6.2,0,0,44721,7711.3,53.82,"clock nets above the leaves at double spacing; crosstalk bound +22.02 and +2.30 ps, ECO +2.41 and +3.01 ps; sign-off +29.0 and +6.6 ps"
 037,c9baa48,top,final,48.6,0.0,5.3,0,0,30609,3750.6,23.54,"broadcast nets on M4 to M7 at double spacing with drivers at x3, the top's leaf clock nets at double spacing; crosstalk bound +23.96 and +3.15 ps, ECO +8.82 and +3.15 ps; clock network 1.858 mW"
+038,df458e5,partition,final,21.9,0.0,6.2,0,0,44721,7711.3,53.82,"release 1.2: make release from a clean checkout; the same DEF and GDS as run 037; SIGNOFF PASS with the release bars at 1,040 ps and in the ECO revision at 1,000 ps"
+038,df458e5,top,final,48.6,0.0,5.3,0,0,30609,3750.6,23.54,"release 1.2: make release from a clean checkout; the same DEF and GDS as run 037; SIGNOFF PASS with the release bars; flat +23.08 and +5.29 ps, ECO flat +5.26 and +7.09 ps"

@@ -16,7 +16,7 @@ top.
 
 ![routed block](doc/images/prutah_sync_routed.png)
 
-The routed block of release 1.1 (run 036), drawn from its GDS with the four partitions'
+The routed block of release 1.2 (run 038), drawn from its GDS with the four partitions'
 layout merged (`make image-prutah_sync`). The kit has no layout for the SRAMs,
 so their outlines are hatched in white: three SRAMs at the east end and the
 register file at the spine edge of each partition, and the response store in
@@ -39,133 +39,144 @@ tags.
 |---|---|---|---|
 | 1.0 | 2921230 | 033 | both revisions signed off, hold met with a blanket repair margin of 20 ps |
 | 1.1 | 3aac661 | 036 | the same RTL and limits, with hold margins by class of endpoint, the crosstalk bound met on the routed database, about a fifth of the hold buffers, a cheaper clock tree and refitted outlines |
+| 1.2 | df458e5 | 038 | the same RTL and limits, with broadcast and clock nets at double spacing, the broadcast drivers at x3, ECO rounds that meet the crosstalk bound, and the power between packets measured |
 
 A release is rebuilt from a clean clone of its commit with an empty build:
-`git checkout 2921230` and then `make -j 4 THREADS=4 release` repeats
-release 1.0 byte for byte (run 033 repeated run 032 so), with the tools that
-`tools/README.rst` lists.
+`git checkout df458e5` and then `make -j 4 THREADS=4 release`, with the tools
+that `tools/README.rst` lists. Releases 1.0 and 1.1 are rebuilt so from their
+own commits.
 
-Release 1.1 is commit 3aac661. Run 036 is `make -j 4 THREADS=4 release` on
-that commit from a clean checkout with an empty build, 2 hours 5 minutes at
-four threads. It gave SIGNOFF PASS with the release bars for all four
-configurations, passed every check of the project's own and across the
-hierarchy on both revisions, and collected the hand-off views of both (run
-record 036). Its layouts are byte for byte those of run 035's build, on which
-the figures of the crosstalk bound, the power breakdown and the hold losses were
-taken (run record 035). The commits after 3aac661 change no layout input.
+Release 1.2 is commit df458e5. Run 038 is `make -j 4 THREADS=4 release` on that
+commit from a clean checkout with an empty build, 2 hours 9 minutes (7,744 s) at four threads.
+It gave SIGNOFF PASS with the release bars for all four configurations, passed
+every check of the project's own and across the hierarchy on both revisions,
+and collected the hand-off views of both (run record 038). Its layouts are
+byte for byte those of the development build of run 037, on which the crosstalk
+bound, the coupling, the hold losses, the power breakdown and the power between
+packets were taken. The commits after df458e5 change no layout input.
 
-The table sets release 1.1 against release 1.0. Power is the sign-off's, on the
-bench's workload at TT (`make power-breakdown`), and the SRAMs' part of it rests
-on their typical views, so it is an estimate.
+The table sets release 1.2 against release 1.1. Power is the sign-off's, on the
+bench's workload at TT or over an idle stretch between packets
+(`make power-breakdown`, `make power-idle`), and the SRAMs' part of it rests on
+their typical views, so it is an estimate. The crosstalk bound is the project's
+analysis (`make crosstalk-bound`, `make crosstalk-bound-eco`), not a sign-off
+check: setup at SS with every extracted coupling capacitance doubled, hold at
+FF with it removed, each level alone and the block flat.
 
-| Figure | Release 1.0, run 033 on 2921230 | Release 1.1, run 036 on 3aac661 |
+| Figure | Release 1.1, run 036 on 3aac661 | Release 1.2, runs 037 and 038 on df458e5 |
 |---|---|---|
-| partition cells, routed with taps | 49,466 | 44,725 |
-| top cells, routed with taps | 33,758 | 31,105 |
-| hold buffers, partition and top | 4,652 and 3,954 | 757 and 1,501 |
-| hold buffers, block | 22,562 | 4,529 |
-| cell area at sign-off, partition and top | 8,044.7 and 3,830.6 um2 | 7,653.4 and 3,595.7 um2 |
-| partition outline | 185.976 x 114.480 um, 21,290.5 um2 | 182.898 x 112.320 um, 20,543.1 um2 |
-| partition utilization after routing | 53.76% | 53.82% |
-| block outline | 391.952 x 261.360 um, 102,441 um2 | 390.798 x 260.550 um, 101,822 um2 |
-| power on the workload at TT, partition: clock, registers, logic, SRAMs, total | 3.68, 10.51, 2.53, 22.27, 38.99 mW | 3.30, 10.52, 2.23, 22.27, 38.32 mW |
-| power on the workload at TT, top's own: clock, registers, logic, SRAMs | 2.09, 4.67, 0.98, 16.86 mW | 1.90, 4.68, 0.86, 16.86 mW |
-| hold buffers' share of the block's logic power | 1.25 of 11.08 mW | 0.21 of 9.77 mW |
-| power on the workload at TT, block, base and ECO revision | 180.56 and 184.85 mW | 177.59 and 181.80 mW |
-| power of the block between packets | not measured | not measured, open (`signoff/pending`) |
-| setup at SS and hold at FF, partition, sign-off | +40.5 and +14.9 ps | +26.4 and +7.3 ps |
-| setup at SS and hold at FF, top, sign-off | +47.1 and +14.6 ps | +86.3 and +2.1 ps |
-| setup at SS and hold at FF, whole block flat | +32.88 and +16.67 ps | +19.68 and +5.20 ps |
-| crosstalk bound, hold at FF, partition, top and flat | +4.38, -10.05 and +1.16 ps | +0.60, +0.57 and +0.57 ps |
-| crosstalk bound, setup at SS, partition, top and flat | +32.98, -31.57 and -31.57 ps | +19.10, +9.46 and +10.38 ps |
+| crosstalk bound, setup, partition, top and flat, base | +19.10, +9.46 and +10.38 ps | +22.02, +23.96 and +22.02 ps |
+| crosstalk bound, setup, partition, top and flat, ECO at 1,000 ps | -1.52, -30.82 and -30.52 ps | +2.41, +8.82 and +2.41 ps |
+| crosstalk bound, hold, partition, top and flat, base | +0.60, +0.57 and +0.57 ps | +2.30, +3.15 and +3.15 ps |
+| crosstalk bound, hold, partition, top and flat, ECO | +0.83, +0.57 and +0.57 ps | +3.01, +3.15 and +3.15 ps |
+| broadcast into the partitions, worst end under the bound, base and ECO | +9.46 and -30.82 ps | +178.5 and +138.0 ps |
+| most that the bound takes from one top net's delay (`make coupling-nets`) | 93.98 ps, into the sample pipeline | 80.48 ps, into the sample pipeline |
+| clock skew, partition and top | 23.1 and 30.2 ps | 23.3 and 24.7 ps |
+| clock slew at TT, partition and top (limit 60 ps) | 51.7 and 44.3 ps | 51.5 and 53.3 ps |
+| clock network power, partition and top | 3.30 and 1.90 mW | 3.30 and 1.86 mW |
+| hold buffers, partition and top | 757 and 1,501 | 753 and 1,360 |
+| top's hold buffers before SRAM inputs, data pins, buffers and scan links | 342, 997, 128 and 31 | 152, 1,056, 120 and 32 |
+| hold margins, partition edge, SRAM inputs and registers | 12, 9 and 10 ps | 12, 9 and 10 ps |
+| hold margins, top edge, SRAM inputs and registers | 5, 5 and 8 ps | 5, 8 and 8 ps |
+| placed cells without taps, partition and top | 42,741 and 24,625 | 42,737 and 24,129 |
+| cell area at sign-off, partition and top | 7,653.4 and 3,595.7 um2 | 7,653.5 and 3,561.7 um2 |
+| power on the workload, block, base and ECO | 177.59 and 181.80 mW | 177.57 and 181.78 mW |
+| power between packets, block, base and ECO | 185.09 and 190.00 mW | 185.09 and 190.00 mW |
+| setup at SS and hold at FF, partition, sign-off | +26.4 and +7.3 ps | +29.0 and +6.6 ps |
+| setup at SS and hold at FF, top, sign-off | +86.3 and +2.1 ps | +67.8 and +6.1 ps |
+| setup at SS and hold at FF, ECO partition and top, sign-off | +10.3 and +7.3 ps, +46.3 and +6.8 ps | +9.6 and +6.6 ps, +27.6 and +7.3 ps |
+| setup at SS and hold at FF, whole block flat, base | +19.68 and +5.20 ps | +23.08 and +5.29 ps |
+| setup at SS and hold at FF, whole block flat, ECO | +5.53 and +8.16 ps | +5.26 and +7.09 ps |
 
-The crosstalk bound is the project's analysis (`make crosstalk-bound`), not
-a sign-off check. It times the final parasitics with every extracted coupling
-capacitance doubled for setup at SS and removed for hold at FF, on each level
-alone and on the block flat. Release 1.0's layouts fail it at the top, and
-release 1.1's route stages meet it by curing the ends that miss it on their own
-nets (run record 035). Its figures for release 1.0 ran on run 033's build with
-commit e06697a, and those for release 1.1 on the layouts of run 036. On the ECO
-revision of release 1.1, at 1,000 ps, hold under the bound stays at +0.83 ps in
-the partition and +0.57 ps at the top and flat, but setup does not: -1.52 ps in
-the partition's output derotator and -30.82 ps at the top, on the paths into the
-partitions' `coarse_step` pins. The ECO round repairs hold under the bound and
-not setup, so this stays open (`signoff/pending`).
+Release 1.1's power between packets was measured after its release, on run
+036's layouts with the same study files. Idle power lies about 4% above the
+workload's in both releases. The workload run carries samples over only its
+first 9,200 or so of 33,073 cycles, so its sample inputs toggle 0.128 times a
+cycle on average against 0.461 between packets, where background noise flips
+as many bits as a packet does. The FFTs and combiners, which the specification
+gates between packets, take 2.1% of the workload's power and 0.1% between
+packets. The SRAMs hardly move, since the configurations add a fixed figure
+for each macro and the SRAM views charge every clock edge, also at the top's
+response store, which is clocked but never enabled between packets (run
+record 037).
 
-The sign-off figures of release 1.1, from run 036:
+Release 1.1 missed the crosstalk bound in its ECO revision on the paths from
+the estimator into the partitions, whose small repair cells on long wires the
+doubled coupling slowed by up to 193 ps. In release 1.2 those nets run on M4 to
+M7 at double spacing, their buffers and inverters are driven at x3 at least,
+every clock net above the leaves and the top's leaf nets run at double
+spacing, and the ECO rounds repair setup under the bound as well as hold. The
+worst paths under the bound now lie inside the estimator (run record 037).
+
+The sign-off figures of release 1.2, from run 038:
 
 | Check | Base, partition | Base, top | ECO, partition | ECO, top |
 |---|---|---|---|---|
 | verdict with the release bars | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | PASS, 31 checks |
 | period of `clk` | 1,040 ps | 1,040 ps | 1,000 ps | 1,000 ps |
-| setup at SS, extracted | +26.4 ps | +86.3 ps | +10.3 ps | +46.3 ps |
-| hold at FF, extracted | +7.3 ps | +2.1 ps | +7.3 ps | +6.8 ps |
-| clock skew at the level's registers | 23.1 ps | 30.2 ps | 23.1 ps | 30.2 ps |
-| clock slew at TT (limit 60 ps) | 51.7 ps | 44.3 ps | 51.7 ps | 44.3 ps |
+| setup at SS, extracted | +29.0 ps | +67.8 ps | +9.6 ps | +27.6 ps |
+| hold at FF, extracted | +6.6 ps | +6.1 ps | +6.6 ps | +7.3 ps |
+| clock skew at the level's registers | 23.3 ps | 24.7 ps | 23.3 ps | 24.7 ps |
+| clock slew at TT (limit 60 ps) | 51.5 ps | 53.3 ps | 51.5 ps | 53.3 ps |
 | power on the workload, TT | 38.3 mW | 177.6 mW with the partitions | 39.2 mW | 181.8 mW with the partitions |
 | coverage, lines and branches | 100%, 100% | 99.9%, 99.8% | 100%, 100% | 99.9%, 99.8% |
 | mutants caught, all and control (26 of 30, 14 of 20 required) | 28, 19 | 27, 17 | 28, 19 | 27, 17 |
 | kept against the base's routed layout | | | logic, ports, pins, pin order, outline, clock tree | the same |
 
-The base revision's targets, from run 036 unless another run is named:
+The base revision's targets, from run 038 unless another run is named:
 
 | Target | Specification | Measured |
 |---|---|---|
 | latency on every chain | exactly 1,536 cycles | 1,536 in all twelve bench runs, on the RTL and both netlists of each level |
 | throughput | 2 samples a cycle a chain | 2.000 over a full-rate stretch (bench `workload`) |
 | coarse loop | at most 30 cycles | 25 |
-| partition cells | 30,000 planned, 60,000 ceiling | 38,472 after synthesis, 44,725 routed with taps |
-| top cells | 16,000 planned, 32,000 ceiling | 19,614 after synthesis, 31,105 routed with taps |
-| flat setup of the whole block, SS | 0 ps or more at 1,040 ps | +19.68 ps (`make flat-timing`, estimate) |
-| flat hold of the whole block, FF | 0 ps or more | +5.20 ps (estimate) |
+| partition cells | 30,000 planned, 60,000 ceiling | 38,472 after synthesis, 44,721 routed with taps |
+| top cells | 16,000 planned, 32,000 ceiling | 19,452 after synthesis, 30,609 routed with taps |
+| flat setup of the whole block, SS | 0 ps or more at 1,040 ps | +23.08 ps (`make flat-timing`, estimate) |
+| flat hold of the whole block, FF | 0 ps or more | +5.29 ps (estimate) |
 | partition outline | at most 21,500 um2 | 20,543.1 um2, 53.82% routed utilization (54% planned) |
 | block outline | at most 103,500 um2, 1.5:1 | 101,822 um2, 390.798 x 260.550 um, 1.4999 |
 | plain channels | at most 10 um | 7.536, 9.966 and 7.500 um |
-| SLVT share | at most 21% a level, 25% over the block | partition 3.25%, top 4.98%, block 3.51% |
-| static IR drop, both levels added | 2% per rail | VDD 1.33%, VSS 1.55% |
+| SLVT share | at most 21% a level, 25% over the block | partition 3.38%, top 6.21%, block 3.80% |
+| static IR drop, both levels added | 2% per rail | VDD 1.42%, VSS 1.54% |
 | scan shift | every chain | 4 chains of the partition and 20 of the top |
 | no unknown control output after reset | | four-state runs on the RTL and both placed netlists pass |
 | routed netlists equal to the RTL | | proved at both levels, the top with the partitions as black boxes |
 
-The ECO revision's targets, from run 036:
+The ECO revision's targets, from run 038:
 
 | Target | Specification | Measured |
 |---|---|---|
-| cells changed in a round, each level | at most 4% added, resized or swapped, 1% moved | partition 119 (0.27%) and 11 moved (0.02%), top 7 (0.02%) and 3 moved (0.01%) |
-| flat setup of the whole block, SS | 0 ps or more at 1,000 ps | +5.53 ps (estimate) |
-| flat hold of the whole block, FF | 0 ps or more | +8.16 ps (estimate) |
-| SLVT share | at most 25% a level and over the block | partition 3.33%, top 4.98%, block 3.57% |
-| static IR drop, both levels added | 2% per rail | VDD 1.39%, VSS 1.59% |
+| cells changed in a round, each level | at most 4% added, resized or swapped, 1% moved | partition 110 (0.25%) and 8 moved (0.02%), top 20 (0.07%) and 2 moved (0.01%) |
+| flat setup of the whole block, SS | 0 ps or more at 1,000 ps | +5.26 ps (estimate) |
+| flat hold of the whole block, FF | 0 ps or more | +7.09 ps (estimate) |
+| SLVT share | at most 25% a level and over the block | partition 3.49%, top 6.22%, block 3.89% |
+| static IR drop, both levels added | 2% per rail | VDD 1.47%, VSS 1.59% |
 | equivalence with the frozen netlist | proved | sign-off equiv and frozen logic pass on both levels, and both routed netlists are proved equal to the RTL |
 | bench on the ECO netlists | 1,536 cycles, one derotation phase over the chains | all twelve runs pass in gatesim on both levels' synthesized and ECO netlists (cells without delay, at the design file's 1.04 ns clock; run `rate_1ghz` feeds the 1.0 GHz valid pattern), and the workload runs at 1,000 ps for power |
 
-The partition synthesizes to 1.28 times its planned size and the top to 1.23
-times, for the reasons that the specification's section Size gives. The hold
-buffers of release 1.1 stand mostly before the partitions' own port registers
-(488 a partition) and the top's sample pipeline (898), where the input ports'
-minimum delays ask for them, and before the top's SRAM inputs (344), whose hold
-time is 50 ps. Scan links between two clock gates' branches took most of
-release 1.0's buffers, and the chains now keep each gate's flip-flops together
-(run record 035).
+The partition synthesizes to 1.28 times its planned size and the top to 1.22
+times, for the reasons that the specification's section Size gives. Most of
+the hold buffers stand before the partitions' own port registers and the top's
+sample pipeline, where the input ports' minimum delays ask for them, and
+before the top's SRAM inputs, whose hold time is 50 ps.
 
 The flat timing reads the final netlists and parasitics of both levels in one
 OpenSTA session a corner, with the top's functional constraints. Its slack
 rests on the SRAMs' typical views and on the flow's extraction, so it is an
 estimate.
 
-Three items of release 1.1 stand open in `signoff/pending`. The top's clock
-network takes 1.90 mW on the workload, 9.1% below release 1.0's 2.09 mW where
-10% was aimed at, after five tries of the tree (run record 035), and the ECO
-revision misses setup under the crosstalk bound, as above. The block's power
-over an idle stretch between packets, with the share of the FFTs and combiners
-that the specification gates then, is not measured yet: its simulation of both
-routed netlists did not finish in this landing. The locked cell limits of 60,000 and
-32,000 are twice the requirement's size estimates, which the sign-off command
-reads as planned sizes; the configurations hold them as ceilings with a size
-ratio of 1.0. The deck judges a random draw of windows in each run, 46 of the
-partition's 228 and 216 of the top's 1,080, so part of each die is judged by
-none in a run. `scripts/band_via_gaps.py` measured every via near the
-partitions' edges over the whole block of release 1.0 (run record 031).
+Nothing of release 1.2 stands open in `signoff/pending`. The three items that
+release 1.1 left open are closed: the ECO revision meets the crosstalk bound,
+the power between packets is measured, and the top's clock network takes
+1.858 mW against the aim of 1.88 mW, 10% below release 1.0's 2.09 mW, with its
+leaf nets at double spacing. The locked cell limits
+of 60,000 and 32,000 are twice the requirement's size estimates, which the
+sign-off command reads as planned sizes; the configurations hold them as
+ceilings with a size ratio of 1.0. The deck judges a random draw of windows in
+each run, so part of each die is judged by none in a run.
+`scripts/band_via_gaps.py` measured every via near the partitions' edges over
+the whole block of release 1.0 (run record 031).
 
 ## Using the repository
 
@@ -203,8 +214,10 @@ Other targets:
 | `make equiv-final-sync_chain`, `make equiv-final-prutah_sync`, `make equiv-eco-sync_chain`, `make equiv-eco-prutah_sync` | the routed netlist of each level and revision proved equal to the RTL, the top's partitions as black boxes |
 | `make eco-changes`, `make eco-selftest` | the count of each round's changed cells against its limits, and that count on spoiled rounds |
 | `make hold-losses` | the hold that each class of endpoint lost from the global-route repair to the extracted wires and to the sign-off's extraction, on which the hold margins rest (run record 035) |
-| `make crosstalk-bound`, `make crosstalk-bound-selftest` | setup at SS with the extracted coupling doubled and hold at FF with it removed, at each level alone and flat, with the worst nets; the project's analysis, not a sign-off check; fails on a bound below 0 |
+| `make crosstalk-bound`, `make crosstalk-bound-eco`, `make crosstalk-bound-selftest` | setup at SS with the extracted coupling doubled and hold at FF with it removed, at each level alone and flat, on the base or the ECO revision, with the worst nets; the project's analysis, not a sign-off check; fails on a bound below 0 |
+| `make coupling-nets`, `make coupling-nets-eco`, `make coupling-nets-selftest` | the 20 nets of each level whose delay grows most from coupling factor 1 to 2 at SS, with driver, fanout, length, layers, coupling share, slew and worst endpoint, grouped by cause; the ECO run compares its worst bound paths with the base run's |
 | `make power-breakdown`, `make power-selftest` | the sign-off's workload power of each level and the block by group, with the hold buffers' share, and that report on spoiled runs |
+| `make power-idle`, `make power-idle-selftest` | the sign-off's power check alone on study configurations whose window covers an idle stretch between packets (`sim/power/README.rst`), set beside the workload by group, and that report on spoiled runs |
 
 `build/` holds every built file and can be a link to a larger disk.
 
