@@ -76,7 +76,7 @@ define equivalence
 	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(SLOW_CELL_LIBS) $(5)) $(addprefix --remove-port ,$(6)) \
 	  --findings $(9)/in/ref_findings.txt -o $(9)/in/ref.v $(2) > $(9)/ref.log 2>&1 \
 	  || { tail -20 $(9)/ref.log; false; }
-	python3 scripts/netlist_without_ports.py $(3) $(9)/in/netlist.v --top $(1) $(addprefix --port ,$(6))
+	python3 scripts/netlist_without_ports.py $(3) $(9)/in/netlist.v --top $(1) $(addprefix --port ,$(6)) --without-unused-spares
 	python3 scripts/netlist_without_ports.py $(4)/synth_words.v $(9)/in/words.v --top $(1) $(addprefix --port ,$(6))
 	cp -r $(4)/stages $(9)/in/stages
 	@libraries=$$(printf "'%s', " $(SLOW_CELL_LIBS) $(5) | sed 's/, $$//'); \
@@ -103,7 +103,7 @@ define boxed_equivalence
 	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(SLOW_CELL_LIBS) $(5)) $(addprefix --blackbox ,$(4)) \
 	  $(addprefix --remove-port ,$(6)) --findings $(9)/in/ref_findings.txt -o $(9)/in/ref.v $(2) > $(9)/ref.log 2>&1 \
 	  || { tail -20 $(9)/ref.log; false; }
-	python3 scripts/netlist_without_ports.py $(3) $(9)/in/netlist.v --top $(1) $(addprefix --port ,$(6))
+	python3 scripts/netlist_without_ports.py $(3) $(9)/in/netlist.v --top $(1) $(addprefix --port ,$(6)) --without-unused-spares
 	@libraries=$$(printf "'%s', " $(SLOW_CELL_LIBS) $(5) | sed 's/, $$//'); \
 	clocks=$$(printf "'%s', " $(8) | sed 's/, $$//'); \
 	constants=$$(printf "%s: 0, " $(7) | sed 's/, $$//'); \
@@ -118,6 +118,9 @@ endef
 # the top-level bench in the simulator, four states; tb/bench.mk appends the files and plusargs of each run
 BENCH_SIM = $(SIM) sim --top prutah_sync_tb --timescale 1ns/1ps --seed 1 --threads $(THREADS)
 bench-poppy: bench-sim
+
+# the detection mask's bench in the simulator, four states; tb/mask.mk appends the files and plusargs of each run
+MASK_BENCH_SIM = $(SIM) sim --top detection_mask_tb --timescale 1ns/1ps --seed 1 --threads $(THREADS)
 
 # one unit bench in the simulator, four states, at each width of UNIT_SIM_WIDTHS if that is given, with the
 # bench's own plusargs in UNIT_SIM_ARGUMENTS: make unit-sim-NAME [UNIT_SIM_WIDTHS='5 8'] [UNIT_SEED=N]
