@@ -15,20 +15,20 @@ endef
 $(DFT_NETLISTS)/sync_chain.v: $(SYNC_CHAIN)/place.v
 	$(rvt_copy)
 
-$(DFT_NETLISTS)/prutah_sync.v: $(PRUTAH_SYNC)/place.v
+$(DFT_NETLISTS)/prutah_sync.v: $(PRUTAH_SYNC_LAYERS)/place.v
 	$(rvt_copy)
 
 # scan shift: every chain of the level, its length against the flow's log
 SYNC_CHAIN_SCAN_MODELS = $(foreach macro,$(SYNC_CHAIN_MACROS),macros/$(macro).v)
 PRUTAH_SYNC_SCAN_MODELS = $(foreach macro,$(PRUTAH_SYNC_MACROS),macros/$(macro).v) $(SYNC_CHAIN_SCAN_MODELS)
 SYNC_CHAIN_SCAN = --top sync_chain --netlist $(DFT_NETLISTS)/sync_chain.v --log $(SYNC_CHAIN)/place.log
-PRUTAH_SYNC_SCAN = --top prutah_sync --netlist $(DFT_NETLISTS)/prutah_sync.v --log $(PRUTAH_SYNC)/place.log \
+PRUTAH_SYNC_SCAN = --top prutah_sync --netlist $(DFT_NETLISTS)/prutah_sync.v --log $(PRUTAH_SYNC_LAYERS)/place.log \
   --partition-netlist $(DFT_NETLISTS)/sync_chain.v --partition-log $(SYNC_CHAIN)/place.log
 
 scan-shift-sync_chain: $(DFT_NETLISTS)/sync_chain.v $(SYNC_CHAIN)/place.log
 	@$(call scan_shift,$(DFT_BUILD)/scan_shift_sync_chain,$(SYNC_CHAIN_SCAN),$(SYNC_CHAIN_SCAN_MODELS))
 
-scan-shift-prutah_sync: $(DFT_NETLISTS)/prutah_sync.v $(DFT_NETLISTS)/sync_chain.v $(PRUTAH_SYNC)/place.log $(SYNC_CHAIN)/place.log
+scan-shift-prutah_sync: $(DFT_NETLISTS)/prutah_sync.v $(DFT_NETLISTS)/sync_chain.v $(PRUTAH_SYNC_LAYERS)/place.log $(SYNC_CHAIN)/place.log
 	@$(call scan_shift,$(DFT_BUILD)/scan_shift_prutah_sync,$(PRUTAH_SYNC_SCAN),$(PRUTAH_SYNC_SCAN_MODELS))
 
 # The scan check, seen to fail on spoiled copies: the partition with a scan input tied to scan_en in the middle
@@ -37,7 +37,7 @@ scan-shift-prutah_sync: $(DFT_NETLISTS)/prutah_sync.v $(DFT_NETLISTS)/sync_chain
 # of the port register scan_in_held[5] tied to scan_en, and with the ring node's request register on clk
 # inside chain 19.
 SCAN_SELFTEST := $(DFT_BUILD)/scan_selftest
-scan-shift-selftest: $(DFT_NETLISTS)/prutah_sync.v $(DFT_NETLISTS)/sync_chain.v $(PRUTAH_SYNC)/place.log $(SYNC_CHAIN)/place.log
+scan-shift-selftest: $(DFT_NETLISTS)/prutah_sync.v $(DFT_NETLISTS)/sync_chain.v $(PRUTAH_SYNC_LAYERS)/place.log $(SYNC_CHAIN)/place.log
 	@rm -rf $(SCAN_SELFTEST) && mkdir -p $(SCAN_SELFTEST)
 	awk '/\.SI\(/ && ++count == 5000 { sub(/\.SI\([^)]*\)/, ".SI(scan_en)") } 1' $(DFT_NETLISTS)/sync_chain.v > $(SCAN_SELFTEST)/open_chain.v
 	sed -e 's/\.Y(scan_out\[1\])/.Y(SWAPPED)/' -e 's/\.Y(scan_out\[2\])/.Y(scan_out[1])/' -e 's/\.Y(SWAPPED)/.Y(scan_out[2])/' \
@@ -56,7 +56,7 @@ scan-shift-selftest: $(DFT_NETLISTS)/prutah_sync.v $(DFT_NETLISTS)/sync_chain.v 
 	      models="$(SYNC_CHAIN_SCAN_MODELS)";; \
 	    longer) arguments="--top sync_chain --netlist $(DFT_NETLISTS)/sync_chain.v --log $(SCAN_SELFTEST)/longer_place.log"; \
 	      models="$(SYNC_CHAIN_SCAN_MODELS)";; \
-	    port_register|mixed_clock) arguments="--top prutah_sync --netlist $(SCAN_SELFTEST)/$$name.v --log $(PRUTAH_SYNC)/place.log \
+	    port_register|mixed_clock) arguments="--top prutah_sync --netlist $(SCAN_SELFTEST)/$$name.v --log $(PRUTAH_SYNC_LAYERS)/place.log \
 	      --partition-netlist $(DFT_NETLISTS)/sync_chain.v --partition-log $(SYNC_CHAIN)/place.log"; \
 	      models="$(PRUTAH_SYNC_SCAN_MODELS)";; \
 	  esac; \

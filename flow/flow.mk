@@ -6,7 +6,7 @@ SYNC_CHAIN_MACROS := fakeram_256x128 fakeregfile_64x64
 SYNC_CHAIN_MACRO_LIBS = $(foreach macro,$(SYNC_CHAIN_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 SYNC_CHAIN_SDC := constraints/sync_chain.func.sdc
 SYNC_CHAIN_RTL = $(shell python3 scripts/rtl_files.py sync_chain $(RTL_DIRS))
-SYNC_CHAIN_FLOW := flow/sync_chain/settings.tcl $(wildcard flow/common/*.tcl)
+SYNC_CHAIN_FLOW := flow/sync_chain/settings.tcl flow/sync_chain/pins.csv $(wildcard flow/common/*.tcl)
 SYNC_CHAIN_IMAGE ?= doc/images/sync_chain_placed.png
 
 # A stage's stamp holds the checksums of its inputs and is rewritten only when they differ, so a stage

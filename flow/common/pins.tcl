@@ -1,119 +1,3 @@
-# ports that match the patterns, as names, buses in index order
-proc ports_matching {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports -quiet $pattern] {
-      lappend names [get_full_name $port]
-    }
-  }
-  set names [lsort -unique $names]
-  return [lsort -command compare_bits $names]
-}
-
-proc compare_bits {left right} {
-  set left_base $left
-  set right_base $right
-  set left_index -1
-  set right_index -1
-  regexp {^(.*)\[([0-9]+)\]$} $left -> left_base left_index
-  regexp {^(.*)\[([0-9]+)\]$} $right -> right_base right_index
-  if {$left_base ne $right_base} { return [string compare $left_base $right_base] }
-  return [expr {$left_index - $right_index}]
-}
-
-# one ordered group for each bus, all inside the region, so that the level above can route the buses straight
-proc constrain_bus_pins {patterns region} {
-  set buses {}
-  foreach name [ports_matching $patterns] {
-    regsub {\[[0-9]+\]$} $name {} base
-    dict lappend buses $base $name
-  }
-  dict for {base names} $buses {
-    set_io_pin_constraint -region $region -group -order -pin_names $names
-  }
-  return [dict size $buses]
-}
-
-# Stretches of an edge that the supply straps of a layer reach, widened by the clearance, as
-# {begin end} in microns along the edge. place_pins does not see the straps, so pins are kept off them.
-proc strap_spans {layer edge clearance} {
-  set block [ord::get_db_block]
-  set die [$block getDieArea]
-  set dbu [expr {double([[ord::get_db] getDbuPerMicron])}]
-  set spans {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} continue
-    foreach swire [$net getSWires] {
-      foreach wire [$swire getWires] {
-        if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer} continue
-        switch $edge {
-          bottom { set touches [expr {[$wire yMin] <= [$die yMin]}]; set along [list [$wire xMin] [$wire xMax]] }
-          top    { set touches [expr {[$wire yMax] >= [$die yMax]}]; set along [list [$wire xMin] [$wire xMax]] }
-          left   { set touches [expr {[$wire xMin] <= [$die xMin]}]; set along [list [$wire yMin] [$wire yMax]] }
-          right  { set touches [expr {[$wire xMax] >= [$die xMax]}]; set along [list [$wire yMin] [$wire yMax]] }
-        }
-        if {!$touches} continue
-        lassign $along begin end
-        lappend spans [list [expr {$begin / $dbu - $clearance}] [expr {$end / $dbu + $clearance}]]
-      }
-    }
-  }
-  set merged {}
-  foreach span [lsort -real -index 0 $spans] {
-    lassign $span begin end
-    if {[llength $merged] && $begin <= [lindex $merged end 1]} {
-      lset merged end 1 [expr {max([lindex $merged end 1], $end)}]
-    } else {
-      lappend merged $span
-    }
-  }
-  return $merged
-}
-
-# place_pins arguments that close the strap spans of an edge
-proc strap_exclusions {layer edge clearance} {
-  set arguments {}
-  foreach span [strap_spans $layer $edge $clearance] {
-    lassign $span begin end
-    lappend arguments -exclude [format "%s:%.3f-%.3f" $edge $begin $end]
-  }
-  return $arguments
-}
-
-# the nearest position to the wanted one that lies off every span
-proc off_spans {position spans} {
-  foreach span $spans {
-    lassign $span begin end
-    if {$position > $begin && $position < $end} {
-      return [expr {$position - $begin < $end - $position ? $begin : $end}]
-    }
-  }
-  return $position
-}
-
-# pins spread evenly along part of an edge, in the order given, on the nearest free track of the layer and
-# off the supply straps; for an edge beside a macro, where place_pins finds no room although the layer
-# is free over the macro
-proc spread_edge_pins {names edge layer from to clearance} {
-  set die [[ord::get_db_block] getDieArea]
-  set dbu [[ord::get_db] getDbuPerMicron]
-  set spans [strap_spans $layer $edge $clearance]
-  set count [llength $names]
-  set step [expr {($to - $from) / double($count)}]
-  set position [expr {$from + $step / 2}]
-  foreach name $names {
-    set along [off_spans $position $spans]
-    switch $edge {
-      left   { set location [list [expr {[$die xMin] / double($dbu)}] $along] }
-      right  { set location [list [expr {[$die xMax] / double($dbu)}] $along] }
-      bottom { set location [list $along [expr {[$die yMin] / double($dbu)}]] }
-      top    { set location [list $along [expr {[$die yMax] / double($dbu)}]] }
-    }
-    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
-    set position [expr {$position + $step}]
-  }
-}
-
 # Port buffers that placement drew towards their loads go back to their pins, so that the level above sees
 # one buffer's pin at each port and not the wire to it. Detailed placement legalizes them there.
 proc pull_port_buffers {} {
@@ -136,4 +20,36 @@ proc pull_port_buffers {} {
     incr moved
   }
   puts "pins: $moved port buffers pulled to their pins"
+}
+
+# Signal pins from a committed table (scripts/pin_table.py), so that the pins hold across new netlists.
+# Every signal port must have a row and every row a port.
+proc place_pins_from_table {path} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set table [open $path]
+  set rows [lsearch -all -inline -not -regexp [split [read $table] "\n"] {^(#|$)}]
+  close $table
+  if {[lindex $rows 0] ne "name,direction,layer,x,y,left,bottom,right,top"} {
+    error "$path: unexpected columns [lindex $rows 0]"
+  }
+  set placed {}
+  foreach row [lrange $rows 1 end] {
+    lassign [split $row ,] name direction layer_name x y left bottom right top
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "$path: no port $name" }
+    if {[$bterm getIoType] ne $direction} { error "$path: port $name is [$bterm getIoType], the table says $direction" }
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} { error "$path: no layer $layer_name" }
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}]
+    $bpin setPlacementStatus PLACED
+    dict set placed $name 1
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![dict exists $placed [$bterm getName]]} { error "$path: no row for port [$bterm getName]" }
+  }
+  puts "pins: [dict size $placed] placed from $path"
 }

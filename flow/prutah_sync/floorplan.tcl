@@ -151,20 +151,11 @@ foreach row [$block getRows] {
 # power grid
 source $flow_dir/pdn.tcl
 
-# pins
+# pins, from the table of release 1.2's pins, so that they hold whatever the netlist
 # Samples enter on the west edge beside their partitions, those of chains 2 and 3 at the spine, and
 # leave on the east edge in the same way, beside the estimates and status. Clock, resets, ring and
 # scan come in at the foot of the middle channel.
-constrain_bus_pins {in0_*} left:$spine_high-$die_height
-constrain_bus_pins {in2_* in3_*} left:$spine_low-$spine_high
-constrain_bus_pins {in1_*} left:0-$spine_low
-constrain_bus_pins {out2_*} right:$spine_high-$die_height
-constrain_bus_pins {out0_* out1_* est_* status_*} right:$spine_low-$spine_high
-constrain_bus_pins {out3_*} right:0-$spine_low
-set_io_pin_constraint -region bottom:$middle_low-$middle_high \
-    -pin_names [ports_matching {clk rst_n ring_* scan_*}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -min_distance 1 -min_distance_in_tracks -corner_avoidance 0
+place_pins_from_table $flow_dir/pins.csv
 
 # scan flops in place of the plain ones, but for the registers of the partition chains; the new flops
 # take their supplies from the global connections

@@ -5,6 +5,7 @@ source $flow_dir/../common/scan.tcl
 source $flow_dir/../common/report.tcl
 source $flow_dir/../common/checks.tcl
 source $flow_dir/scan.tcl
+source $flow_dir/../common/spares.tcl
 
 set results $::env(RESULTS_DIR)
 set_thread_count $thread_count
@@ -59,8 +60,13 @@ proc rule_broadcast_nets {} {
   puts "broadcast: [llength $names] nets into the partitions on $broadcast_layers at double spacing"
 }
 
-# first placement, then the scan chains by location
+# first placement, the spare islands, held in place until detailed placement, then the scan chains by
+# location
 global_placement -skip_io -density $placement_density
+set change_sites [lmap group $spare_change_groups { register_group_site $group }]
+set spares [add_spare_islands $change_sites $spare_change_contents $spare_change_width clk $scan_enable $spare_tie]
+incr spares [add_spare_islands [spare_grid_sites {*}$spare_pitch] $spare_contents $spare_width clk $scan_enable $spare_tie]
+puts "spares: $spares cells"
 stitch_top_chains
 
 # timing-driven placement with the chains in
@@ -104,6 +110,7 @@ write_verilog $results/place.v
 # slow corner, with derates and uncertainty from the SDC
 estimate_parasitics -placement
 report_stage $results/reports/place_summary.rpt
+report_spares $results/reports/place_spares.rpt
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 \
     > $results/reports/place_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/place_electrical.rpt

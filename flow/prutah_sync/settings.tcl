@@ -26,8 +26,6 @@ set macro_halo 1.0
 # layers
 set min_routing_layer M2
 set max_routing_layer M7
-set pin_layer_horizontal M4
-set pin_layer_vertical M5
 
 # taps
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -42,6 +40,30 @@ set port_buffer BUFx2_ASAP7_75t_R
 # from them at the top (run record 037).
 set broadcast_pins {coarse_load coarse_step* derot_* cef_start* cfg_* resp_ack}
 set broadcast_layers M4-M7
+
+# Spares, about 1% of the cells: two-input gates, inverters and buffers of two drives, AOI and OAI, AO22 as
+# the multiplexer, since the kit has no multiplexer cell, XOR and scan flops, in islands of this width on
+# a grid of these pitches in x and y over the rows, each tied low through its own tie cell
+set spare_contents {
+  NAND2x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1 AND2x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 2
+  INVx1_ASAP7_75t_R 1 INVx3_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1 BUFx4_ASAP7_75t_R 1
+  AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 2 XOR2x1_ASAP7_75t_R 1
+  SDFHx1_ASAP7_75t_R 2
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_width 4.32
+set spare_pitch {80.0 90.0}
+
+# Larger islands beside the sequencer's input registers and the ring's answer registers, where a change of
+# the packet sequencer or of the register map lands (specification, section Spare cells)
+set spare_change_groups {{u_estimator.peak_in* u_estimator.eof_in*} {u_ring.response_data*}}
+set spare_change_contents {
+  NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AND2x2_ASAP7_75t_R 6 OR2x2_ASAP7_75t_R 8
+  INVx1_ASAP7_75t_R 10 INVx3_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1 BUFx4_ASAP7_75t_R 1
+  AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 4 AO22x1_ASAP7_75t_R 4
+  OAI22x1_ASAP7_75t_R 4 XOR2x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 6
+}
+set spare_change_width 8.64
 
 # scan: chains 16 to 18 on clk, chain 19 on ring_clk
 set scan_enable scan_en

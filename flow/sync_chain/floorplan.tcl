@@ -254,23 +254,9 @@ foreach net_name {VDD VSS} {
   }
 }
 
-# pins: samples on the west and east edges. On the south edge, clock, reset and scan stand together at the
-# middle, with the estimator interface either side of them in a band. The outputs cross the SRAMs on M6, so
-# they are spread along the whole east edge. The middle group lies over the register file, where place_pins
-# finds no room although M5 is free there, so it is spread by hand like the outputs.
-set middle [expr {[to_microns $core_width] / 2}]
-set band_west [expr {$middle - $interface_band / 2}]
-set band_east [expr {$middle + $interface_band / 2}]
-set group_west [expr {$middle - $south_group / 2}]
-set group_east [expr {$middle + $south_group / 2}]
-constrain_bus_pins $west_pins left:*
-spread_edge_pins [ports_matching $east_pins] right $pin_layer_horizontal 0.5 [expr {[to_microns $core_height] - 0.5}] $strap_clearance
-constrain_bus_pins $interface_west_pins bottom:$band_west-$group_west
-constrain_bus_pins $interface_east_pins bottom:$group_east-$band_east
-spread_edge_pins $south_pins bottom $pin_layer_vertical $group_west $group_east $strap_clearance
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 1 -min_distance_in_tracks \
-  {*}[strap_exclusions $pin_layer_vertical bottom $strap_clearance] \
-  {*}[strap_exclusions $pin_layer_horizontal left $strap_clearance]
+# pins, from the table of release 1.2's pins: samples on the west and east edges, and on the south edge
+# clock, reset and scan together at the middle with the estimator interface either side of them
+place_pins_from_table $flow_dir/pins.csv
 
 # scan flops in place of the plain ones; the new flops take their supplies from the global connections
 swap_scan_flops $scan_enable

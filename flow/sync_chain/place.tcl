@@ -5,6 +5,7 @@ source $flow_dir/../common/scan.tcl
 source $flow_dir/../common/report.tcl
 source $flow_dir/../common/pins.tcl
 source $flow_dir/../common/checks.tcl
+source $flow_dir/../common/spares.tcl
 
 set results $::env(RESULTS_DIR)
 set_thread_count $thread_count
@@ -16,6 +17,10 @@ set_kit_rules
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
 global_placement -timing_driven -density $place_density
+
+# spare islands, held in place until detailed placement
+set spares [add_spare_islands [spare_grid_sites {*}$spare_pitch] $spare_contents $spare_width clk $scan_enable $spare_tie]
+puts "spares: $spares cells"
 
 # scan chains by location, then a buffer at every port that switches, the scan ports included
 stitch_scan_chains $scan_chains $scan_in $scan_out
@@ -32,6 +37,7 @@ set_case_analysis 0 [get_ports $scan_enable]
 repair_tie_fanout -separation 2
 
 pull_port_buffers
+release_spares
 detailed_placement
 
 # legality of the placement; repair and port buffers take their supplies from the global connections
@@ -49,6 +55,7 @@ estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
   > $results/reports/place_paths.rpt
 report_stage $results/reports/place_summary.rpt
+report_spares $results/reports/place_spares.rpt
 
 # routability of the placement: a global route whose overflow the log reports, not saved
 global_route -allow_congestion -verbose

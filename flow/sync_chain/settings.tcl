@@ -48,8 +48,6 @@ set macro_halo 2.16
 # layers
 set min_routing_layer M2
 set max_routing_layer M6
-set pin_layer_horizontal M6
-set pin_layer_vertical M5
 
 # taps
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -66,8 +64,18 @@ set interface_west_pins {cfg_* coarse_* cef_*}
 set interface_east_pins {resp_* derot_* chain_status_*}
 set interface_band 72.0
 
-# room between a signal pin and a supply strap
-set strap_clearance 0.08
+# Spares, about 1% of the cells: two-input gates, inverters and buffers of two drives, AOI and OAI, AO22 as
+# the multiplexer, since the kit has no multiplexer cell, XOR and scan flops, in islands of this width on
+# a grid of these pitches in x and y over the rows, each tied low through its own tie cell
+set spare_contents {
+  NAND2x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1 AND2x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 2
+  INVx1_ASAP7_75t_R 1 INVx3_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1 BUFx4_ASAP7_75t_R 1
+  AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 2 XOR2x1_ASAP7_75t_R 1
+  SDFHx1_ASAP7_75t_R 2
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_width 4.32
+set spare_pitch {26.0 22.0}
 
 # scan
 set scan_chains 4

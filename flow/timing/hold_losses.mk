@@ -1,10 +1,11 @@
 # Hold lost by each class of endpoint from the global-route repair to the extracted routes and to the sign-off's
-# extraction, on an existing build with both levels' sign-off runs. The margins in closing.tcl are set from
+# extraction, on an existing build with both levels' sign-off runs, at the top on the base layers, whose stages
+# the margins serve. The margins in closing.tcl are set from
 # this report (run record 035).
 HOLD_LOSSES := $(BUILD)/hold_losses
 HOLD_LOSS_WINDOW ?= 10
 SYNC_CHAIN_SIGNOFF_SPEF ?= $(BUILD)/signoff/sync_chain/parasitics/FF.spef
-PRUTAH_SYNC_SIGNOFF_SPEF ?= $(BUILD)/signoff/prutah_sync/parasitics/FF.spef
+PRUTAH_SYNC_SIGNOFF_SPEF ?= $(BUILD)/signoff/prutah_sync_layers/parasitics/FF.spef
 
 # margins of each level as its closing.tcl sets them, as CLASS=PS arguments; HOLD_LOSS_MARGINS replaces them
 # for a build made with other margins, such as "--margin edge=20 --margin macro_inputs=20 --margin registers=20"
@@ -18,13 +19,13 @@ define hold_table
 	@test -s $(HOLD_LOSSES)/$(1)/$(4).tsv || { echo "hold losses: no table $(4) of $(1)"; false; }
 endef
 
-hold-losses: $(SYNC_CHAIN)/grt.odb $(SYNC_CHAIN)/final.odb $(PRUTAH_SYNC)/grt.odb $(PRUTAH_SYNC)/final.odb
+hold-losses: $(SYNC_CHAIN)/grt.odb $(SYNC_CHAIN)/final.odb $(PRUTAH_SYNC_LAYERS)/grt.odb $(PRUTAH_SYNC_LAYERS)/final.odb
 	$(call hold_table,sync_chain,$(SYNC_CHAIN)/grt.odb,global_route,repair,$(SYNC_CHAIN_SDC))
 	$(call hold_table,sync_chain,$(SYNC_CHAIN)/final.odb,$(SYNC_CHAIN)/final.spef,extracted,$(SYNC_CHAIN_SDC))
 	$(call hold_table,sync_chain,$(SYNC_CHAIN)/final.odb,$(SYNC_CHAIN_SIGNOFF_SPEF),signoff,$(SYNC_CHAIN_SDC))
-	$(call hold_table,prutah_sync,$(PRUTAH_SYNC)/grt.odb,global_route,repair,$(PRUTAH_SYNC_SDC))
-	$(call hold_table,prutah_sync,$(PRUTAH_SYNC)/final.odb,$(PRUTAH_SYNC)/final.spef,extracted,$(PRUTAH_SYNC_SDC))
-	$(call hold_table,prutah_sync,$(PRUTAH_SYNC)/final.odb,$(PRUTAH_SYNC_SIGNOFF_SPEF),signoff,$(PRUTAH_SYNC_SDC))
+	$(call hold_table,prutah_sync,$(PRUTAH_SYNC_LAYERS)/grt.odb,global_route,repair,$(PRUTAH_SYNC_SDC))
+	$(call hold_table,prutah_sync,$(PRUTAH_SYNC_LAYERS)/final.odb,$(PRUTAH_SYNC_LAYERS)/final.spef,extracted,$(PRUTAH_SYNC_SDC))
+	$(call hold_table,prutah_sync,$(PRUTAH_SYNC_LAYERS)/final.odb,$(PRUTAH_SYNC_SIGNOFF_SPEF),signoff,$(PRUTAH_SYNC_SDC))
 	@for level in sync_chain prutah_sync; do \
 	  if [ $$level = sync_chain ]; then margins="$(or $(HOLD_LOSS_MARGINS),$(call hold_margin_arguments,flow/sync_chain/closing.tcl))"; \
 	  else margins="$(or $(HOLD_LOSS_MARGINS),$(call hold_margin_arguments,flow/prutah_sync/closing.tcl))"; fi; \
