@@ -400,6 +400,12 @@ zero.
      - RO
      - 0
      - [15:0] arming index, [31:16] CEF start index
+   * - 0x00B
+     - ``MASK``
+     - RW
+     - 0
+     - [11:8] detection mask, bit 8 + n for chain n (1 masks the chain),
+       from release 1.3
    * - 0x800 to 0xFFF
      - ``RESPONSE``
      - RO
@@ -407,6 +413,24 @@ zero.
      - response store: chain ``address[10:9]``, word ``address[7:1]``, half
        ``address[0]`` (0 for bits [31:0]); reads with ``address[8]`` set
        return zero
+
+Detection mask
+--------------
+
+From release 1.3 the sequencer ignores the peaks and end-of-field flags of a
+chain whose bit is set in ``MASK`` (specification, section Detection mask).
+The reset value of zero enables every chain, so a block whose ``MASK`` is never
+written behaves as release 1.2 does.
+
+The mask came after the base layers were fixed, as a change in metal on their
+spare cells, and that decides where its bits stand. The base layers carry only
+bits 0, 1, 3 and 8 to 23 of a write's data across the ring crossing, since the
+frozen design reads no other, so bits [11:8] are the lowest four that reach the
+main domain. ``CONTROL`` has no free bit among them. The mask therefore has a
+register of its own, which also keeps a ``CONTROL`` write of the
+threshold or enable from changing it. Address 0x00A stays unused, because the block's
+testbench reads it as an unused address that returns zero, and every register
+that the testbench writes keeps its layout and reset value.
 
 Where requests meet
 -------------------
@@ -420,6 +444,11 @@ Where requests meet
      - retry; the store is not read
    * - configuration write during a packet
      - done; the new threshold and enable apply from the next packet
+   * - ``MASK`` write during a packet
+     - done; the new mask applies from the next packet, as the threshold does
+   * - end of field from a masked chain during capture, estimation or the
+       payload hold
+     - ignored and not counted in ``IGNORED``
    * - ring request while ``rst_n`` holds the main domain in reset
      - retry
    * - ring request while ``ring_rst_n`` is asserted

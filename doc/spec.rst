@@ -541,6 +541,39 @@ pairs, about 2.4 ms at 962 MHz, longer than the longest packet.
 During the hold the sequencer stays idle, peaks start no packet, and an end of
 field is counted in ``IGNORED``. The hold ends at once on ``rst_n``.
 
+Detection mask
+~~~~~~~~~~~~~~
+
+A chain whose antenna is blocked, or whose front end picks up an interferer,
+can start packets on its own, because a peak on any chain starts one. From
+release 1.3 the register ``MASK`` holds one bit a chain, and the sequencer
+ignores the peaks and end-of-field flags of a masked chain in every state. A
+masked chain starts no packet, restarts no waiting window and ends no field,
+and its end-of-field flags are not counted in ``IGNORED``. The CEF start and
+the arming index come from the first unmasked chain that flags. All four
+masked start no packet at all.
+
+The joint estimate is unchanged. Every chain's responses are stored and summed,
+the capture still waits for H2 from all four chains, and a masked chain's
+coarse product is summed when its flag comes in the cycle of the first unmasked
+flag or the next, as an unmasked chain's is. A change of the estimator's
+datapath would be more than a change in metal can carry.
+
+The mask follows the rule of the threshold and enable. The sequencer copies it
+while idle, the payload hold included, so a write during a packet takes effect
+with the next one. A write while idle takes effect two ``clk`` cycles after the
+main side carries it out. A chain interferer that keeps the sequencer waiting
+still lets the write take effect, because the waiting state ends after at most
+1,280 valid pairs and the sequencer is then idle for at least one cycle. The
+reset value of zero enables every chain, so with ``MASK`` never written the
+block behaves as release 1.2 does.
+
+The mask was asked for after the base layers of release 1.3 had been fixed. It
+is made in metal on their spare cells (section Spare cells), and its RTL is the
+patch ``eco/detection_mask.patch`` to a copy of the frozen RTL. Its register
+bits stand where the base layers already carry write data across the ring
+crossing (interface document, section Detection mask).
+
 Register ring
 -------------
 
@@ -971,3 +1004,52 @@ estimator and register ring. The partition's RTL has been unchanged since run
 018. Every later change to the function is an ECO, made as a patch to a copy of
 the frozen design, and the outline, macros, pins, flops, latencies and clock
 tree structure of the base revision stay as routed in runs 024 and 027.
+
+Since release 1.3 the pins of both levels are placed from committed tables,
+``flow/sync_chain/pins.csv`` and ``flow/prutah_sync/pins.csv``, written from
+release 1.2's layout, so that they hold across new netlists. The top is
+synthesized against a timing model of the partition written from the
+partition's port budgets and pin table (section Partition port budgets), and
+not against the views of the partition's latest layout, so that the top's
+netlist changes only with its own RTL and constraints or the budgets.
+
+Spare cells
+-----------
+
+Both levels carry spare cells in the base layers for changes in metal. Each
+island holds two-input gates (NAND2, NOR2, AND2 and two OR2), inverters and
+buffers of two drives (INVx1, INVx3, BUFx2, BUFx4), an AOI21 and an OAI21, two
+AO22 as multiplexers, since the kit has no multiplexer cell, an XOR2 and two
+scan flip-flops, all of RVT, and a tie cell that holds every gate input low.
+Outputs are left open. The spare flip-flops are sinks of the clock tree and
+links of the scan chains from the start, so that using one changes neither.
+
+The islands stand on a grid over the rows, each grid point moved to the nearest
+row, so that islands in the top's channels and spine stay in them. The pitch is
+26 um by 22 um in the partition and 80 um by 90 um at the top. The partition's
+lowest row of islands lies about 11 um from its spine edge, where a change of
+the estimator interface lands. The top has two larger islands more, beside the
+sequencer's input registers and the ring's answer registers, for changes of the
+packet sequencer and of the register map. Each holds two NAND2, two NOR2, six
+AND2, eight OR2, ten INVx1 and one INVx3, a BUFx2 and a BUFx4, an AOI21 and an
+OAI21, four each of AO21, AO22 and OAI22, an XOR2 and six scan flip-flops.
+
+.. list-table:: Spare cells as planned
+   :header-rows: 1
+
+   * - Level
+     - Islands
+     - Cells
+     - Farthest register from an island
+   * - ``sync_chain``
+     - 29
+     - 493
+     - 17.7 um
+   * - ``prutah_sync``
+     - 13
+     - 293
+     - 50 um
+
+The share of the routed level's cells and area is given in the README for each
+release. Spares are planned at about 1% of a level's cells, at most 2%, and at
+most 1.5% of its cell area.

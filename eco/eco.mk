@@ -106,7 +106,7 @@ $(ECO_PRUTAH_SYNC)/route.odb: export PARTITION_VIEWS := $(ECO_PARTITION_VIEWS)
 $(ECO_PRUTAH_SYNC)/route.odb: export ECO_ABSTRACT_CHANGES := $(ECO_ABSTRACT_CHANGES)
 $(ECO_PRUTAH_SYNC)/route.odb: LAYOUT_HOOK := $(PRUTAH_SYNC_HOOK)
 $(ECO_PRUTAH_SYNC)/route.odb: $(ECO_PRUTAH_SYNC)/round1.stamp
-	$(call layout_stage,eco/prutah_sync/round1.tcl,$(ECO_PRUTAH_SYNC)/round1.log,$(ECO_PRUTAH_SYNC),$(PRUTAH_SYNC)/synth.v,$(ECO_PRUTAH_SYNC_SDC))
+	$(call layout_stage,eco/prutah_sync/round1.tcl,$(ECO_PRUTAH_SYNC)/round1.log,$(ECO_PRUTAH_SYNC),$(PRUTAH_SYNC_LAYERS)/synth.v,$(ECO_PRUTAH_SYNC_SDC))
 	@cat $(ECO_PRUTAH_SYNC)/reports/round1_figures.rpt
 
 $(ECO_PRUTAH_SYNC)/final.stamp: $(ECO_PRUTAH_SYNC)/route.odb $(ECO_PRUTAH_SYNC_VIEW_LIBS) FORCE
@@ -114,7 +114,7 @@ $(ECO_PRUTAH_SYNC)/final.stamp: $(ECO_PRUTAH_SYNC)/route.odb $(ECO_PRUTAH_SYNC_V
 
 $(ECO_PRUTAH_SYNC)/final.odb: export PARTITION_VIEWS := $(ECO_PARTITION_VIEWS)
 $(ECO_PRUTAH_SYNC)/final.odb: $(ECO_PRUTAH_SYNC)/final.stamp
-	$(call layout_stage,flow/prutah_sync/final.tcl,$(ECO_PRUTAH_SYNC)/final.log,$(ECO_PRUTAH_SYNC),$(PRUTAH_SYNC)/synth.v,$(ECO_PRUTAH_SYNC_SDC))
+	$(call layout_stage,flow/prutah_sync/final.tcl,$(ECO_PRUTAH_SYNC)/final.log,$(ECO_PRUTAH_SYNC),$(PRUTAH_SYNC_LAYERS)/synth.v,$(ECO_PRUTAH_SYNC_SDC))
 
 # GDS of the top with the partition's ECO GDS merged, its abstract named in the technology file
 ECO_PRUTAH_SYNC_LEFS = $(filter-out $(abspath $(PARTITION_LEF)),$(PRUTAH_SYNC_LEFS)) $(abspath $(ECO_PARTITION_LEF))
@@ -139,7 +139,7 @@ $(ECO_PRUTAH_SYNC)/final.gds: $(ECO_PRUTAH_SYNC)/gds.stamp
 eco-prutah_sync: $(ECO_PRUTAH_SYNC)/final.odb $(ECO_PRUTAH_SYNC)/final.gds $(ECO_PARTITION_VIEW_FILES) $(ECO_PARTITION_LEF)
 
 equiv-eco-prutah_sync: $(ECO_PRUTAH_SYNC)/final.odb
-	$(call boxed_equivalence,prutah_sync,$(PRUTAH_SYNC_RTL),$(ECO_PRUTAH_SYNC)/final.v,sync_chain,$(PRUTAH_SYNC_MACRO_LIBS),scan_out,scan_en,clk ring_clk,$(ECO_PRUTAH_SYNC)/equiv_final)
+	$(call boxed_equivalence,prutah_sync,$(MASK_PRUTAH_SYNC_RTL),$(ECO_PRUTAH_SYNC)/final.v,sync_chain,$(PRUTAH_SYNC_MACRO_LIBS),scan_out,scan_en,clk ring_clk,$(ECO_PRUTAH_SYNC)/equiv_final)
 
 # cells that each level's round changed, against the limits
 ECO_CHANGES = python3 scripts/eco_changes.py --changed-limit $(ECO_CHANGED_LIMIT) --moved-limit $(ECO_MOVED_LIMIT)

@@ -1,5 +1,7 @@
+# The base revision at 962 MHz: the detection mask made in metal on the spare cells of the base layers
+# (signoff/prutah_sync_layers.toml), with the changed RTL from eco/detection_mask.patch
 include = "signoff/prutah_sync.limits.toml"
-design = "designs/prutah_sync.json"
+design = "designs/prutah_sync_mask.json"
 
 # the locked cells are a ceiling of twice the size estimate, which the size check holds as it stands
 [limits]
@@ -9,10 +11,25 @@ size_ratio = 1.0
 [vars]
 partition_views = "build/prutah_sync/views"
 
+# the changed RTL synthesized again, and the metal-only layout
 [files]
-synth = "build/prutah_sync/synth.v"
-def = "build/prutah_sync/final.def"
-gds = "build/prutah_sync/final.gds"
+synth = "build/mask/synth/synth.v"
+def = "build/mask/prutah_sync/final.def"
+gds = "build/mask/prutah_sync/final.gds"
+
+# Everything below the metal stays as the base layers were routed: the same cells in the same places, fill
+# included, the pins, their order, the outline and the clock tree.
+[frozen]
+start = "build/prutah_sync/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+
+# the detection mask's own runs, beside the locked bench, with the mask in MASK[11:8] as the interface
+# document places it
+[[extra_bench]]
+top = "detection_mask_tb"
+files = ["tb/detection_mask_tb.sv"]
+plusargs = ["+test=masked_chain +mask_register", "+test=packet_masks +mask_register", "+test=mask_reset +mask_register",
+  "+test=ignored +mask_register"]
 
 [[mode]]
 name = "func"

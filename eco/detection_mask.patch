@@ -1,0 +1,136 @@
+diff --git a/rtl/joint_estimator.sv b/rtl/joint_estimator.sv
+index 34117ac..cbb40be 100644
+--- a/rtl/joint_estimator.sv
++++ b/rtl/joint_estimator.sv
+@@ -24,6 +24,7 @@ module joint_estimator
+   input  logic             control_enable,
+   input  logic [7:0]       control_threshold,
+   input  logic [7:0]       control_hold,
++  input  logic [3:0]       control_mask,
+ 
+   output logic             coarse_load,
+   output logic [19:0]      coarse_step,
+@@ -131,9 +132,13 @@ module joint_estimator
+   logic [3:0]  h1_stored;
+   logic [3:0]  h2_stored;
+   logic        packet_mismatch;
++  logic [3:0]  cfg_mask;
++  logic [3:0]  eof_unmasked;
+ 
+-  assign peak_seen = |peak_in;
+-  assign eof_seen = |eof_in;
++  // a masked chain's peaks and flags reach no state, but its coarse product is still summed
++  assign eof_unmasked = eof_in & ~cfg_mask;
++  assign peak_seen = |(peak_in & ~cfg_mask);
++  assign eof_seen = |eof_unmasked;
+   assign coarse_start = (state == WAITING) && eof_seen;
+   assign busy = (state != IDLE);
+ 
+@@ -216,6 +221,15 @@ module joint_estimator
+     end
+   end
+ 
++  // the detection mask, copied like the configuration
++  always_ff @(posedge clk) begin
++    if (!reset_n) begin
++      cfg_mask <= '0;
++    end else if (state == IDLE) begin
++      cfg_mask <= control_mask;
++    end
++  end
++
+   // payload hold
+   // After the output derotators are armed, detection stays off until the energy at the partition
+   // inputs has fallen back to a quarter of the way from the background to the packet's level at the
+@@ -324,7 +338,7 @@ module joint_estimator
+     first_index = index_in[3];
+     first_offset = offsets[3];
+     for (int chain = 2; chain >= 0; chain--) begin
+-      if (eof_in[chain]) begin
++      if (eof_unmasked[chain]) begin
+         first_index = index_in[chain];
+         first_offset = offsets[chain];
+       end
+diff --git a/rtl/prutah_sync.sv b/rtl/prutah_sync.sv
+index 65bd6c4..a4ff9bd 100644
+--- a/rtl/prutah_sync.sv
++++ b/rtl/prutah_sync.sv
+@@ -256,6 +256,7 @@ module prutah_sync
+   logic        control_enable;
+   logic [7:0]  control_threshold;
+   logic [7:0]  control_hold;
++  logic [3:0]  control_mask;
+   logic        hold;
+   logic        event_capture_timeout;
+   logic        store_request;
+@@ -292,6 +293,7 @@ module prutah_sync
+     .control_enable   (control_enable),
+     .control_threshold (control_threshold),
+     .control_hold     (control_hold),
++    .control_mask     (control_mask),
+     .coarse_load      (coarse_load),
+     .coarse_step      (coarse_step),
+     .cef_start        (cef_start),
+@@ -349,6 +351,7 @@ module prutah_sync
+     .control_enable   (control_enable),
+     .control_threshold (control_threshold),
+     .control_hold     (control_hold),
++    .control_mask     (control_mask),
+     .busy             (status_busy),
+     .state            (state),
+     .hold             (hold),
+diff --git a/rtl/register_ring.sv b/rtl/register_ring.sv
+index 8d4edbc..bcc84cd 100644
+--- a/rtl/register_ring.sv
++++ b/rtl/register_ring.sv
+@@ -24,6 +24,7 @@ module register_ring
+   output logic        control_enable,
+   output logic [7:0]  control_threshold,
+   output logic [7:0]  control_hold,
++  output logic [3:0]  control_mask,
+   input  logic        busy,
+   input  logic [1:0]  state,
+   input  logic        hold,
+@@ -201,6 +202,7 @@ module register_ring
+ 
+   logic select_ident;
+   logic select_control;
++  logic select_mask;
+   logic select_status;
+   logic select_ignored;
+   logic select_packets;
+@@ -313,6 +315,7 @@ module register_ring
+     select_phase <= take_address == 12'h007;
+     select_timing <= take_address == 12'h008;
+     select_index <= take_address == 12'h009;
++    select_mask <= take_address == 12'h00b;
+     select_store <= take_address[11] && !take_address[8] && !take_write;
+   end
+ 
+@@ -326,7 +329,8 @@ module register_ring
+                     | ({32{select_step}} & {{12{step[19]}}, step})
+                     | ({32{select_phase}} & {12'b0, phase})
+                     | ({32{select_timing}} & {{16{timing[15]}}, timing})
+-                    | ({32{select_index}} & {cef_start, index});
++                    | ({32{select_index}} & {cef_start, index})
++                    | ({32{select_mask}} & {20'b0, control_mask, 8'b0});
+ 
+   // Response registers have no reset, so that a main reset never changes
+   // them while the ring side may still be sampling them.
+@@ -351,6 +355,16 @@ module register_ring
+   // configuration and status registers
+   assign write_strobe = main_state == MAIN_EXECUTE && request_sync && take_write;
+ 
++  // The mask takes data bits [11:8], because the base layers carry only bits 0, 1, 3 and 8 to 23 of a
++  // write across the ring crossing.
++  always_ff @(posedge clk) begin
++    if (!reset_n) begin
++      control_mask <= '0;
++    end else if (write_strobe && select_mask) begin
++      control_mask <= take_data[11:8];
++    end
++  end
++
+   always_ff @(posedge clk) begin
+     if (!reset_n) begin
+       control_enable <= 1'b1;
