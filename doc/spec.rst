@@ -561,8 +561,11 @@ datapath would be more than a change in metal can carry.
 
 The mask follows the rule of the threshold and enable. The sequencer copies it
 while idle, the payload hold included, so a write during a packet takes effect
-with the next one. A write while idle takes effect two ``clk`` cycles after the
-main side carries it out. A chain interferer that keeps the sequencer waiting
+with the next one. The peaks and flags of a masked chain are dropped as they
+enter the estimator's input registers, and the sequencer keeps a copy of the
+flags of its own, since the flags also load the coarse products. A write while
+idle therefore acts on the peaks and flags that enter those registers from the
+second ``clk`` edge after ``MASK`` takes the written value. A chain interferer that keeps the sequencer waiting
 still lets the write take effect, because the waiting state ends after at most
 1,280 valid pairs and the sequencer is then idle for at least one cycle. The
 reset value of zero enables every chain, so with ``MASK`` never written the
@@ -1008,10 +1011,11 @@ tree structure of the base revision stay as routed in runs 024 and 027.
 Since release 1.3 the pins of both levels are placed from committed tables,
 ``flow/sync_chain/pins.csv`` and ``flow/prutah_sync/pins.csv``, written from
 release 1.2's layout, so that they hold across new netlists. The top is
-synthesized against a timing model of the partition written from the
-partition's port budgets and pin table (section Partition port budgets), and
-not against the views of the partition's latest layout, so that the top's
-netlist changes only with its own RTL and constraints or the budgets.
+synthesized against a committed timing model of the partition, the slow view of
+release 1.2's routed partition (``flow/prutah_sync/sync_chain_timing.lib.gz``),
+and not against the views of the partition's latest layout, so that the top's
+netlist changes only with its own RTL and constraints. Synthesis of the frozen
+RTL against it gives release 1.2's netlist of the top unchanged, 19,452 cells.
 
 Spare cells
 -----------
@@ -1028,11 +1032,12 @@ The islands stand on a grid over the rows, each grid point moved to the nearest
 row, so that islands in the top's channels and spine stay in them. The pitch is
 26 um by 22 um in the partition and 80 um by 90 um at the top. The partition's
 lowest row of islands lies about 11 um from its spine edge, where a change of
-the estimator interface lands. The top has two larger islands more, beside the
-sequencer's input registers and the ring's answer registers, for changes of the
-packet sequencer and of the register map. Each holds two NAND2, two NOR2, six
-AND2, eight OR2, ten INVx1 and one INVx3, a BUFx2 and a BUFx4, an AOI21 and an
-OAI21, four each of AO21, AO22 and OAI22, an XOR2 and six scan flip-flops.
+the estimator interface lands. The top has four larger islands more, beside
+the ring's answer registers of bits 8 to 11, the sequencer's peak inputs, and
+its end-of-field inputs of chains 0 and 1 and of chains 2 and 3, where a change
+of the register map or of the packet sequencer lands. Each holds a NAND2, two
+NOR2, four AND2, two OR2, five INVx1, four each of AO21 and AO22, two OAI22 and
+five scan flip-flops.
 
 .. list-table:: Spare cells as planned
    :header-rows: 1

@@ -100,3 +100,56 @@ round's row for the whole block read flat (run record 032). Release 1.1 made
 the round again on its own base revision (run record 035), with the hold
 margins of 5 ps in the partition and 8 ps at the top that the gap between the
 flow's extraction and the sign-off's asks for.
+
+Detection mask in metal
+-----------------------
+
+Release 1.3 adds the detection mask (specification, section Detection mask)
+after the base layers were fixed, as a change in metal on the top's spare
+cells. The partition is not touched. The base layers are the routed top of
+``build/prutah_sync``, built from the frozen RTL with the spare islands
+(specification, section Spare cells), and the changed base revision is
+built in ``build/mask`` by ``eco/mask.mk``.
+
+The change's RTL is ``eco/detection_mask.patch``, which ``make mask-rtl``
+applies to a copy of the frozen RTL in ``build/mask/rtl``. The patch must fit
+exactly. The changed RTL is synthesized again in ``build/mask/synth`` against
+the same timing model of the partition as the base layers. The sign-off's
+equivalence check holds the metal-only netlist to that netlist, and its RTL
+check to the changed RTL (``designs/prutah_sync_mask.json``).
+
+``eco/prutah_sync/mask.tcl`` reads the base layers' routed database and maps
+the change onto free spares, the nearest of the needed type to the cells that
+each new gate joins (``eco/spares.tcl``). It finds the nets that the change
+reads by the registers around them and the gates that the frozen netlist built
+from them, and stops where that netlist differs from the one it was written
+for:
+
+1. the select of ``MASK`` from ``take_address`` and the upper-bits gate of the
+   select of ``CONTROL``, registered in a spare flop,
+2. the write enable and hold of ``MASK`` from the write strobe and reset that
+   ``CONTROL``'s bit 8 is built from, and the four mask bits in spare flops
+   behind AO22 gates on ``take_data[11:8]``,
+3. the answer's bits 8 to 11, each through an AO21 at the answer register's
+   data input, loaded where the answer takes the value of a register,
+4. each chain's copy of the mask in a spare flop, copied while the sequencer
+   is idle through an OAI22 as the threshold's bit 0 is,
+5. each chain's peak input register fed through an AND2 with the copy, and a
+   second end-of-field register for the sequencer, fed the same way, to which
+   every load of the chain's flag moves but the product registers' hold.
+
+No cell is added, removed, moved or resized. The stage destroys the wires of
+every net that it touched, routes them again in an incremental global route and
+a detailed route, and writes ``route.odb``. The top's ``final.tcl`` then adds
+the same fill as the base layers' and writes the final views.
+``reports/mask_figures.rpt`` holds the timing before and after, at factor 1 and
+under the crosstalk bound, the slack at SS and FF through every new net, and
+each spare used with its type, purpose and distance.
+
+``make mask-changes`` holds the final DEF to the base layers' with
+``scripts/metal_change.py``: it fails on any cell added, removed, moved, turned
+or given another master, fill included, and reports the nets rerouted, the new
+nets and the wire added on each layer. ``make mask-changes-selftest`` sees it
+fail on a spare moved by a site, a cell given another drive and a fill cell
+left out. The 1.0 GHz round of the top starts from the changed base revision's
+routed database.

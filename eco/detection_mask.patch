@@ -1,8 +1,6 @@
-diff --git a/rtl/joint_estimator.sv b/rtl/joint_estimator.sv
-index 34117ac..cbb40be 100644
 --- a/rtl/joint_estimator.sv
 +++ b/rtl/joint_estimator.sv
-@@ -24,6 +24,7 @@ module joint_estimator
+@@ -24,6 +24,7 @@
    input  logic             control_enable,
    input  logic [7:0]       control_threshold,
    input  logic [7:0]       control_hold,
@@ -10,23 +8,43 @@ index 34117ac..cbb40be 100644
  
    output logic             coarse_load,
    output logic [19:0]      coarse_step,
-@@ -131,9 +132,13 @@ module joint_estimator
-   logic [3:0]  h1_stored;
-   logic [3:0]  h2_stored;
-   logic        packet_mismatch;
-+  logic [3:0]  cfg_mask;
-+  logic [3:0]  eof_unmasked;
+@@ -92,8 +93,13 @@
+   // A product is loaded with its flag and held for one cycle, so that it is still there when a chain
+   // one cycle later completes the sum, and is zero otherwise. The sum then takes every product
+   // register as it stands. The low eight bits of a product are below what the cordic takes.
++  // A masked chain's peaks and end-of-field flags are dropped as they enter, so that they reach no
++  // state of the sequencer. Its flag still loads its product, so the sequencer has its own copy of
++  // the flags.
++  logic        [3:0]  cfg_mask;
+   logic        [3:0]  peak_in;
+   logic        [3:0]  eof_in;
++  logic        [3:0]  eof_sequence;
+   logic        [15:0] index_in [4];
+   logic signed [15:0] product_i_in [4];
+   logic signed [15:0] product_q_in [4];
+@@ -102,9 +108,11 @@
+     if (!reset_n) begin
+       peak_in <= '0;
+       eof_in <= '0;
++      eof_sequence <= '0;
+     end else begin
+-      peak_in <= coarse_peak;
++      peak_in <= coarse_peak & ~cfg_mask;
+       eof_in <= coarse_eof;
++      eof_sequence <= coarse_eof & ~cfg_mask;
+     end
+   end
  
--  assign peak_seen = |peak_in;
+@@ -133,7 +141,7 @@
+   logic        packet_mismatch;
+ 
+   assign peak_seen = |peak_in;
 -  assign eof_seen = |eof_in;
-+  // a masked chain's peaks and flags reach no state, but its coarse product is still summed
-+  assign eof_unmasked = eof_in & ~cfg_mask;
-+  assign peak_seen = |(peak_in & ~cfg_mask);
-+  assign eof_seen = |eof_unmasked;
++  assign eof_seen = |eof_sequence;
    assign coarse_start = (state == WAITING) && eof_seen;
    assign busy = (state != IDLE);
  
-@@ -216,6 +221,15 @@ module joint_estimator
+@@ -216,6 +224,15 @@
      end
    end
  
@@ -42,20 +60,18 @@ index 34117ac..cbb40be 100644
    // payload hold
    // After the output derotators are armed, detection stays off until the energy at the partition
    // inputs has fallen back to a quarter of the way from the background to the packet's level at the
-@@ -324,7 +338,7 @@ module joint_estimator
+@@ -324,7 +341,7 @@
      first_index = index_in[3];
      first_offset = offsets[3];
      for (int chain = 2; chain >= 0; chain--) begin
 -      if (eof_in[chain]) begin
-+      if (eof_unmasked[chain]) begin
++      if (eof_sequence[chain]) begin
          first_index = index_in[chain];
          first_offset = offsets[chain];
        end
-diff --git a/rtl/prutah_sync.sv b/rtl/prutah_sync.sv
-index 65bd6c4..a4ff9bd 100644
 --- a/rtl/prutah_sync.sv
 +++ b/rtl/prutah_sync.sv
-@@ -256,6 +256,7 @@ module prutah_sync
+@@ -256,6 +256,7 @@
    logic        control_enable;
    logic [7:0]  control_threshold;
    logic [7:0]  control_hold;
@@ -63,7 +79,7 @@ index 65bd6c4..a4ff9bd 100644
    logic        hold;
    logic        event_capture_timeout;
    logic        store_request;
-@@ -292,6 +293,7 @@ module prutah_sync
+@@ -292,6 +293,7 @@
      .control_enable   (control_enable),
      .control_threshold (control_threshold),
      .control_hold     (control_hold),
@@ -71,7 +87,7 @@ index 65bd6c4..a4ff9bd 100644
      .coarse_load      (coarse_load),
      .coarse_step      (coarse_step),
      .cef_start        (cef_start),
-@@ -349,6 +351,7 @@ module prutah_sync
+@@ -349,6 +351,7 @@
      .control_enable   (control_enable),
      .control_threshold (control_threshold),
      .control_hold     (control_hold),
@@ -79,11 +95,9 @@ index 65bd6c4..a4ff9bd 100644
      .busy             (status_busy),
      .state            (state),
      .hold             (hold),
-diff --git a/rtl/register_ring.sv b/rtl/register_ring.sv
-index 8d4edbc..bcc84cd 100644
 --- a/rtl/register_ring.sv
 +++ b/rtl/register_ring.sv
-@@ -24,6 +24,7 @@ module register_ring
+@@ -24,6 +24,7 @@
    output logic        control_enable,
    output logic [7:0]  control_threshold,
    output logic [7:0]  control_hold,
@@ -91,7 +105,7 @@ index 8d4edbc..bcc84cd 100644
    input  logic        busy,
    input  logic [1:0]  state,
    input  logic        hold,
-@@ -201,6 +202,7 @@ module register_ring
+@@ -201,6 +202,7 @@
  
    logic select_ident;
    logic select_control;
@@ -99,7 +113,7 @@ index 8d4edbc..bcc84cd 100644
    logic select_status;
    logic select_ignored;
    logic select_packets;
-@@ -313,6 +315,7 @@ module register_ring
+@@ -313,6 +315,7 @@
      select_phase <= take_address == 12'h007;
      select_timing <= take_address == 12'h008;
      select_index <= take_address == 12'h009;
@@ -107,7 +121,7 @@ index 8d4edbc..bcc84cd 100644
      select_store <= take_address[11] && !take_address[8] && !take_write;
    end
  
-@@ -326,7 +329,8 @@ module register_ring
+@@ -326,7 +329,8 @@
                      | ({32{select_step}} & {{12{step[19]}}, step})
                      | ({32{select_phase}} & {12'b0, phase})
                      | ({32{select_timing}} & {{16{timing[15]}}, timing})
@@ -117,7 +131,7 @@ index 8d4edbc..bcc84cd 100644
  
    // Response registers have no reset, so that a main reset never changes
    // them while the ring side may still be sampling them.
-@@ -351,6 +355,16 @@ module register_ring
+@@ -351,6 +355,16 @@
    // configuration and status registers
    assign write_strobe = main_state == MAIN_EXECUTE && request_sync && take_write;
  

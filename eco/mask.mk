@@ -25,10 +25,10 @@ $(MASK_RTL_DIR)/rtl.done: $(MASK_RTL_DIR)/rtl.stamp
 
 mask-rtl: $(MASK_RTL_DIR)/rtl.done
 
-# The changed RTL synthesized again as the base layers' top was, against the partition's budgets, in a folder
+# The changed RTL synthesized again as the base layers' top was, against the same timing model, in a folder
 # of its own. The sign-off's equivalence check holds the metal-only netlist to it.
-$(MASK_SYNTH)/synth.stamp: $(MASK_RTL_DIR)/rtl.done $(PARTITION_BUDGET_LIB) FORCE
-	$(call stamp,$(MASK_PRUTAH_SYNC_RTL) $(PRUTAH_SYNC_SDC) $(PARTITION_BUDGET_LIB) tools/synth.tcl,sync_chain $(PRUTAH_SYNC_MACROS))
+$(MASK_SYNTH)/synth.stamp: $(MASK_RTL_DIR)/rtl.done FORCE
+	$(call stamp,$(MASK_PRUTAH_SYNC_RTL) $(PRUTAH_SYNC_SDC) $(PARTITION_SYNTH_LIB) tools/synth.tcl,sync_chain $(PRUTAH_SYNC_MACROS))
 
 $(MASK_SYNTH)/synth.v: $(MASK_SYNTH)/synth.stamp
 	$(call synthesize,prutah_sync,$(MASK_PRUTAH_SYNC_RTL),$(PRUTAH_SYNC_SDC),$(MASK_SYNTH),sync_chain,,$(PRUTAH_SYNC_LIBS))

@@ -39,12 +39,18 @@ proc net_driver {net} {
   error "eco: [$net getName] has no driving cell"
 }
 
-# the net behind any buffers that repair put on it
+# the net behind any buffers and inverter pairs that repair put on it
 proc unbuffered {net} {
   while {1} {
     set driver [net_driver $net]
-    if {![string match BUFx* [master_of $driver]]} { return $net }
-    set net [pin_net $driver A]
+    if {[string match BUFx* [master_of $driver]]} {
+      set net [pin_net $driver A]
+      continue
+    }
+    if {![string match INVx* [master_of $driver]]} { return $net }
+    set before [net_driver [pin_net $driver A]]
+    if {![string match INVx* [master_of $before]]} { return $net }
+    set net [pin_net $before A]
   }
 }
 

@@ -18,11 +18,12 @@ PARTITION_LEF := $(PARTITION_VIEWS)/sync_chain.lef
 PARTITION_LIB := $(PARTITION_VIEWS)/sync_chain_slow.lib
 PRUTAH_SYNC_MACRO_LIBS = $(foreach macro,$(PRUTAH_SYNC_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-# The top is synthesized against a timing model of the partition written from its port budgets and pin
-# table, so that its netlist changes only with its own RTL and constraints and the partition's budgets,
-# not with each new layout of the partition (the netlists of releases 1.1 and 1.2 differed so).
-PARTITION_BUDGET_LIB := $(PRUTAH_SYNC_LAYERS)/sync_chain_budget.lib
-PRUTAH_SYNC_LIBS = $(PRUTAH_SYNC_MACRO_LIBS) $(PARTITION_BUDGET_LIB)
+# The top is synthesized against a committed timing model of the partition, the slow view of release 1.2's
+# routed partition, so that its netlist changes only with its own RTL and constraints, not with each new
+# layout of the partition (the netlists of releases 1.1 and 1.2 differed so). The layout stages time the
+# partition by the views of its latest layout.
+PARTITION_SYNTH_LIB := flow/prutah_sync/sync_chain_timing.lib.gz
+PRUTAH_SYNC_LIBS = $(PRUTAH_SYNC_MACRO_LIBS) $(PARTITION_SYNTH_LIB)
 
 # Views of the routed partition: the abstract and the timing views at three corners, each from a session of
 # its own, with the clock propagated through the partition's routed tree and its extracted wires.
@@ -59,12 +60,8 @@ $(PARTITION_LEF): $(PARTITION_DRAWN_LEF) scripts/abstract_pin_shapes.py
 
 partition-views-prutah_sync: $(PARTITION_VIEW_FILES) $(PARTITION_LEF)
 
-$(PARTITION_BUDGET_LIB): flow/sync_chain/pins.csv $(SYNC_CHAIN_SDC) scripts/budget_liberty.py
-	@mkdir -p $(@D)
-	python3 scripts/budget_liberty.py flow/sync_chain/pins.csv $(SYNC_CHAIN_SDC) $@ --cell sync_chain
-
-$(PRUTAH_SYNC_LAYERS)/synth.stamp: $(PARTITION_BUDGET_LIB) FORCE
-	$(call stamp,$(PRUTAH_SYNC_RTL) $(PRUTAH_SYNC_SDC) $(PARTITION_BUDGET_LIB) tools/synth.tcl,sync_chain $(PRUTAH_SYNC_MACROS))
+$(PRUTAH_SYNC_LAYERS)/synth.stamp: FORCE
+	$(call stamp,$(PRUTAH_SYNC_RTL) $(PRUTAH_SYNC_SDC) $(PARTITION_SYNTH_LIB) tools/synth.tcl,sync_chain $(PRUTAH_SYNC_MACROS))
 
 $(PRUTAH_SYNC_LAYERS)/synth.v: $(PRUTAH_SYNC_LAYERS)/synth.stamp
 	$(call synthesize,prutah_sync,$(PRUTAH_SYNC_RTL),$(PRUTAH_SYNC_SDC),$(PRUTAH_SYNC_LAYERS),sync_chain,,$(PRUTAH_SYNC_LIBS))

@@ -36,8 +36,11 @@ def module_ports(text, top):
 
 def flow_lengths(log_path):
     text = Path(log_path).read_text()
-    partition = re.search(r"^scan: (\d+) chains of ([\d, ]+) flops", text, re.M)
-    top = re.search(r"^scan: chains ([\d, ]+) of ([\d, ]+) flops", text, re.M)
+    # the last line counts, since the top links spare flops into its chains after stitching them
+    partitions = list(re.finditer(r"^scan: (\d+) chains of ([\d, ]+) flops", text, re.M))
+    tops = list(re.finditer(r"^scan: chains ([\d, ]+) of ([\d, ]+) flops", text, re.M))
+    partition = partitions[-1] if partitions else None
+    top = tops[-1] if tops else None
     if partition:
         lengths = [int(value) for value in partition.group(2).split(",")]
         if len(lengths) != int(partition.group(1)):

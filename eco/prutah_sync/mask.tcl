@@ -33,25 +33,34 @@ round_bound_figures $figures before $results/mask_start.spef
 global_route -start_incremental
 
 # ring: the nets that the CONTROL register's bit 8 is built from
-# threshold bit 0 takes write data bit 8 as D = A1 A2 A3 + B1 B2: A1 is the write of CONTROL out of reset, A2
-# and A3 the data, B1 the bit, and B2 = (~write_strobe + ~select_control) & ~reset its hold
+# Threshold bit 0 takes write data bit 8 as D = ~((W + ~bit) & (H + ~data)), where W = write of CONTROL or
+# reset, built as ~((~write_strobe + ~select_control) & ~reset), and H = ~write of CONTROL or reset.
 set control [eco_register {u_ring.control_threshold[0]}]
 set control_gate [net_driver [unbuffered [pin_net $control D]]]
-expect_master $control_gate AO32x*
-set hold_gate [net_driver [unbuffered [pin_net $control_gate B2]]]
-expect_master $hold_gate OA21x*
+expect_master $control_gate OAI22x*
+set control_n [pin_net $control QN]
+set data_8_n [pin_net [eco_register {u_ring.take_data[8]}] QN]
 set select_control_n [pin_net [eco_register u_ring.select_control] QN]
-set running [pin_net $hold_gate B]
-set write_strobe_n [pin_net $hold_gate A1]
-if {[unbuffered $write_strobe_n] eq $select_control_n} { set write_strobe_n [pin_net $hold_gate A2] }
-set write_gate [net_driver [unbuffered [pin_net [net_driver [unbuffered [pin_net $control_gate A1]]] A]]]
-expect_master $write_gate OR3x*
+set gate_pins {}
+foreach {side partner} {A2 A1 B2 B1} {
+  dict set gate_pins [unbuffered [pin_net $control_gate $side]] [pin_net $control_gate $partner]
+}
+if {![dict exists $gate_pins $control_n] || ![dict exists $gate_pins $data_8_n]} {
+  error "eco: the CONTROL bit is not the expected OAI22 of its own output and the write data"
+}
+set write_gate [net_driver [unbuffered [pin_net [net_driver [unbuffered [dict get $gate_pins $control_n]]] A]]]
+expect_master $write_gate OA21x*
+set running [pin_net $write_gate B]
+set write_strobe_n [pin_net $write_gate A1]
+if {[unbuffered $write_strobe_n] eq $select_control_n} { set write_strobe_n [pin_net $write_gate A2] }
+set hold_gate [net_driver [unbuffered [dict get $gate_pins $data_8_n]]]
+expect_master $hold_gate OR3x*
 set in_reset {}
 foreach pin {A B C} {
-  set net [pin_net $write_gate $pin]
+  set net [pin_net $hold_gate $pin]
   if {[unbuffered $net] ni [list [unbuffered $write_strobe_n] $select_control_n]} { lappend in_reset $net }
 }
-if {[llength $in_reset] != 1} { error "eco: the write of CONTROL is not ~write_strobe + ~select_control + reset" }
+if {[llength $in_reset] != 1} { error "eco: the hold of CONTROL is not ~select_control + ~write_strobe + reset" }
 set in_reset [lindex $in_reset 0]
 set ring_cells [list $control $control_gate]
 set ring_point [centre_of $ring_cells]
@@ -121,28 +130,9 @@ for {set chain 0} {$chain < 4} {incr chain} {
   eco_connect $answer D $answer_next
 }
 
-# estimator: the copy of the mask while the sequencer is idle, as the threshold's bit 0 is copied
-# D = ~((A1 + A2) & (B1 + B2)) with A1 = ~copy, A2 = ~CONTROL bit, B1 = ~keep and B2 = ~bit
-set threshold [eco_register {u_estimator.cfg_threshold[0]}]
-set copy_gate [net_driver [unbuffered [pin_net $threshold D]]]
-expect_master $copy_gate OAI22x*
-set threshold_n [pin_net $threshold QN]
-set control_n [pin_net $control QN]
-set copy_a2 [unbuffered [pin_net $copy_gate A2]]
-set copy_b2 [unbuffered [pin_net $copy_gate B2]]
-if {$copy_a2 eq $control_n && $copy_b2 eq $threshold_n} {
-  set copy_n [pin_net $copy_gate A1]
-  set keep_n [pin_net $copy_gate B1]
-} elseif {$copy_b2 eq $control_n && $copy_a2 eq $threshold_n} {
-  set copy_n [pin_net $copy_gate B1]
-  set keep_n [pin_net $copy_gate A1]
-} else {
-  error "eco: the copy of the threshold is not the expected OAI22"
-}
-
-# The end-of-field flags also hold each chain's coarse product for the sum, which the mask leaves alone. A load
-# whose cone ends only at the product registers within a few gates stays; an inverter or buffer that drives
-# both kinds is followed. Returns the loads moved onto the gated flag.
+# The end-of-field flags also load each chain's coarse product for the sum, which the mask leaves alone.
+# A load whose cone ends only at the product registers within a few gates stays on the flag; an inverter
+# or buffer that drives both kinds is followed.
 proc product_only {iterm depth} {
   set inst [$iterm getInst]
   if {[is_register [[$inst getMaster] getName]]} {
@@ -165,53 +155,69 @@ proc drives_product {net} {
   return 0
 }
 
-proc gate_sequencer_loads {net true masked copied_n name point} {
+# Every other load of the flag, taken by the sequencer, moves to the sequencer's own copy, which has the
+# flag's polarity, or to its complement past an inverter. Returns the loads moved.
+proc move_sequencer_loads {net true copy_n name point} {
   set moved 0
-  set gated ""
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] || [product_only $iterm 4]} continue
     set inst [$iterm getInst]
-    set type [master_of $inst]
-    if {[regexp {^(INV|BUF)x} $type -> kind] && [drives_product [pin_net $inst Y]]} {
-      incr moved [gate_sequencer_loads [pin_net $inst Y] [expr {$kind eq "INV" ? !$true : $true}] $masked $copied_n ${name}_[incr ::eco_level] [inst_centre $inst]]
+    if {[regexp {^(INV|BUF)x} [master_of $inst] -> kind] && [drives_product [pin_net $inst Y]]} {
+      incr moved [move_sequencer_loads [pin_net $inst Y] [expr {$kind eq "INV" ? !$true : $true}] $copy_n \
+        ${name}_[incr ::eco_level] [inst_centre $inst]]
       continue
     }
-    if {$gated eq ""} {
-      if {$true} {
-        set gated [spare_gate AND2x2 $name [list A $net B $copied_n] Y $point]
-      } else {
-        set gated [spare_gate OR2x2 $name [list A $net B $masked] Y $point]
-      }
-    }
-    eco_connect $inst [[$iterm getMTerm] getName] $gated
+    set target $copy_n
+    if {$true} { set target [complement $copy_n $name $point] }
+    eco_connect $inst [[$iterm getMTerm] getName] $target
     incr moved
   }
   return $moved
 }
 set ::eco_level 0
 
-# the sequencer's peak and end-of-field inputs, which a masked chain no longer reaches
-set sequencer_point [centre_of [list [eco_register {u_estimator.peak_in[0]}] [eco_register {u_estimator.eof_in[0]}]]]
+# estimator: each chain's copy of the mask, taken while the sequencer is idle as threshold bit 0 is, with
+# D = ~((A1 + A2) & (B1 + B2)), A1 = ~copy, A2 = ~CONTROL bit, B1 = ~keep and B2 = ~bit
+set threshold [eco_register {u_estimator.cfg_threshold[0]}]
+set copy_gate [net_driver [unbuffered [pin_net $threshold D]]]
+expect_master $copy_gate OAI22x*
+set threshold_n [pin_net $threshold QN]
+set control_n [pin_net $control QN]
+set copy_a2 [unbuffered [pin_net $copy_gate A2]]
+set copy_b2 [unbuffered [pin_net $copy_gate B2]]
+if {$copy_a2 eq $control_n && $copy_b2 eq $threshold_n} {
+  set copy_n [pin_net $copy_gate A1]
+  set keep_n [pin_net $copy_gate B1]
+} elseif {$copy_b2 eq $control_n && $copy_a2 eq $threshold_n} {
+  set copy_n [pin_net $copy_gate B1]
+  set keep_n [pin_net $copy_gate A1]
+} else {
+  error "eco: the copy of the threshold is not the expected OAI22"
+}
+
+# A masked chain's peaks and flags are dropped as they enter the estimator's input registers, so that the
+# sequencer's paths from them stay as they were; the mask reaches only the registers' data inputs.
 set moved_loads 0
 for {set chain 0} {$chain < 4} {incr chain} {
-  set flop [take_spare SDFHx1 $sequencer_point "u_estimator.cfg_mask\[$chain\]"]
-  set copied_n [pin_net $flop QN]
-  touch_net $copied_n
-  set next [spare_gate OAI22x1 mask_copy_next_$chain [list A1 $copy_n A2 [lindex $mask_n $chain] B1 $keep_n B2 $copied_n] Y [inst_centre $flop]]
-  eco_connect $flop D $next
-  set masked [spare_gate INVx1 mask_copied_$chain [list A $copied_n] Y [inst_centre $flop]]
-
   set peak [eco_register "u_estimator.peak_in\[$chain\]"]
-  set peak_n [pin_net $peak QN]
-  set peak_loads [lmap iterm [$peak_n getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-  set gated_peak_n [spare_gate OR2x2 mask_peak_n_$chain [list A $peak_n B $masked] Y [inst_centre $peak]]
-  foreach iterm $peak_loads {
-    eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $gated_peak_n
-    incr moved_loads
-  }
-
   set eof [eco_register "u_estimator.eof_in\[$chain\]"]
-  incr moved_loads [gate_sequencer_loads [pin_net $eof QN] 0 $masked $copied_n mask_eof_$chain [inst_centre $eof]]
+  set chain_point [centre_of [list $peak $eof]]
+
+  set flop [take_spare SDFHx1 $chain_point "u_estimator.cfg_mask\[$chain\]"]
+  set masked_n [pin_net $flop QN]
+  touch_net $masked_n
+  set next [spare_gate OAI22x1 mask_copy_next_$chain [list A1 $copy_n A2 [lindex $mask_n $chain] B1 $keep_n B2 $masked_n] Y [inst_centre $flop]]
+  eco_connect $flop D $next
+
+  set peak_next [spare_gate AND2x2 mask_peak_next_$chain [list A [pin_net $peak D] B $masked_n] Y [inst_centre $peak]]
+  eco_connect $peak D $peak_next
+
+  set sequence [take_spare SDFHx1 [inst_centre $eof] "u_estimator.eof_sequence\[$chain\]"]
+  set sequence_next [spare_gate AND2x2 mask_eof_next_$chain [list A [pin_net $eof D] B $masked_n] Y [inst_centre $sequence]]
+  eco_connect $sequence D $sequence_next
+  set sequence_n [pin_net $sequence QN]
+  touch_net $sequence_n
+  incr moved_loads [move_sequencer_loads [pin_net $eof QN] 0 $sequence_n mask_eof_$chain [inst_centre $eof]]
 }
 puts $figures "sequencer_loads_moved $moved_loads"
 

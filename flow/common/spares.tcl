@@ -154,13 +154,17 @@ proc add_spare_island {index site contents width clock_net enable_net tie_master
 proc add_spare_islands {sites contents width clock_port enable_port tie_master} {
   set clock_net [[[ord::get_db_block] findBTerm $clock_port] getNet]
   set enable_net [[[ord::get_db_block] findBTerm $enable_port] getNet]
-  set index [llength [lsort -unique [lmap inst [spare_cells] { regsub {_.*$} [$inst getName] {} }]]]
+  set index [spare_island_count]
   set count 0
   foreach site $sites {
     incr count [add_spare_island $index $site $contents $width $clock_net $enable_net $tie_master]
     incr index
   }
   return $count
+}
+
+proc spare_island_count {} {
+  return [llength [lsort -unique [lmap inst [spare_cells] { regsub {_.*$} [$inst getName] {} }]]]
 }
 
 proc spare_cells {} {
@@ -222,4 +226,78 @@ proc report_spares {path} {
     puts $report "spare $master $count"
   }
   close $report
+}
+
+# Spare flops of an island added after the chains were stitched join the chain of the nearest stitched flop
+# of the same clock, in front of it, so that the chain keeps its scan ports and grows by the island's flops.
+proc link_spare_flops {flops clock_port} {
+  set block [ord::get_db_block]
+  lassign [inst_box_centre [lindex $flops 0]] x y
+  set best NULL
+  set best_distance inf
+  foreach inst [$block getInsts] {
+    if {![regexp {^SDF} [[$inst getMaster] getName]] || [regexp {^spare[0-9]+_} [$inst getName]]} continue
+    if {[[$inst findITerm SI] getNet] eq "NULL" || [clock_port $inst] ne $clock_port} continue
+    lassign [inst_box_centre $inst] cx cy
+    set distance [expr {hypot($cx - $x, $cy - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} { error "spares: no stitched flop of $clock_port to link to" }
+  set link [[$best findITerm SI] getNet]
+  [$best findITerm SI] disconnect
+  foreach flop $flops {
+    [$flop findITerm SI] connect $link
+    set output [$flop findITerm QN]
+    set link [$output getNet]
+    if {$link eq "NULL"} {
+      set link [odb::dbNet_create $block "scan_link_[$flop getName]"]
+      $output connect $link
+    }
+  }
+  [$best findITerm SI] connect $link
+  return [$best getName]
+}
+
+proc inst_box_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# the length of every chain, walked from its scan input port through each flop's scan input and output,
+# past the buffers and inverters that placement may have put on a link
+proc next_scan_flop {net} {
+  set front [list $net]
+  for {set depth 0} {$depth < 30 && [llength $front]} {incr depth} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SI" && [regexp {^SDF} $master]} { return $inst }
+        if {[regexp {^(BUF|INV)x} $master]} { lappend next [[$inst findITerm Y] getNet] }
+      }
+    }
+    set front [lsearch -all -inline -not $next NULL]
+  }
+  return NULL
+}
+
+proc chain_lengths {chains scan_in} {
+  set block [ord::get_db_block]
+  set lengths {}
+  foreach chain $chains {
+    set net [[$block findBTerm "$scan_in\[$chain\]"] getNet]
+    set count 0
+    while {[set flop [next_scan_flop $net]] ne "NULL"} {
+      incr count
+      set net [[$flop findITerm QN] getNet]
+      if {$count > 100000} { error "spares: chain $chain does not end" }
+    }
+    lappend lengths $count
+  }
+  return $lengths
 }

@@ -60,17 +60,24 @@ proc rule_broadcast_nets {} {
   puts "broadcast: [llength $names] nets into the partitions on $broadcast_layers at double spacing"
 }
 
-# first placement, the spare islands, held in place until detailed placement, then the scan chains by
-# location
+# first placement, the spare islands of the grid, held in place until detailed placement, then the scan
+# chains by location
 global_placement -skip_io -density $placement_density
-set change_sites [lmap group $spare_change_groups { register_group_site $group }]
-set spares [add_spare_islands $change_sites $spare_change_contents $spare_change_width clk $scan_enable $spare_tie]
-incr spares [add_spare_islands [spare_grid_sites {*}$spare_pitch] $spare_contents $spare_width clk $scan_enable $spare_tie]
-puts "spares: $spares cells"
+set spares [add_spare_islands [spare_grid_sites {*}$spare_pitch] $spare_contents $spare_width clk $scan_enable $spare_tie]
 stitch_top_chains
 
 # timing-driven placement with the chains in
 global_placement -timing_driven -routability_driven -density $placement_density
+
+# The larger islands go beside the registers that they serve where timing-driven placement has put them,
+# since these moved by up to 48 um from the first placement. Their flops join the nearest chain.
+foreach group $spare_change_groups {
+  set island [spare_island_count]
+  incr spares [add_spare_islands [list [register_group_site $group]] $spare_change_contents $spare_change_width clk $scan_enable $spare_tie]
+  link_spare_flops [lmap inst [spare_cells] { expr {[string match spare${island}_SDF* [$inst getName]] ? $inst : [continue]} }] clk
+}
+puts "spares: $spares cells"
+puts "scan: chains [join [concat $clk_chains $ring_chain] {, }] of [join [chain_lengths [concat $clk_chains $ring_chain] $scan_in] {, }] flops"
 
 # the sample registers held beside their partition pins may move again
 foreach inst [[ord::get_db_block] getInsts] {

@@ -54,16 +54,22 @@ set spare_tie TIELOx1_ASAP7_75t_R
 set spare_width 4.32
 set spare_pitch {80.0 90.0}
 
-# Larger islands beside the sequencer's input registers and the ring's answer registers, where a change of
-# the packet sequencer or of the register map lands (specification, section Spare cells)
-set spare_change_groups {{u_estimator.peak_in* u_estimator.eof_in*} {u_ring.response_data*}}
-set spare_change_contents {
-  NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AND2x2_ASAP7_75t_R 6 OR2x2_ASAP7_75t_R 8
-  INVx1_ASAP7_75t_R 10 INVx3_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1 BUFx4_ASAP7_75t_R 1
-  AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 4 AO22x1_ASAP7_75t_R 4
-  OAI22x1_ASAP7_75t_R 4 XOR2x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 6
+# Larger islands beside the ring's answer registers of bits 8 to 11, the sequencer's peak inputs and its
+# end-of-field inputs of chains 0 and 1 and of chains 2 and 3, where a change of the register map or of
+# the packet sequencer lands (specification, section Spare cells)
+# (a ? stands for each bracket of a bit index, which the database escapes)
+set spare_change_groups {
+  {u_ring.response_data??8??$* u_ring.response_data??9??$* u_ring.response_data??1[01]??$*}
+  {u_estimator.peak_in*}
+  {u_estimator.eof_in??[01]??$*}
+  {u_estimator.eof_in??[23]??$*}
 }
-set spare_change_width 8.64
+set spare_change_contents {
+  NAND2x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 2 AND2x2_ASAP7_75t_R 4 OR2x2_ASAP7_75t_R 2
+  INVx1_ASAP7_75t_R 5 AO21x1_ASAP7_75t_R 4 AO22x1_ASAP7_75t_R 4 OAI22x1_ASAP7_75t_R 2
+  SDFHx1_ASAP7_75t_R 5
+}
+set spare_change_width 6.48
 
 # scan: chains 16 to 18 on clk, chain 19 on ring_clk
 set scan_enable scan_en
