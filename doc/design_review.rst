@@ -267,3 +267,54 @@ worked through. It stands as the last row.
        under the bound.
      - ``make crosstalk-bound-eco``, run 037: +2.41, +8.82 and +2.41 ps at
        the partition, the top and flat
+
+Release 1.3 brought a change of function after the base layers, the spare
+cells that carry it, and the change in metal. They stand as the last rows.
+The runs named are those of the development build of run 039.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R23
+     - A chain whose antenna is blocked or whose front end picks up an
+       interferer starts packets on its own, because a peak on any chain
+       starts one, and nothing can turn that chain's detection off.
+     - serious
+     - ``MASK`` at 0x00B, one bit a chain, copied while the sequencer is idle;
+       a masked chain's peaks and flags are dropped as they enter the
+       estimator, and the estimate still sums every chain.
+     - the detection mask's bench, runs ``masked_chain``, ``packet_masks``,
+       ``mask_reset`` and ``ignored``, on the changed RTL; the locked bench on
+       the changed RTL and in gatesim on the metal-only netlists (sign-off of
+       ``prutah_sync``)
+   * - R24
+     - A functional change after the base layers need new base layers when no
+       layout carries spare cells, and a plain flop added later would change
+       the clock tree and the scan chains.
+     - serious
+     - spare islands in both levels' base layers, gates tied low through their
+       own tie cells and spare flops on the clock tree and in the chains from
+       the start; four larger islands at the top beside the registers that a
+       change of the sequencer or the register map uses
+     - the spare report of each level's placement and ``make scan-shift-*``;
+       sign-off of ``sync_chain`` and ``prutah_sync_layers``
+   * - R25
+     - The mask's register cannot go into unused bits of ``CONTROL``: the base
+       layers carry no write data of bits 4 to 7 or 24 to 31 across the ring
+       crossing, and adding the register that would take them needs flops on
+       the ring clock, which no spare is. A gate on the sequencer's own
+       paths from its input registers cost up to 288 ps of setup.
+     - serious
+     - a register of its own on data bits [11:8], which the base layers carry;
+       the mask applied at the input registers' data inputs, with a second
+       end-of-field register for the sequencer beside its loads
+     - ``[frozen]`` base layers, pins, pin order, outline and clock tree in the
+       sign-off of ``prutah_sync``, its equivalence with the changed RTL
+       synthesized again, ``make mask-changes``, and
+       ``reports/mask_figures.rpt`` (run record 039)

@@ -155,14 +155,14 @@ proc spare_gate {type name pins output point} {
   return $net
 }
 
-# an existing inverter on a net, else a spare one, for the net's complement
-proc complement {net name point} {
+# an existing inverter on a net, else a spare one of the given type, for the net's complement
+proc complement {net name point {type INVx1}} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     if {[string match INVx* [master_of $inst]]} { return [pin_net $inst Y] }
   }
-  return [spare_gate INVx1 $name [list A $net] Y $point]
+  return [spare_gate $type $name [list A $net] Y $point]
 }
 
 proc report_spares_used {channel} {

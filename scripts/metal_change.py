@@ -45,6 +45,28 @@ def read_def(path):
     return int(units.group(1)), components, nets
 
 
+def wire_shapes(routing):
+    """The net's segments and vias as a sorted list, whatever order the DEF writes them in."""
+    shapes = []
+    for piece in re.split(r"\+ ROUTED |NEW ", routing):
+        tokens = piece.split()
+        if not tokens:
+            continue
+        layer = tokens[0]
+        previous = None
+        for match in re.finditer(r"\( (\S+) (\S+)(?: \S+)? \)(?: (\w+))?", piece):
+            x, y, via = match.groups()
+            x = previous[0] if x == "*" and previous else x
+            y = previous[1] if y == "*" and previous else y
+            point = (int(x), int(y))
+            if previous and point != previous:
+                shapes.append((layer,) + tuple(sorted([previous, point])))
+            if via and not via.startswith(("MASK", "RECT")):
+                shapes.append((via, point))
+            previous = point
+    return sorted(shapes)
+
+
 def wire_by_layer(routing, units):
     lengths = defaultdict(float)
     for piece in re.split(r"\+ ROUTED |NEW ", routing):
@@ -79,7 +101,8 @@ def main():
     removed = sorted(set(base_cells) - set(changed_cells))
     resized = sorted(name for name in set(base_cells) & set(changed_cells) if base_cells[name][0] != changed_cells[name][0])
     moved = sorted(name for name in set(base_cells) & set(changed_cells) if base_cells[name][1:] != changed_cells[name][1:])
-    rerouted = sorted(name for name in set(base_nets) & set(changed_nets) if base_nets[name] != changed_nets[name])
+    rerouted = sorted(name for name in set(base_nets) & set(changed_nets)
+                      if base_nets[name] != changed_nets[name] and wire_shapes(base_nets[name]) != wire_shapes(changed_nets[name]))
     new_nets = sorted(set(changed_nets) - set(base_nets))
     lost_nets = sorted(set(base_nets) - set(changed_nets))
 

@@ -32,6 +32,76 @@ round_figures $figures before
 round_bound_figures $figures before $results/mask_start.spef
 global_route -start_incremental
 
+# The end-of-field flags also load each chain's coarse product for the sum, which the mask leaves alone.
+# A load whose cone ends only at the product registers within a few gates stays on the flag; an inverter
+# or buffer that drives both kinds is followed.
+proc product_only {iterm depth} {
+  set inst [$iterm getInst]
+  if {[is_register [[$inst getMaster] getName]]} {
+    return [expr {[string match {u_estimator.product_[iq]_in*} [$inst getName]] && [[$iterm getMTerm] getName] eq "D"}]
+  }
+  if {$depth == 0 || [[$inst getMaster] isBlock]} { return 0 }
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal] && ![product_only $load [expr {$depth - 1}]]} { return 0 }
+    }
+  }
+  return 1
+}
+
+proc drives_product {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [product_only $iterm 4]} { return 1 }
+  }
+  return 0
+}
+
+# Every other load of the flag, taken by the sequencer, moves to the sequencer's own copy, which has the
+# flag's polarity, or to its complement past an inverter. Returns the loads moved.
+proc move_sequencer_loads {net true copy_n name point} {
+  set moved 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [product_only $iterm 4]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(INV|BUF)x} [master_of $inst] -> kind] && [drives_product [pin_net $inst Y]]} {
+      incr moved [move_sequencer_loads [pin_net $inst Y] [expr {$kind eq "INV" ? !$true : $true}] $copy_n \
+        ${name}_[incr ::eco_level] [inst_centre $inst]]
+      continue
+    }
+    set target $copy_n
+    if {$true} { set target [complement $copy_n $name $point INVx3] }
+    eco_connect $inst [[$iterm getMTerm] getName] $target
+    incr moved
+  }
+  return $moved
+}
+set ::eco_level 0
+
+# the cells that move_sequencer_loads would move, for placing their register
+proc sequencer_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [product_only $iterm 4]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(INV|BUF)x} [master_of $inst]] && [drives_product [pin_net $inst Y]]} {
+      lappend loads {*}[sequencer_loads [pin_net $inst Y]]
+      continue
+    }
+    lappend loads $inst
+  }
+  return $loads
+}
+
+# The sequencer's loads of a flag lie apart from its input register, which stands beside the partition's
+# pin. Their own register goes beside them, so that the long wire is on its data input, which has most of
+# the cycle in hand, and not on the sequencer's paths. These registers take their spares first.
+set sequences {}
+for {set chain 0} {$chain < 4} {incr chain} {
+  set eof [eco_register "u_estimator.eof_in\[$chain\]"]
+  dict set sequences $chain [take_spare SDFHx1 [centre_of [sequencer_loads [pin_net $eof QN]]] "u_estimator.eof_sequence\[$chain\]"]
+}
+
 # ring: the nets that the CONTROL register's bit 8 is built from
 # Threshold bit 0 takes write data bit 8 as D = ~((W + ~bit) & (H + ~data)), where W = write of CONTROL or
 # reset, built as ~((~write_strobe + ~select_control) & ~reset), and H = ~write of CONTROL or reset.
@@ -130,51 +200,6 @@ for {set chain 0} {$chain < 4} {incr chain} {
   eco_connect $answer D $answer_next
 }
 
-# The end-of-field flags also load each chain's coarse product for the sum, which the mask leaves alone.
-# A load whose cone ends only at the product registers within a few gates stays on the flag; an inverter
-# or buffer that drives both kinds is followed.
-proc product_only {iterm depth} {
-  set inst [$iterm getInst]
-  if {[is_register [[$inst getMaster] getName]]} {
-    return [expr {[string match {u_estimator.product_[iq]_in*} [$inst getName]] && [[$iterm getMTerm] getName] eq "D"}]
-  }
-  if {$depth == 0 || [[$inst getMaster] isBlock]} { return 0 }
-  foreach output [$inst getITerms] {
-    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-    foreach load [[$output getNet] getITerms] {
-      if {[$load isInputSignal] && ![product_only $load [expr {$depth - 1}]]} { return 0 }
-    }
-  }
-  return 1
-}
-
-proc drives_product {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [product_only $iterm 4]} { return 1 }
-  }
-  return 0
-}
-
-# Every other load of the flag, taken by the sequencer, moves to the sequencer's own copy, which has the
-# flag's polarity, or to its complement past an inverter. Returns the loads moved.
-proc move_sequencer_loads {net true copy_n name point} {
-  set moved 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [product_only $iterm 4]} continue
-    set inst [$iterm getInst]
-    if {[regexp {^(INV|BUF)x} [master_of $inst] -> kind] && [drives_product [pin_net $inst Y]]} {
-      incr moved [move_sequencer_loads [pin_net $inst Y] [expr {$kind eq "INV" ? !$true : $true}] $copy_n \
-        ${name}_[incr ::eco_level] [inst_centre $inst]]
-      continue
-    }
-    set target $copy_n
-    if {$true} { set target [complement $copy_n $name $point] }
-    eco_connect $inst [[$iterm getMTerm] getName] $target
-    incr moved
-  }
-  return $moved
-}
-set ::eco_level 0
 
 # estimator: each chain's copy of the mask, taken while the sequencer is idle as threshold bit 0 is, with
 # D = ~((A1 + A2) & (B1 + B2)), A1 = ~copy, A2 = ~CONTROL bit, B1 = ~keep and B2 = ~bit
@@ -212,12 +237,12 @@ for {set chain 0} {$chain < 4} {incr chain} {
   set peak_next [spare_gate AND2x2 mask_peak_next_$chain [list A [pin_net $peak D] B $masked_n] Y [inst_centre $peak]]
   eco_connect $peak D $peak_next
 
-  set sequence [take_spare SDFHx1 [inst_centre $eof] "u_estimator.eof_sequence\[$chain\]"]
+  set sequence [dict get $sequences $chain]
   set sequence_next [spare_gate AND2x2 mask_eof_next_$chain [list A [pin_net $eof D] B $masked_n] Y [inst_centre $sequence]]
   eco_connect $sequence D $sequence_next
   set sequence_n [pin_net $sequence QN]
   touch_net $sequence_n
-  incr moved_loads [move_sequencer_loads [pin_net $eof QN] 0 $sequence_n mask_eof_$chain [inst_centre $eof]]
+  incr moved_loads [move_sequencer_loads [pin_net $eof QN] 0 $sequence_n mask_eof_$chain [inst_centre $sequence]]
 }
 puts $figures "sequencer_loads_moved $moved_loads"
 
@@ -243,14 +268,19 @@ check_supplies {VDD VSS}
 write_db $results/route.odb
 write_def $results/route.def
 
-# timing after the change on extracted wires, and the slack through each new net at both corners, as
-# extracted and under the crosstalk bound
+# timing after the change on extracted wires, and the slack through the output of each spare used at both
+# corners, as extracted and under the crosstalk bound
 extract_for_timing $results/route.spef
 round_figures $figures after
 round_bound_figures $figures after $results/route.spef
 proc new_net_slacks {channel label} {
-  foreach name [lsort [dict keys $::eco_nets]] {
-    if {![string match mask_* $name]} continue
+  set names {}
+  foreach spare [dict keys $::eco_used] {
+    foreach iterm [[[ord::get_db_block] findInst $spare] getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend names [[$iterm getNet] getName] }
+    }
+  }
+  foreach name [lsort -unique $names] {
     set setup [find_timing_paths -through [get_nets $name] -path_delay max -scene slow -group_path_count 1]
     set hold [find_timing_paths -through [get_nets $name] -path_delay min -scene fast -group_path_count 1]
     if {![llength $setup] || ![llength $hold]} { error "eco: no timed path through $name" }
