@@ -77,6 +77,9 @@ class Packet:
     cef_present: bool = True
     chains: tuple = (0, 1, 2, 3)
     weak: bool = False
+    chain_scale: tuple = (1.0, 1.0, 1.0, 1.0)
+    chain_advance: tuple = (0, 0, 0, 0)
+    coarse_chains: tuple = (0, 1, 2, 3)
 
 
 @dataclass
@@ -91,6 +94,8 @@ class Overlay:
     fractional_delay: float = 0.0
     echoes: list = field(default_factory=lambda: [(1, 0.25), (3, 0.1)])
     chains: tuple = (0, 1, 2, 3)
+    chain_scale: tuple = (1.0, 1.0, 1.0, 1.0)
+    chain_advance: tuple = (0, 0, 0, 0)
 
 
 @dataclass
@@ -157,6 +162,8 @@ class PacketRecord:
     description: str = ""
     kind: str = "packet"
     weak: bool = False
+    coarse_chains: tuple = (0, 1, 2, 3)
+    chain_ends: tuple = ()
 
 
 def fractional_filter(delay):
@@ -209,17 +216,22 @@ class StreamBuilder:
             self.clean[chain] = np.concatenate([self.clean[chain], per_chain[chain]])
         self.noise_level.append((len(per_chain[0]), noise_amplitude))
 
-    def _impaired(self, baseband, offset_hz, amplitude, echoes, fractional_delay, chains=(0, 1, 2, 3)):
+    def _impaired(self, baseband, offset_hz, amplitude, echoes, fractional_delay, chains=(0, 1, 2, 3),
+                  scale=(1.0, 1.0, 1.0, 1.0), advance=(0, 0, 0, 0)):
+        """Each chain's copy through its own channel. A chain with an advance receives the packet that
+        many samples early, its first samples falling before the segment and being lost."""
         count = len(baseband)
         drift = np.exp(2j * np.pi * (offset_hz / SAMPLE_RATE * np.arange(count) + self.rng.random()))
         per_chain = []
         responses = []
         for chain in range(CHAINS):
             first, taps = channel_taps(self.rng, echoes, fractional_delay)
-            gain = amplitude * self.chain_gain[chain] * np.exp(1j * self.chain_phase[chain])
-            received = gain * apply_channel(baseband, first, taps) * drift
+            gain = amplitude * scale[chain] * self.chain_gain[chain] * np.exp(1j * self.chain_phase[chain])
+            early = advance[chain]
+            padded = np.concatenate([baseband, np.zeros(early)])
+            received = gain * apply_channel(padded, first, taps)[early:] * drift
             per_chain.append(received if chain in chains else np.zeros(count, dtype=complex))
-            responses.append((first, gain * taps))
+            responses.append((first - early, gain * taps))
         return per_chain, responses
 
     def noise(self, segment):
@@ -246,7 +258,8 @@ class StreamBuilder:
         fields.append(data)
         baseband = np.concatenate(fields)
         per_chain, responses = self._impaired(baseband, segment.offset_hz, segment.amplitude,
-                                              segment.echoes, segment.fractional_delay, segment.chains)
+                                              segment.echoes, segment.fractional_delay, segment.chains,
+                                              segment.chain_scale, segment.chain_advance)
         responses = [response for chain, response in enumerate(responses) if chain in segment.chains]
         return per_chain, responses, stf_length, len(train)
 
@@ -261,7 +274,8 @@ class StreamBuilder:
         stf_last = start + stf_length - 1
         self.records.append(PacketRecord(stf_last, stf_last + 1, offset_to_step(segment.offset_hz),
                                          reference_timing(responses), True, -1,
-                                         f"overlay {segment.offset_hz / 1e6:+.3f} MHz", "overlay"))
+                                         f"overlay {segment.offset_hz / 1e6:+.3f} MHz", "overlay",
+                                         chain_ends=tuple((chain, stf_last) for chain in segment.chains)))
 
     def packet(self, segment):
         start = self.length
@@ -281,9 +295,11 @@ class StreamBuilder:
         stf_last = start + stf_length - 1
         if segment.reversed_field and segment.cef_present:
             timing = reference_timing(responses)
+            ends = tuple((chain, stf_last - segment.chain_advance[chain]) for chain in segment.chains)
             self.records.append(PacketRecord(stf_last, stf_last + 1, offset_to_step(segment.offset_hz),
                                              timing, True, -1, f"packet {segment.offset_hz / 1e6:+.3f} MHz",
-                                             weak=segment.weak))
+                                             weak=segment.weak, coarse_chains=segment.coarse_chains,
+                                             chain_ends=ends))
         else:
             self.records.append(PacketRecord(-1, -1, offset_to_step(segment.offset_hz), 0.0, False,
                                              start + train_length - 1, f"train of {segment.train_periods}", "train"))
@@ -450,7 +466,9 @@ def float_estimate(real, imag, record, width=None):
     """Coarse step, output step and fine timing by the specification's method in floating point.
 
     It uses the true CEF start, so it shows what the test input allows and not what the
-    hardware detects. With a width, the samples are first rounded to that analysis width.
+    hardware detects. With a width, the samples are first rounded to that analysis width. The
+    coarse product sums the chains whose end of field the estimator takes, all four unless the
+    record names fewer.
     """
     if width is not None:
         real, imag = analysis_quantized(real, imag, width)
@@ -458,7 +476,7 @@ def float_estimate(real, imag, record, width=None):
     cef_start = record.cef_start
     stf_start = record.stf_last + 1 - STF_LENGTH
     coarse_product = 0j
-    for chain in range(CHAINS):
+    for chain in record.coarse_chains:
         peaks = []
         for period in range(16):
             window = samples[chain, stf_start + 128 * period:stf_start + 128 * period + 128]

@@ -194,7 +194,44 @@ CASES = {
         Packet(+2.0e6, snr_db=25, data_length=500, fractional_delay=0.05, echoes=MULTIPATH),
         Noise(100),
     ]),
+    # The detection mask's cases. One packet on each chain alone, 600 samples apart, so that CONTROL can
+    # be written between them while the sequencer is idle.
+    "lone_chains": (11, [Noise(301)] + [
+        segment for chain, offset in enumerate((+1.21e6, -0.66e6, +2.05e6, -1.83e6))
+        for segment in (Packet(offset, snr_db=25, amplitude=900, data_length=300, chains=(chain,)), Noise(600))
+    ]),
+    # Five packets on all four chains. Chain 0 receives packet 1 one sample early, so that its field ends
+    # on the earlier sample of the pair whose later sample ends the others' fields. Packet 3 reaches
+    # chain 0 at 0.4 of the others' level, where the estimator's coarse step from chain 0's product alone
+    # lies 41 units from that of the four chains' sum. Chain 2 receives packet 4 four samples early, so
+    # that its field ends two pairs before the others' and its coarse product is not summed.
+    "mask_traffic": (12, [
+        Noise(301),
+        Packet(+1.3e6, snr_db=25, data_length=300, fractional_delay=0.1),
+        Noise(301),
+        Packet(-0.8e6, snr_db=25, data_length=300, chain_advance=(1, 0, 0, 0)),
+        Noise(800),
+        Packet(+2.1e6, snr_db=25, data_length=300),
+        Noise(600),
+        Packet(-1.7e6, snr_db=25, data_length=300, chain_scale=(0.4, 1.0, 1.0, 1.0)),
+        Noise(300),
+        Packet(+0.7e6, snr_db=25, data_length=300, chain_advance=(0, 0, 4, 0), coarse_chains=(0, 1, 3)),
+        Noise(200),
+    ]),
+    # A packet whose payload of 4,200 samples holds another station's preamble on chain 1 alone, 4 dB
+    # above the payload, whose field ends about 1,800 samples after the packet is armed. A packet follows.
+    "mask_hold": (13, [
+        Noise(301),
+        Packet(+1.4e6, snr_db=25, data_length=4200, fractional_delay=0.05),
+        Overlay(-1.2e6, at=600, amplitude=1100, data_length=200, chains=(1,)),
+        Noise(300),
+        Packet(-2.0e6, snr_db=25, data_length=300),
+        Noise(200),
+    ]),
 }
+
+# cases in which every end of field that the correlator finds must be one that a record lists
+LISTED_ENDS = ("lone_chains", "mask_traffic", "mask_hold")
 
 PHASE_TOLERANCE = round(packets.PHASE_TOLERANCE_DEGREES / 360 * 2 ** packets.STEP_BITS)
 WORDS_PER_PACKET = 12
@@ -302,6 +339,55 @@ def exact_peaks(real, imag, records):
     return tests
 
 
+def field_ends(real, imag):
+    """Every end of field that the correlator finds, with its coarse product, for each chain."""
+    ends = []
+    for chain in range(packets.CHAINS):
+        model = correlator.Correlator(real[chain], imag[chain])
+        peaks = model.peaks()
+        _, chain_ends = correlator.train(peaks, {n: model.value(n) for n in peaks})
+        ends += [(chain, int(n), product) for n, product in chain_ends]
+    return ends
+
+
+def listed_ends(real, imag, records):
+    """Checks that the chains end their fields exactly where the records say, and nowhere else."""
+    found = field_ends(real, imag)
+    listed = {(chain, end) for record in records for chain, end in record.chain_ends}
+    seen = {(chain, end) for chain, end, _ in found}
+    if seen != listed:
+        raise RuntimeError(f"ends of field {sorted(seen - listed)} not listed, {sorted(listed - seen)} not found")
+    return found
+
+
+# arctangent of 2^-i in 2^20 units a turn, as the estimator's cordic holds it
+CORDIC_ARCTANGENT = [131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304]
+
+
+def estimator_coarse(products):
+    """Coarse step that the estimator's integer path gives on the field products of some chains.
+
+    Bits [23:8] of each product are summed, and bits [17:2] of the sum enter the eight-iteration
+    vectoring cordic, whose quadrant pre-rotation takes the one's complement of a vector in the left half
+    plane. The step is the angle divided by 128, rounded half up.
+    """
+    x = sum(product[0] >> 8 for product in products) >> 2
+    y = sum(product[1] >> 8 for product in products) >> 2
+    angle = 0
+    if x < 0:
+        x, y = ~x, ~y
+        angle = 1 << (packets.STEP_BITS - 1)
+    for iteration, arctangent in enumerate(CORDIC_ARCTANGENT):
+        if y < 0:
+            x, y = x - (y >> iteration), y + (x >> iteration)
+            angle -= arctangent
+        else:
+            x, y = x + (y >> iteration), y - (x >> iteration)
+            angle += arctangent
+    angle = (angle + (1 << (packets.STEP_BITS - 1))) % (1 << packets.STEP_BITS) - (1 << (packets.STEP_BITS - 1))
+    return (angle + 64) >> 7
+
+
 def build(name):
     seed, segments = CASES[name]
     builder = packets.StreamBuilder(seed)
@@ -309,14 +395,21 @@ def build(name):
         builder.add(segment)
     real, imag = builder.quantized()
     tests = exact_peaks(real, imag, builder.records)
-    return real, imag, builder.records, tests
+    ends = listed_ends(real, imag, builder.records) if name in LISTED_ENDS else None
+    return real, imag, builder.records, tests, ends
 
 
-def summary(name, real, imag, records, estimates, coverage, tests):
+def summary(name, real, imag, records, estimates, coverage, tests, ends):
     print(f"{name}: {real.shape[1]} samples, {len(records)} records")
     for index, (record, estimate, covered) in enumerate(zip(records, estimates, coverage)):
         if index in tests:
             print(f"  {record.description}: reversal test {tests[index]} at the last STF sample")
+        if ends is not None and record.chain_ends:
+            own = [(chain, end, product) for chain, end, product in ends if (chain, end) in record.chain_ends]
+            summed = [product for chain, _, product in own if chain in record.coarse_chains]
+            alone = " ".join(f"{estimator_coarse([product])}" for _, _, product in own)
+            print(f"  {record.description}: ends of field {[(chain, end) for chain, end, _ in own]},"
+                  f" estimator's coarse step {estimator_coarse(summed)}, from each of those chains alone {alone}")
         if record.expected:
             coarse, total, timing = estimate
             quantized = packets.float_estimate(real, imag, record, packets.COARSEST_WIDTH)
@@ -350,7 +443,7 @@ def main():
 
     files = {}
     for name in CASES:
-        real, imag, records, tests = build(name)
+        real, imag, records, tests, ends = build(name)
         estimates = [packets.float_estimate(real, imag, record) if record.expected else None for record in records]
         responses = [packets.expected_responses(real, imag, record) if record.expected else None
                      for record in records]
@@ -358,7 +451,7 @@ def main():
         files[f"{name}_expected.hex"] = expected_lines(real.shape[1], records, estimates)
         files[f"{name}_responses.hex"], coverage = response_lines(records, responses)
         if not arguments.quiet:
-            summary(name, real, imag, records, estimates, coverage, tests)
+            summary(name, real, imag, records, estimates, coverage, tests, ends)
     for clock in (962, 1000):
         files[f"valid_{clock}.hex"] = [str(bit) for bit in packets.valid_pattern(clock)]
 

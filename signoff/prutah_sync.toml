@@ -23,13 +23,11 @@ gds = "build/mask/prutah_sync/final.gds"
 start = "build/prutah_sync/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 
-# the detection mask's own runs, beside the locked bench, with the mask in MASK[11:8] as the interface
-# document places it
+# the detection mask's own runs, beside the locked bench
 [[extra_bench]]
 top = "detection_mask_tb"
 files = ["tb/detection_mask_tb.sv"]
-plusargs = ["+test=masked_chain +mask_register", "+test=packet_masks +mask_register", "+test=mask_reset +mask_register",
-  "+test=ignored +mask_register"]
+plusargs = ["+test=masked_chain", "+test=packet_masks", "+test=mask_reset", "+test=ignored"]
 
 [[mode]]
 name = "func"
