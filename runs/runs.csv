@@ -116,3 +116,8 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,utiliza
 037,c9baa48,top,final,48.6,0.0,5.3,0,0,30609,3750.6,23.54,"broadcast nets on M4 to M7 at double spacing with drivers at x3, the top's leaf clock nets at double spacing; crosstalk bound +23.96 and +3.15 ps, ECO +8.82 and +3.15 ps; clock network 1.858 mW"
 038,df458e5,partition,final,21.9,0.0,6.2,0,0,44721,7711.3,53.82,"release 1.2: make release from a clean checkout; the same DEF and GDS as run 037; SIGNOFF PASS with the release bars at 1,040 ps and in the ECO revision at 1,000 ps"
 038,df458e5,top,final,48.6,0.0,5.3,0,0,30609,3750.6,23.54,"release 1.2: make release from a clean checkout; the same DEF and GDS as run 037; SIGNOFF PASS with the release bars; flat +23.08 and +5.29 ps, ECO flat +5.26 and +7.09 ps"
+039,775d62d,partition,final,15.6,0.0,6.2,0,0,44930,7746.7,54.07,"base layers of release 1.3 in development: 29 spare islands, 493 spare cells; pins from the table of release 1.2; SIGNOFF PASS"
+039,775d62d,top,final,54.5,0.0,6.7,0,0,30950,3827.8,24.02,"base layers of release 1.3 in development: release 1.2's netlist, 15 spare islands, 307 spare cells, pins from the table"
+039,775d62d,top,final,54.5,0.0,6.7,0,0,30950,3827.8,24.02,"detection mask in metal on the base layers, the changed base revision: 46 spares, 83 nets routed, no cell added, removed, moved or resized; crosstalk bound -11.4 ps at SS"
+039,775d62d,partition,final,4.4,0.0,6.2,0,0,44930,7746.9,54.07,"1.0 GHz round on the base layers' partition; crosstalk bound +2.0 and +3.5 ps; SIGNOFF PASS of sync_chain_eco"
+039,775d62d,top,final,14.4,0.0,8.2,0,0,30954,3828.2,24.02,"1.0 GHz round on the changed base revision; crosstalk bound +6.1 and +3.1 ps"
