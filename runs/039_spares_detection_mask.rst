@@ -173,3 +173,67 @@ through chain 3's flag register, and +25.9 ps at FF, through a spare flop's
 scan link, so every new path keeps release 1.2's hold margins. Under the bound
 they are -11.4 ps and +25.9 ps. The readback of the answer bits, which missed
 the bound in tries 3 and 4, is at +58.0 ps under it.
+
+Sign-off
+--------
+
+Each configuration ran with ``--record`` from a copy of the development build,
+so that the build could go on while the runs read it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup at SS, hold at FF
+   * - ``sync_chain``
+     - SIGNOFF PASS, 28 checks
+     - +20.8 ps, +5.1 ps
+   * - ``prutah_sync_layers``
+     - SIGNOFF PASS, 29 checks
+     - +62.8 ps, +6.0 ps
+   * - ``prutah_sync``, on try 6's layout
+     - every check but electrical passed (``frozen`` 5 of 5 items, ``equiv``
+       against the changed RTL synthesized again, ``rtl``, ``gatesim`` of the
+       locked bench, ``coverage`` with the mask's bench); electrical failed on
+       11 pins; drc and mutants were still running when the build was left, so the run has no verdict and recorded no figures
+     - +62.9 ps, +6.0 ps, read from its timing reports
+   * - ``sync_chain_eco``
+     - SIGNOFF PASS, 29 checks
+     - +9.2 ps, +5.0 ps at 1,000 ps
+   * - ``prutah_sync_eco``
+     - stopped before its end, when the changed revision was about to be made
+       again for tries 7 and 8
+     -
+
+The 1.0 GHz rounds of run 039 (``runs/eco_rounds.csv``): the partition went
+from -24.4 to +4.4 ps at SS with 36 cells resized, 166 swapped and 6 moved,
+and to +2.0 ps under the crosstalk bound; the top, started from the changed
+revision, went from +14.5 to +14.4 ps with 4 cells added, 9 resized, 6
+swapped and 3 moved, and from -51.4 to +6.1 ps under the bound, so the 1.0 GHz
+revision meets the bound that the changed base revision misses. Both rounds
+kept to their limits (``make eco-changes``).
+
+The detection mask's bench passed on the changed RTL, and all four runs passed
+from a random start and from all ones on the gate-level netlists of the changed
+base revision (try 6) and of the 1.0 GHz revision, in Verilator with cell models
+from Liberty (``make bench-mask-netlist``, 11 to 29 s a run). Flat timing of
+the changed base revision gave +16.36 ps of setup at SS and -6.71 ps of hold at
+FF, the hold misses at 19 of the top's input ports (``scan_in``, ``in0_valid``,
+``in1_valid``), which the top's own sign-off passes; the cause was not found in
+this run.
+
+Not run
+-------
+
+``make release``; the sign-off of ``prutah_sync_eco`` to its end; ``make
+crosstalk-bound`` and ``make crosstalk-bound-eco`` at each level and flat
+(only the top's bound from the flow's extraction, above, was read); the
+hierarchy targets (SLVT over the block, channels, IR drop of both levels
+added); the power breakdown and the power between packets; the hold losses.
+``make scan-shift-prutah_sync`` passed on the top's placed netlist, 20 chains
+over 3,246 cycles, the chains holding the spare flops of the larger islands
+(1,281, 1,296, 1,287 and 355 flops), and ``make four-state-prutah_sync``
+passed, 6,114 cycles with no unknown control output. The changed revision's
+layout of try 6 was made again after tries 7 and 8 and came out byte for byte
+as the one that was signed off.

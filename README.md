@@ -46,6 +46,82 @@ A release is rebuilt from a clean clone of its commit with an empty build:
 that `tools/README.rst` lists. Releases 1.0 and 1.1 are rebuilt so from their
 own commits.
 
+### Release 1.3, in progress
+
+Release 1.3 puts spare cells into the base layers of both levels, takes that
+layout as the base layers, and then adds the detection mask (specification,
+section Detection mask) as a change in metal on the top's spares, in both
+revisions. It is not released yet: the development build of run 039 is made
+and signed off level by level as the tables below give, but `make release`
+from a clean checkout has not been run on it, and the changed base revision
+misses four of its targets, which stand open in `signoff/pending` with their
+figures: the crosstalk bound at the top by 11.4 ps, the slew of one net
+after the change, flat hold at 19 input ports by up to 6.71 ps, and the top's
+cell area by 0.67 points. The change in metal also redrew the wires of 666
+neighbouring nets, where it was to route only the nets that it changed.
+
+Both functions are built from one checkout. The base layers are built from
+`rtl/` as frozen at 4b69108, so that their netlists are proved against the
+frozen RTL itself. The changed RTL is `eco/detection_mask.patch`, which
+`make mask-rtl` applies to a copy in `build/mask/rtl`, as the specification
+asks of every change after the freeze (section RTL freeze): the frozen
+design's RTL and scripts stay as they are, and its database can be rebuilt.
+The mask stands in a register of its own, `MASK` at 0x00B, because the base
+layers carry only bits 0, 1, 3 and 8 to 23 of a write's data across the ring
+crossing (interface document, section Detection mask).
+
+From this release on the pins of both levels are placed from committed tables
+of release 1.2's pins, and `make pins-check` holds every final DEF to them.
+The top is synthesized against a committed timing model, the slow view of
+release 1.2's routed partition, and its netlist is release 1.2's byte for
+byte.
+
+The table sets the development build of release 1.3 (run 039, on commits
+775d62d to afc48c1) against release 1.2 (run 038 on df458e5). Sign-off
+figures are from run 039's recorded sign-off runs, and the others from the
+flow's reports and the project's checks on its layouts.
+
+| Figure | Release 1.2 | Release 1.3, run 039 |
+|---|---|---|
+| spare islands and cells, partition | none | 29 islands, 493 cells, 1.15% of its 42,950 cells and 0.82% of its cell area, every register within 17.7 um |
+| spare islands and cells, top | none | 15 islands, 307 cells, 1.25% of its 24,478 cells and 1.10% of its cell area, every register within 51.1 um |
+| spares that the detection mask used, top | | 46: 13 SDFHx1, 12 AND2x2, 5 INVx1, 4 each of AO21x1, AO22x1 and OAI22x1, 2 NOR2x1, 1 NAND2x1, 1 OR2x2 |
+| the change in metal | | 50 touched nets and 33 new ones routed, 666 neighbouring nets' wires changed by the router, no cell added, removed, moved or resized; wire added 175 um on M2, 298 on M3, 200 on M4, 352 on M5, 255 on M6, 368 on M7 |
+| pins against release 1.2's | moved by up to 26 um from release 1.1 | equal at every level and revision (`make pins-check`) |
+| top netlist | 19,452 cells, on the partition's latest views | release 1.2's netlist byte for byte |
+| setup at SS and hold at FF, partition, sign-off | +29.0 and +6.6 ps | +20.8 and +5.1 ps, SIGNOFF PASS |
+| setup at SS and hold at FF, ECO partition, sign-off | +9.6 and +6.6 ps | +9.2 and +5.0 ps, SIGNOFF PASS |
+| setup at SS and hold at FF, top base layers, flow | +48.6 and +5.3 ps | +54.5 and +6.7 ps |
+| setup at SS and hold at FF, top after the change, flow | | +54.5 and +6.7 ps |
+| setup at SS and hold at FF, ECO top, flow | | +14.4 and +8.2 ps at 1,000 ps |
+| setup at SS and hold at FF, whole block flat, base | +23.08 and +5.29 ps | +16.36 and -6.71 ps |
+| crosstalk bound at the top, setup and hold, base | +23.96 and +3.15 ps | -11.4 and +2.9 ps after the change (+22.9 and +3.1 ps on the base layers) |
+| crosstalk bound at the top, setup and hold, ECO | +8.82 and +3.15 ps | +6.1 and +3.1 ps |
+| placed cells without taps, partition and top | 42,737 and 24,129 | 42,950 (+0.50%) and 24,478 (+1.45%) |
+| cell area at sign-off, partition and top | 7,653.5 and 3,561.7 um2 | 7,688.9 (+0.46%) and 3,638.8 um2 (+2.17%, over the 1.5% allowed) |
+| hold buffers, partition and top | 753 and 1,360 | 575 and 1,371 |
+| power on the workload, partition and block, base | 38.32 and 177.57 mW | 38.32 and 177.61 mW (base layers) |
+| coarse loop | 25 cycles | 24 to 25 cycles on the changed RTL (detection mask bench) |
+
+The sign-off runs of run 039, each from the development build with `--record`:
+
+| Configuration | Layout | Verdict | Setup at SS, hold at FF |
+|---|---|---|---|
+| `sync_chain` | the partition, base layers and base revision alike | SIGNOFF PASS, 28 checks | +20.8 and +5.1 ps |
+| `prutah_sync_layers` | the top's base layers, the frozen function with the spares | SIGNOFF PASS, 29 checks | +62.8 and +6.0 ps |
+| `prutah_sync` | the top after the change in metal | every check passed but electrical, which failed on 11 pins of one net (`signoff/pending`); `frozen` passed on base layers, pins, pin order, outline and clock tree, `equiv` on the changed RTL synthesized again and `rtl` on the changed RTL; drc and mutants had not finished when this build was left, so the run has no verdict | +62.9 and +6.0 ps, read from its timing reports |
+| `sync_chain_eco` | the partition's 1.0 GHz round | SIGNOFF PASS, 29 checks | +9.2 and +5.0 ps at 1,000 ps |
+| `prutah_sync_eco` | the top's 1.0 GHz round from the changed revision | not run to its end: it was stopped when the changed revision's layout was about to be made again | |
+
+The detection mask's bench passes on the changed RTL, and on the gate-level
+netlists of the changed base revision and of the 1.0 GHz revision, each from a
+random start and from all ones (`make bench-mask`, `make bench-mask-netlist`).
+The locked bench passes on the changed RTL and, in the sign-off's gatesim, on
+the changed revision's synthesized and routed netlists. With the mask's bench
+beside it, coverage is 99.88% of lines and 99.85% of branches, and 27 of 30
+mutants and 18 of 20 in control logic are caught.
+
+
 Release 1.2 is commit df458e5. Run 038 is `make -j 4 THREADS=4 release` on that
 commit from a clean checkout with an empty build, 2 hours 9 minutes (7,744 s) at four threads.
 It gave SIGNOFF PASS with the release bars for all four configurations, passed
@@ -53,7 +129,8 @@ every check of the project's own and across the hierarchy on both revisions,
 and collected the hand-off views of both (run record 038). Its layouts are
 byte for byte those of the development build of run 037, on which the crosstalk
 bound, the coupling, the hold losses, the power breakdown and the power between
-packets were taken. The commits after df458e5 change no layout input.
+packets were taken. The commits after df458e5 up to cd2bc68 change no layout
+input, and release 1.3's work follows them.
 
 The table sets release 1.2 against release 1.1. Power is the sign-off's, on the
 bench's workload at TT or over an idle stretch between packets
@@ -166,7 +243,7 @@ OpenSTA session a corner, with the top's functional constraints. Its slack
 rests on the SRAMs' typical views and on the flow's extraction, so it is an
 estimate.
 
-Nothing of release 1.2 stands open in `signoff/pending`. The three items that
+Release 1.2 left nothing open in `signoff/pending`. The three items that
 release 1.1 left open are closed: the ECO revision meets the crosstalk bound,
 the power between packets is measured, and the top's clock network takes
 1.858 mW against the aim of 1.88 mW, 10% below release 1.0's 2.09 mW, with its
@@ -201,7 +278,7 @@ Other targets:
 | `make views-sync_chain` | the partition's abstract and timing views for the top |
 | `make place-prutah_sync` | the top through placement |
 | `make bench-cases` | the test cases, from the reference model in `model/` |
-| `make signoff` | both levels of both revisions to GDS, the sign-off command on each of the four configurations in `signoff/`, the scan shift, four-state, floorplan and ECO change checks, the proofs of the routed netlists against the RTL, and the flat timing and the targets across the hierarchy on each revision; `SIGNOFF_RECORD` names the configurations whose runs write their figures to `runs/signoff.csv`, and `make -j 4` runs two sign-off runs side by side |
+| `make signoff` | both levels of both revisions to GDS, the top's base layers and the change in metal, the sign-off command on each of the five configurations in `signoff/`, the scan shift, four-state, floorplan and ECO change checks, the proofs of the routed netlists against the RTL, and the flat timing and the targets across the hierarchy on each revision; `SIGNOFF_RECORD` names the configurations whose runs write their figures to `runs/signoff.csv`, and `make -j 4` runs two sign-off runs side by side |
 | `make release` | `make signoff` with the release bars, then the hand-off views of both revisions |
 | `make flat-timing` | setup at SS and hold at FF of the whole block in one OpenSTA session a corner, both levels' netlists and parasitics, with the clock insertion delay of each level and the skew over the block |
 | `make timing-classes` | the worst slack and path of each class of endpoint (the partition's units, the top's, the partition edge, the SRAM and register-file inputs, the output ports) and the endpoints in 5 ps bins up to 60 ps above the worst slack, for the partition alone, the top alone on the partitions' timing views and the whole block flat, setup at SS and hold at FF, in `build/timing_classes` |
@@ -210,6 +287,11 @@ Other targets:
 | `make hierarchy-selftest` | both of the above on spoiled copies of their inputs, where each must fail, and on sound ones, where the channel, IR drop and utilization checks must pass |
 | `make handoff-base`, `make handoff-eco` | the hand-off views of each level of a revision for chip integration, in `build/handoff/base` or `build/handoff/eco` (see `doc/integration.rst`) |
 | `make image-prutah_sync` | the picture above, from the merged GDS |
+| `make mask-rtl`, `make mask-prutah_sync` | the changed RTL of the detection mask, and the change in metal on the top's base layers with its final stage and GDS, see `eco/README.rst` |
+| `make mask-changes`, `make mask-changes-selftest` | the metal-only layout held to the base layers' cells and fill, with the nets rerouted and the wire added by layer, and that check on spoiled layouts |
+| `make equiv-mask-prutah_sync` | the metal-only netlist proved equal to the changed RTL, the partitions as black boxes |
+| `make pins-check`, `make pins-selftest` | every level's and revision's pins against the committed tables of release 1.2's pins, and that check on spoiled layouts |
+| `make bench-mask`, `make bench-mask-netlist` | the detection mask's bench on the changed RTL, and on gate-level netlists (`MASK_NETLISTS`), see `tb/README.rst` |
 | `make eco-sync_chain`, `make eco-prutah_sync` | the 1.0 GHz ECO round and final stage of each level, see `eco/README.rst` |
 | `make equiv-final-sync_chain`, `make equiv-final-prutah_sync`, `make equiv-eco-sync_chain`, `make equiv-eco-prutah_sync` | the routed netlist of each level and revision proved equal to the RTL, the top's partitions as black boxes |
 | `make eco-changes`, `make eco-selftest` | the count of each round's changed cells against its limits, and that count on spoiled rounds |
