@@ -227,8 +227,8 @@ Not run
 -------
 
 ``make release``; the sign-off of ``prutah_sync_eco`` to its end; ``make
-crosstalk-bound`` and ``make crosstalk-bound-eco`` at each level and flat
-(only the top's bound from the flow's extraction, above, was read); the
+crosstalk-bound`` beyond its flat setup sessions (setup at SS flat -23.38 ps
+under the bound and +16.36 ps nominal) and ``make crosstalk-bound-eco``; the
 hierarchy targets (SLVT over the block, channels, IR drop of both levels
 added); the power breakdown and the power between packets; the hold losses.
 ``make scan-shift-prutah_sync`` passed on the top's placed netlist, 20 chains

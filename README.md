@@ -96,6 +96,7 @@ flow's reports and the project's checks on its layouts.
 | setup at SS and hold at FF, ECO top, flow | | +14.4 and +8.2 ps at 1,000 ps |
 | setup at SS and hold at FF, whole block flat, base | +23.08 and +5.29 ps | +16.36 and -6.71 ps |
 | crosstalk bound at the top, setup and hold, base | +23.96 and +3.15 ps | -11.4 and +2.9 ps after the change (+22.9 and +3.1 ps on the base layers) |
+| crosstalk bound flat, setup, base | +22.02 ps | -23.38 ps after the change (`make crosstalk-bound`, whose partition, top and hold sessions did not finish in run 039) |
 | crosstalk bound at the top, setup and hold, ECO | +8.82 and +3.15 ps | +6.1 and +3.1 ps |
 | placed cells without taps, partition and top | 42,737 and 24,129 | 42,950 (+0.50%) and 24,478 (+1.45%) |
 | cell area at sign-off, partition and top | 7,653.5 and 3,561.7 um2 | 7,688.9 (+0.46%) and 3,638.8 um2 (+2.17%, over the 1.5% allowed) |
