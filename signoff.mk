@@ -3,21 +3,21 @@
 # make release passes --release to every run, which then also holds the release bars and leaves nothing open.
 SIGNOFF_CORES ?= 4
 SIGNOFF_OPTIONS ?=
-SIGNOFF_RUNS := sync_chain prutah_sync_layers prutah_sync sync_chain_eco prutah_sync_eco
+SIGNOFF_RUNS := sync_chain prutah_sync sync_chain_eco prutah_sync_eco
 SYNC_CHAIN_SIGNOFF ?= $(BUILD)/signoff/sync_chain
 PRUTAH_SYNC_SIGNOFF ?= $(BUILD)/signoff/prutah_sync
 SYNC_CHAIN_ECO_SIGNOFF ?= $(BUILD)/signoff/sync_chain_eco
 PRUTAH_SYNC_ECO_SIGNOFF ?= $(BUILD)/signoff/prutah_sync_eco
 SIGNOFF_STATUSES := $(foreach run,$(SIGNOFF_RUNS),$(BUILD)/signoff/$(run).status)
 
-signoff-layouts: final-sync_chain final-prutah_sync mask-prutah_sync eco-sync_chain eco-prutah_sync
+signoff-layouts: final-sync_chain final-prutah_sync eco-sync_chain eco-prutah_sync
 
-# The scan chains and the reset values are those of the placed netlists, which the metal-only change and the
-# ECO keep. The routed netlists of both levels, of the base layers and of both revisions are proved against
-# their RTL, and every level's pins against the tables.
+# The scan chains and the reset values are those of the placed netlists, which the ECO keeps. The routed
+# netlists of both levels and both revisions are proved against the RTL, and every level's pins against the
+# tables.
 signoff-own: scan-shift-sync_chain scan-shift-prutah_sync four-state-prutah_sync check-floorplan-sync_chain \
   eco-changes-sync_chain eco-changes-prutah_sync equiv-final-sync_chain equiv-final-prutah_sync \
-  equiv-mask-prutah_sync equiv-eco-sync_chain equiv-eco-prutah_sync pins-check
+  equiv-eco-sync_chain equiv-eco-prutah_sync pins-check
 
 # One sign-off run a configuration, after every layout, with its exit status kept. The top's levels check
 # needs the passing run of its partition on the same GDS, so each revision's partition runs first.
@@ -26,7 +26,6 @@ $(SIGNOFF_STATUSES): $(BUILD)/signoff/%.status: signoff-layouts
 	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) $(if $(filter $*,$(SIGNOFF_RECORD)),--record) signoff/$*.toml \
 	  --out $(BUILD)/signoff/$*; echo $$? > $@
 
-$(BUILD)/signoff/prutah_sync_layers.status: $(BUILD)/signoff/sync_chain.status
 $(BUILD)/signoff/prutah_sync.status: $(BUILD)/signoff/sync_chain.status
 $(BUILD)/signoff/prutah_sync_eco.status: $(BUILD)/signoff/sync_chain_eco.status
 

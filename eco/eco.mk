@@ -139,7 +139,7 @@ $(ECO_PRUTAH_SYNC)/final.gds: $(ECO_PRUTAH_SYNC)/gds.stamp
 eco-prutah_sync: $(ECO_PRUTAH_SYNC)/final.odb $(ECO_PRUTAH_SYNC)/final.gds $(ECO_PARTITION_VIEW_FILES) $(ECO_PARTITION_LEF)
 
 equiv-eco-prutah_sync: $(ECO_PRUTAH_SYNC)/final.odb
-	$(call boxed_equivalence,prutah_sync,$(MASK_PRUTAH_SYNC_RTL),$(ECO_PRUTAH_SYNC)/final.v,sync_chain,$(PRUTAH_SYNC_MACRO_LIBS),scan_out,scan_en,clk ring_clk,$(ECO_PRUTAH_SYNC)/equiv_final)
+	$(call boxed_equivalence,prutah_sync,$(PRUTAH_SYNC_RTL),$(ECO_PRUTAH_SYNC)/final.v,sync_chain,$(PRUTAH_SYNC_MACRO_LIBS),scan_out,scan_en,clk ring_clk,$(ECO_PRUTAH_SYNC)/equiv_final)
 
 # cells that each level's round changed, against the limits
 ECO_CHANGES = python3 scripts/eco_changes.py --changed-limit $(ECO_CHANGED_LIMIT) --moved-limit $(ECO_MOVED_LIMIT)

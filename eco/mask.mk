@@ -1,17 +1,15 @@
-# The detection mask: a functional change after the base layers, made in metal only on their spare cells.
-# The RTL of the change is eco/detection_mask.patch, applied to a copy of the frozen RTL. The metal-only stage
-# maps it onto the spares of the base layers' routed top and routes the nets that it changes; the top's final
-# stage then adds the same fill and writes the views of the base revision. The partition is left as it is.
-# Every file is built in $(MASK_BUILD), and the base layers' build stays as it is. The makes of the ECO
-# revision and its hand-off point PRUTAH_SYNC elsewhere and take these files as they stand.
+# The detection mask, a functional change in metal only on the spare cells of the base layers, held back
+# from this release. The RTL of the change is eco/detection_mask.patch, applied to a copy of rtl/ by make
+# mask-rtl, which its bench (tb/mask.mk) runs on. The metal-only stage maps the change onto the spares of the
+# base layers' routed top and routes the nets that it changes, and the top's final stage then adds the same
+# fill and writes the views. Its rules stand only in a make with PRUTAH_SYNC=$(BUILD)/mask/prutah_sync, and
+# every file is built in $(MASK_BUILD), so that the base layers' build stays as it is.
 
 MASK_BUILD ?= $(BUILD)/mask
 MASK_RTL_DIR := $(MASK_BUILD)/rtl
 MASK_PRUTAH_SYNC := $(MASK_BUILD)/prutah_sync
 MASK_SYNTH := $(MASK_BUILD)/synth
 MASK_PRUTAH_SYNC_RTL = $(shell python3 scripts/rtl_files.py prutah_sync $(MASK_RTL_DIR) --blackbox sync_chain)
-
-ifeq ($(PRUTAH_SYNC),$(MASK_PRUTAH_SYNC))
 
 # changed RTL: a copy of rtl/ with the patch applied, which must fit exactly
 $(MASK_RTL_DIR)/rtl.stamp: FORCE
@@ -24,6 +22,8 @@ $(MASK_RTL_DIR)/rtl.done: $(MASK_RTL_DIR)/rtl.stamp
 	touch $@
 
 mask-rtl: $(MASK_RTL_DIR)/rtl.done
+
+ifeq ($(PRUTAH_SYNC),$(MASK_PRUTAH_SYNC))
 
 # The changed RTL synthesized again as the base layers' top was, against the same timing model, in a folder
 # of its own. The sign-off's equivalence check holds the metal-only netlist to it.

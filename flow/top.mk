@@ -2,11 +2,11 @@
 # The partitions are timed by the slow view and placed by the abstract that the partition flow writes to
 # PARTITION_VIEWS. Stages rerun when the contents of their inputs change, as in the partition flow.
 
-# The top's stages build the base layers in PRUTAH_SYNC_LAYERS. The base revision's top, which the checks
-# across the hierarchy, the 1.0 GHz ECO and the hand-off take, is the base layers with the detection mask made
-# in metal (eco/mask.mk); the makes of the ECO revision point PRUTAH_SYNC at their own folder.
+# The top's stages build the base layers in PRUTAH_SYNC_LAYERS, which are also the base revision's top that
+# the checks across the hierarchy, the 1.0 GHz ECO and the hand-off take. The makes of the ECO revision point
+# PRUTAH_SYNC at their own folder, and the detection mask's change in metal (eco/mask.mk) at its own.
 PRUTAH_SYNC_LAYERS := $(BUILD)/prutah_sync
-PRUTAH_SYNC ?= $(BUILD)/mask/prutah_sync
+PRUTAH_SYNC ?= $(PRUTAH_SYNC_LAYERS)
 PRUTAH_SYNC_MACROS := fakeram7_128x64
 PRUTAH_SYNC_SDC := constraints/prutah_sync.func.sdc
 PRUTAH_SYNC_RTL = $(shell python3 scripts/rtl_files.py prutah_sync $(RTL_DIRS) --blackbox sync_chain)

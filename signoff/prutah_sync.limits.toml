@@ -1,8 +1,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned 16,000 cells of its own, ceiling twice that
-cells = 32000
+# planned 16,000 cells of its own
+cells = 16000
 
 # main clock, 962 MHz
 [[timing.clock]]

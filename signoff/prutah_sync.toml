@@ -1,33 +1,15 @@
-# The base revision at 962 MHz: the detection mask made in metal on the spare cells of the base layers
-# (signoff/prutah_sync_layers.toml), with the changed RTL from eco/detection_mask.patch
+# The top's base revision at 962 MHz, with the spare cells
 include = "signoff/prutah_sync.limits.toml"
-design = "designs/prutah_sync_mask.json"
-
-# the locked cells are a ceiling of twice the size estimate, which the size check holds as it stands
-[limits]
-size_ratio = 1.0
+design = "designs/prutah_sync.json"
 
 # the partition's views from its routed database; CI's early run names the placed ones with -D
 [vars]
 partition_views = "build/prutah_sync/views"
 
-# the changed RTL synthesized again, and the metal-only layout
 [files]
-synth = "build/mask/synth/synth.v"
-def = "build/mask/prutah_sync/final.def"
-gds = "build/mask/prutah_sync/final.gds"
-
-# Everything below the metal stays as the base layers were routed: the same cells in the same places, fill
-# included, the pins, their order, the outline and the clock tree.
-[frozen]
-start = "build/prutah_sync/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-
-# the detection mask's own runs, beside the locked bench
-[[extra_bench]]
-top = "detection_mask_tb"
-files = ["tb/detection_mask_tb.sv"]
-plusargs = ["+test=masked_chain", "+test=packet_masks", "+test=mask_reset", "+test=ignored"]
+synth = "build/prutah_sync/synth.v"
+def = "build/prutah_sync/final.def"
+gds = "build/prutah_sync/final.gds"
 
 [[mode]]
 name = "func"

@@ -3,18 +3,14 @@
 # the two differ elsewhere.
 
 include = "signoff/prutah_sync.limits.toml"
-design = "designs/prutah_sync_mask.json"
-
-# the locked cells are a ceiling of twice the size estimate, which the size check holds as it stands
-[limits]
-size_ratio = 1.0
+design = "designs/prutah_sync.json"
 
 # the views of the partition's ECO revision, from its ECO final database
 [vars]
 partition_views = "build/eco/prutah_sync/views"
 
 [files]
-synth = "build/mask/synth/synth.v"
+synth = "build/prutah_sync/synth.v"
 def = "build/eco/prutah_sync/final.def"
 gds = "build/eco/prutah_sync/final.gds"
 
@@ -40,7 +36,7 @@ max = 1.0
 # The round's start is the base revision's routed layout. Placement is not kept, since the round's
 # legalization moves the cells that it sizes.
 [frozen]
-start = "build/mask/prutah_sync/route.def"
+start = "build/prutah_sync/route.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 
 [[macro]]

@@ -1,8 +1,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned 30,000 cells, ceiling twice that
-cells = 60000
+# planned 30,000 cells
+cells = 30000
 
 # main clock, 962 MHz
 [[timing.clock]]

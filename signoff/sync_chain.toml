@@ -1,10 +1,6 @@
 include = "signoff/sync_chain.limits.toml"
 design = "designs/sync_chain.json"
 
-# the locked cells are a ceiling of twice the size estimate, which the size check holds as it stands
-[limits]
-size_ratio = 1.0
-
 [files]
 synth = "build/sync_chain/synth.v"
 def = "build/sync_chain/final.def"

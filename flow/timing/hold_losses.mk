@@ -5,7 +5,7 @@
 HOLD_LOSSES := $(BUILD)/hold_losses
 HOLD_LOSS_WINDOW ?= 10
 SYNC_CHAIN_SIGNOFF_SPEF ?= $(BUILD)/signoff/sync_chain/parasitics/FF.spef
-PRUTAH_SYNC_SIGNOFF_SPEF ?= $(BUILD)/signoff/prutah_sync_layers/parasitics/FF.spef
+PRUTAH_SYNC_SIGNOFF_SPEF ?= $(BUILD)/signoff/prutah_sync/parasitics/FF.spef
 
 # margins of each level as its closing.tcl sets them, as CLASS=PS arguments; HOLD_LOSS_MARGINS replaces them
 # for a build made with other margins, such as "--margin edge=20 --margin macro_inputs=20 --margin registers=20"
