@@ -122,6 +122,11 @@ bench-poppy: bench-sim
 # the detection mask's bench in the simulator, four states; tb/mask.mk appends the files and plusargs of each run
 MASK_BENCH_SIM = $(SIM) sim --top detection_mask_tb --timescale 1ns/1ps --seed 1 --threads $(THREADS)
 
+# the benches of the faults at the ports, in the simulator, four states; their makes append files and plusargs
+RING_RESET_SIM = $(SIM) sim --top ring_reset_tb --timescale 1ns/1ps --seed 1 --threads $(THREADS)
+CHAIN_LAG_SIM = $(SIM) sim --top chain_lag_tb --timescale 1ns/1ps --seed 1 --threads $(THREADS)
+SEQUENCER_SIM = $(SIM) sim --top sequencer_tb --timescale 1ns/1ps --seed 1 --threads $(THREADS)
+
 # one unit bench in the simulator, four states, at each width of UNIT_SIM_WIDTHS if that is given, with the
 # bench's own plusargs in UNIT_SIM_ARGUMENTS: make unit-sim-NAME [UNIT_SIM_WIDTHS='5 8'] [UNIT_SEED=N]
 UNIT_BUILD ?= build/unit
