@@ -8,34 +8,37 @@
  
    output logic             coarse_load,
    output logic [19:0]      coarse_step,
-@@ -92,8 +93,13 @@
-   // A product is loaded with its flag and held for one cycle, so that it is still there when a chain
-   // one cycle later completes the sum, and is zero otherwise. The sum then takes every product
-   // register as it stands. The low eight bits of a product are below what the cordic takes.
-+  // A masked chain's peaks and end-of-field flags are dropped as they enter, so that they reach no
-+  // state of the sequencer. Its flag still loads its product, so the sequencer has its own copy of
-+  // the flags.
+@@ -94,9 +95,15 @@
+   // two cycles later completes the sum, and is zero otherwise. Chains within one cycle of chain zero
+   // flag at most two cycles apart. The sum then takes every product register as it stands. The low
+   // eight bits of a product are below what the cordic takes.
++  // A masked chain's peaks and end-of-field flags are dropped as they enter, by the mask that stands
++  // from that edge on, so that they reach no state of the sequencer. Its flag still loads its product,
++  // so the sequencer has its own copy of the flags.
 +  logic        [3:0]  cfg_mask;
++  logic        [3:0]  mask_next;
    logic        [3:0]  peak_in;
    logic        [3:0]  eof_in;
+   logic        [3:0]  eof_held;
 +  logic        [3:0]  eof_sequence;
    logic        [15:0] index_in [4];
    logic signed [15:0] product_i_in [4];
    logic signed [15:0] product_q_in [4];
-@@ -102,9 +108,11 @@
-     if (!reset_n) begin
+@@ -106,10 +113,12 @@
        peak_in <= '0;
        eof_in <= '0;
+       eof_held <= '0;
 +      eof_sequence <= '0;
      end else begin
 -      peak_in <= coarse_peak;
-+      peak_in <= coarse_peak & ~cfg_mask;
++      peak_in <= coarse_peak & ~mask_next;
        eof_in <= coarse_eof;
-+      eof_sequence <= coarse_eof & ~cfg_mask;
+       eof_held <= eof_in;
++      eof_sequence <= coarse_eof & ~mask_next;
      end
    end
  
-@@ -133,7 +141,7 @@
+@@ -140,7 +149,7 @@
    logic        packet_mismatch;
  
    assign peak_seen = |peak_in;
@@ -44,23 +47,25 @@
    assign coarse_start = (state == WAITING) && eof_seen;
    assign busy = (state != IDLE);
  
-@@ -216,6 +224,15 @@
+@@ -232,6 +241,17 @@
      end
    end
  
 +  // the detection mask, copied like the configuration
++  assign mask_next = configure ? control_mask : cfg_mask;
++
 +  always_ff @(posedge clk) begin
 +    if (!reset_n) begin
 +      cfg_mask <= '0;
-+    end else if (state == IDLE) begin
-+      cfg_mask <= control_mask;
++    end else begin
++      cfg_mask <= mask_next;
 +    end
 +  end
 +
    // payload hold
    // After the output derotators are armed, detection stays off until the energy at the partition
    // inputs has fallen back to a quarter of the way from the background to the packet's level at the
-@@ -324,7 +341,7 @@
+@@ -354,7 +374,7 @@
      first_index = index_in[3];
      first_offset = offsets[3];
      for (int chain = 2; chain >= 0; chain--) begin
@@ -71,7 +76,7 @@
        end
 --- a/rtl/prutah_sync.sv
 +++ b/rtl/prutah_sync.sv
-@@ -256,6 +256,7 @@
+@@ -274,6 +274,7 @@
    logic        control_enable;
    logic [7:0]  control_threshold;
    logic [7:0]  control_hold;
@@ -79,7 +84,7 @@
    logic        hold;
    logic        event_capture_timeout;
    logic        store_request;
-@@ -292,6 +293,7 @@
+@@ -310,6 +311,7 @@
      .control_enable   (control_enable),
      .control_threshold (control_threshold),
      .control_hold     (control_hold),
@@ -87,7 +92,7 @@
      .coarse_load      (coarse_load),
      .coarse_step      (coarse_step),
      .cef_start        (cef_start),
-@@ -349,6 +351,7 @@
+@@ -367,6 +369,7 @@
      .control_enable   (control_enable),
      .control_threshold (control_threshold),
      .control_hold     (control_hold),
@@ -105,7 +110,7 @@
    input  logic        busy,
    input  logic [1:0]  state,
    input  logic        hold,
-@@ -201,6 +202,7 @@
+@@ -234,6 +235,7 @@
  
    logic select_ident;
    logic select_control;
@@ -113,7 +118,7 @@
    logic select_status;
    logic select_ignored;
    logic select_packets;
-@@ -313,6 +315,7 @@
+@@ -372,6 +374,7 @@
      select_phase <= take_address == 12'h007;
      select_timing <= take_address == 12'h008;
      select_index <= take_address == 12'h009;
@@ -121,7 +126,7 @@
      select_store <= take_address[11] && !take_address[8] && !take_write;
    end
  
-@@ -326,7 +329,8 @@
+@@ -385,7 +388,8 @@
                      | ({32{select_step}} & {{12{step[19]}}, step})
                      | ({32{select_phase}} & {12'b0, phase})
                      | ({32{select_timing}} & {{16{timing[15]}}, timing})
@@ -131,7 +136,7 @@
  
    // Response registers have no reset, so that a main reset never changes
    // them while the ring side may still be sampling them.
-@@ -351,6 +355,16 @@
+@@ -410,6 +414,16 @@
    // configuration and status registers
    assign write_strobe = main_state == MAIN_EXECUTE && request_sync && take_write;
  

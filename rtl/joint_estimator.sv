@@ -82,18 +82,21 @@ module joint_estimator
   } pass_tag_t;
 
   // bins of a response word at the multiplier precision, the upper 10 bits of each component
-  // The responses carry the noise of the 6-bit analysis path, far above the rounding of 10-bit
-  // operands, which keep each complex multiplier at less than half the cells of a 16-bit one.
+  // The 10-bit operands add 18 LSB rms of rounding to the 13 LSB rms that the 5-bit analysis path as
+  // built leaves in each component of a bin, and keep each complex multiplier at less than half the
+  // cells of a 16-bit one.
   function automatic logic [39:0] narrow(input logic [63:0] word);
     return {word[63:54], word[47:38], word[31:22], word[15:6]};
   endfunction
 
   // top input registers
-  // A product is loaded with its flag and held for one cycle, so that it is still there when a chain
-  // one cycle later completes the sum, and is zero otherwise. The sum then takes every product
-  // register as it stands. The low eight bits of a product are below what the cordic takes.
+  // A product is loaded with its flag and held for two cycles, so that it is still there when a chain
+  // two cycles later completes the sum, and is zero otherwise. Chains within one cycle of chain zero
+  // flag at most two cycles apart. The sum then takes every product register as it stands. The low
+  // eight bits of a product are below what the cordic takes.
   logic        [3:0]  peak_in;
   logic        [3:0]  eof_in;
+  logic        [3:0]  eof_held;
   logic        [15:0] index_in [4];
   logic signed [15:0] product_i_in [4];
   logic signed [15:0] product_q_in [4];
@@ -102,9 +105,11 @@ module joint_estimator
     if (!reset_n) begin
       peak_in <= '0;
       eof_in <= '0;
+      eof_held <= '0;
     end else begin
       peak_in <= coarse_peak;
       eof_in <= coarse_eof;
+      eof_held <= eof_in;
     end
   end
 
@@ -114,7 +119,7 @@ module joint_estimator
       if (coarse_eof[chain]) begin
         product_i_in[chain] <= coarse_product_i[chain][23:8];
         product_q_in[chain] <= coarse_product_q[chain][23:8];
-      end else if (!eof_in[chain]) begin
+      end else if (!eof_in[chain] && !eof_held[chain]) begin
         product_i_in[chain] <= '0;
         product_q_in[chain] <= '0;
       end
@@ -125,7 +130,9 @@ module joint_estimator
   logic        peak_seen;
   logic        eof_seen;
   logic        coarse_start;
-  logic        coarse_wait;
+  logic [1:0]  coarse_wait;
+  logic        finishing;
+  logic        configure;
   logic [7:0]  window_count;
   logic [10:0] timeout_count;
   logic [3:0]  h1_stored;
@@ -137,21 +144,28 @@ module joint_estimator
   assign coarse_start = (state == WAITING) && eof_seen;
   assign busy = (state != IDLE);
 
+  // the sequencer returns to idle at the next edge
+  assign finishing = ((state == WAITING) && !eof_seen && sample_valid
+                      && (timeout_count == '0 || (window_count == '0 && !peak_seen)))
+                  || ((state == CAPTURING) && !(&h2_stored) && timeout_count == '0)
+                  || ((state == ESTIMATING) && derot_load);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       state <= IDLE;
       window_count <= '0;
       timeout_count <= '0;
-      coarse_wait <= 1'b0;
+      coarse_wait <= '0;
       event_timeout <= 1'b0;
       event_capture_timeout <= 1'b0;
       event_ignored <= 1'b0;
       resp_ack <= 1'b0;
     end else begin
-      coarse_wait <= coarse_start;
+      coarse_wait <= {coarse_wait[0], coarse_start};
       event_timeout <= 1'b0;
       event_capture_timeout <= 1'b0;
-      event_ignored <= eof_seen && (state[1] || hold) && !coarse_wait;
+      // the flags of the two cycles after the first end the same field
+      event_ignored <= eof_seen && (state[1] || hold) && !(|coarse_wait);
       resp_ack <= 1'b0;
       case (state)
         IDLE: begin
@@ -169,13 +183,11 @@ module joint_estimator
           if (eof_seen) begin
             state <= CAPTURING;
             timeout_count <= 11'(CAPTURE_CYCLES - 1);
-          end else if (sample_valid && timeout_count == '0) begin
+          end else if (finishing) begin
             state <= IDLE;
-            event_timeout <= 1'b1;
+            event_timeout <= (timeout_count == '0);
           end else if (peak_seen) begin
             window_count <= 8'(WINDOW_PAIRS - 1);
-          end else if (sample_valid && window_count == '0) begin
-            state <= IDLE;
           end
         end
         // A chain that never streams its responses ends the capture after a fixed number of cycles,
@@ -185,7 +197,7 @@ module joint_estimator
           if (&h2_stored) begin
             state <= ESTIMATING;
             resp_ack <= 1'b1;
-          end else if (timeout_count == '0) begin
+          end else if (finishing) begin
             state <= IDLE;
             resp_ack <= 1'b1;
             event_timeout <= 1'b1;
@@ -193,7 +205,7 @@ module joint_estimator
           end
         end
         ESTIMATING: begin
-          if (derot_load) begin
+          if (finishing) begin
             state <= IDLE;
           end
         end
@@ -201,15 +213,19 @@ module joint_estimator
     end
   end
 
-  // configuration, copied only while idle
+  // configuration, copied at every edge at which the sequencer is idle or returns to idle
+  // A packet keeps the copy made as it left idle, and the first idle cycle after it already decides
+  // with a write made during it.
   logic [7:0] cfg_hold;
+
+  assign configure = (state == IDLE) || finishing;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       cfg_enable <= 1'b0;
       cfg_threshold <= '0;
       cfg_hold <= '0;
-    end else if (state == IDLE) begin
+    end else if (configure) begin
       cfg_enable <= control_enable;
       cfg_threshold <= control_threshold;
       cfg_hold <= control_hold;
@@ -220,10 +236,14 @@ module joint_estimator
   // After the output derotators are armed, detection stays off until the energy at the partition
   // inputs has fallen back to a quarter of the way from the background to the packet's level at the
   // end of the STF, or the configured limit of valid pairs has passed, so that a preamble inside the
-  // payload never reloads them. The background is the energy 64 to 128 cycles before the last
-  // cycle in idle, which lies before the STF that the first peak came from. A packet whose energy
-  // fell before the arming has ended, and sets no hold.
-  logic [5:0]  tick_count;
+  // payload never reloads them. A packet whose energy fell before the arming has ended, and sets no
+  // hold. The background is the energy at a tick 128 to 256 cycles before the last cycle in idle,
+  // since the first peak follows the start of the STF by more than a Ga128 period. The first tick
+  // after a packet or its hold samples nothing, since that packet's energy may still be falling, so a
+  // packet that follows closely keeps the background of the one before. After a reset the first tick
+  // comes 64 cycles on, when the energy has settled, and samples.
+  logic [6:0]  tick_count;
+  logic [1:0]  idle_ticks;
   logic [17:0] recent_energy;
   logic [17:0] background;
   logic [17:0] packet_energy;
@@ -235,14 +255,24 @@ module joint_estimator
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      tick_count <= '0;
+      tick_count <= 7'd64;
+      idle_ticks <= 2'd1;
       recent_energy <= '0;
       background <= '0;
     end else begin
-      tick_count <= tick_count + 6'd1;
-      if (tick_count == '0 && state == IDLE && !hold) begin
-        recent_energy <= energy;
-        background <= recent_energy;
+      tick_count <= tick_count + 7'd1;
+      if (state != IDLE || hold) begin
+        idle_ticks <= '0;
+      end else if (tick_count == '0) begin
+        if (idle_ticks != 2'd2) begin
+          idle_ticks <= idle_ticks + 2'd1;
+        end
+        if (idle_ticks != '0) begin
+          recent_energy <= energy;
+        end
+        if (idle_ticks == 2'd2) begin
+          background <= recent_energy;
+        end
       end
     end
   end
@@ -338,7 +368,7 @@ module joint_estimator
     end
   end
 
-  // sum of the coarse products of the chains that flagged in the first cycle or the next
+  // sum of the coarse products of the chains that flagged in the first cycle or the two after it
   logic signed [17:0] coarse_sum_i;
   logic signed [17:0] coarse_sum_q;
 
@@ -369,7 +399,7 @@ module joint_estimator
   ) u_cordic (
     .clk        (clk),
     .reset_n    (reset_n),
-    .in_valid   (coarse_wait || feed_fine[0]),
+    .in_valid   (coarse_wait[1] || feed_fine[0]),
     .in_x       (cordic_in_x),
     .in_y       (cordic_in_y),
     .in_angle   (20'd0),

@@ -148,6 +148,24 @@ module prutah_sync
     .energy   (energy)
   );
 
+  // valid pairs for the sequencer, counted on the leading chain
+  // A chain one pair behind another counts nothing when it takes a pair, so that lags of one cycle
+  // count each pair once, and a chain whose valid bit stays low, chain zero included, stops no count.
+  logic [3:0] pair_behind;
+  logic       pair_valid;
+
+  assign pair_valid = |(chain_in_valid & ~pair_behind);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pair_behind <= '0;
+    end else if (pair_valid) begin
+      pair_behind <= pair_behind | ~chain_in_valid;
+    end else begin
+      pair_behind <= pair_behind & ~chain_in_valid;
+    end
+  end
+
   assign out0_valid = east_valid[0];
   assign out1_valid = east_valid[1];
   assign out2_valid = east_valid[2];
@@ -287,7 +305,7 @@ module prutah_sync
     .resp_data        (resp_data),
     .mismatch         (mismatch),
     .chain_offset     (chain_offset),
-    .sample_valid     (chain_in_valid[0]),
+    .sample_valid     (pair_valid),
     .energy           (energy),
     .control_enable   (control_enable),
     .control_threshold (control_threshold),

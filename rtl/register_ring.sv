@@ -70,6 +70,10 @@ module register_ring
   logic        acknowledge_sync;
   logic        ready;
   logic        ready_sync;
+  logic        reset_report;
+  logic        report_sync;
+  logic        report_seen;
+  logic        seen_sync;
   logic [31:0] response_data;
   logic        response_retry;
 
@@ -87,13 +91,29 @@ module register_ring
     .out     (acknowledge_sync)
   );
 
-  // The ready synchronizer leaves reset one ring cycle before the node, so
-  // that it holds the main side's state in the node's first cycle.
+  // The ready and report synchronizers leave reset one ring cycle before the
+  // node, so that they hold the main side's state in the node's first cycle.
   synchronizer u_ready_sync (
     .clk     (ring_clk),
     .reset_n (ring_reset_entry_n),
     .in      (ready),
     .out     (ready_sync)
+  );
+
+  synchronizer u_report_sync (
+    .clk     (ring_clk),
+    .reset_n (ring_reset_entry_n),
+    .in      (reset_report),
+    .out     (report_sync)
+  );
+
+  // The seen synchronizer has no reset, so that it gives true samples during
+  // the main reset.
+  synchronizer u_seen_sync (
+    .clk     (clk),
+    .reset_n (1'b1),
+    .in      (report_seen),
+    .out     (seen_sync)
   );
 
   // message stages, six from ring_in to ring_out
@@ -173,6 +193,19 @@ module register_ring
       request <= 1'b1;
     end else if (acknowledge_sync || !ready_sync) begin
       request <= 1'b0;
+    end
+  end
+
+  // The node answers a reset report only once it has also seen ready low, so
+  // that by then it has withdrawn any request taken on an older ready value,
+  // and clears the answer when the report falls. The ring reset clears it one
+  // edge before the node's other registers, so that it is known before the
+  // main reset ends at power-up.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_reset_entry_n) begin
+      report_seen <= 1'b0;
+    end else if (report_seen != report_sync && (!report_sync || !ready_sync)) begin
+      report_seen <= report_sync;
     end
   end
 
@@ -271,11 +304,37 @@ module register_ring
     end
   end
 
-  // Ready rises after reset only once the request line has been seen low, so
-  // a request left over from before the reset is never carried out. The
-  // synchronizer's own reset value is skipped for two cycles. Ready also
-  // falls while a store read that the ring side withdrew is still open, so
-  // that a request taken meanwhile is withdrawn as well and never carried out.
+  // a reset pending until ready rises
+  logic reset_pending;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_pending <= 1'b1;
+    end else if (ready) begin
+      reset_pending <= 1'b0;
+    end
+  end
+
+  // The reset report rises with the main reset and falls once ready has risen.
+  // The main reset does not reset it. A new report waits until the node has
+  // cleared its answer to the last, so that the node sees every report fall
+  // and rise, and a reset that comes while another is pending raises none of
+  // its own, the earlier answer standing because ready has stayed low since.
+  always_ff @(posedge clk) begin
+    if ((!reset_n || reset_pending) && !seen_sync) begin
+      reset_report <= 1'b1;
+    end else if (ready) begin
+      reset_report <= 1'b0;
+    end
+  end
+
+  // Ready rises two cycles after the main reset at the earliest, which skips
+  // the request synchronizer's reset value, when the request line is low and,
+  // after a reset, once the node has answered the report. A request that the
+  // node took on a ready value from before the reset has then been withdrawn,
+  // however short the reset. Ready also falls while a store read that the ring
+  // side withdrew is still open, so that a request taken meanwhile is withdrawn
+  // as well and never carried out.
   logic [1:0] settle;
 
   always_ff @(posedge clk) begin
@@ -286,7 +345,7 @@ module register_ring
       settle <= {settle[0], 1'b1};
       if (main_state == MAIN_STORE && !request_sync) begin
         ready <= 1'b0;
-      end else if (settle[1] && !request_sync) begin
+      end else if (settle[1] && !request_sync && (!reset_pending || (reset_report && seen_sync))) begin
         ready <= 1'b1;
       end
     end

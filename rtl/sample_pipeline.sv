@@ -43,57 +43,86 @@ module sample_pipeline (
     chain_in_q <= input_q;
   end
 
-  // valid pairs as the partitions' input registers take them
-  logic [3:0] entered;
-  logic [3:0] entered_last;
-  logic [3:0] entered_older;
-  logic [3:0] started;
+  // valid pairs as the partitions' input registers take them, latest first
+  logic [3:0][3:0] entered;
+  logic [4:0]      started;
 
   always_ff @(posedge clk) begin
     if (!reset_late_n) begin
       entered <= '0;
-      entered_last <= '0;
-      entered_older <= '0;
       started <= '0;
     end else begin
-      entered <= chain_in_valid;
-      entered_last <= entered;
-      entered_older <= entered_last;
-      started <= {started[2:0], 1'b1};
+      entered <= {entered[2:0], chain_in_valid};
+      started <= {started[3:0], 1'b1};
     end
   end
 
   // chain alignment against chain zero
-  // A chain's valid pattern may lag or lead chain zero's by one cycle. Its offset is the difference
-  // of the two sample indices of one ADC sample, in pairs, modulo the index range. At a gap of chain
-  // zero every pair that chain zero has had is also in the other chain, so the difference of the
-  // counts is the offset, plus one when the other chain leads and has already taken the next pair. It
-  // leads when its own gap came one cycle earlier. A chain that loses pairs is realigned at the next
-  // gap of chain zero.
+  // The offset is the difference of the two sample indices of one ADC sample, in pairs, modulo the index
+  // range. The difference of the pair counts is the offset plus the pairs that the chain is ahead by. While
+  // every pair reaches the chain within one cycle of chain zero, that excess lies within one pair, is not
+  // negative in a cycle in which chain zero takes no pair and not positive in one in which the chain takes
+  // none. Once an offset is measured, any other excess is a skew beyond one cycle or a lost pair.
   logic [3:1][14:0] difference;
+  logic [3:1][14:0] excess;
+  logic [3:1]       aligned;
+  logic [3:1]       aligned_last;
+  logic [3:1]       paired;
+  logic [3:1][1:0]  gap_position;
   logic [3:1]       measured;
-  logic [3:1]       moved;
-  logic [3:1][1:0]  unpaired_count;
-  logic [3:1]       unpaired;
-  logic [3:1]       drifted;
 
   always_ff @(posedge clk) begin
     for (int chain = 1; chain < 4; chain++) begin
       if (!reset_late_n) begin
         difference[chain] <= '0;
-      end else if (entered[chain] && !entered[0]) begin
+      end else if (entered[0][chain] && !entered[0][0]) begin
         difference[chain] <= difference[chain] + 15'd1;
-      end else if (!entered[chain] && entered[0]) begin
+      end else if (!entered[0][chain] && entered[0][0]) begin
         difference[chain] <= difference[chain] - 15'd1;
       end
     end
   end
 
-  logic [3:1][14:0] measurement;
-
   always_comb begin
     for (int chain = 1; chain < 4; chain++) begin
-      measurement[chain] = difference[chain] - 15'(!entered_older[chain] && entered_last[chain]);
+      excess[chain] = difference[chain] - chain_offset[chain];
+      aligned[chain] = !measured[chain] || excess[chain] == 15'd0
+                       || excess[chain] == 15'd1 && entered[1][chain]
+                       || excess[chain] == 15'h7fff && entered[1][0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_late_n) begin
+      aligned_last <= '1;
+      mismatch <= 1'b0;
+    end else begin
+      aligned_last <= aligned;
+      mismatch <= !(&aligned);
+    end
+  end
+
+  // The offset is measured at a gap of chain zero, as the difference of the counts less one when the chain
+  // leads, which its own gap in the cycle before shows. The first measurement is at the first gap after the
+  // gaps that the reset forces. It is exact when the lag is the same for chain zero's last two pairs before
+  // the gap and its first after it, since the valid bits alone cannot tell a lag that changes there. Later
+  // the offset is measured again only at the second gap of chain zero in a row at which the excess is wrong
+  // and the chain has a single gap within a cycle of it, in the same place at both, as lost pairs at a
+  // steady lag give. A change of lag within one cycle, or a skew that ends, leaves the offset as it is.
+  always_comb begin
+    for (int chain = 1; chain < 4; chain++) begin
+      paired[chain] = entered[3][chain] ? entered[2][chain] != entered[1][chain]
+                                        : entered[2][chain] && entered[1][chain];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int chain = 1; chain < 4; chain++) begin
+      if (!reset_late_n) begin
+        gap_position[chain] <= 2'b00;
+      end else if (!entered[2][0]) begin
+        gap_position[chain] <= paired[chain] && !aligned_last[chain] ? {entered[3][chain], entered[2][chain]} : 2'b00;
+      end
     end
   end
 
@@ -102,45 +131,13 @@ module sample_pipeline (
       if (!reset_late_n) begin
         chain_offset[chain] <= '0;
         measured[chain] <= 1'b0;
-      end else if (!entered_last[0] && started[3]) begin
-        chain_offset[chain] <= measurement[chain];
+      end else if (!entered[2][0] && started[4]
+                   && (!measured[chain] || !aligned_last[chain] && paired[chain]
+                       && gap_position[chain] == {entered[3][chain], entered[2][chain]})) begin
+        // counts at the gap, one cycle back
+        chain_offset[chain] <= difference[chain] + 15'(entered[1][0]) - 15'(entered[1][chain])
+                               - 15'(!entered[3][chain] && entered[2][chain]);
         measured[chain] <= 1'b1;
-      end
-    end
-  end
-
-  // The gaps that the reset forces, up to the first pair that the input stages pass after it, tell
-  // nothing, so the first offset is measured at the first gap of chain zero after them. Within one cycle of lag the offset never changes. A change of lag moves one gap of a chain by a
-  // cycle, so that one gap of chain zero can find no gap of the other chain within a cycle. An offset
-  // that moves, two such gaps in a row, or counts that move more than one pair from the offset are a
-  // skew beyond the one cycle that the chains may have.
-  always_comb begin
-    for (int chain = 1; chain < 4; chain++) begin
-      moved[chain] = measured[chain] && !entered_last[0] && measurement[chain] != chain_offset[chain];
-      unpaired[chain] = started[3] && !entered_last[0] && entered_older[chain] && entered_last[chain] && entered[chain];
-      drifted[chain] = measured[chain] && (difference[chain] - chain_offset[chain] + 15'd1) > 15'd2;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int chain = 1; chain < 4; chain++) begin
-      if (!reset_late_n) begin
-        unpaired_count[chain] <= '0;
-      end else if (!entered_last[0] && started[3]) begin
-        unpaired_count[chain] <= unpaired[chain] ? unpaired_count[chain] + {1'b0, unpaired_count[chain] != 2'd2} : 2'd0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_late_n) begin
-      mismatch <= 1'b0;
-    end else begin
-      mismatch <= |(drifted | moved);
-      for (int chain = 1; chain < 4; chain++) begin
-        if (unpaired[chain] && unpaired_count[chain] != 2'd0) begin
-          mismatch <= 1'b1;
-        end
       end
     end
   end

@@ -57,16 +57,35 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
 
-# ring handshake: request into clk, acknowledge and the main side's readiness into ring_clk
+# the benches of the faults found at the ports, beside the locked bench
+[[extra_bench]]
+top = "ring_reset_tb"
+files = ["tb/ring_reset_tb.sv"]
+plusargs = ["+test=case_a +period_ns=1.04", "+test=case_b +period_ns=1.0", "+test=sweep_962 +period_ns=1.04",
+  "+test=sweep_1ghz +period_ns=1.0", "+test=status_962 +period_ns=1.04", "+test=status_1ghz +period_ns=1.0",
+  "+test=pair_962 +period_ns=1.04", "+test=pair_1ghz +period_ns=1.0"]
+
+[[extra_bench]]
+top = "chain_lag_tb"
+files = ["tb/chain_lag_tb.sv"]
+plusargs = ["+test=lead_entry", "+test=lag_dip", "+test=random_lags", "+test=first_gap_change", "+test=coarse_spread",
+  "+test=two_cycle_skew"]
+
+[[extra_bench]]
+top = "sequencer_tb"
+files = ["tb/sequencer_tb.sv"]
+plusargs = ["+test=chain_zero_silent", "+test=hold_after_stronger", "+test=disable_while_waiting"]
+
+# ring handshake: request and the node's answer into clk, acknowledge, readiness and reset report into ring_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.request"]
-reason = "four-phase request of the ring node, two flip-flops on clk"
+from = ["u_ring.request", "u_ring.report_seen"]
+reason = "four-phase request of the ring node, and the node's answer to the main side's reset report, two flip-flops on clk each"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.acknowledge", "u_ring.ready"]
-reason = "acknowledge and readiness of the main side, two flip-flops on ring_clk each"
+from = ["u_ring.acknowledge", "u_ring.ready", "u_ring.reset_report"]
+reason = "acknowledge, readiness and reset report of the main side, two flip-flops on ring_clk each"
 
 # the request's fields stay still from before the request rises until after the acknowledge falls
 [[crossing]]

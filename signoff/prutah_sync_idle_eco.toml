@@ -63,16 +63,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
 
-# ring handshake: request into clk, acknowledge and the main side's readiness into ring_clk
+# ring handshake: request and the node's answer into clk, acknowledge, readiness and reset report into ring_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.request"]
-reason = "four-phase request of the ring node, two flip-flops on clk"
+from = ["u_ring.request", "u_ring.report_seen"]
+reason = "four-phase request of the ring node, and the node's answer to the main side's reset report, two flip-flops on clk each"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.acknowledge", "u_ring.ready"]
-reason = "acknowledge and readiness of the main side, two flip-flops on ring_clk each"
+from = ["u_ring.acknowledge", "u_ring.ready", "u_ring.reset_report"]
+reason = "acknowledge, readiness and reset report of the main side, two flip-flops on ring_clk each"
 
 # the request's fields stay still from before the request rises until after the acknowledge falls
 [[crossing]]
