@@ -1,5 +1,6 @@
-# landing checks: function on both levels, mutants at the top, the partition's flow through placement
-# with its equivalence, floorplan and scan shift checks, and the early sign-off of both levels
+# landing checks: function on both levels with the benches of the faults at the ports, the detection
+# mask's bench on its patch, mutants at the top, the partition's flow through placement with its
+# equivalence, floorplan and scan shift checks, and the early sign-off of both levels
 CI_SIGNOFF = signoff run -j $(THREADS)
 
 # mutants run alone, so they take most of the machine
@@ -8,6 +9,10 @@ MUTANT_CORES ?= 12
 ci-function:
 	$(CI_SIGNOFF) signoff/sync_chain.toml --only lock,design,bench --out $(BUILD)/signoff/ci_sync_chain_function
 	$(CI_SIGNOFF) signoff/prutah_sync.toml --only lock,design,bench --out $(BUILD)/signoff/ci_prutah_sync_function
+
+# the detection mask's patch on the current RTL, with its bench and the sequencer's run on it
+ci-mask: mask-rtl
+	$(MAKE) bench-mask bench-sequencer-mask
 
 ci-mutants:
 	signoff run -j $(MUTANT_CORES) signoff/prutah_sync.toml --only mutants --out $(BUILD)/signoff/ci_prutah_sync_mutants
@@ -21,7 +26,7 @@ ci-prutah_sync: views-sync_chain
 	$(CI_SIGNOFF) signoff/prutah_sync.toml -D partition_views=$(CI_PARTITION_VIEWS) --early $(BUILD)/prutah_sync/synth.v \
 	  --out $(BUILD)/signoff/early_prutah_sync
 
-ci: ci-function ci-sync_chain scan-shift-sync_chain ci-prutah_sync ci-mutants
+ci: ci-function ci-mask ci-sync_chain scan-shift-sync_chain ci-prutah_sync ci-mutants
 	@echo "ci: every landing check passed"
 
-.PHONY: ci ci-function ci-mutants ci-prutah_sync
+.PHONY: ci ci-function ci-mask ci-mutants ci-prutah_sync
