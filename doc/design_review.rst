@@ -132,13 +132,14 @@ are named by their ``+test`` argument.
      - Both corrected. Outlines are set in whole rows and sites.
      - partition floorplan run
    * - R17
-     - The cell limits exceed 1.5 times the planned size that the size check
-       already allows.
+     - A cell limit above the planned size lets a level pass the size check
+       with more cells than the requirements allow.
      - minor
-     - None. The limit is a ceiling at twice the estimate, because synthesis
-       settings alone move the count by half. The planned size is held by the
-       project's own cell count and ``ANALYSIS_WIDTH``.
-     - cell counts in the runs table
+     - The planned sizes are 30,000 cells for the partition and 16,000 for
+       the top, and the size check bounds the synthesized cells at 1.5 times
+       them, 45,000 and 24,000.
+     - the size check of the sign-off on both levels. Release 1.2 synthesized
+       38,472 and 19,452 cells (run 038), within the bounds.
 
 A second review of the plan, made later against the requirements and the plan
 alone, worked four more cases through it. Each was then run on the design as it
@@ -171,27 +172,30 @@ stood.
      - serious
      - The top measures each chain's index offset from the valid bits and
        gives each chain its CEF start and arming index in its own indices. A
-       skew within one cycle is no longer a mismatch.
+       lag within one cycle, changing at any pair, is no longer a mismatch
+       (row R27).
      - bench run ``valid_skew``, its phases ``valid_skew`` and ``mismatch``
-       (a skew beyond one cycle)
+       (a skew beyond one cycle), and the chain lag bench
    * - R20
      - A preamble inside the payload of the packet just armed was taken, and
        its estimate rotated the rest of that payload.
      - serious
      - After each arming, detection stays off until the input energy falls
        back toward the background, or a limit in ``CONTROL`` passes.
-     - bench run ``payload_hold``, with the limit at 255, 1 and 0
+     - bench run ``payload_hold``, with the limit at 255, 1 and 0, and the
+       sequencer bench's run ``hold_after_stronger`` (row R29)
    * - R21
      - ``rst_n`` alone while a ring write's acknowledge is high, before the
        ring side has seen it, could replay the write after the reset or leave
        the node answering retry for ever.
      - serious
-     - Already handled. The main side takes no request until it has seen the
-       request line low after its reset, and the ring side withdraws its
-       request when the main side is not ready. The interface document now
-       also gives the earlier withdrawal on an acknowledge already seen.
-     - bench run ``ring``, its phase ``reset_acknowledge``, and the register
-       ring unit bench, reset runs a1 to a10, b1 to b7, c1 to c3
+     - The main side takes no request after its reset until the node has
+       answered its reset report and the request line is low, and the ring
+       side withdraws its request when the main side is not ready, before it
+       answers the report (row R26).
+     - bench run ``ring``, its phase ``reset_acknowledge``, the register ring
+       unit bench, reset runs a1 to a10, b1 to b7, c1 to c3, and the ring
+       reset bench
 
 Coverage on the frozen RTL and the final netlists
 -------------------------------------------------
@@ -268,9 +272,11 @@ worked through. It stands as the last row.
      - ``make crosstalk-bound-eco``, run 037: +2.41, +8.82 and +2.41 ps at
        the partition, the top and flat
 
-Release 1.3 brought a change of function after the base layers, the spare
-cells that carry it, and the change in metal. They stand as the last rows.
-The runs named are those of the development build of run 039.
+The detection mask, a change of function asked for after the RTL freeze, the
+spare cells that would carry it, and its change in metal stand as the next
+rows. The mask is held back from the block as released, and the runs named are
+those of run 039, which made it in metal on an earlier layout. Its RTL patch is
+kept on the current RTL, where its bench passes (``make bench-mask``).
 
 .. list-table::
    :header-rows: 1
@@ -318,3 +324,73 @@ The runs named are those of the development build of run 039.
        sign-off of ``prutah_sync``, its equivalence with the changed RTL
        synthesized again, ``make mask-changes``, and
        ``reports/mask_figures.rpt`` (run record 039)
+
+Six faults were then found at the block's ports, on the frozen RTL and on the
+RTL with the detection mask alike. They stand as the last rows, with the runs
+of run 040, which mended them in one change of the top's RTL and laid the top
+out again (run record 040).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R26
+     - An ``rst_n`` pulse shorter than a ``ring_clk`` period, or one that the
+       node saw only after it had taken a request on the older ready value,
+       let a write be carried out after the reset, or carried out while
+       answered retry, so that a resent write was carried out twice.
+     - serious
+     - The main side raises ready only once the node has acknowledged this
+       very reset, by a handshake whose main half survives ``rst_n``, and the
+       node withdraws a request taken on a ready value older than the reset.
+     - the ring reset bench, all its runs, and the register ring unit bench
+   * - R27
+     - A lead of one cycle entered at a gap of chain zero was measured one
+       pair off, and a lag that changes so that the chain's own gap moves far
+       from chain zero's was taken for a skew, so packets under legal lags
+       were marked invalid or armed one pair off.
+     - serious
+     - The offset is measured once and then held while the count difference
+       stays within the rule of the specification (section Samples and
+       indices), and measured again only after lost pairs.
+     - the chain lag bench, runs ``lead_entry``, ``lag_dip``,
+       ``random_lags``, ``first_gap_change`` and ``two_cycle_skew``
+   * - R28
+     - With chain zero's valid bit low, one peak on another chain kept the
+       sequencer waiting, since its windows counted chain zero's valid bit
+       alone.
+     - serious
+     - The windows and the payload hold's limit count the pairs of the
+       leading chain.
+     - the sequencer bench, run ``chain_zero_silent``
+   * - R29
+     - A packet that followed a stronger one by 100 samples often got no
+       payload hold, because the background sampled the stronger packet's
+       falling energy.
+     - serious
+     - The background is sampled every 128 cycles with the first sample
+       after a packet or hold skipped.
+     - the sequencer bench, run ``hold_after_stronger``
+   * - R30
+     - In the first idle cycle after a packet the sequencer still decided
+       with the configuration copied before the packet, so a disabled or
+       masked chain interferer could start a new wait.
+     - moderate
+     - The configuration is copied at every edge at which the sequencer is
+       idle or returns to idle.
+     - the sequencer bench, runs ``disable_while_waiting`` and, with the
+       detection mask, ``mask_while_waiting``
+   * - R31
+     - Under legal lags the end-of-field flags of one field can come two
+       cycles apart, and the later chain's coarse product was left out and
+       its flag counted in ``IGNORED``.
+     - moderate
+     - The products are held two cycles and the CORDIC starts two cycles
+       after the first flag, so the coarse loop is one cycle longer.
+     - the chain lag bench, run ``coarse_spread``, and the joint estimator's
+       unit bench

@@ -47,7 +47,7 @@ lower left corner along the edge, read from the final DEF of run 037 by
 ``scripts/pins_by_edge.py``. The split of the scan pins by chain was read from
 the same DEF pin by pin. The pins of release 1.2 stand up to 26 um from
 release 1.1's within their groups on the same edges, since the pin placer then
-followed the top's placement. From release 1.3 on, both levels' pins are
+followed the top's placement. From run 039 on, both levels' pins are
 placed from committed tables of release 1.2's pins (``flow/sync_chain/pins.csv``
 and ``flow/prutah_sync/pins.csv``), and ``make pins-check`` holds every final
 DEF to them, so this table stands for later releases that change no port.

@@ -90,7 +90,8 @@ Block ports
      - 1
      - ``clk``
      - east
-     - high with ``est_valid`` when the packet saw a valid skew beyond one cycle
+     - strobe with ``est_valid`` when the packet saw a valid skew beyond one
+       cycle
    * - ``est_step``, ``est_phase``, ``est_index``
      - out
      - 20, 20, 16
@@ -108,7 +109,8 @@ Block ports
      - 16
      - ``clk``
      - east
-     - fine timing in 1/64 sample, referred to CEF sample 0
+     - fine timing in 1/64 sample, referred to CEF sample 0, positive for a
+       channel that arrives later than CEF sample 0
    * - ``status_busy``
      - out
      - 1
@@ -151,8 +153,9 @@ sample index.
 
 The rotation applied to chain K's sample with index ``n`` is
 ``est_phase + (n - est_index) est_step`` (modulo 2^20) from the pair at
-``est_index`` on, with the values of the latest ``est_valid``. Before the first
-arming after ``rst_n`` the rotation is zero.
+``est_index`` on, with the values of the latest ``est_valid``, where
+``n - est_index`` counts the samples since the arming pair and does not wrap.
+Before the first arming after ``rst_n`` the rotation is zero.
 
 Estimates
 ---------
@@ -161,20 +164,55 @@ Estimates
 from the edge that captures the last STF sample of the earliest chain to the
 edge at which ``est_coarse_valid`` rises, is at most 30 cycles.
 
-``est_valid`` is high in the cycle in which the output derotators are armed. It
-comes at least 200 cycles before CEF sample 0 reaches the output derotators.
+``est_valid`` is high in the cycle in which the output derotators are armed.
+With the valid patterns for which the specification states the estimates
+(section Samples and indices), it comes at least 200 cycles before CEF sample 0
+reaches the output derotators.
 
 The accuracy of the estimates holds at SNR of 20 dB or more, offsets up to
 2.8 MHz, and a level at which the squared chip amplitudes of the chains that
 receive the packet add up to at least the square of 6 LSB of the analysis width
-(768 in 12-bit units at width 5). ``est_step`` then lies within 12 units
-(20 kHz) of the true offset and ``est_coarse_step`` within 15 units (25 kHz).
-``est_timing`` lies within 10/64 sample of the timing that the slope estimate of
-the specification gives for the same channel without noise. The rotation at CEF
-sample 640 lies within 6 degrees of the coarse derotator's phase at that sample
-plus the true offset's phase drift left after coarse correction. Below that
-level a packet can still be detected and armed, and its estimates are not
-specified.
+(768 in 12-bit units at width 5). It also needs a channel whose first path is
+the strongest, in which a path one sample after the first has at most half its
+amplitude and every other path at most 0.9 of it, and which reaches every chain
+within one sample of the others. The limits below hold at the analysis width as
+built, 5 bits, and lie about a tenth above the largest errors that the
+reference model's accuracy study (``model/accuracy.py``, table
+``model/accuracy.csv``) found on 90,000 packets drawn over these conditions
+with the design's integer arithmetic.
+
+.. list-table:: Accuracy at analysis width 5
+   :header-rows: 1
+
+   * - Estimate
+     - Condition
+     - Limit
+   * - ``est_coarse_step``
+     - any offset
+     - 32 units (54 kHz) of the true offset
+   * - ``est_step``
+     - offsets of 0.5 MHz or more
+     - 14 units (23 kHz) of the true offset
+   * - ``est_step``
+     - offsets below 0.5 MHz
+     - 55 units (92 kHz) of the true offset
+   * - ``est_timing``
+     - every path within four samples of the first
+     - 12/64 sample of the timing that the slope estimate of the
+       specification gives for the same channel without noise, at
+       ``est_cef_start``
+   * - ``est_timing``
+     - a second path 5 to 64 samples after the first
+     - 72/64 sample of that timing
+
+The output step is least accurate below about 0.2 MHz, where the rounding of
+the 5-bit analysis samples of a slowly turning signal does not average out over
+the CEF. The rotation at CEF sample 640 lies within 6 degrees of the coarse
+derotator's phase at that sample plus the true offset's phase drift left after
+coarse correction. Outside these conditions a packet can still be detected and
+armed, and its estimates are not specified. Two paths of similar amplitude one
+sample apart can end the field on an STF block, and chains that receive the
+packet a pair or more apart give a coarse step from the earliest chains alone.
 
 Partition ports
 ---------------
@@ -284,7 +322,7 @@ in squared LSB of the analysis width, and when it is the largest such output
 within 4 samples on either side. ``cfg_threshold`` 64 sets the detection point
 at a normalized correlation of 0.25. The energy floor of 128 is that of a Ga128
 window at an amplitude of one LSB, which is an input amplitude of
-``2^(12 - ANALYSIS_WIDTH)`` (64 as built). Without it, quiet input that
+``2^(12 - ANALYSIS_WIDTH)`` (128 as built). Without it, quiet input that
 quantizes to a window of zeros (``c = 0``, ``E = 0``) would pass any threshold,
 and a window of a few nonzero samples a low one.
 
@@ -296,7 +334,8 @@ node forwards every message exactly six ``ring_clk`` cycles after it enters,
 whatever it is. A message is a request for this node when ``valid`` is high,
 ``node`` equals the parameter ``RING_NODE`` (1 as built), and ``done`` and
 ``retry`` are both low. The node marks such a request done or retry and, for a
-read, puts the read data in ``data``.
+read, puts the read data in ``data``. A message that is not a request for this
+node, and the data of a retried read, leave the node unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -328,9 +367,11 @@ read, puts the read data in ``data``.
 
 A request is refused (retry) when the main domain is in reset or its release
 has not yet reached the node, when an earlier request of this node is still in
-flight, or when it reads the response store while the sequencer is not idle. A
-response store read that a ring reset cut off counts as in flight until the main
-side has ended it. An accepted request is carried out exactly once.
+flight, or when it reads the response store while the sequencer is not idle.
+At the specification's clock periods the node retries a request captured
+within five ``ring_clk`` cycles of an accepted one and takes it from the sixth.
+A response store read that a ring reset cut off counts as in flight until the
+main side has ended it. An accepted request is carried out exactly once.
 A request that loses its answer because ``rst_n`` was asserted after it crossed
 is marked retry, and a write is then not carried out. A write to a read-only
 register or a read of an unused address is done, with no effect and read data
@@ -367,9 +408,11 @@ zero.
      - ``IGNORED``
      - RW
      - 0
-     - [15:0] end-of-field flags ignored during capture, estimation or the
-       payload hold,
-       saturating; any write clears it
+     - [15:0] cycles in which end-of-field flags arrive and are ignored during
+       capture, estimation or the payload hold, other than the two cycles
+       after the flag that starts the capture, saturating. A field counts
+       once when its chains flag on one cycle and up to three times when lags
+       spread the flags. Any write clears it.
    * - 0x004
      - ``PACKETS``
      - RW
@@ -405,25 +448,25 @@ zero.
      - RW
      - 0
      - [11:8] detection mask, bit 8 + n for chain n (1 masks the chain),
-       from release 1.3
+       with the detection mask only. Without it the address is unused.
    * - 0x800 to 0xFFF
      - ``RESPONSE``
      - RO
      - undefined
-     - response store: chain ``address[10:9]``, word ``address[7:1]``, half
-       ``address[0]`` (0 for bits [31:0]); reads with ``address[8]`` set
-       return zero
+     - response store when ``address[8]`` is 0: chain ``address[10:9]``, word
+       ``address[7:1]``, half ``address[0]`` (0 for bits [31:0])
 
 Detection mask
 --------------
 
-From release 1.3 the sequencer ignores the peaks and end-of-field flags of a
-chain whose bit is set in ``MASK`` (specification, section Detection mask).
-The reset value of zero enables every chain, so a block whose ``MASK`` is never
-written behaves as release 1.2 does.
+The detection mask is a change held back from the block as released. With it,
+the sequencer ignores the peaks and end-of-field flags of a chain whose bit is
+set in ``MASK`` (specification, section Detection mask). The reset value of
+zero enables every chain, so a block whose ``MASK`` is never written behaves as
+it does without the mask.
 
-The mask came after the base layers were fixed, as a change in metal on their
-spare cells, and that decides where its bits stand. The base layers carry only
+The mask is planned as a change in metal on the top's spare cells, and that
+decides where its bits stand. The top carries only
 bits 0, 1, 3 and 8 to 23 of a write's data across the ring crossing, since the
 frozen design reads no other, so bits [11:8] are the lowest four that reach the
 main domain. ``CONTROL`` has no free bit among them. The mask therefore has a
@@ -441,13 +484,17 @@ Where requests meet
    * - Case
      - Outcome
    * - ring read of the response store while a packet is in progress
-     - retry; the store is not read
+     - retry, and the store is not read. Reads with ``address[8]`` set read
+       no store and are done with zero in every state of the sequencer.
    * - configuration write during a packet
-     - done; the new threshold and enable apply from the next packet
-   * - ``MASK`` write during a packet
-     - done; the new mask applies from the next packet, as the threshold does
+     - done; the new enable and hold limit apply from the first cycle in which
+       the sequencer is idle again, and the new threshold to the correlators'
+       decisions from the edge after it
+   * - ``MASK`` write during a packet, with the detection mask
+     - done; the new mask applies from the first cycle in which the sequencer
+       is idle again, as the enable does
    * - end of field from a masked chain during capture, estimation or the
-       payload hold
+       payload hold, with the detection mask
      - ignored and not counted in ``IGNORED``
    * - ring request while ``rst_n`` holds the main domain in reset
      - retry
@@ -463,23 +510,33 @@ Where requests meet
        that the reset cut off ends within one ``ring_clk`` cycle, because the
        store answers in four ``clk`` cycles, so it never refuses this request.
    * - ring request in the first cycles after ``rst_n``
-     - retry until the main domain's release has reached the node. Let R be
-       the first ``clk`` edge at which ``rst_n`` is sampled high. When the node
-       held no request during the reset, the release is at edge R + 5. A
-       request is taken when the ``ring_clk`` edge before the one that
-       captures it comes after the release. The request captured at the first
-       ``ring_clk`` edge after R is therefore retried, the one at the second is
-       taken when that first edge came later than R + 5, and the one at the
-       third is taken. A ``ring_clk`` edge within a synchronizer's resolution
-       time of the release counts either way.
+     - retry until the main domain's release has reached the node. Let L be
+       the first ``clk`` edge at which ``rst_n`` is sampled low and R the first
+       at which it is sampled high. The main domain raises a reset report at
+       edge L + 3, and the node answers it at the third ``ring_clk`` edge
+       after that edge, once it has seen the main domain not ready. The
+       release comes at the later of edge R + 5 and the third ``clk`` edge
+       after the answer, whether or not the node held a request. A request is
+       taken when the ``ring_clk`` edge before the one that captures it comes
+       after the release. When the answer comes before edge R + 2, as after a
+       reset of four ``ring_clk`` periods or more, the release is at R + 5, so
+       the request captured at the first ``ring_clk`` edge after R is retried,
+       the one at the second is taken when that first edge came later than
+       R + 5, and the one at the third is taken. A reset that begins before
+       the previous release raises no report of its own, and its release
+       follows the answer to the earlier report. The node clears its answer at
+       the third ``ring_clk`` edge after the first ``clk`` edge after a
+       release, and when edge L + 3 comes before that, the report rises at the
+       third ``clk`` edge after the clearing. A ``ring_clk`` or ``clk`` edge
+       within a synchronizer's resolution time of an edge that this rule names
+       counts either way.
    * - ring request after ``rst_n`` when the node held a request during the
        reset
      - Let L be the first ``clk`` edge at which ``rst_n`` is sampled low. The
        node withdraws the request at the third ``ring_clk`` edge after ``clk``
        edge L + 3, or earlier, at the third ``ring_clk`` edge after the
        acknowledge rose, when the first of those edges sampled it high. The
-       release comes at the later of edge R + 5 and the third ``clk`` edge
-       after that withdrawal. The held message is answered done when the node
+       release is as in the row above. The held message is answered done when the node
        saw the acknowledge while the message was at its fifth stage, and retry
        otherwise. A write answered either way was carried out at most once,
        and the reset then restored the register's reset value.
@@ -489,20 +546,27 @@ Where requests meet
      - the bit stays set
    * - ``IGNORED`` or ``PACKETS`` write in the cycle in which it counts
      - the register is cleared and the count is lost
-   * - end of field during capture, estimation or the payload hold
+   * - end of field during capture, estimation or the payload hold, other
+       than in the two cycles after the flag that started the capture
      - ignored and counted in ``IGNORED``
    * - a preamble inside the payload of the packet last armed
      - no packet starts until the payload hold ends (specification, section
        Payload hold), and the output derotators keep that packet's correction
    * - a chain that never streams H2
-     - the capture ends 2,048 cycles after it began, with the timeout and
-       capture timeout status set, and no estimate is armed
-   * - valid patterns of the chains one cycle apart, the lag changing by one
-       cycle at any pair
+     - the capture ends 2,048 cycles after the cycle in which the estimator's
+       input register held the first end-of-field flag (specification, section
+       Packet sequencer), with the timeout and capture timeout status set, and
+       no estimate is armed
+   * - valid patterns of the chains within one cycle of chain zero's, the lag
+       changing by one cycle at any pair and holding over the pairs around
+       chain zero's first gap after ``rst_n``
      - one estimate, valid, with the four output derotators armed on the same
        ADC sample
    * - a chain whose valid bit stays low while the others run
      - ``mismatch`` set and the packet's estimate invalid or its capture timed
-       out; the chain is aligned again at the next gap of chain zero
-   * - end of field from two chains on one cycle, or one cycle apart
-     - one packet; both coarse products are summed
+       out; the sequencer's windows and the payload hold's limit still end;
+       once the chain runs again at a steady lag it is aligned again at the
+       second gap of chain zero
+   * - end of field from two chains on one cycle, or one or two cycles apart
+     - one packet; both coarse products are summed and neither flag is counted
+       in ``IGNORED``

@@ -72,37 +72,32 @@ the wrappers ``sram_256x128``, ``regfile_64x64``, ``sram_128x64``,
 Size
 ----
 
-The plan estimated 30,000 cells for the partition and 16,000 for the top
-level's own logic. The planned size is now the synthesized count at
-``ANALYSIS_WIDTH`` 5, the lowest accepted width: 38,472 cells for the partition
-(run 018) and 19,613 for the top (run 026), 1.28 and 1.23 times the estimates.
+Each level has a planned size in cells, which for the top counts its own logic
+without the partitions. The synthesized cells of a level are bounded at 1.5
+times its planned size.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Estimate
-     - Planned size, after synthesis
-     - Cell limit
+     - Planned size
+     - Bound on the synthesized cells
+     - Release 1.2 after synthesis (run 038)
    * - partition
      - 30,000
-     - 38,472 (run 018)
-     - 60,000
+     - 45,000
+     - 38,472
    * - top
      - 16,000
-     - 19,613 (run 026)
-     - 32,000
+     - 24,000
+     - 19,452
 
-The estimate did not count in full the delay lines that the analysis path
+The planned sizes do not count in full the delay lines that the analysis path
 holds in flip-flops, 4,576 bits in the Golay correlator and 3,611 registers in
 the FFT (run records 018 and 020). Each such bit is one flip-flop on a clock
-gated by the valid bit. At the top, the chain alignment, the capture timeout and
-the payload hold of the second design review (PRUTAH-SYNC design review, rows
-R18 to R20) added about 600 registers.
-
-The cell limits of 60,000 and 32,000 are ceilings of twice the estimates, and
-are not moved. The sign-off configurations of both levels hold each count to
-its limit as it stands (size ratio 1.0).
+gated by the valid bit. At the top, the chain alignment, the capture timeout
+and the payload hold of the second design review (PRUTAH-SYNC design review,
+rows R18 to R20) added about 600 registers.
 
 Clocks, modes and resets
 ------------------------
@@ -152,35 +147,48 @@ written after the reset, so the output derotator, which counts the valid
 samples that reach it, uses the same index as the correlator.
 
 At 1.76 GS/s the valid bit is low on 8.5% of the cycles at 962 MHz and on 12% at
-1.0 GHz. The block also works with the valid bit high in every cycle.
+1.0 GHz. The sample path takes any valid pattern. The estimates and the arming
+margin (section Channel estimation) hold for these 1.76 GS/s patterns, with
+lags of one cycle between the chains, and with the valid bit high in every
+cycle.
 
 Each chain crosses from the ADC clock to ``clk`` in a front end of its own, so a
 chain's valid pattern can lag or lead chain zero's by one cycle, and the lag can
 change from pair to pair. The sample index of one ADC sample can then differ
 between a chain and chain zero by one pair, depending on where the reset ended.
 The top measures this offset for chains one to three from the valid bits that
-the partitions' input registers take. In every cycle in which chain zero's
-valid bit is low, every pair that chain zero has taken is also in the other
-chain, so the offset is the difference of the two counts of valid pairs since
-the reset, less one when the other chain's own gap came in the cycle before,
-because that chain then leads and has already taken the next pair. The estimator
-keeps the CEF start in chain zero's indices and gives each chain its CEF start
-and arming index in its own, so that the four FFT windows and the four output
-derotators start on the same ADC sample.
+the partitions' input registers take. The difference of a chain's count of
+valid pairs since the reset and chain zero's is the offset plus the number of
+pairs by which the chain is ahead. While every pair reaches the chain within one
+cycle of chain zero, that excess is minus one, zero or one. It is not negative
+in a cycle in which chain zero takes no pair, and not positive in a cycle in
+which the chain takes none. The estimator keeps the CEF start in chain zero's
+indices and gives each chain its CEF start and arming index in its own, so that
+the four FFT windows and the four output derotators start on the same ADC
+sample.
 
-While the lag stays within one cycle the measured offset never changes, even
-when the lag changes. The first offset is measured at the first gap of chain
-zero after the gaps that the reset forces. A skew beyond one cycle sets the
-sticky ``mismatch`` status and marks the current packet's estimate invalid. It
-is seen at a gap of chain zero as an offset that differs from the last one, as
-the second gap in a row of chain zero without a gap of the other chain within
-one cycle, or in any cycle as a difference of counts more than one pair from
-the offset. A lag that changes by one cycle moves one gap of the other chain
-and is not a skew. A chain that loses pairs sets ``mismatch`` and is aligned
-again at the next gap of chain zero, so the next packet is estimated normally.
-With chain zero's valid bit high in every cycle the offset is never measured
-again, and a chain that loses pairs then keeps ``mismatch`` set until
-``rst_n``.
+The first offset is measured at the first gap of chain zero after the gaps that
+the reset forces, as the difference of the counts, less one when the chain's own
+gap came in the cycle before, since the chain then leads. This is exact when the
+chain's lag is the same for chain zero's last two pairs before that gap and its
+first pair after it. A lag that changes there can give the same valid bits as
+a steady lag at an offset one pair away, and the offset is then one pair off. The
+offset stays as measured while the excess keeps the rule above, however the lag
+changes within one cycle and wherever the chain's own gaps then fall.
+
+In any cycle an excess outside the rule is a skew beyond one cycle or a lost
+pair. It sets the sticky ``mismatch`` status and marks the estimate of the
+packet in progress invalid. A skew that ends leaves the offset as it was. The
+offset is measured again at the second gap in a row of chain zero at which the
+excess breaks the rule and the chain has a single gap of its own within one
+cycle, in the same place at both gaps, as a chain that lost pairs and then runs
+at a steady lag has. The next packet is then estimated normally. A single pair
+lost by a chain that leads by one cycle gives the valid bits of a change of lag,
+and is seen only when the chain no longer leads at a gap of chain zero. With
+chain zero's valid bit high in every cycle the offset is never measured again,
+and a chain that loses pairs then keeps ``mismatch`` set until ``rst_n``.
+Before the first offset is measured, as with chain zero's valid bit high in
+every cycle since the reset, a lost pair sets no mismatch.
 
 .. list-table:: Preamble fields
    :header-rows: 1
@@ -206,7 +214,9 @@ OFDM CEF are those of IEEE Std 802.11ad-2012, clause 21.11 (Golay sequences) and
 clause 21.3.6.3 (Channel Estimation field). For the OFDM PHY the CEF is Gv512,
 Gu512 and Gv128, so its blocks one to nine are -Gb, Ga, -Gb, -Ga, -Gb, -Ga, Gb,
 -Ga and -Gb. Blocks two to nine form four complementary pairs of one Ga and one
-Gb block.
+Gb block. The front end takes out the pi/2 rotation with which the standard
+sends the STF and CEF chips, so they reach the block unrotated, up to a
+constant quarter turn.
 
 The largest carrier offset is 20 ppm at each end of a 60 GHz link, taken as
 2.8 MHz. It turns successive Ga128 peaks by 73 degrees.
@@ -321,13 +331,14 @@ A ring message that is inside the node when ``ring_rst_n`` is asserted is lost.
 Coarse loop
 -----------
 
-When the first chain flags the end of the STF, the estimator waits one cycle for
-the other chains, sums the four chains' coarse products, takes the angle with a
-pipelined CORDIC in vectoring mode, divides it by the peak spacing of 128
+When the first chain flags the end of the STF, the estimator waits two cycles
+for the other chains, sums the four chains' coarse products, takes the angle
+with a pipelined CORDIC in vectoring mode, divides it by the peak spacing of 128
 samples and broadcasts the step to the four coarse derotators, which load it on
-the same cycle. A chain that flags one cycle late still contributes, and a chain
-that does not flag within that cycle contributes nothing. Each chain's coarse
-product excludes the reversed peak.
+the same cycle. A chain that flags one or two cycles after the first still
+contributes, and a chain that does not flag within those cycles contributes
+nothing. Chains within one cycle of chain zero flag at most two cycles apart.
+Each chain's coarse product excludes the reversed peak.
 
 The loop is counted from the edge at which the last STF sample of the earliest
 chain is captured at the west ports to the edge at which the coarse derotators
@@ -349,7 +360,7 @@ cycle of that load, so the loop is measured at the ports. The limit is 30 cycles
    * - registered at the top input
      - 1
    * - wait for the other chains
-     - 1
+     - 2
    * - sum of four coarse products and quadrant pre-rotation
      - 1
    * - CORDIC vectoring, 8 iterations at two a cycle
@@ -361,12 +372,12 @@ cycle of that load, so the loop is measured at the ports. The limit is 30 cycles
    * - load into the coarse derotator
      - 1
    * - total
-     - 24
+     - 25
 
 The peak decision waits for the four samples after a candidate, which are the
-next two pairs, so the loop is 24 cycles when every cycle is valid and one or
-two more when an invalid cycle falls among those pairs. The testbench measured
-24 to 25 cycles over its runs. The correlator's share is one cycle longer than
+next two pairs, so the loop is 25 cycles when every cycle is valid and one or
+two more when an invalid cycle falls among those pairs. The locked testbench
+measured 25 to 26 cycles over its runs, and the chain lag bench up to 27. The correlator's share is one cycle longer than
 the ten that were first planned for it, and the limit of 30 still holds with the
 valid pattern of 1.0 GHz.
 
@@ -409,9 +420,9 @@ time at the end for the pair of bins 127 and 0. The pair of bins 63 and 64 is
 left out of the slope, because it spans the Nyquist edge.
 
 CORDIC in vectoring mode gives both angles. The residual offset is the angle of
-the cross product over 512 samples. The fine timing is the slope angle scaled to
-samples, referred to CEF sample 0. The output step is the coarse step plus the
-residual.
+the cross product over 512 samples. The fine timing is minus the slope angle
+scaled to samples, referred to CEF sample 0. The output step is the coarse step
+plus the residual.
 
 The start phase refers to CEF sample 640, which lies midway between the centres
 of H1 and H2 and after the coarse load. Each partition reports the coarse
@@ -430,7 +441,7 @@ start phase is the CEF sample 640 phase less ``(640 + CEF start - T)`` steps.
    * - Event
      - Cycle
    * - coarse load
-     - 23
+     - 24
    * - H1 stream ends (block five has left the FFT)
      - about 465
    * - H2 stream ends
@@ -446,8 +457,9 @@ The figures are those of the first packet of the testbench's 1.0 GHz run. The
 arming follows the last word of H2 at the estimator by 290 cycles, of which the
 joint pass takes 258.
 
-The arming comes at least 200 cycles before the first CEF sample reaches the
-output derotators. The testbench asserts this in its 1.0 GHz run.
+With the valid patterns of section Samples and indices, the arming comes at
+least 200 cycles before the first CEF sample reaches the output derotators.
+The testbench asserts this in its 1.0 GHz run.
 
 Response scaling
 ----------------
@@ -498,13 +510,23 @@ estimating.
      - idle
 
 The window of 128 valid pairs covers two Ga128 periods and the limit of 1,280
-valid pairs covers 20 periods, whatever the valid pattern. Both are counted on
-chain zero's valid bit at the partition inputs, from the edge after the one at
-which the peak enters the estimator's input register, and every peak restarts
-the window. A new end of field during capture, estimation or the payload hold is
-ignored and counted in the ``IGNORED`` register. The detection threshold and enable are
-taken when the sequencer leaves idle, so a configuration write during a packet
-takes effect with the next one.
+valid pairs covers 20 periods, whatever the valid pattern. Both count the
+pairs of the leading chain at the partition inputs, from the edge after the one
+at which the peak enters the estimator's input register, and every peak
+restarts the window. A cycle counts a pair when a chain takes one and is not
+one pair behind another chain, so chains within one cycle of each other count
+each pair once, and a chain whose valid bit stays low, chain zero included,
+delays no count. When the window and the limit end on the same cycle, the wait
+ends with the timeout status. An end of field in the two cycles after the one
+that starts the capture belongs to the same field. Any other end of field during
+capture, estimation or the payload hold is ignored, and the ``IGNORED``
+register counts the cycles in which such flags arrive (interface document,
+section Registers).
+
+The sequencer copies the detection threshold, the enable and the hold limit at
+every ``clk`` edge at which it is idle or returns to idle. A packet therefore
+keeps the values that stood when it left idle, and a configuration write during
+a packet takes effect from the first idle cycle after it.
 
 A valid skew beyond one cycle (section Samples and indices) marks the current
 packet's estimate invalid (``est_invalid``). The output derotators are still
@@ -513,10 +535,11 @@ armed with it.
 Because the four chains' windows start from one CEF start, every chain streams
 H1 and H2 even when it never flagged the end of the STF. The capture timeout
 ends a packet whose responses do not all arrive, for example when a chain's
-valid bit stays low. The H2 stream of the last chain ends about 755 cycles
-after the capture starts at 1.0 GHz, so 2,048 cycles leave room for long gaps.
-The sequencer then acknowledges the responses, which closes the combiners'
-clock gates, and the output derotators keep the previous packet's correction.
+valid bit stays low. Its 2,048 cycles are counted from the cycle in which the
+estimator's input register holds the first end-of-field flag, nine cycles
+before the cycle of the coarse load. The sequencer then acknowledges the
+responses, which closes the combiners' clock gates, and the output derotators
+keep the previous packet's correction.
 
 Payload hold
 ~~~~~~~~~~~~
@@ -529,14 +552,25 @@ the packet has ended, or until the limit in ``CONTROL`` has passed.
 The energy is the sum, over the four chains and both samples of a valid pair,
 of ``|I| + |Q|`` taken on the upper eight bits of each component at the
 partition inputs, averaged over about 16 cycles (``e <- e - e/16 + x``). The
-background is the energy 64 to 128 cycles before the sequencer left idle, so it
-lies before the STF. The packet's level is the energy in the cycle in which the
+energy is sampled every 128 cycles while the sequencer is idle without a hold,
+and each sample becomes the background at the next. The background is
+therefore the energy 128 to 256 cycles before the sequencer left idle, which
+lies before the STF, since the first peak comes more than a Ga128 period after
+the STF begins. The first sample after a packet or a hold is skipped, because
+that packet's energy may still be falling, so a packet that leaves idle before
+a later sample has become the background keeps the background of the packet
+before it. After ``rst_n`` the first sample is taken 64 cycles after the reset
+ends, and a packet that leaves idle within 192 cycles of it has a background of
+zero. The packet's level is the energy in the cycle in which the
 end of the STF is seen. The packet has ended when the energy falls below the
 background plus a quarter of the packet's rise above it, which a gap of 100
 samples between packets reaches. A packet that ends before its arming sets no
-hold. The limit counts valid pairs on chain zero in units of 8,192, and a limit
-of zero turns the hold off. The reset value of 255 covers 2.09 million valid
-pairs, about 2.4 ms at 962 MHz, longer than the longest packet.
+hold. The limit counts valid pairs as the windows do (section Packet
+sequencer), in units of 8,192, and a limit of zero turns the hold off. The reset value of 255 covers 2.09 million valid
+pairs, about 2.4 ms at 962 MHz, longer than the longest packet. The limit is
+copied as the threshold and enable are (section Packet sequencer) and loaded at
+each arming, so a write of the limit during a hold applies from the next
+arming.
 
 During the hold the sequencer stays idle, peaks start no packet, and an end of
 field is counted in ``IGNORED``. The hold ends at once on ``rst_n``.
@@ -545,9 +579,9 @@ Detection mask
 ~~~~~~~~~~~~~~
 
 A chain whose antenna is blocked, or whose front end picks up an interferer,
-can start packets on its own, because a peak on any chain starts one. From
-release 1.3 the register ``MASK`` holds one bit a chain, and the sequencer
-ignores the peaks and end-of-field flags of a masked chain in every state. A
+can start packets on its own, because a peak on any chain starts one. The
+detection mask is a change held back from the block as released. With it, the
+register ``MASK`` holds one bit a chain, and the sequencer ignores the peaks and end-of-field flags of a masked chain in every state. A
 masked chain starts no packet, restarts no waiting window and ends no field,
 and its end-of-field flags are not counted in ``IGNORED``. The CEF start and
 the arming index come from the first unmasked chain that flags. All four
@@ -556,26 +590,27 @@ masked start no packet at all.
 The joint estimate is unchanged. Every chain's responses are stored and summed,
 the capture still waits for H2 from all four chains, and a masked chain's
 coarse product is summed when its flag comes in the cycle of the first unmasked
-flag or the next, as an unmasked chain's is. A change of the estimator's
+flag or either of the two after it, as an unmasked chain's is. A change of the estimator's
 datapath would be more than a change in metal can carry.
 
 The mask follows the rule of the threshold and enable. The sequencer copies it
-while idle, the payload hold included, so a write during a packet takes effect
-with the next one. The peaks and flags of a masked chain are dropped as they
-enter the estimator's input registers, and the sequencer keeps a copy of the
-flags of its own, since the flags also load the coarse products. A write while
-idle therefore acts on the peaks and flags that enter those registers from the
-second ``clk`` edge after ``MASK`` takes the written value. A chain interferer that keeps the sequencer waiting
-still lets the write take effect, because the waiting state ends after at most
-1,280 valid pairs and the sequencer is then idle for at least one cycle. The
-reset value of zero enables every chain, so with ``MASK`` never written the
-block behaves as release 1.2 does.
+at every ``clk`` edge at which it is idle or returns to idle, the payload hold
+included, so a write during a packet takes effect from the first idle cycle
+after it. The peaks and flags of a masked chain are dropped as they enter the
+estimator's input registers, by the mask that stands from that edge on, and the
+sequencer keeps a copy of the flags of its own, since the flags also load the
+coarse products. A write while idle therefore acts on the peaks and flags that
+enter those registers from the first ``clk`` edge after ``MASK`` takes the
+written value, as a write of the enable does. A chain interferer that keeps the
+sequencer waiting still lets the write take effect, because the waiting state
+ends after at most 1,280 valid pairs and the peaks that enter at the edge that
+ends it are already masked. The reset value of zero enables every chain, so
+with ``MASK`` never written the block behaves as it does without the mask.
 
-The mask was asked for after the base layers of release 1.3 had been fixed. It
-is made in metal on their spare cells (section Spare cells), and its RTL is the
-patch ``eco/detection_mask.patch`` to a copy of the frozen RTL. Its register
-bits stand where the base layers already carry write data across the ring
-crossing (interface document, section Detection mask).
+The mask's RTL is the patch ``eco/detection_mask.patch`` to a copy of the RTL,
+planned as a change in metal on the spare cells of the top (section Spare
+cells). Its register bits stand where the top already carries write data across
+the ring crossing (interface document, section Detection mask).
 
 Register ring
 -------------
@@ -1001,21 +1036,21 @@ partition to 1.2% of the 2% that both levels share on each rail.
 RTL freeze
 ----------
 
-The RTL was frozen at commit 4b69108, after the runs of the second design review
-(design review, rows R18 to R21) had changed the top's sample pipeline, joint
-estimator and register ring. The partition's RTL has been unchanged since run
-018. Every later change to the function is an ECO, made as a patch to a copy of
-the frozen design, and the outline, macros, pins, flops, latencies and clock
-tree structure of the base revision stay as routed in runs 024 and 027.
+The partition's RTL has been unchanged since run 018. The top's RTL is frozen
+at commit e0555f3, which mended six faults found at the block's ports in its
+register ring, sample pipeline, joint estimator and top module (design review,
+rows R26 to R31), and the top was laid out again from it in run 040. Every
+later change to the function is an ECO, made as a patch to a copy of the frozen
+design, and the outline, macros, pins, flops, latencies and clock tree
+structure of the base revision stay as routed.
 
-Since release 1.3 the pins of both levels are placed from committed tables,
+Since run 039 the pins of both levels are placed from committed tables,
 ``flow/sync_chain/pins.csv`` and ``flow/prutah_sync/pins.csv``, written from
 release 1.2's layout, so that they hold across new netlists. The top is
 synthesized against a committed timing model of the partition, the slow view of
 release 1.2's routed partition (``flow/prutah_sync/sync_chain_timing.lib.gz``),
 and not against the views of the partition's latest layout, so that the top's
-netlist changes only with its own RTL and constraints. Synthesis of the frozen
-RTL against it gives release 1.2's netlist of the top unchanged, 19,452 cells.
+netlist changes only with its own RTL and constraints.
 
 Spare cells
 -----------
