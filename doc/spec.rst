@@ -1074,7 +1074,7 @@ of the register map or of the packet sequencer lands. Each holds a NAND2, two
 NOR2, four AND2, two OR2, five INVx1, four each of AO21 and AO22, two OAI22 and
 five scan flip-flops.
 
-.. list-table:: Spare cells as placed in run 039
+.. list-table:: Spare cells as placed in run 040
    :header-rows: 1
 
    * - Level
@@ -1088,7 +1088,7 @@ five scan flip-flops.
    * - ``prutah_sync``
      - 15
      - 307
-     - 51.1 um
+     - 51.6 um
 
 The share of the routed level's cells and area is given in the README for each
 release. Spares are planned at about 1% of a level's cells, at most 2%, and at

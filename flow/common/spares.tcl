@@ -267,7 +267,8 @@ proc inst_box_centre {inst} {
 }
 
 # the length of every chain, walked from its scan input port through each flop's scan input and output,
-# past the buffers and inverters that placement may have put on a link
+# past the buffers and inverters that placement may have put on a link, clock inverters among them, which
+# repair also takes as inverters (run 040)
 proc next_scan_flop {net} {
   set front [list $net]
   for {set depth 0} {$depth < 30 && [llength $front]} {incr depth} {
@@ -278,7 +279,7 @@ proc next_scan_flop {net} {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         if {[[$iterm getMTerm] getName] eq "SI" && [regexp {^SDF} $master]} { return $inst }
-        if {[regexp {^(BUF|INV)x} $master]} { lappend next [[$inst findITerm Y] getNet] }
+        if {[regexp {^(BUF|INV|CKINVDC)x} $master]} { lappend next [[$inst findITerm Y] getNet] }
       }
     }
     set front [lsearch -all -inline -not $next NULL]

@@ -34,7 +34,13 @@ strengthen_broadcast_drivers
 repair_hold_by_class
 detailed_placement
 global_route -end_incremental
-global_route_without_overflow $results/reports/grt_congestion.rpt
+
+# The incremental route can leave a gcell over capacity where repair packed its buffers (one M6 gcell
+# in the estimator in run 040); a route of the whole design then spreads the nets.
+if {[catch {global_route_without_overflow $results/reports/grt_congestion.rpt} message]} {
+  puts "global route: $message; the whole design routed again"
+  global_route_without_overflow $results/reports/grt_congestion.rpt
+}
 
 check_placement -verbose
 global_connect

@@ -21,8 +21,16 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 set_routing_adjustments
 
-# the guides again from the placement of the global-route stage, which is unchanged
-global_route_without_overflow $results/reports/route_congestion.rpt
+# The guides again from the placement of the global-route stage, which is unchanged. That stage ends
+# without overflow, but routing its placement again here can leave a gcell at capacity (one M6 gcell at
+# the spine edge of u_chain2 in run 040). The detailed router then clears it, and the stage still fails on
+# any violation that it leaves.
+set guide_overflow 0
+if {[catch {global_route_without_overflow $results/reports/route_congestion.rpt} message]} {
+  if {![regexp {overflow (\d+),} $message -> guide_overflow] || $guide_overflow > 2} { error $message }
+  puts "route: guides with an overflow of $guide_overflow, left to the detailed router"
+  global_route -congestion_report_file $results/reports/route_congestion.rpt -allow_congestion
+}
 
 detailed_route -output_drc $results/reports/route_drc.rpt -bottom_routing_layer $min_routing_layer \
   -top_routing_layer $max_routing_layer -verbose 1
@@ -56,5 +64,6 @@ extract_for_timing $results/route.spef
 report_stage $results/reports/route_summary.rpt
 set summary [open $results/reports/route_summary.rpt a]
 puts $summary "antenna_violations $antenna_violations"
+puts $summary "guide_overflow $guide_overflow"
 corner_figures $summary
 close $summary
