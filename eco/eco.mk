@@ -180,11 +180,15 @@ eco-selftest: $(SYNC_CHAIN)/route.odb
 	awk '$(ECO_RVT_LOGIC) on && last != count && count % 20 == 0 { $(ECO_TO_LVT) } \
 	  on && last != count && count % 130 == 0 { $(ECO_ONE_SITE) } { last = count } 1' $(ECO_BASE_DEF) > $(ECO_SELFTEST)/sound.def
 	awk '!done && /^    - .* SDFHx1_ASAP7_75t_R .*\+ PLACED \( /{ $(ECO_ONE_SITE); done = 1 } 1' $(ECO_BASE_DEF) > $(ECO_SELFTEST)/register.def
-	awk '!done && /^    - .* NAND2x1_ASAP7_75t_R .*\+ PLACED \( /{ sub(/NAND2x1_/, "NOR2x1_"); done = 1 } 1' $(ECO_BASE_DEF) > $(ECO_SELFTEST)/function.def
+	awk '!done && /^    - .* NAND2x1_ASAP7_75t_R .*\+ PLACED \( /{ sub(/ NAND2x1_ASAP7_75t_R /, " NOR2x1_ASAP7_75t_R "); done = 1 } 1' \
+	  $(ECO_BASE_DEF) > $(ECO_SELFTEST)/function.def
+	awk '!done && /^    - .* INVx4_ASAP7_75t_L .*\+ PLACED \( /{ sub(/ INVx4_ASAP7_75t_L /, " CKINVDCx8_ASAP7_75t_L "); done = 1 } 1' \
+	  $(ECO_BASE_DEF) > $(ECO_SELFTEST)/inverter.def
 	head -c 20000000 $(ECO_BASE_DEF) > $(ECO_SELFTEST)/short.def
 	@for case in moved:1:'moved over its limit' swapped:1:'added, resized and swapped over its limit' \
 	    register:1:'registers and clock cells changed over its limit' function:1:'other function, same name over its limit' \
-	    short:2:'cannot read' base:0:'every change within its limit' sound:0:'every change within its limit'; do \
+	    short:2:'cannot read' base:0:'every change within its limit' sound:0:'every change within its limit' \
+	    inverter:0:'every change within its limit'; do \
 	  name=$${case%%:*}; rest=$${case#*:}; expected_status=$${rest%%:*}; expected=$${rest#*:}; \
 	  if [ $$name = base ]; then def=$(ECO_BASE_DEF); else def=$(ECO_SELFTEST)/$$name.def; fi; \
 	  $(ECO_CHANGES) --level selftest --base $(ECO_BASE_DEF) --round $$def > $(ECO_SELFTEST)/$$name.log 2>&1; status=$$?; \

@@ -93,12 +93,17 @@ def read_def(path):
     return components, clock_cells
 
 
+# Cell families of one logic function under other names: a clock inverter is an inverter, which repair
+# takes as one (run 040's top round turned three INV rebuffers into CKINVDC).
+FUNCTION_ALIASES = {"CKINVDC": "INV"}
+
+
 def split_master(master):
     """(function, size, threshold voltage) of an ASAP7 cell name; size is '' where the name has none."""
     cell, _, vt = master.partition(VT_SUFFIX)
     match = SIZE.match(cell)
     if match:
-        return match.group("function"), match.group("size"), vt
+        return FUNCTION_ALIASES.get(match.group("function"), match.group("function")), match.group("size"), vt
     return cell, "", vt
 
 
