@@ -204,10 +204,10 @@ The sign-off command runs all twelve bench runs on the frozen RTL (check
 ``bench``) and on each level's synthesized and final netlists (check
 ``gatesim``, from three random start states and from all ones), in both
 revisions. Every serious row that a bench run covers is therefore covered on
-the final netlists of release 1.2 (run 038), as it was on those of releases 1.0
-and 1.1 (runs 033 and 036). The routed netlists of both levels and both
+the final netlists of run 040, as it was on those of releases 1.0 to 1.2 (runs
+033, 036 and 038). The routed netlists of both levels and both
 revisions are also proved equal to the frozen RTL with ``scan_en`` at 0 (runs
-034, 036 and 038), so
+034, 036, 038 and 040), so
 what the RTL's runs show of the functional mode holds for them. The
 rows whose cover is not a bench run stand as follows.
 

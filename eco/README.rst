@@ -104,15 +104,18 @@ flow's extraction and the sign-off's asks for.
 Detection mask in metal
 -----------------------
 
-Release 1.3 adds the detection mask (specification, section Detection mask)
-after the base layers were fixed, as a change in metal on the top's spare
-cells. The partition is not touched. The base layers are the routed top of
+The detection mask (specification, section Detection mask) was made in run
+039 as a change in metal on the top's spare cells, and is held back from run
+040, whose top was laid out again from the mended RTL. The stage below has not
+been run on run 040's layout, and the mapping in ``eco/prutah_sync/mask.tcl``
+was written for the netlist of run 039, so it stops where the new netlist
+differs. The partition is not touched. The base layers are the routed top of
 ``build/prutah_sync``, built from the frozen RTL with the spare islands
 (specification, section Spare cells), and the changed base revision is
 built in ``build/mask`` by ``eco/mask.mk``.
 
 The change's RTL is ``eco/detection_mask.patch``, which ``make mask-rtl``
-applies to a copy of the frozen RTL in ``build/mask/rtl``. The patch must fit
+applies to a copy of the RTL in ``build/mask/rtl``. The patch must fit
 exactly. The changed RTL is synthesized again in ``build/mask/synth`` against
 the same timing model of the partition as the base layers. The sign-off's
 equivalence check holds the metal-only netlist to that netlist, and its RTL
@@ -151,5 +154,6 @@ each spare used with its type, purpose and distance.
 or given another master, fill included, and reports the nets rerouted, the new
 nets and the wire added on each layer. ``make mask-changes-selftest`` sees it
 fail on a spare moved by a site, a cell given another drive and a fill cell
-left out. The 1.0 GHz round of the top starts from the changed base revision's
-routed database.
+left out. With the mask in metal, the 1.0 GHz round of the top would start
+from the changed base revision's routed database. In run 040 it starts from the
+base revision's.

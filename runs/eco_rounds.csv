@@ -10,3 +10,5 @@ run,level,round,setup_wns_before_ps,setup_tns_before_ps,setup_wns_after_ps,setup
 037,prutah_sync,1,8.6,0.0,8.6,0.0,5.3,0.0,8.3,0.0,6,8,6,2,30609,-15.7,-40.3,3.1,0.0,3.2,0.0,3.2,0.0
 039,sync_chain,1,-24.4,-663.7,4.4,0.0,6.2,0.0,6.2,0.0,0,36,166,6,44930,-24.2,-776.7,2.0,0.0,3.5,0.0,3.5,0.0
 039,prutah_sync,1,14.5,0.0,14.4,0.0,6.7,0.0,8.2,0.0,4,9,6,3,30950,-51.4,-817.5,6.1,0.0,2.9,0.0,3.1,0.0
+040,sync_chain,1,-24.4,-663.7,4.4,0.0,6.2,0.0,6.2,0.0,0,36,166,6,44930,-24.2,-776.7,2.0,0.0,3.5,0.0,3.5,0.0
+040,prutah_sync,1,11.5,0.0,18.9,0.0,4.0,0.0,8.2,0.0,6,96,17,24,31325,-33.2,-725.0,3.2,0.0,3.1,0.0,3.2,0.0

@@ -121,3 +121,7 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,utiliza
 039,775d62d,top,final,54.5,0.0,6.7,0,0,30950,3827.8,24.02,"detection mask in metal on the base layers, the changed base revision: 46 spares, 83 nets routed, no cell added, removed, moved or resized; crosstalk bound -11.4 ps at SS"
 039,775d62d,partition,final,4.4,0.0,6.2,0,0,44930,7746.9,54.07,"1.0 GHz round on the base layers' partition; crosstalk bound +2.0 and +3.5 ps; SIGNOFF PASS of sync_chain_eco"
 039,775d62d,top,final,14.4,0.0,8.2,0,0,30954,3828.2,24.02,"1.0 GHz round on the changed base revision; crosstalk bound +6.1 and +3.1 ps"
+040,52a992f,partition,final,15.6,0.0,6.2,0,0,44930,7746.7,54.07,"the partition of run 039 rebuilt from the same inputs, the same DEF and GDS; SIGNOFF PASS of sync_chain, 28 checks, +20.8 and +5.1 ps"
+040,52a992f,top,final,51.5,0.0,4.0,0,0,31325,3839.9,24.10,"the top laid out again from the RTL of e0555f3 with the six mends at the ports; the route stage's guides left one gcell at capacity to the router, 0 violations; SIGNOFF PASS of prutah_sync, 29 checks, +61.7 and +6.5 ps"
+040,52a992f,partition,final,4.4,0.0,6.2,0,0,44930,7746.9,54.07,"1.0 GHz round as in run 039; SIGNOFF PASS of sync_chain_eco, 29 checks, +9.2 and +5.0 ps"
+040,52a992f,top,final,18.9,0.0,8.2,0,0,31331,3843.5,24.12,"1.0 GHz round on run 040's top, crosstalk bound +3.2 and +3.2 ps; SIGNOFF PASS of prutah_sync_eco, 30 checks, +25.8 and +7.6 ps"
