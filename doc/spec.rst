@@ -536,8 +536,8 @@ Because the four chains' windows start from one CEF start, every chain streams
 H1 and H2 even when it never flagged the end of the STF. The capture timeout
 ends a packet whose responses do not all arrive, for example when a chain's
 valid bit stays low. Its 2,048 cycles are counted from the cycle in which the
-estimator's input register holds the first end-of-field flag, nine cycles
-before the cycle of the coarse load. The sequencer then acknowledges the
+estimator's input register holds the first end-of-field flag, ten cycles
+before the cycle of the coarse load (section Coarse loop). The sequencer then acknowledges the
 responses, which closes the combiners' clock gates, and the output derotators
 keep the previous packet's correction.
 
