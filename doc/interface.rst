@@ -514,9 +514,12 @@ Where requests meet
        the first ``clk`` edge at which ``rst_n`` is sampled low and R the first
        at which it is sampled high. The main domain raises a reset report at
        edge L + 3, and the node answers it at the third ``ring_clk`` edge
-       after that edge, once it has seen the main domain not ready. The
-       release comes at the later of edge R + 5 and the third ``clk`` edge
-       after the answer, whether or not the node held a request. A request is
+       after that edge, once it has seen the main domain not ready. While
+       ``ring_rst_n`` holds the node it gives no answer, and the ``ring_clk``
+       edge after the first that samples ``ring_rst_n`` low clears an answer
+       it has given. A report that stands when the ring reset ends is
+       answered at edge Q + 4. The release comes at the later of edge R + 5
+       and the third ``clk`` edge after the answer, whether or not the node held a request. A request is
        taken when the ``ring_clk`` edge before the one that captures it comes
        after the release. When the answer comes before edge R + 2, as after a
        reset of four ``ring_clk`` periods or more, the release is at R + 5, so
