@@ -1,6 +1,6 @@
-# landing checks: function on both levels with the benches of the faults at the ports, the detection
-# mask's bench on its patch, mutants at the top, the partition's flow through placement with its
-# equivalence, floorplan and scan shift checks, and the early sign-off of both levels
+# landing checks: function on both levels with the benches of the faults at the ports, mutants at the top,
+# the partition's flow through placement with its equivalence, floorplan and scan shift checks, and the
+# early sign-off of both levels
 CI_SIGNOFF = signoff run -j $(THREADS)
 
 # mutants run alone, so they take most of the machine
@@ -11,12 +11,8 @@ ci-function:
 	$(CI_SIGNOFF) signoff/prutah_sync.toml --only lock,design,bench --out $(BUILD)/signoff/ci_prutah_sync_function
 
 # the benches of the faults at the ports, in Verilator and the simulator, which the sign-off runs only for
-# coverage and mutants, and the unit benches of the mended rules
-ci-benches: bench-ring-reset bench-chain-lag bench-sequencer unit-ring-release unit-estimator-spread
-
-# the detection mask's patch on the current RTL, with its bench and the sequencer's run on it
-ci-mask: mask-rtl
-	$(MAKE) bench-mask bench-sequencer-mask
+# coverage and mutants, and the unit benches of the register ring and the joint estimator
+ci-benches: bench-ring-reset bench-chain-lag bench-chain-lag-spread bench-sequencer unit-ring unit-estimator
 
 ci-mutants:
 	signoff run -j $(MUTANT_CORES) signoff/prutah_sync.toml --only mutants --out $(BUILD)/signoff/ci_prutah_sync_mutants
@@ -30,7 +26,7 @@ ci-prutah_sync: views-sync_chain
 	$(CI_SIGNOFF) signoff/prutah_sync.toml -D partition_views=$(CI_PARTITION_VIEWS) --early $(BUILD)/prutah_sync/synth.v \
 	  --out $(BUILD)/signoff/early_prutah_sync
 
-ci: ci-function ci-benches ci-mask ci-sync_chain scan-shift-sync_chain ci-prutah_sync ci-mutants
+ci: ci-function ci-benches ci-sync_chain scan-shift-sync_chain ci-prutah_sync ci-mutants
 	@echo "ci: every landing check passed"
 
-.PHONY: ci ci-function ci-benches ci-mask ci-mutants ci-prutah_sync
+.PHONY: ci ci-function ci-benches ci-mutants ci-prutah_sync

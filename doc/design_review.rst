@@ -194,7 +194,7 @@ stood.
        side withdraws its request when the main side is not ready, before it
        answers the report (row R26).
      - bench run ``ring``, its phase ``reset_acknowledge``, the register
-       ring's unit bench of the mended rules (``register_ring_release_tb``),
+       ring's unit bench (``register_ring_tb``),
        reset runs a1 to a10, b1 to b7, c1 to c3, and the ring reset bench
 
 Coverage on the frozen RTL and the final netlists
@@ -234,7 +234,7 @@ rows whose cover is not a bench run stand as follows.
      - the delay line's unit bench
      - bench run ``reset_main`` in gatesim
    * - R21
-     - ``register_ring_release_tb``, all its reset runs
+     - ``register_ring_tb``, all its reset runs
      - bench run ``ring``, phase ``reset_acknowledge``, in gatesim, for the
        case of a reset before the ring side has seen the acknowledge only
    * - R22
@@ -348,7 +348,7 @@ out again (run record 040).
      - The main side raises ready only once the node has acknowledged this
        very reset, by a handshake whose main half survives ``rst_n``, and the
        node withdraws a request taken on a ready value older than the reset.
-     - the ring reset bench, all its runs, and ``register_ring_release_tb``
+     - the ring reset bench, all its runs, and ``register_ring_tb``
    * - R27
      - A lead of one cycle entered at a gap of chain zero was measured one
        pair off, and a lag that changes so that the chain's own gap moves far
@@ -386,11 +386,13 @@ out again (run record 040).
      - the sequencer bench, runs ``disable_while_waiting`` and, with the
        detection mask, ``mask_while_waiting``
    * - R31
-     - Under legal lags the end-of-field flags of one field can come two
-       cycles apart, and the later chain's coarse product was left out and
-       its flag counted in ``IGNORED``.
+     - Under legal lags, with chains reached one sample apart, the
+       end-of-field flags of one field can come up to four cycles apart, and
+       a later chain's coarse product was left out and its flag counted in
+       ``IGNORED``.
      - moderate
-     - The products are held two cycles and the CORDIC starts two cycles
-       after the first flag, so the coarse loop is one cycle longer.
-     - the chain lag bench, run ``coarse_spread``, and
-       ``joint_estimator_spread_tb``
+     - The products are held four cycles and the CORDIC starts four cycles
+       after the first flag, so the coarse loop is 27 cycles with every cycle
+       valid.
+     - the chain lag bench, runs ``coarse_spread`` and ``lead_lag_spread``,
+       and ``joint_estimator_tb``, packets K and L

@@ -211,8 +211,9 @@ the CEF. The rotation at CEF sample 640 lies within 6 degrees of the coarse
 derotator's phase at that sample plus the true offset's phase drift left after
 coarse correction. Outside these conditions a packet can still be detected and
 armed, and its estimates are not specified. Two paths of similar amplitude one
-sample apart can end the field on an STF block, and chains that receive the
-packet a pair or more apart give a coarse step from the earliest chains alone.
+sample apart can end the field on an STF block. Chains that receive the packet
+more than one sample apart can give a coarse step from the earliest chains
+alone.
 
 Partition ports
 ---------------
@@ -409,9 +410,9 @@ zero.
      - RW
      - 0
      - [15:0] cycles in which end-of-field flags arrive and are ignored during
-       capture, estimation or the payload hold, other than the two cycles
+       capture, estimation or the payload hold, other than the four cycles
        after the flag that starts the capture, saturating. A field counts
-       once when its chains flag on one cycle and up to three times when lags
+       once when its chains flag on one cycle and up to five times when lags
        spread the flags. Any write clears it.
    * - 0x004
      - ``PACKETS``
@@ -550,7 +551,7 @@ Where requests meet
    * - ``IGNORED`` or ``PACKETS`` write in the cycle in which it counts
      - the register is cleared and the count is lost
    * - end of field during capture, estimation or the payload hold, other
-       than in the two cycles after the flag that started the capture
+       than in the four cycles after the flag that started the capture
      - ignored and counted in ``IGNORED``
    * - a preamble inside the payload of the packet last armed
      - no packet starts until the payload hold ends (specification, section
@@ -570,6 +571,6 @@ Where requests meet
        out; the sequencer's windows and the payload hold's limit still end;
        once the chain runs again at a steady lag it is aligned again at the
        second gap of chain zero
-   * - end of field from two chains on one cycle, or one or two cycles apart
+   * - end of field from two chains on one cycle, or one to four cycles apart
      - one packet; both coarse products are summed and neither flag is counted
        in ``IGNORED``

@@ -331,13 +331,17 @@ A ring message that is inside the node when ``ring_rst_n`` is asserted is lost.
 Coarse loop
 -----------
 
-When the first chain flags the end of the STF, the estimator waits two cycles
+When the first chain flags the end of the STF, the estimator waits four cycles
 for the other chains, sums the four chains' coarse products, takes the angle
 with a pipelined CORDIC in vectoring mode, divides it by the peak spacing of 128
 samples and broadcasts the step to the four coarse derotators, which load it on
-the same cycle. A chain that flags one or two cycles after the first still
+the same cycle. A chain that flags one to four cycles after the first still
 contributes, and a chain that does not flag within those cycles contributes
-nothing. Chains within one cycle of chain zero flag at most two cycles apart.
+nothing. Chains within one cycle of chain zero and reached within one sample of
+each other flag at most four cycles apart. The chain reached one sample later
+ends the field a pair later when that sample begins the next pair, a gap of
+chain zero between those pairs adds a cycle, and a leading and a lagging chain
+add two.
 Each chain's coarse product excludes the reversed peak.
 
 The loop is counted from the edge at which the last STF sample of the earliest
@@ -360,7 +364,7 @@ cycle of that load, so the loop is measured at the ports. The limit is 30 cycles
    * - registered at the top input
      - 1
    * - wait for the other chains
-     - 2
+     - 4
    * - sum of four coarse products and quadrant pre-rotation
      - 1
    * - CORDIC vectoring, 8 iterations at two a cycle
@@ -372,12 +376,14 @@ cycle of that load, so the loop is measured at the ports. The limit is 30 cycles
    * - load into the coarse derotator
      - 1
    * - total
-     - 25
+     - 27
 
 The peak decision waits for the four samples after a candidate, which are the
-next two pairs, so the loop is 25 cycles when every cycle is valid and one or
+next two pairs, so the loop is 27 cycles when every cycle is valid and one or
 two more when an invalid cycle falls among those pairs. The locked testbench
-measured 25 to 26 cycles over its runs, and the chain lag bench up to 27. The correlator's share is one cycle longer than
+measured 27 to 28 cycles over its runs, and the chain lag bench up to 29,
+counted from the chain that leads by one cycle. The correlator's share is one
+cycle longer than
 the ten that were first planned for it, and the limit of 30 still holds with the
 valid pattern of 1.0 GHz.
 
@@ -517,7 +523,7 @@ restarts the window. A cycle counts a pair when a chain takes one and is not
 one pair behind another chain, so chains within one cycle of each other count
 each pair once, and a chain whose valid bit stays low, chain zero included,
 delays no count. When the window and the limit end on the same cycle, the wait
-ends with the timeout status. An end of field in the two cycles after the one
+ends with the timeout status. An end of field in the four cycles after the one
 that starts the capture belongs to the same field. Any other end of field during
 capture, estimation or the payload hold is ignored, and the ``IGNORED``
 register counts the cycles in which such flags arrive (interface document,
@@ -536,9 +542,9 @@ Because the four chains' windows start from one CEF start, every chain streams
 H1 and H2 even when it never flagged the end of the STF. The capture timeout
 ends a packet whose responses do not all arrive, for example when a chain's
 valid bit stays low. Its 2,048 cycles are counted from the cycle in which the
-estimator's input register holds the first end-of-field flag, ten cycles
-before the cycle of the coarse load (section Coarse loop). The sequencer then acknowledges the
-responses, which closes the combiners' clock gates, and the output derotators
+estimator's input register holds the first end-of-field flag, twelve cycles
+before the cycle of the coarse load (section Coarse loop). The sequencer then
+acknowledges the responses, which closes the combiners' clock gates, and the output derotators
 keep the previous packet's correction.
 
 Payload hold

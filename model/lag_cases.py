@@ -1,6 +1,6 @@
-"""Writes the case of the chain lag testbench into tests/cases/ (lag_*.hex).
+"""Writes the cases of the chain lag testbench into tests/cases/ (lag_*.hex).
 
-    python3 model/lag_cases.py            write the case
+    python3 model/lag_cases.py            write the cases
     python3 model/lag_cases.py --check    compare with the files in tests/cases/
 
 The case lag_coarse has eight packets on chains 1 and 2 alone, at an amplitude of 790 and 20 dB SNR,
@@ -9,15 +9,32 @@ so that their ends of field come two cycles apart. Each offset lies where the es
 step on the summed products of both chains is within 12 units of the true offset and that on chain
 1's product alone differs from it by a cordic step of about 20 units, so that a coarse step from
 chain 1 alone lies beyond the interface's 15 units of the summed one in every packet.
+
+The cases lag_spread_1 to lag_spread_8 serve the testbench's seeds 1 to 8. Each has twelve packets on
+chains 1 and 2 alone at 707 on each chain after its gain, a level of 1,000, at 25 dB SNR, with offsets
+drawn within 2.8 MHz from the seed. Chain 1 receives each packet one sample before chain 2, both on a
+single path, and the testbench drives chain 1 one cycle ahead of chain zero and chain 2 one cycle
+behind. The noise before each packet sets where chain 1's field ends: on the earlier sample of a pair,
+so that chain 2's ends in the same pair and the flags come two cycles apart, or on the later sample,
+so that chain 2's ends one pair later and the flags come three cycles apart, or four when a gap of
+the 962 MHz pattern falls between the pairs that decide the two peaks. Each case has at least two
+packets of each. Where fewer than three of the packets whose flags come three or four cycles apart
+have a coarse step on chain 1's product alone that differs from the summed one by more than the
+testbench's tolerance, with both angles 0.03 degree or more from every decision of the cordic, the
+offsets of the others are drawn again near a decision, until three do, one of them three and one
+four cycles apart.
 """
 
 import argparse
+import dataclasses
+import itertools
 import math
 import pathlib
 import sys
 
 import numpy as np
 
+import golay
 import packets
 import prutah_model
 from packets import Noise, Packet
@@ -32,6 +49,44 @@ SUMMED_FORMAT = 1
 
 # the cordic's decisions, as the estimator's integer path takes them, at least this far from the angle
 DECISION_MARGIN_DEGREES = 0.03
+
+SPREAD_SEEDS = tuple(range(1, 9))
+SPREAD_BASE_SEED = 40
+SPREAD_PACKETS = 12
+SPREAD_AMPLITUDE = 707
+SPREAD_SNR_DB = 25
+SPREAD_OFFSET_LIMIT_HZ = 2.8e6
+SPREAD_FIRST_NOISE = 301
+SPREAD_GAPS = (250, 400)
+SPREAD_LONGEST_GAP = 700
+SPREAD_TAIL = 200
+SPREAD_DATA_LENGTH = 300
+SPREAD_FORMAT = 2
+
+# The testbench reads the response store back after the last packet, whose offset is therefore 0.5 MHz
+# or more. On a slower one the rounding to the analysis width does not average out over the CEF
+# (interface, section Estimates) as the store's tolerance assumes.
+SPREAD_LAST_OFFSET_HZ = 0.5e6
+
+# at least two packets whose flags come two, three and four cycles apart, the rest drawn
+SPREAD_KINDS = (2, 2, 3, 3, 4, 4)
+SPREAD_DISCRIMINATING = 3
+SPREAD_ROUNDS = 80
+SPREAD_TARGET_DEGREES = 0.1
+
+# The coarse step must equal the model's on the summed products where that angle lies clear of every
+# decision of the cordic, and lie within the interface's 15 units elsewhere.
+EXACT_TOLERANCE = 0
+
+# The interface holds the output step to 55 units below 0.5 MHz and the testbench to 12 above.
+SLOW_OFFSET_HZ = 0.5e6
+SLOW_STEP_TOLERANCE = 55
+
+# The testbench's first fed cycle takes entry 42 of the 962 MHz valid pattern, after the 40 cycles of
+# the first reset and the edges before the feed, and stream pair m rides the m-th valid entry from
+# there. The testbench checks each packet's spread of flags against the one written here.
+FEED_PATTERN_PHASE = 42
+DEGREES_PER_HZ = 128 / packets.SAMPLE_RATE * 360
 
 
 def segments():
@@ -78,6 +133,191 @@ def coarse_steps(real, imag, records):
     return steps
 
 
+class ValidPattern:
+    """Reference cycle of each stream pair, as the testbench feeds the 962 MHz pattern."""
+
+    def __init__(self):
+        pattern = packets.valid_pattern(962)
+        pattern = pattern[FEED_PATTERN_PHASE:] + pattern[:FEED_PATTERN_PHASE]
+        self.period = len(pattern)
+        self.valid = [cycle for cycle, bit in enumerate(pattern) if bit]
+
+    def cycle(self, pair):
+        return pair // len(self.valid) * self.period + self.valid[pair % len(self.valid)]
+
+    def spread(self, end):
+        """Cycles between the flags of chain 1, whose field ends at sample end, and chain 2, whose field
+        ends one sample later, one cycle ahead of chain zero and one behind. A peak is decided with the
+        pair that holds the fourth sample after it (specification, section Coarse loop)."""
+        return self.cycle((end + 1 + 4) // 2) - self.cycle((end + 4) // 2) + 2
+
+
+def cordic_decisions():
+    """Angles in degrees at which a decision of the eight-iteration cordic changes, within the offsets."""
+    iterations = len(prutah_model.CORDIC_ARCTANGENT)
+    arctangents = [math.degrees(math.atan(2.0 ** -iteration)) for iteration in range(iterations)]
+    decisions = {90.0, -90.0}
+    for iteration in range(len(arctangents)):
+        for signs in itertools.product((-1, 1), repeat=iteration):
+            decisions.add(sum(sign * arctangent for sign, arctangent in zip(signs, arctangents)))
+    limit = SPREAD_OFFSET_LIMIT_HZ * DEGREES_PER_HZ
+    return np.array(sorted(decision for decision in decisions if abs(decision) < limit))
+
+
+def spread_plan(seed, pattern):
+    """Noise before each packet, offsets and the spread of flags that the noise sets, from the seed."""
+    rng = np.random.default_rng([SPREAD_BASE_SEED, seed])
+    kinds = list(SPREAD_KINDS) + list(rng.choice((2, 3, 4), SPREAD_PACKETS - len(SPREAD_KINDS)))
+    kinds = [int(kind) for kind in rng.permutation(kinds)]
+    offsets = [float(offset) for offset in rng.uniform(-SPREAD_OFFSET_LIMIT_HZ, SPREAD_OFFSET_LIMIT_HZ, SPREAD_PACKETS)]
+    offsets[-1] = float(rng.choice((-1, 1)) * rng.uniform(SPREAD_LAST_OFFSET_HZ, SPREAD_OFFSET_LIMIT_HZ))
+    gaps = []
+    start = SPREAD_FIRST_NOISE
+    for index, kind in enumerate(kinds):
+        gap = int(rng.integers(*SPREAD_GAPS)) if index > 0 else 0
+        while pattern.spread(start + gap + packets.STF_LENGTH - 2) != kind and gap <= SPREAD_LONGEST_GAP:
+            gap += 1
+        if gap > SPREAD_LONGEST_GAP:
+            raise RuntimeError(f"lag_spread_{seed} packet {index}: no gap up to {SPREAD_LONGEST_GAP} gives {kind} cycles")
+        gaps.append(gap)
+        start += gap + packets.STF_LENGTH + packets.CEF_LENGTH + SPREAD_DATA_LENGTH
+    return rng, kinds, offsets, gaps
+
+
+def spread_stream(seed, offsets, gaps):
+    builder = packets.StreamBuilder(SPREAD_BASE_SEED + seed)
+
+    # each chain at exactly the packet's amplitude after its gain
+    scale = (1.0, 1.0 / builder.chain_gain[1], 1.0 / builder.chain_gain[2], 1.0)
+    builder.add(Noise(SPREAD_FIRST_NOISE, amplitude=SPREAD_AMPLITUDE, snr_db=SPREAD_SNR_DB))
+    for offset, gap in zip(offsets, gaps):
+        if gap:
+            builder.add(Noise(gap, amplitude=SPREAD_AMPLITUDE, snr_db=SPREAD_SNR_DB))
+        builder.add(Packet(offset, snr_db=SPREAD_SNR_DB, amplitude=SPREAD_AMPLITUDE, data_length=SPREAD_DATA_LENGTH,
+                           echoes=[], chains=SIGNAL_CHAINS, coarse_chains=SIGNAL_CHAINS, chain_scale=scale,
+                           chain_advance=(0, 1, 0, 0)))
+    builder.add(Noise(SPREAD_TAIL, amplitude=SPREAD_AMPLITUDE, snr_db=SPREAD_SNR_DB))
+    real, imag = builder.quantized()
+    return real, imag, builder.records
+
+
+def float_coarse(real, imag, chain_ends):
+    """The floating-point coarse step on the products of the listed chains, each over its own field."""
+    samples = real + 1j * imag
+    product = 0j
+    for chain, end in chain_ends:
+        start = end + 1 - packets.STF_LENGTH
+        peaks = [np.sum(samples[chain, start + 128 * period:start + 128 * period + 128] * golay.GA128)
+                 for period in range(16)]
+        for earlier, later in zip(peaks[:-1], peaks[1:]):
+            product += later * np.conj(earlier)
+    return np.angle(product) / (2 * np.pi) / 128 * 2 ** packets.STEP_BITS
+
+
+def spread_packet(real, imag, record, products):
+    """The model's steps of one packet and whether chain 1's alone lies outside the tolerance."""
+    summed = prutah_model.estimator_coarse(products)
+    alone = [prutah_model.estimator_coarse([product]) for product in products]
+    margins = (decision_margin(products), decision_margin(products[:1]))
+    tolerance = EXACT_TOLERANCE if margins[0] >= DECISION_MARGIN_DEGREES else packets.COARSE_TOLERANCE
+    coarse = float_coarse(real, imag, record.chain_ends)
+    expected, expected_tolerance = packets.expected_coarse(coarse, record.step)
+    return {
+        "summed": summed,
+        "alone": alone,
+        "margins": margins,
+        "tolerance": tolerance,
+        "coarse": coarse,
+        "fits": abs(summed - expected) <= expected_tolerance,
+        "discriminates": abs(alone[0] - summed) > tolerance and min(margins) >= DECISION_MARGIN_DEGREES,
+    }
+
+
+def near_decision(rng, decisions, slowest):
+    """An offset near a decision of the cordic, where the two chains' angles may lie either side."""
+    while True:
+        wanted = rng.uniform(-SPREAD_OFFSET_LIMIT_HZ, SPREAD_OFFSET_LIMIT_HZ) * DEGREES_PER_HZ
+        decision = decisions[np.argmin(np.abs(decisions - wanted))]
+        angle = decision + rng.uniform(-SPREAD_TARGET_DEGREES, SPREAD_TARGET_DEGREES)
+        offset = float(np.clip(angle / DEGREES_PER_HZ, -SPREAD_OFFSET_LIMIT_HZ, SPREAD_OFFSET_LIMIT_HZ))
+        if abs(offset) >= slowest:
+            return offset
+
+
+def spread_case(seed, pattern, decisions):
+    rng, kinds, offsets, gaps = spread_plan(seed, pattern)
+    for _ in range(SPREAD_ROUNDS):
+        real, imag, records = spread_stream(seed, offsets, gaps)
+        ends = prutah_model.listed_ends(real, imag, records)
+        steps = []
+        for index, record in enumerate(records):
+            products = [product for chain, end, product in ends if (chain, end) in record.chain_ends]
+            if len(products) != len(SIGNAL_CHAINS):
+                raise RuntimeError(f"lag_spread_{seed} packet {index}: {len(products)} ends of field")
+            steps.append(spread_packet(real, imag, record, products))
+        found = {kind: sum(1 for kind_of, step in zip(kinds, steps) if kind_of == kind and step["discriminates"])
+                 for kind in (3, 4)}
+        enough = found[3] >= 1 and found[4] >= 1 and found[3] + found[4] >= SPREAD_DISCRIMINATING
+        again = [index for index, step in enumerate(steps) if not step["fits"]]
+        if not enough:
+            again += [index for index, (kind, step) in enumerate(zip(kinds, steps))
+                      if kind > 2 and not step["discriminates"] and index not in again]
+        if not again:
+            return real, imag, records, kinds, steps
+
+        for index in again:
+            offsets[index] = near_decision(rng, decisions, SPREAD_LAST_OFFSET_HZ if index == len(offsets) - 1 else 0.0)
+    raise RuntimeError(f"lag_spread_{seed}: no offsets found in {SPREAD_ROUNDS} rounds")
+
+
+def spread_files(seed, pattern, decisions, quiet):
+    real, imag, records, kinds, steps = spread_case(seed, pattern, decisions)
+
+    # The estimator takes the CEF start from chain 1, which flags first, so the records and the noiseless
+    # timing refer to chain 1's field, with chain 2's path one sample later.
+    timing = packets.reference_timing([(0, np.array([1.0, 0.0])), (0, np.array([0.0, 1.0, 0.0]))])
+    records = [dataclasses.replace(record, stf_last=record.stf_last - 1, cef_start=record.cef_start - 1,
+                                   timing=timing) for record in records]
+    estimates = []
+    for record, step in zip(records, steps):
+        _, total, fine = packets.float_estimate(real, imag, dataclasses.replace(record, coarse_chains=(1,)))
+        estimates.append((step["coarse"], total, fine))
+    expected = prutah_model.expected_lines(real.shape[1], records, estimates)
+    for index, record in enumerate(records):
+        if abs(record.step) * packets.STEP_UNIT_HZ < SLOW_OFFSET_HZ:
+            expected[4 + prutah_model.WORDS_PER_PACKET * index + 2] = prutah_model.word(SLOW_STEP_TOLERANCE)
+    responses = [packets.expected_responses(real, imag, record) for record in records]
+    response_lines, _ = prutah_model.response_lines(records, responses)
+    summed_lines = [prutah_model.word(len(records)), prutah_model.word(SPREAD_FORMAT)]
+    for record, kind, step in zip(records, kinds, steps):
+        ends = dict(record.chain_ends)
+        summed_lines += [prutah_model.word(value) for value in (step["summed"], step["alone"][0], step["alone"][1],
+                                                                step["tolerance"], ends[1], ends[2], kind,
+                                                                int(step["discriminates"]))]
+
+    name = f"lag_spread_{seed}"
+    if not quiet:
+        print(f"{name}: {real.shape[1]} samples, {len(records)} packets on chains 1 and 2, flags"
+              f" {kinds.count(2)}, {kinds.count(3)} and {kinds.count(4)} times 2, 3 and 4 cycles apart,"
+              f" {sum(1 for step in steps if step['discriminates'])} packets where chain 1 alone lies outside the tolerance")
+        for record, kind, step, estimate in zip(records, kinds, steps, estimates):
+            expected_coarse, expected_tolerance = packets.expected_coarse(estimate[0], record.step)
+            print(f"  {record.description}: ends of field {dict(record.chain_ends)}, flags {kind} cycles apart,"
+                  f" step {record.step:.1f}, estimator's coarse step {step['summed']} summed within"
+                  f" {step['tolerance']}, chain 1 alone {step['alone'][0]}, chain 2 alone {step['alone'][1]},"
+                  f" decision margins {step['margins'][0]:.2f} and {step['margins'][1]:.2f} degrees,"
+                  f" {'discriminates' if step['discriminates'] else 'does not discriminate'}, expected coarse"
+                  f" {expected_coarse:.1f} within {expected_tolerance}, float total {estimate[1] - record.step:+.2f},"
+                  f" timing {record.timing * 64:+.1f}/64 float {(estimate[2] - record.timing) * 64:+.2f}")
+        print(f"  components at full scale: {int(np.sum((np.abs(real) >= 2047) | (np.abs(imag) >= 2047)))}")
+    return {
+        f"{name}_samples.hex": prutah_model.sample_lines(real, imag),
+        f"{name}_expected.hex": expected,
+        f"{name}_responses.hex": response_lines,
+        f"{name}_summed.hex": summed_lines,
+    }
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true")
@@ -116,6 +356,11 @@ def main():
                   f" {total - record.step:+.2f}, timing {record.timing * 64:+.1f}/64 float"
                   f" {(timing - record.timing) * 64:+.2f}")
         print(f"  components at full scale: {int(np.sum((np.abs(real) >= 2047) | (np.abs(imag) >= 2047)))}")
+
+    pattern = ValidPattern()
+    decisions = cordic_decisions()
+    for seed in SPREAD_SEEDS:
+        files.update(spread_files(seed, pattern, decisions, arguments.quiet))
 
     stale = []
     for filename, lines in files.items():

@@ -90,13 +90,14 @@ module joint_estimator
   endfunction
 
   // top input registers
-  // A product is loaded with its flag and held for two cycles, so that it is still there when a chain
-  // two cycles later completes the sum, and is zero otherwise. Chains within one cycle of chain zero
-  // flag at most two cycles apart. The sum then takes every product register as it stands. The low
-  // eight bits of a product are below what the cordic takes.
+  // A product is loaded with its flag and held for four cycles, so that it is still there when a chain
+  // four cycles later completes the sum, and is zero otherwise. Chains within one cycle of chain zero
+  // and reached within one sample of each other flag at most four cycles apart. The sum then takes
+  // every product register as it stands. The low eight bits of a product are below what the cordic
+  // takes.
   logic        [3:0]  peak_in;
   logic        [3:0]  eof_in;
-  logic        [3:0]  eof_held;
+  logic [2:0]  [3:0]  eof_held;
   logic        [15:0] index_in [4];
   logic signed [15:0] product_i_in [4];
   logic signed [15:0] product_q_in [4];
@@ -109,7 +110,7 @@ module joint_estimator
     end else begin
       peak_in <= coarse_peak;
       eof_in <= coarse_eof;
-      eof_held <= eof_in;
+      eof_held <= {eof_held[1:0], eof_in};
     end
   end
 
@@ -119,7 +120,7 @@ module joint_estimator
       if (coarse_eof[chain]) begin
         product_i_in[chain] <= coarse_product_i[chain][23:8];
         product_q_in[chain] <= coarse_product_q[chain][23:8];
-      end else if (!eof_in[chain] && !eof_held[chain]) begin
+      end else if (!eof_in[chain] && !eof_held[0][chain] && !eof_held[1][chain] && !eof_held[2][chain]) begin
         product_i_in[chain] <= '0;
         product_q_in[chain] <= '0;
       end
@@ -130,7 +131,7 @@ module joint_estimator
   logic        peak_seen;
   logic        eof_seen;
   logic        coarse_start;
-  logic [1:0]  coarse_wait;
+  logic [3:0]  coarse_wait;
   logic        finishing;
   logic        configure;
   logic [7:0]  window_count;
@@ -161,10 +162,10 @@ module joint_estimator
       event_ignored <= 1'b0;
       resp_ack <= 1'b0;
     end else begin
-      coarse_wait <= {coarse_wait[0], coarse_start};
+      coarse_wait <= {coarse_wait[2:0], coarse_start};
       event_timeout <= 1'b0;
       event_capture_timeout <= 1'b0;
-      // the flags of the two cycles after the first end the same field
+      // the flags of the four cycles after the first end the same field
       event_ignored <= eof_seen && (state[1] || hold) && !(|coarse_wait);
       resp_ack <= 1'b0;
       case (state)
@@ -368,7 +369,7 @@ module joint_estimator
     end
   end
 
-  // sum of the coarse products of the chains that flagged in the first cycle or the two after it
+  // sum of the coarse products of the chains that flagged in the first cycle or the four after it
   logic signed [17:0] coarse_sum_i;
   logic signed [17:0] coarse_sum_q;
 
@@ -399,7 +400,7 @@ module joint_estimator
   ) u_cordic (
     .clk        (clk),
     .reset_n    (reset_n),
-    .in_valid   (coarse_wait[1] || feed_fine[0]),
+    .in_valid   (coarse_wait[3] || feed_fine[0]),
     .in_x       (cordic_in_x),
     .in_y       (cordic_in_y),
     .in_angle   (20'd0),

@@ -12,6 +12,7 @@ module chain_lag_tb;
   localparam int MAX_RESPONSE_WORDS = 16;
   localparam int RESPONSE_ENTRY_WORDS = 3;
   localparam int SUMMED_WORDS = 3;
+  localparam int SPREAD_WORDS = 8;
   localparam int TURN = 1 << 20;
   localparam int INDEX_MASK = 32'h0000_FFFF;
   localparam real PI = 3.14159265358979323846;
@@ -175,13 +176,14 @@ module chain_lag_tb;
   logic [95:0] samples [MAX_SAMPLES];
   logic [31:0] expected [4 + RECORD_WORDS * MAX_PACKETS];
   logic [31:0] responses [4 + MAX_PACKETS * 4 * 2 * MAX_RESPONSE_WORDS * RESPONSE_ENTRY_WORDS];
-  logic [31:0] summed [2 + SUMMED_WORDS * MAX_PACKETS];
+  logic [31:0] summed [2 + SPREAD_WORDS * MAX_PACKETS];
   int          response_words;
   int          response_tolerance;
   logic        pattern_962 [481];
   int          sample_count;
   int          packet_count;
   bit          summed_loaded = 1'b0;
+  bit          spread_loaded = 1'b0;
 
   // packet expectations and observations
   int  packet_stf_last [MAX_PACKETS];
@@ -196,6 +198,11 @@ module chain_lag_tb;
   int  packet_float_timing [MAX_PACKETS];
   int  packet_summed_coarse [MAX_PACKETS];
   int  packet_alone_coarse [MAX_PACKETS][2];
+  int  packet_summed_tolerance [MAX_PACKETS];
+  int  packet_chain_end [MAX_PACKETS][4];
+  int  packet_planned_spread [MAX_PACKETS];
+  int  packet_decision_edge [MAX_PACKETS][4];
+  bit  packet_discriminates [MAX_PACKETS];
   int  packet_coarse_step [MAX_PACKETS];
   bit  packet_deadline_missed [MAX_PACKETS];
   bit  packet_cancelled [MAX_PACKETS];
@@ -283,6 +290,7 @@ module chain_lag_tb;
   int  first_capture_edge = -1;
   int  first_output_edge = -1;
   int  coarse_loop_max = -1;
+  int  coarse_loop_min = -1;
   int  sample_checks = 0;
   int  exact_checks = 0;
   int  estimates_seen = 0;
@@ -454,6 +462,8 @@ module chain_lag_tb;
     loop = load - packet_last_edge[packet];
     if (loop > coarse_loop_max)
       coarse_loop_max = loop;
+    if (coarse_loop_min < 0 || loop < coarse_loop_min)
+      coarse_loop_min = loop;
     error16 = step * 16 - packet_true_step16[packet];
     $display("packet %0d: coarse load at %0d, loop %0d cycles, coarse step %0d (true %.2f, error %.2f, expected %.2f within %0d)",
              packet, load, loop, step, real'(packet_true_step16[packet]) / 16.0,
@@ -474,10 +484,17 @@ module chain_lag_tb;
     if (summed_loaded) begin
       $display("packet %0d: model's coarse step %0d on the summed products, %0d and %0d on chains 1 and 2 alone",
                packet, packet_summed_coarse[packet], packet_alone_coarse[packet][0], packet_alone_coarse[packet][1]);
-      if (step - packet_summed_coarse[packet] > COARSE_TOLERANCE || packet_summed_coarse[packet] - step > COARSE_TOLERANCE)
+      if (step - packet_summed_coarse[packet] > packet_summed_tolerance[packet]
+          || packet_summed_coarse[packet] - step > packet_summed_tolerance[packet])
         fail($sformatf("packet %0d: coarse step %0d is more than %0d units from the model's %0d on the summed products (%0d on chain 1 alone)",
-                       packet, step, COARSE_TOLERANCE, packet_summed_coarse[packet], packet_alone_coarse[packet][0]));
+                       packet, step, packet_summed_tolerance[packet], packet_summed_coarse[packet],
+                       packet_alone_coarse[packet][0]));
     end
+    if (spread_loaded)
+      $display("packet %0d: flags %0d cycles apart by the drive, coarse step held within %0d of the summed products' %0d, %s %0d",
+               packet, packet_decision_edge[packet][2] - packet_decision_edge[packet][1], packet_summed_tolerance[packet],
+               packet_summed_coarse[packet], packet_discriminates[packet] ? "which excludes chain 1's alone," : "chain 1's alone not told apart,",
+               packet_alone_coarse[packet][0]);
   endtask
 
   task automatic on_estimate(input int k);
@@ -1121,6 +1138,11 @@ module chain_lag_tb;
           packet_cef_edge[p] = k;
         if (chain == 0 && position / 2 == (packet_stf_last[p] + 1) / 2)
           packet_cef_index[p] = (history_count[h][0] + packet_stf_last[p] + 1 - position) & INDEX_MASK;
+
+        // a chain decides its last STF peak with the pair that holds the fourth sample after it
+        if (spread_loaded && (chain == 1 || chain == 2) && packet_decision_edge[p][chain] < 0
+            && position / 2 == (packet_chain_end[p][chain] + 4) / 2)
+          packet_decision_edge[p][chain] = k;
       end
     end
   endtask
@@ -1668,6 +1690,87 @@ module chain_lag_tb;
       @(posedge clk);
   endtask
 
+  // IGNORED cleared before the first end of field of lead_lag_spread, a write retried while the main domain
+  // is not yet released
+  task automatic clear_ignored();
+    int outcome;
+    logic [31:0] data;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      ring_access(1'b1, 12'h003, 32'h0000_0000, outcome, data);
+      if (outcome == DONE)
+        break;
+    end
+    $display("ring write 0x003: %s at cycle %0d", outcome_name(outcome), edge_count);
+    if (outcome != DONE)
+      fail("IGNORED write not done after 8 attempts");
+    if (packet_last_edge[0] >= 0)
+      fail("IGNORED cleared after packet 0's field had ended");
+    ring_read(12'h003, data);
+    $display("IGNORED %0d after the write", data);
+    if (data !== 32'd0)
+      fail($sformatf("IGNORED %0d after the write that clears it", data));
+  endtask
+
+  // IGNORED after each arming of lead_lag_spread; a rise belongs to the packet just armed
+  int  spread_ignored = 0;
+
+  task automatic watch_spread_ignored();
+    logic [31:0] data;
+    for (int p = 0; p < packet_count; p++) begin
+      wait_estimate(p);
+      if (run_done) begin
+        fail($sformatf("IGNORED not read after packet %0d, which was never armed", p));
+        return;
+      end
+      ring_read(12'h003, data);
+      $display("IGNORED %0d after packet %0d", data, p);
+      if (int'(data) != spread_ignored)
+        fail($sformatf("IGNORED rose from %0d to %0d with packet %0d, whose flags came %0d cycles apart", spread_ignored,
+                       data, p, packet_decision_edge[p][2] - packet_decision_edge[p][1]));
+      spread_ignored = int'(data);
+    end
+  endtask
+
+  // The spread of each packet's flags as the drive made it, against the case's plan, and the packets that
+  // tell the summed products from chain 1's alone.
+  int  spread_count [5];
+  int  spread_discriminating = 0;
+
+  task automatic check_spread();
+    int spread;
+    int discriminating [5];
+    for (int j = 0; j < 5; j++) begin
+      spread_count[j] = 0;
+      discriminating[j] = 0;
+    end
+    for (int p = 0; p < packet_count; p++) begin
+      spread = packet_decision_edge[p][2] - packet_decision_edge[p][1];
+      if (packet_decision_edge[p][1] < 0 || packet_decision_edge[p][2] < 0) begin
+        fail($sformatf("packet %0d: chain 1 or 2 never took the pair that decides its last STF peak", p));
+        continue;
+      end
+      if (spread != packet_planned_spread[p])
+        fail($sformatf("packet %0d: flags %0d cycles apart by the drive, the case plans %0d", p, spread,
+                       packet_planned_spread[p]));
+      if (spread < 2 || spread > 4) begin
+        fail($sformatf("packet %0d: flags %0d cycles apart, outside two to four", p, spread));
+        continue;
+      end
+      spread_count[spread]++;
+      if (packet_discriminates[p]) begin
+        discriminating[spread]++;
+        spread_discriminating++;
+      end
+    end
+    $display("flags 2, 3 and 4 cycles apart in %0d, %0d and %0d packets, of which %0d, %0d and %0d exclude chain 1's coarse step alone",
+             spread_count[2], spread_count[3], spread_count[4], discriminating[2], discriminating[3], discriminating[4]);
+    for (int j = 2; j <= 4; j++)
+      if (spread_count[j] == 0)
+        fail($sformatf("no packet's flags came %0d cycles apart", j));
+    if (discriminating[3] == 0 || discriminating[4] == 0)
+      fail("no packet whose flags came three or no packet whose flags came four cycles apart excludes chain 1's coarse step alone");
+  endtask
+
   // IGNORED after each packet's arming, long after the ends of field of that packet
   task automatic watch_ignored();
     logic [31:0] data;
@@ -1747,19 +1850,54 @@ module chain_lag_tb;
     $display("case %s: %0d samples, %0d records", case_name, sample_count, packet_count);
   endtask
 
-  // the model's coarse steps on the summed products and on each of two chains alone
+  // The model's coarse steps on the summed products and on each of two chains alone. Format 2 adds the
+  // tolerance on the summed step, each chain's last STF sample, the planned spread of the flags and
+  // whether chain 1's step alone lies outside that tolerance with both angles clear of the cordic's
+  // decisions, so that a small difference of arithmetic cannot bring it inside.
   task automatic load_summed();
+    int words;
+    int base;
+    bit unreadable;
     $readmemh({"tests/cases/", case_name, "_summed.hex"}, summed);
-    if (summed[0] !== 32'(packet_count) || summed[1] !== 32'd1) begin
+    if (summed[0] !== 32'(packet_count) || (summed[1] !== 32'd1 && summed[1] !== 32'd2)) begin
       fail($sformatf("case %s: summed coarse steps unreadable", case_name));
       return;
     end
+    words = summed[1] == 32'd2 ? SPREAD_WORDS : SUMMED_WORDS;
     for (int p = 0; p < packet_count; p++) begin
-      packet_summed_coarse[p] = int'(summed[2 + SUMMED_WORDS * p]);
-      packet_alone_coarse[p][0] = int'(summed[3 + SUMMED_WORDS * p]);
-      packet_alone_coarse[p][1] = int'(summed[4 + SUMMED_WORDS * p]);
+      base = 2 + words * p;
+      packet_summed_coarse[p] = int'(summed[base]);
+      packet_alone_coarse[p][0] = int'(summed[base + 1]);
+      packet_alone_coarse[p][1] = int'(summed[base + 2]);
+      packet_summed_tolerance[p] = COARSE_TOLERANCE;
+      packet_discriminates[p] = 1'b0;
+      for (int chain = 0; chain < 4; chain++) begin
+        packet_chain_end[p][chain] = -1;
+        packet_decision_edge[p][chain] = -1;
+      end
+      if (words == SPREAD_WORDS) begin
+        unreadable = 1'b0;
+        for (int j = 0; j < SPREAD_WORDS; j++)
+          if ((^summed[base + j]) === 1'bx)
+            unreadable = 1'b1;
+        if (unreadable || int'(summed[base + 3]) < 0 || int'(summed[base + 3]) > COARSE_TOLERANCE
+            || int'(summed[base + 4]) != packet_stf_last[p]) begin
+          fail($sformatf("case %s: summed record %0d unreadable", case_name, p));
+          return;
+        end
+        packet_summed_tolerance[p] = int'(summed[base + 3]);
+        packet_chain_end[p][1] = int'(summed[base + 4]);
+        packet_chain_end[p][2] = int'(summed[base + 5]);
+        packet_planned_spread[p] = int'(summed[base + 6]);
+        packet_discriminates[p] = summed[base + 7][0];
+        if (packet_discriminates[p] && packet_alone_coarse[p][0] - packet_summed_coarse[p] <= packet_summed_tolerance[p]
+            && packet_summed_coarse[p] - packet_alone_coarse[p][0] <= packet_summed_tolerance[p])
+          fail($sformatf("case %s: packet %0d tells chain 1's coarse step alone from the summed one, which lie within the tolerance",
+                         case_name, p));
+      end
     end
     summed_loaded = 1'b1;
+    spread_loaded = words == SPREAD_WORDS;
   endtask
 
   task automatic clear_state();
@@ -1893,6 +2031,14 @@ module chain_lag_tb;
     lags_required[2] = BEHIND;
     lags_allowed[2] = BEHIND;
     load_summed();
+  endtask
+
+  // Chain 1 one cycle ahead of chain zero and chain 2 one cycle behind for the whole run, on packets that
+  // reach chain 1 one sample before chain 2, so that their flags come two to four cycles apart.
+  task automatic scenario_lead_lag_spread();
+    scenario_coarse_spread();
+    if (!spread_loaded)
+      fail($sformatf("case %s: no spread of flags planned", case_name));
   endtask
 
   // A real skew: chain 2 two cycles behind chain zero for 512 samples from 1,000 samples before the end of
@@ -2085,15 +2231,20 @@ module chain_lag_tb;
       test_name = "lead_entry";
     if ($value$plusargs("seed=%d", seed))
       random_state = 32'h1234_5678 ^ 32'(seed * 32'h9E37_79B9);
+    else
+      seed = 1;
     case (test_name)
       "lead_entry", "lag_dip", "two_cycle_skew", "first_gap_change": case_name = "traffic";
       "random_lags": case_name = "skew";
       "coarse_spread": case_name = "lag_coarse";
+
+      // one case for each of seeds 1 to 8
+      "lead_lag_spread": case_name = seed >= 1 && seed <= 8 ? $sformatf("lag_spread_%0d", seed) : "";
       default: case_name = "";
     endcase
     $display("run %s, clk period %.3f ns", test_name, period_ns);
     if (case_name == "") begin
-      fail($sformatf("unknown run %s", test_name));
+      fail($sformatf("unknown run %s or no case for seed %0d", test_name, seed));
       $display("BENCH FAIL");
       $finish;
     end
@@ -2105,6 +2256,7 @@ module chain_lag_tb;
       "lag_dip": scenario_lag_dip();
       "random_lags": scenario_random_lags();
       "coarse_spread": scenario_coarse_spread();
+      "lead_lag_spread": scenario_lead_lag_spread();
       "two_cycle_skew": begin
         scenario_two_cycle_skew();
         mismatch_expected = 1'b1;
@@ -2115,7 +2267,12 @@ module chain_lag_tb;
       end
       default: ;
     endcase
-    if (test_name != "lead_entry") begin
+    if (test_name == "lead_lag_spread") begin
+      clear_ignored();
+      watch_spread_ignored();
+      check_spread();
+      finish_phase();
+    end else if (test_name != "lead_entry") begin
       watch_ignored();
       finish_phase();
     end
@@ -2128,6 +2285,13 @@ module chain_lag_tb;
       $display("FIGURE latency_cycles %0d", first_output_edge - first_capture_edge);
     if (coarse_loop_max >= 0)
       $display("FIGURE coarse_loop_cycles %0d", coarse_loop_max);
+    if (spread_loaded) begin
+      $display("FIGURE packets %0d", estimates_seen);
+      $display("FIGURE ignored %0d", spread_ignored);
+      $display("FIGURE coarse_loop_range_cycles %0d to %0d", coarse_loop_min, coarse_loop_max);
+      $display("FIGURE flags_apart_2_3_4_cycles %0d %0d %0d", spread_count[2], spread_count[3], spread_count[4]);
+      $display("FIGURE discriminating_packets %0d", spread_discriminating);
+    end
     if (step_error16_max >= 0)
       $display("largest errors: coarse step %.2f units, output step %.2f units, fine timing %0d/64 sample",
                real'(coarse_error16_max) / 16.0, real'(step_error16_max) / 16.0, timing_error_max);

@@ -154,6 +154,7 @@ module joint_estimator_tb;
   int  est_valid_cycle = -1;
   int  resp_ack_count = 0;
   int  ignored_count = 0;
+  int  ignored_cycles [$];
   int  timeout_count = 0;
   int  timeout_cycle = -1;
   int  capture_timeout_count = 0;
@@ -189,7 +190,10 @@ module joint_estimator_tb;
     end
     if (est_valid) est_valid_cycle = cycle;
     if (resp_ack) resp_ack_count++;
-    if (event_ignored) ignored_count++;
+    if (event_ignored) begin
+      ignored_count++;
+      ignored_cycles.push_back(cycle);
+    end
     if (event_capture_timeout) capture_timeout_count++;
     if (hold) hold_cycles++;
     if (event_timeout) begin
@@ -459,15 +463,15 @@ module joint_estimator_tb;
     coarse_eof = '0;
   endtask
 
-  // the vector that the cordic takes for the chains that flag in the first cycle or the next: the
-  // sum of the products without their low eight bits, without its own low two bits
+  // the vector that the cordic takes for the chains that flag in the cycle of the first flag or the four
+  // after it: the sum of the products without their low eight bits, without its own low two bits
   task automatic coarse_vector(output real x, output real y);
     int sum_i;
     int sum_q;
     sum_i = 0;
     sum_q = 0;
     for (int chain = 0; chain < 4; chain++) begin
-      if (eof_delay[chain] == 0 || eof_delay[chain] == 1) begin
+      if (eof_delay[chain] >= 0 && eof_delay[chain] <= 4) begin
         sum_i += int'($signed(coarse_product_i[chain][23:8]));
         sum_q += int'($signed(coarse_product_q[chain][23:8]));
       end
@@ -482,6 +486,9 @@ module joint_estimator_tb;
     int  first_chain;
     int  skew [4];
     int  ignored_before;
+    int  latest_delay;
+    string ignored_expected;
+    string ignored_seen;
     int  acks_before;
     int  packets_before;
     int  latency;
@@ -520,6 +527,7 @@ module joint_estimator_tb;
     check(state == 2'd1 && busy, {name, ": waiting after the peaks"});
     threshold_before = cfg_threshold;
 
+    ignored_cycles.delete();
     end_of_field(flag_cycle);
     coarse_vector(coarse_x, coarse_y);
     coarse_expected = $atan2(coarse_y, coarse_x) / (2.0 * PI) * TURN;
@@ -528,9 +536,9 @@ module joint_estimator_tb;
     for (int chain = 3; chain >= 0; chain--) if (eof_delay[chain] == 0) first_chain = chain;
     start_expected = eof_index[first_chain] + 16'd1 - (first_chain == 0 ? 16'd0 : {chain_offset[first_chain], 1'b0});
 
-    idle_cycles(12);
-    check(coarse_load_cycle == flag_cycle + 8,
-          $sformatf("%s: coarse load %0d cycles after the flags, expected 8", name, coarse_load_cycle - flag_cycle));
+    idle_cycles(14);
+    check(coarse_load_cycle == flag_cycle + 11,
+          $sformatf("%s: coarse load %0d cycles after the flags, expected 11", name, coarse_load_cycle - flag_cycle));
     check(est_coarse_valid_cycle == coarse_load_cycle + 2,
           $sformatf("%s: est_coarse_valid %0d cycles after the load, expected 2", name, est_coarse_valid_cycle - coarse_load_cycle));
     step_expected = int'($floor(coarse_expected / 128.0 + 0.5));
@@ -540,12 +548,23 @@ module joint_estimator_tb;
     check(start_at_load == start_expected,
           $sformatf("%s: cef_start %0d, expected %0d", name, start_at_load, start_expected));
     check(state == 2'd2, {name, ": capturing after the coarse load"});
-    for (int chain = 0; chain < 4; chain++) begin
-      if (eof_delay[chain] >= 2) begin
-        check(ignored_count == ignored_before + 1, {name, ": a flag two cycles late counts as ignored"});
-        ignored_before = ignored_count;
-        break;
+    // Flags in the cycle of the first and the four after it end one field, since a chain reached one
+    // sample later than another can flag a pair later, and lags of one cycle either way add two. Each
+    // later cycle that carries a flag strobes event_ignored, seen two edges after the flag enters.
+    latest_delay = 0;
+    for (int chain = 0; chain < 4; chain++) if (eof_delay[chain] > latest_delay) latest_delay = eof_delay[chain];
+    if (latest_delay >= 2) begin
+      ignored_expected = "";
+      ignored_seen = "";
+      for (int offset = 5; offset <= latest_delay; offset++) begin
+        if (eof_delay[0] == offset || eof_delay[1] == offset || eof_delay[2] == offset || eof_delay[3] == offset)
+          ignored_expected = $sformatf("%s %0d", ignored_expected, offset);
       end
+      foreach (ignored_cycles[i]) ignored_seen = $sformatf("%s %0d", ignored_seen, ignored_cycles[i] - flag_cycle - 2);
+      check(ignored_seen == ignored_expected,
+            $sformatf("%s: flags counted as ignored at {%s } cycles after the first, expected {%s }", name,
+                      ignored_seen, ignored_expected));
+      ignored_before = ignored_count;
     end
     $display("  coarse step %0d (expected %0d within %0d), cef_start %0d", signed20(step_at_load), step_expected,
              coarse_tolerance, start_at_load);
@@ -733,7 +752,7 @@ module joint_estimator_tb;
     idle_cycles(WINDOW_CYCLES + 10);
 
     // packet A: chains 0 and 2 flag first, chain 1 one cycle late with a product 20 degrees apart,
-    // chain 3 two cycles late with a product that would turn the step if it were summed
+    // chain 3 two cycles late with a product that turns the step, so that the step shows it summed
     coarse_angle = 73.0 * PI / 180.0;
     for (int chain = 0; chain < 4; chain++) begin
       product_magnitude[chain] = 1500000.0 + 1000000.0 * chain;
@@ -827,6 +846,51 @@ module joint_estimator_tb;
     energy = 18'd0;
     idle_cycles(4);
     check(hold == 1'b0, "I: a fall of the energy ends the payload hold");
+
+    // packet K: chain 1 flags first, chain 0 one cycle late, chain 2 two cycles late with a product
+    // that turns the step, and chain 3 three cycles late with a product that turns it the other way, so
+    // that the step shows both summed
+    control_hold = 8'd0;
+    idle_cycles(200);
+    coarse_angle = -38.0 * PI / 180.0;
+    for (int chain = 0; chain < 4; chain++) begin
+      product_magnitude[chain] = 2000000.0 + 500000.0 * chain;
+      product_phase[chain] = coarse_angle + (real'($urandom_range(0, 400)) - 200.0) / 100.0 * PI / 180.0;
+      eof_index[chain] = 16'd21000 + 16'(3 * chain);
+      chain_gain[chain] = 9000.0 + 4000.0 * chain;
+      chain_phase[chain] = 2.0 * PI * real'($urandom_range(0, 999)) / 1000.0;
+    end
+    product_magnitude[2] = 6000000.0;
+    product_phase[2] = coarse_angle + 70.0 * PI / 180.0;
+    product_magnitude[3] = 8000000.0;
+    product_phase[3] = coarse_angle - 100.0 * PI / 180.0;
+    eof_delay = '{1, 0, 2, 3};
+    delay_samples = -2.64;
+    residual_units = 63.9;
+    run_packet("K", 1'b0, 1'b0);
+    check(invalid_seen == 1'b0, "K: est_invalid low without a mismatch");
+
+    // packet L: chain 2 flags first, chain 0 four cycles late with a product that turns the step, so that
+    // the step shows it summed, and chain 1 five cycles late with a product that would turn it the other
+    // way if it were summed; chain 1's flag counts as ignored, and chain 3 never flags
+    idle_cycles(200);
+    coarse_angle = 112.0 * PI / 180.0;
+    for (int chain = 0; chain < 4; chain++) begin
+      product_magnitude[chain] = 2500000.0 + 400000.0 * chain;
+      product_phase[chain] = coarse_angle + (real'($urandom_range(0, 400)) - 200.0) / 100.0 * PI / 180.0;
+      eof_index[chain] = 16'd30500 + 16'(5 * chain);
+      chain_gain[chain] = 11000.0 + 2500.0 * chain;
+      chain_phase[chain] = 2.0 * PI * real'($urandom_range(0, 999)) / 1000.0;
+    end
+    product_magnitude[0] = 7000000.0;
+    product_phase[0] = coarse_angle + 60.0 * PI / 180.0;
+    product_magnitude[1] = 8000000.0;
+    product_phase[1] = coarse_angle - 90.0 * PI / 180.0;
+    eof_delay = '{4, 5, 0, -1};
+    delay_samples = 1.93;
+    residual_units = -48.2;
+    run_packet("L", 1'b0, 1'b0);
+    check(invalid_seen == 1'b0, "L: est_invalid low without a mismatch");
 
     // a reset in the middle of a packet clears the estimates and the sequencer
     peak(4'b0001);

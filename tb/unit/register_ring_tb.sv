@@ -446,42 +446,26 @@ module register_ring_tb;
     if (acknowledge_rise < 0.0) acknowledge_rise = $realtime;
   end
 
-  // The withdrawal of the request held across the reset, earliest and latest.
-  // It comes at the third ring edge after edge L + 3, or at the third after
-  // the acknowledge rose when the first of those sampled it high, which needs
-  // that edge before edge L + 3. A ring edge within the resolution time of
-  // edge L + 3 or of the rise counts either way.
-  function automatic void withdrawal_bounds(output longint earliest, output longint latest);
+  // The release after rst_n, earliest and latest, at the later of edge R + 5
+  // and the third clk edge after the third ring edge after edge L + 3,
+  // whether or not the node holds a request. A ring edge within the
+  // resolution time of edge L + 3 counts either way, and so does a clk edge
+  // within it of that third ring edge. The clk edges must keep their spacing
+  // from edge L + 3 until then.
+  function automatic void release_bounds(output realtime earliest, output realtime latest);
     longint low_ps;
-    longint rise_ps;
-    longint after_low [$];
-    longint after_rise [$];
-    longint candidates [$];
+    longint first_ps;
+    longint third_early;
+    longint third_late;
 
     low_ps = to_ps(low_sampled);
-    after_low.push_back(to_ps(next_ring_edge((low_ps - RESOLUTION - 1) / 1000.0)));
-    if (after_low[0] <= low_ps + RESOLUTION) after_low.push_back(after_low[0] + 20000);
-    rise_ps = to_ps(acknowledge_rise);
-    if (acknowledge_rise >= 0.0 && rise_ps < low_ps) begin
-      after_rise.push_back(to_ps(next_ring_edge((rise_ps - RESOLUTION - 1) / 1000.0)));
-      if (after_rise[0] <= rise_ps + RESOLUTION) after_rise.push_back(after_rise[0] + 20000);
-    end
-
-    foreach (after_low[i]) begin
-      if (after_rise.size() == 0) candidates.push_back(after_low[i] + 40000);
-      foreach (after_rise[j]) begin
-        if (after_rise[j] >= low_ps - RESOLUTION) candidates.push_back(after_low[i] + 40000);
-        if (after_rise[j] <= low_ps + RESOLUTION) begin
-          candidates.push_back((after_rise[j] < after_low[i] ? after_rise[j] : after_low[i]) + 40000);
-        end
-      end
-    end
-    earliest = candidates[0];
-    latest = candidates[0];
-    foreach (candidates[i]) begin
-      if (candidates[i] < earliest) earliest = candidates[i];
-      if (candidates[i] > latest) latest = candidates[i];
-    end
+    first_ps = to_ps(next_ring_edge((low_ps - RESOLUTION - 1) / 1000.0));
+    third_early = first_ps + 40000;
+    third_late = (first_ps <= low_ps + RESOLUTION) ? first_ps + 60000 : third_early;
+    earliest = third_clk_after(low_sampled, (third_early - RESOLUTION - 1) / 1000.0);
+    latest = third_clk_after(low_sampled, (third_late + RESOLUTION) / 1000.0);
+    if (release_sampled_edge > earliest) earliest = release_sampled_edge;
+    if (release_sampled_edge > latest) latest = release_sampled_edge;
   endfunction
 
   // writes carried out by value, and whether a request is held while reset_n is low
@@ -573,8 +557,6 @@ module register_ring_tb;
     int old_capture;
     int captures [64];
     logic [23:0] values [64];
-    longint withdraw_early;
-    longint withdraw_late;
     realtime release_early;
     realtime release_late;
     int early;
@@ -620,22 +602,11 @@ module register_ring_tb;
       check(to_ps(edge_time[old_capture]) + 20000 == to_ps(anchor_edge), "the request rises at the anchor edge");
     end
 
-    // The release of the interface document, at the later of edge R + 5 and
-    // the third clk edge after the withdrawal of the old request. A withdrawal
-    // before edge L + 3 gives a third clk edge before R + 5. A clk edge within
-    // the resolution time of the withdrawal counts either way.
-    release_early = release_sampled_edge;
-    release_late = release_sampled_edge;
+    // The release of the interface document. A withdrawal of the old request
+    // on its acknowledge brings it no earlier.
+    release_bounds(release_early, release_late);
     if (anchor == ANCHOR_NONE) begin
       check(!request_held, $sformatf("%s: a request is held in a run with nothing in flight", name));
-    end else begin
-      withdrawal_bounds(withdraw_early, withdraw_late);
-      if (third_clk_after(low_sampled, (withdraw_early - RESOLUTION - 1) / 1000.0) > release_early) begin
-        release_early = third_clk_after(low_sampled, (withdraw_early - RESOLUTION - 1) / 1000.0);
-      end
-      if (third_clk_after(low_sampled, (withdraw_late + RESOLUTION) / 1000.0) > release_late) begin
-        release_late = third_clk_after(low_sampled, (withdraw_late + RESOLUTION) / 1000.0);
-      end
     end
 
     // A request is taken when the ring edge before its capture comes after
@@ -739,6 +710,8 @@ module register_ring_tb;
     int release_edges_max;
     int ring_reset_firsts;
     int held_trials;
+    realtime release_early;
+    realtime release_late;
 
     // both resets, then the ring alone: requests are refused while the main domain is in reset
     repeat (4) @(negedge ring_clk);
@@ -1052,19 +1025,38 @@ module register_ring_tb;
     model_control = CONTROL_RESET;
     read_check(12'h001, model_control);
 
-    // a short rst_n pulse while a slow store read is in flight: the main side
-    // never carries out the request left over from before its reset
+    // A short rst_n pulse right after a store read is captured, before the
+    // node takes it. The node takes it on a ready value from before the reset,
+    // but the ring edge before its capture comes before the release, so it is
+    // withdrawn and answered retry and the store is never read for it.
     store_latency = 100;
     requests_before = store_requests;
     read(12'h820, RETRY, '0);
+    capture = ring_edge;
     background(1);
     @(negedge clk);
     reset_n = 1'b0;
+    @(posedge clk);
+    low_sampled = $realtime;
     repeat (3) @(negedge clk);
     reset_n = 1'b1;
+    fork
+      begin
+        @(posedge clk);
+        high_sampled = $realtime;
+        repeat (2) @(posedge clk);
+        release_sampled_edge = $realtime;
+      end
+    join_none
     background(10);
     store_latency = 3;
-    check(store_requests == requests_before + 1, "a request left over from before a main reset is not carried out");
+    release_bounds(release_early, release_late);
+    check(to_ps(edge_time[capture - 1]) < to_ps(release_early) - RESOLUTION,
+          $sformatf("the ring edge before the store read's capture is %0.3f ns after the release",
+                    edge_time[capture - 1] - release_early));
+    check(store_requests == requests_before,
+          $sformatf("a store read held across a main reset is carried out %0d times",
+                    store_requests - requests_before));
     read_check(12'h820, store_low(2'd0, 7'd16));
     read_check(12'h000, 32'h50530001);
 
