@@ -333,6 +333,41 @@ foreach chain {2 3} {
     lappend east_cells {*}[channel_cells [pipeline_registers $chain out_* out${chain}_* out] out${chain}_*]
 }
 
+# The input registers of chains 2 and 3, the first after the west ports, stand at the west end of the spine
+# beside their pins, in two bands of a fence, with the gates before them and, in placement, their port
+# buffers. The long wire to the partitions' pins in the middle channel then lies between two registers,
+# where the whole period is free, and not behind the ports' budget.
+proc port_registers {triples} {
+    set cells {}
+    foreach triple $triples {
+        lassign $triple near far iterm
+        lappend cells $far {*}[sole_drivers [[$far findITerm D] getNet]]
+    }
+    return $cells
+}
+
+proc hold_at_spine_end {name x0 x1 band insts} {
+    global spine_low spine_high
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $spine_low] \
+        [ord::microns_to_dbu $x1] [ord::microns_to_dbu [expr {$spine_low + $band}]]
+    odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu [expr {$spine_high - $band}]] \
+        [ord::microns_to_dbu $x1] [ord::microns_to_dbu $spine_high]
+    set group [odb::dbGroup_create $region $name]
+    set insts [lsort -unique $insts]
+    foreach inst $insts {
+        $group addInst $inst
+    }
+    return [llength $insts]
+}
+
+set west_spine_cells {}
+foreach chain {2 3} {
+    lappend west_spine_cells {*}[port_registers [pipeline_registers $chain in_* in${chain}_* in]]
+}
+set west_spine_held [hold_at_spine_end west_spine 0 $port_register_width $port_register_band $west_spine_cells]
+
 # partition chains
 # The registers of the partition chains stand at the foot of the middle channel, beside the scan ports,
 # in a fence of their own, which the port buffers of the south edge join in placement.
@@ -372,7 +407,7 @@ puts $report [format "channels west %.3f, middle %.3f, east %.3f um" \
     [expr {$die_width - [microns [[[$block findInst u_chain2] getBBox] xMax]]}]]
 puts $report [format "spine between the partitions %.3f um" [expr {$spine_high - $spine_low}]]
 puts $report "taps added in short rows $added_taps"
-puts $report "sample registers and their gates fenced in the west channel $west_held, east channel $east_held, registers held beside their pins in the middle channel $beside"
+puts $report "sample registers and their gates fenced in the west channel $west_held, east channel $east_held, at the west end of the spine $west_spine_held, registers held beside their pins in the middle channel $beside"
 puts $report "flops swapped for scan flops $swapped, partition chain registers kept plain $kept, fenced at the scan ports [llength $plain_insts]"
 close $report
 report_stage $results/reports/floorplan_summary.rpt

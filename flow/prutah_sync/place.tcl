@@ -93,6 +93,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports $scan_enable]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 hold_port_buffers west_channel {in0_* in1_*}
+hold_port_buffers west_spine {in2_* in3_*}
 hold_port_buffers east_channel {out2_* out3_*}
 hold_port_buffers south_ports {rst_n ring_* scan_*}
 rule_broadcast_nets

@@ -35,6 +35,11 @@ set tap_distance 25
 set placement_density 0.6
 set port_buffer BUFx2_ASAP7_75t_R
 
+# The fence of chains 2 and 3's input registers at the west end of the spine: two bands of this height along
+# the spine's edges, where the pins of in3 and in2 lie, of this width from the die's edge.
+set port_register_band 6.5
+set port_register_width 10.0
+
 # Broadcast to the partitions: the nets of the estimator and the control into these pins, which cross the
 # spine. Release 1.1 routed them partly on M2 beside their neighbours, and the crosstalk bound took up to 193 ps
 # from them at the top (run record 037).
