@@ -39,13 +39,15 @@ set clk_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
 # west edge, samples in
+set input_budget 400
 set samples_in [get_ports in*]
-set_input_delay {*}$clk_outside -max 400 $samples_in
+set_input_delay {*}$clk_outside -max $input_budget $samples_in
 set_input_delay {*}$clk_outside -min 0 $samples_in
 
 # east edge, samples, estimates and status out
+set output_budget 500
 set east_out [get_ports {out* est_* status_*}]
-set_output_delay {*}$clk_outside -max 500 $east_out
+set_output_delay {*}$clk_outside -max $output_budget $east_out
 set_output_delay {*}$clk_outside -min 0 $east_out
 
 # south edge, reset and scan
@@ -58,9 +60,9 @@ for {set chain 0} {$chain < 19} {incr chain} {
 }
 set clk_control_in [get_ports [list rst_n scan_en {*}$clk_scan_in]]
 set clk_control_out [get_ports $clk_scan_out]
-set_input_delay {*}$clk_outside -max 400 $clk_control_in
+set_input_delay {*}$clk_outside -max $input_budget $clk_control_in
 set_input_delay {*}$clk_outside -min 0 $clk_control_in
-set_output_delay {*}$clk_outside -max 500 $clk_control_out
+set_output_delay {*}$clk_outside -max $output_budget $clk_control_out
 set_output_delay {*}$clk_outside -min 0 $clk_control_out
 set_input_delay {*}$ring_outside -max 400 [get_ports {scan_in[19]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[19]}]

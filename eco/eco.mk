@@ -96,14 +96,23 @@ $(ECO_ABSTRACT_CHANGES): $(PARTITION_LEF) $(ECO_PARTITION_LEF) $(PRUTAH_SYNC)/ro
 	python3 scripts/abstract_changes.py --base-lef $(PARTITION_LEF) --eco-lef $(ECO_PARTITION_LEF) \
 	  --top-def $(PRUTAH_SYNC)/route.def --instances $(PARTITION_INSTANCES) --tcl $@
 
-$(ECO_PRUTAH_SYNC)/round1.stamp: $(PRUTAH_SYNC)/route.odb $(ECO_PRUTAH_SYNC_SDC) $(ECO_PRUTAH_SYNC_VIEW_LIBS) $(ECO_ABSTRACT_CHANGES) FORCE
-	$(call stamp,$(PRUTAH_SYNC)/route.odb $(ECO_PRUTAH_SYNC_SDC) $(ECO_PRUTAH_SYNC_VIEW_LIBS) $(ECO_ABSTRACT_CHANGES) eco/prutah_sync/round1.tcl eco/round.tcl $(PRUTAH_SYNC_CLOSING),$(ECO_REPAIR_OPTIONS) $(ECO_HOLD_OPTIONS))
+# The round times the clk ports against the whole block's mean clock arrival as the base revision's flat
+# timing measures it, over the partitions' registers and the top's.
+BASE_FLAT_CLOCK := $(BUILD)/flat_timing/flat_clock.rpt
+
+$(BASE_FLAT_CLOCK): $(BUILD)/flat_timing/SS/summary.txt $(BUILD)/flat_timing/FF/summary.txt
+	python3 scripts/flat_clock.py --reports $(BUILD)/flat_timing --corners SS FF --instances $(PARTITION_INSTANCES) > $@
+
+$(ECO_PRUTAH_SYNC)/round1.stamp: $(PRUTAH_SYNC)/route.odb $(ECO_PRUTAH_SYNC_SDC) $(ECO_PRUTAH_SYNC_VIEW_LIBS) $(ECO_ABSTRACT_CHANGES) \
+  $(BASE_FLAT_CLOCK) FORCE
+	$(call stamp,$(PRUTAH_SYNC)/route.odb $(ECO_PRUTAH_SYNC_SDC) $(ECO_PRUTAH_SYNC_VIEW_LIBS) $(ECO_ABSTRACT_CHANGES) $(BASE_FLAT_CLOCK) eco/prutah_sync/round1.tcl eco/round.tcl $(PRUTAH_SYNC_CLOSING),$(ECO_REPAIR_OPTIONS) $(ECO_HOLD_OPTIONS))
 
 $(ECO_PRUTAH_SYNC)/route.odb: export ECO_START := $(PRUTAH_SYNC)/route.odb
 $(ECO_PRUTAH_SYNC)/route.odb: export ECO_REPAIR_OPTIONS := $(ECO_REPAIR_OPTIONS)
 $(ECO_PRUTAH_SYNC)/route.odb: export ECO_HOLD_OPTIONS := $(ECO_HOLD_OPTIONS)
 $(ECO_PRUTAH_SYNC)/route.odb: export PARTITION_VIEWS := $(ECO_PARTITION_VIEWS)
 $(ECO_PRUTAH_SYNC)/route.odb: export ECO_ABSTRACT_CHANGES := $(ECO_ABSTRACT_CHANGES)
+$(ECO_PRUTAH_SYNC)/route.odb: export FLAT_CLOCK_REPORT := $(BASE_FLAT_CLOCK)
 $(ECO_PRUTAH_SYNC)/route.odb: LAYOUT_HOOK := $(PRUTAH_SYNC_HOOK)
 $(ECO_PRUTAH_SYNC)/route.odb: $(ECO_PRUTAH_SYNC)/round1.stamp
 	$(call layout_stage,eco/prutah_sync/round1.tcl,$(ECO_PRUTAH_SYNC)/round1.log,$(ECO_PRUTAH_SYNC),$(PRUTAH_SYNC_LAYERS)/synth.v,$(ECO_PRUTAH_SYNC_SDC))

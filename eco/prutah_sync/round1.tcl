@@ -37,6 +37,27 @@ report_round_paths $results/reports/round1_before_paths.rpt
 set eco_setup_margin 5.0
 set eco_hold_margin 8.0
 
+# {slow fast} as the flat timing's clock report gives them
+proc flat_offsets {file} {
+  set channel [open $file]
+  set corner ""
+  set offsets {}
+  foreach line [split [read $channel] "\n"] {
+    regexp {^(SS|FF) clk:} $line -> corner
+    if {[regexp {mean of the partitions less mean of the top ([-0-9.]+) ps} $line -> offset] && $corner ne ""} {
+      dict set offsets $corner $offset
+    }
+  }
+  close $channel
+  if {![dict exists $offsets SS] || ![dict exists $offsets FF]} { error "ports: no clock offsets of SS and FF in $file" }
+  return [list [dict get $offsets SS] [dict get $offsets FF]]
+}
+
+# The clk ports against the whole block's mean clock arrival for the repairs of the round, from the base
+# revision's flat timing, since the partitions' views place their registers' mean 9 to 15 ps later than
+# flat timing finds it (run record 041).
+tighten_clk_port_budgets [flat_offsets $::env(FLAT_CLOCK_REPORT)]
+
 set kept [concat [keep_clock_tree_and_registers clk] [keep_clock_tree_and_registers ring_clk]]
 set placement [placement_record]
 set nets [net_record]
@@ -99,6 +120,7 @@ check_supplies {VDD VSS}
 
 # the routed round under the crosstalk bound again, since its new wires couple anew
 meet_crosstalk_bound $results/route_bound.spef $results/reports/route_drc.rpt {clk ring_clk}
+restore_clk_port_budgets
 check_placement -verbose
 global_connect
 check_supplies {VDD VSS}

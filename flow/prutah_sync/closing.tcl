@@ -184,6 +184,41 @@ proc hierarchy_arrivals {views} {
   return $figures
 }
 
+# The ports' budgets count from the mean clock arrival at the registers. The top alone takes that mean over
+# its own registers, and the whole block flat over the partitions' too, which hold nine in ten of them. The
+# repairs time the clk ports against both: each port's budget is tightened, for setup and for hold alike,
+# by the difference of the partitions' mean and the top's at the corner of the check, and set back after
+# the repair. The partitions' mean is read from their views, which place it up to 14 ps from the flat
+# one, so the sign of a small difference is not trusted. The budgets are the SDC's own variables.
+proc set_clk_port_budgets {setup hold} {
+  set outside [at_mean_arrival clk]
+  set inputs [concat $::samples_in $::clk_control_in]
+  set outputs [concat $::east_out $::clk_control_out]
+  set_input_delay {*}$outside -max [expr {$::input_budget + $setup}] $inputs
+  set_input_delay {*}$outside -min [expr {-$hold}] $inputs
+  set_output_delay {*}$outside -max [expr {$::output_budget + $setup}] $outputs
+  set_output_delay {*}$outside -min [expr {-$hold}] $outputs
+}
+
+# {slow fast}: the partitions' mean clock arrival less the top's, in ps
+proc hierarchy_offsets {views} {
+  set figures [hierarchy_arrivals $views]
+  lassign [dict get $figures slow] top_slow - - partitions_slow
+  lassign [dict get $figures fast] top_fast - - partitions_fast
+  return [list [expr {$partitions_slow - $top_slow}] [expr {$partitions_fast - $top_fast}]]
+}
+
+proc tighten_clk_port_budgets {offsets} {
+  lassign $offsets slow fast
+  set_clk_port_budgets [expr {abs($slow)}] [expr {abs($fast)}]
+  puts [format "ports: partitions less top %.1f ps at SS and %.1f ps at FF, clk port budgets tightened by %.1f ps for setup and %.1f ps for hold" \
+    $slow $fast [expr {abs($slow)}] [expr {abs($fast)}]]
+}
+
+proc restore_clk_port_budgets {} {
+  set_clk_port_budgets 0 0
+}
+
 proc report_hierarchy_arrivals {channel views} {
   dict for {corner figures} [hierarchy_arrivals $views] {
     lassign $figures top_mean top_min top_max partition_mean partition_min partition_max

@@ -116,14 +116,37 @@ proc delay_earlier_branch {gap} {
   insert_buffer -buffer_cell $delay_buffer -load_pins $pins -location [list $trunk_x $spine_centre_y] \
     -buffer_name clkbuf_balance_$::delay_count -net_name clknet_balance_$::delay_count
 }
+proc remove_last_balance_buffer {gap} {
+  set block [ord::get_db_block]
+  set load [expr {$gap > 0 ? "clkbuf_top" : "clkbuf_partitions_west"}]
+  set buffer [net_driver [[[$block findInst $load] findITerm A] getNet]]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $buffer} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  incr ::delay_count -1
+}
 set ::delay_count 0
 set gap [slow_gap]
 puts [format "clock: partitions less top %.1f ps at SS before balancing, aiming at %.1f" [expr {$gap + $balance_lead}] $balance_lead]
 delay_earlier_branch $gap
 estimate_parasitics -placement
-set step [expr {abs($gap - [slow_gap])}]
-set more [expr {min(40, int(round(abs([slow_gap]) / max($step, 1.0))))}]
-for {set i 0} {$i < $more} {incr i} { delay_earlier_branch $gap }
+set left [slow_gap]
+set step [expr {abs($gap - $left)}]
+
+# The first buffer measures the step. One that leaves the gap wider than it found it is taken out again, and
+# more are added only while the gap keeps its sign.
+if {abs($left) > abs($gap)} {
+  remove_last_balance_buffer $gap
+} elseif {$left * $gap > 0} {
+  set more [expr {min(40, int(round(abs($left) / max($step, 1.0))))}]
+  for {set i 0} {$i < $more} {incr i} { delay_earlier_branch $gap }
+}
 estimate_parasitics -placement
 puts [format "clock: %d balance buffers of about %.1f ps each, partitions less top %.1f ps at SS" $::delay_count $step [expr {[slow_gap] + $balance_lead}]]
 
@@ -145,8 +168,11 @@ check_constraints_complete
 # repair with the tree: design rules, setup at SS, then hold at both corners with a margin
 estimate_parasitics -placement
 repair_design_with_scan_enable
+set port_offsets [hierarchy_offsets $views]
+tighten_clk_port_budgets $port_offsets
 repair_timing -setup -setup_margin $setup_margin
 repair_hold_by_class
+restore_clk_port_budgets
 detailed_placement
 
 # legality; new buffers take their supplies from the global connections
@@ -157,6 +183,10 @@ check_supplies {VDD VSS}
 
 # non-default rules of the clock nets
 rule_clock_nets $clock_leaf_spacing
+
+set channel [open $results/reports/cts_port_offsets.rpt w]
+puts $channel $port_offsets
+close $channel
 
 write_db $results/cts.odb
 write_def $results/cts.def

@@ -29,9 +29,15 @@ global_route -congestion_report_file $results/reports/grt_congestion_first.rpt -
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_with_scan_enable
+# The global routes of the clock nets read the top's registers about 40 ps later against the partitions'
+# than both the tree stage and extraction do, so the ports keep the tree stage's figures here.
+set channel [open $results/reports/cts_port_offsets.rpt]
+tighten_clk_port_budgets [read -nonewline $channel]
+close $channel
 repair_timing -setup -setup_margin $setup_margin
 strengthen_broadcast_drivers
 repair_hold_by_class
+restore_clk_port_budgets
 detailed_placement
 global_route -end_incremental
 

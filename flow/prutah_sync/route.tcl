@@ -54,7 +54,14 @@ if {$antenna_violations > 0} {
   error "antennas: $antenna_violations nets break the antenna rules after routing"
 }
 
+# the clk ports against the whole block's mean clock arrival, from the routed wires, while the bound is met
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/route_bound.spef
+read_spef -corner slow $results/route_bound.spef
+read_spef -corner fast $results/route_bound.spef
+tighten_clk_port_budgets [hierarchy_offsets $views]
 meet_crosstalk_bound $results/route_bound.spef $results/reports/route_drc.rpt {clk ring_clk}
+restore_clk_port_budgets
 
 write_db $results/route.odb
 write_def $results/route.def
