@@ -188,8 +188,9 @@ proc hierarchy_arrivals {views} {
 # its own registers, and the whole block flat over the partitions' too, which hold nine in ten of them. The
 # repairs time the clk ports against both: each port's budget is tightened, for setup and for hold alike,
 # by the difference of the partitions' mean and the top's at the corner of the check, and set back after
-# the repair. The partitions' mean is read from their views, which place it up to 14 ps from the flat
-# one, so the sign of a small difference is not trusted. The budgets are the SDC's own variables.
+# the repair. The partitions' mean is read from their views, which placed it 9 to 15 ps later than flat
+# timing found it in run 041, so the sign of a small difference is not trusted. The budgets are the SDC's
+# own variables.
 proc set_clk_port_budgets {setup hold} {
   set outside [at_mean_arrival clk]
   set inputs [concat $::samples_in $::clk_control_in]
