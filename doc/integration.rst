@@ -192,7 +192,11 @@ clock arrives nearest the mean at SS. A chip register that drives or takes a
 port must therefore be clocked near that mean, 529.0 ps after the block's
 ``clk`` pin at SS in the final stage of run 037, with the constraints' driver at
 the pin. Every minimum delay is 0, so the block meets hold without credit for
-the chip's clock-to-output. The partition's own budgets inside the block are
+the chip's clock-to-output. The hand-off constraints take the mean over the
+top's own registers, and the partitions' registers, nine in ten of the block's,
+are balanced against them. In run 041 the partitions' mean lay 14.8 ps before
+the top's at SS and 5.3 ps at FF, and every port meets its budget against
+either mean, in the top alone and in the flat timing of the whole block. The partition's own budgets inside the block are
 those of the specification (PRUTAH-SYNC specification, section Partition port
 budgets).
 

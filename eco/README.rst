@@ -50,6 +50,12 @@ the ECO's constraints, and then
    (``reports/round1_figures.rpt``), which ``make record-eco-LEVEL RUN=N``
    adds to ``runs/eco_rounds.csv``.
 
+At the top, steps 2 and 5 time every ``clk`` port against a budget tightened
+by the difference of the partitions' and the top's mean clock arrival that the
+base revision's flat timing measures (``build/flat_timing/flat_clock.rpt``),
+so that the round meets the ports' budgets for the whole block and not only
+for the top alone (run record 041).
+
 The base revision's ``final.tcl`` then runs on that folder with the ECO's
 constraints. The top's round and final stage time the partitions by views
 written from the partition's ECO final database, one session a corner, and
@@ -105,11 +111,12 @@ Detection mask in metal
 -----------------------
 
 The detection mask (specification, section Detection mask) was made in run
-039 as a change in metal on the top's spare cells, and is held back from run
-040, whose top was laid out again from the mended RTL. The stage below has not
-been run on run 040's layout, and the mapping in ``eco/prutah_sync/mask.tcl``
-was written for the netlist of run 039, so it stops where the new netlist
-differs. The partition is not touched. The base layers are the routed top of
+039 as a change in metal on the top's spare cells, and is held back. The
+stage below runs at commit 775d62d on run 039's layout, and the patch with its
+benches at commit 61c5409. The mapping in ``eco/prutah_sync/mask.tcl`` was
+written for the netlist of run 039, and the patch holds to lines of the joint
+estimator that its four-cycle window changed, so both stay in the tree outside
+the build and CI. The partition is not touched. The base layers are the routed top of
 ``build/prutah_sync``, built from the frozen RTL with the spare islands
 (specification, section Spare cells), and the changed base revision is
 built in ``build/mask`` by ``eco/mask.mk``.

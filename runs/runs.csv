@@ -125,3 +125,7 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,utiliza
 040,52a992f,top,final,51.5,0.0,4.0,0,0,31325,3839.9,24.10,"the top laid out again from the RTL of e0555f3 with the six mends at the ports; the route stage's guides left one gcell at capacity to the router, 0 violations; SIGNOFF PASS of prutah_sync, 29 checks, +61.7 and +6.5 ps"
 040,52a992f,partition,final,4.4,0.0,6.2,0,0,44930,7746.9,54.07,"1.0 GHz round as in run 039; SIGNOFF PASS of sync_chain_eco, 29 checks, +9.2 and +5.0 ps"
 040,52a992f,top,final,18.9,0.0,8.2,0,0,31331,3843.5,24.12,"1.0 GHz round on run 040's top, crosstalk bound +3.2 and +3.2 ps; SIGNOFF PASS of prutah_sync_eco, 30 checks, +25.8 and +7.6 ps"
+041,92638a9,partition,final,15.6,0.0,6.2,0,0,44930,7746.7,54.07,"the partition of run 040 rebuilt from the same inputs on a new machine, the flow's and sign-off's figures of run 040; SIGNOFF PASS of sync_chain, 28 checks, +20.8 and +5.1 ps"
+041,92638a9,top,final,28.8,0.0,7.6,0,0,31471,3860.2,24.22,"the top laid out again from the RTL of dd718b0 with the four-cycle coarse window, the balance that takes out an overshooting buffer, clk port budgets tightened by the hierarchy's clock offset in the repairs, and chains 2 and 3's input registers fenced at the west end of the spine; flat +16.36 and +6.23 ps, crosstalk bound flat +5.82 and +2.72 ps; SIGNOFF PASS of prutah_sync, 29 checks, +38.1 and +6.8 ps"
+041,92638a9,partition,final,4.4,0.0,6.2,0,0,44930,7746.9,54.07,"1.0 GHz round as in run 039; SIGNOFF PASS of sync_chain_eco, 29 checks, +9.2 and +5.0 ps"
+041,92638a9,top,final,9.7,0.0,8.0,0,0,31473,3863.6,24.24,"1.0 GHz round on run 041's top with the clk ports tightened by the base revision's flat clock offsets of 14.8 and 5.3 ps; flat +4.54 and +6.21 ps, crosstalk bound flat +3.03 and +2.70 ps; SIGNOFF PASS of prutah_sync_eco, 30 checks, +16.7 and +7.2 ps"

@@ -30,8 +30,10 @@ Both revisions are built from one checkout: the base revision at 962 MHz
 (1,040 ps) and the ECO revision at 1.0 GHz (1,000 ps), which the 1.0 GHz
 timing ECO makes from the base revision's routed databases with one round a
 level (`eco/README.rst`). The partition's RTL has been unchanged since run 018.
-The top's RTL is frozen at commit e0555f3, which mended six faults found at the
-block's ports (design review, rows R26 to R31).
+The top's RTL stands at commit dd718b0, which widened the joint estimator's
+wait for the chains' end-of-field flags to four cycles after the mends of six
+faults found at the block's ports in commit e0555f3 (design review, rows R26 to
+R31).
 
 Releases are named by their commits, which `runs/releases.csv` lists with the
 run that made each and the SHA-256 of every stream. The repository carries no
@@ -48,22 +50,24 @@ A release is rebuilt from a clean clone of its commit with an empty build:
 that `tools/README.rst` lists. Releases 1.0 and 1.1 are rebuilt so from their
 own commits.
 
-### Development build of run 040
+### Development build of run 041
 
-Run 040 is the block as it stands after release 1.2, made at four threads in
-one build folder on commits e0555f3 to d0a0c7d and signed off level by level
-with `--record`. It is not released: `make release` from a clean checkout has
-not been run on it. It carries the work of run 039, spare cells in the base
-layers of both levels and pins placed from committed tables of release 1.2's
-pins, and the mends of six faults at the ports, which changed the top's
-register ring, sample pipeline, joint estimator and top module. The top was
-synthesized and laid out again from the mended RTL, and the 1.0 GHz round was
-made again on it. The partition's RTL and flow did not change, and its
-rebuild gives the flow's and the sign-off's figures of run 039, with the same
-DEF and GDS in two builds of this run.
+Run 041 is the block as it stands after release 1.2, made at four threads in
+one build folder on commits dd718b0 to 92638a9 and signed off level by level
+with `--record`. A second build of commit a4b0ff6 in a fresh folder gave the
+same final DEF, GDS and netlist of both levels in both revisions, byte for
+byte. It is not released: `make release` from a clean checkout has
+not been run on it. It carries the work of runs 039 and 040, spare cells in
+the base layers of both levels, pins placed from committed tables of release
+1.2's pins and the mends of six faults at the ports, and the estimator's wait
+of four cycles for the other chains' flags. The top was synthesized and laid
+out again from that RTL with three changes to its flow that close the flat
+timing of the whole block, and the 1.0 GHz round was made again on it. The
+partition's RTL and flow did not change, and its rebuild gives the flow's and
+the sign-off's figures of runs 039 and 040.
 
-The six faults, each with the bench that fails on the RTL before the mend and
-passes on it (run record 040):
+The faults at the ports, each with the bench that fails on the RTL before the
+mend and passes on it (run records 040 and 041):
 
 | Fault | Mend | Bench |
 |---|---|---|
@@ -71,95 +75,123 @@ passes on it (run record 040):
 | a lead of one cycle entered at a gap of chain zero was measured one pair off, and a lag that moved the chain's own gap was taken for a skew | the offset is measured once and held while the count difference keeps the rule of the specification (section Samples and indices) | `make bench-chain-lag`, runs `lead_entry`, `lag_dip`, `random_lags`, `first_gap_change`, `two_cycle_skew` |
 | with chain zero's valid bit low, a peak on another chain kept the sequencer waiting | the windows and the hold limit count the leading chain's pairs | `make bench-sequencer`, run `chain_zero_silent` |
 | a packet 100 samples after a stronger one often got no payload hold | the background is sampled every 128 cycles, the first tick after a packet skipped | run `hold_after_stronger` |
-| the first idle cycle after a packet used the configuration copied before it | the configuration is copied at every edge at which the sequencer is idle or returns to idle | runs `disable_while_waiting` and, on the mask's patch, `mask_while_waiting` |
-| the coarse product of a chain that flags two cycles after the first was left out and its flag counted in `IGNORED` | products held two cycles, the CORDIC started two cycles after the first flag | run `coarse_spread` of the chain lag bench |
+| the first idle cycle after a packet used the configuration copied before it | the configuration is copied at every edge at which the sequencer is idle or returns to idle | run `disable_while_waiting` |
+| the coarse product of a chain that flags two to four cycles after the first was left out and its flag counted in `IGNORED` | products held four cycles, the CORDIC started four cycles after the first flag | runs `coarse_spread` and `lead_lag_spread` of the chain lag bench, `make bench-chain-lag-spread` |
 
-The locked bench passes on the mended RTL in Verilator and the team's
-simulator, and in the sign-off's gatesim on every netlist. The locked unit
-benches of the register ring and the joint estimator fail four and eleven
-checks on it, which hold the rules before the mends. They stay as locked and
-are listed in `signoff/pending`, and copies of them with the new rules
-(`make unit-ring-release`, `make unit-estimator-spread`) pass.
+The locked bench passes on the RTL in Verilator and the team's simulator, and
+in the sign-off's gatesim on every netlist, with a coarse loop of 27 to 28
+cycles. The locked unit benches of the register ring and the joint estimator
+pass on it as well.
 
 The offset rule has two limits that the specification states (section
 Samples and indices). A lag that changes at chain zero's first gap after
 `rst_n` can leave a chain's offset one pair off, with that chain armed one
 pair off, until the count difference leaves the rule, which sets mismatch and
-has the offset measured again. A single pair lost while a chain leads by one cycle is seen only when the
-chain no longer leads at a gap of chain zero.
+has the offset measured again. A single pair lost while a chain leads by one
+cycle is seen only when the chain no longer leads at a gap of chain zero.
 
-The detection mask of run 039 is held back from this build. Its RTL patch,
-`eco/detection_mask.patch`, is kept on the mended RTL, with the fifth mend
-carried into its copy of the mask, and its bench passes on it
-(`make bench-mask`). Its change in metal (`eco/mask.mk`) has not been made on
-run 040's layout.
+The detection mask of run 039 is held back. Its RTL patch,
+`eco/detection_mask.patch`, with its bench (`make bench-mask`) and the
+sequencer bench's run `mask_while_waiting`, runs at commit 61c5409, and its
+change in metal (`eco/mask.mk`) at commit 775d62d on run 039's layout. The
+estimator's four-cycle window changed the lines that the patch holds to, so
+both stay in the tree outside the build and CI.
 
-The sign-off runs of run 040, each from the development build with
+The flat timing and the crosstalk bound of the whole block, the project's
+analyses (`make flat-timing`, `make crosstalk-bound`, `make
+crosstalk-bound-eco`), now pass in both revisions. The ports' budgets count
+from the mean clock arrival at the registers, which the top alone takes over
+its own registers and the whole block over the partitions' too. The tree
+stage's balance had left the two means 44 ps apart in the first layout of
+this run, and the flat analysis lost that at the ports. The balance now keeps
+no buffer that overshoots its aim, the repairs tighten every `clk` port's
+budget by the difference of the two means, and the input registers of chains
+2 and 3 stand beside their pins at the west end of the spine (run record 041).
+
+The sign-off runs of run 041, each from the development build with
 `--record`:
 
 | Configuration | Layout | Verdict | Setup at SS, hold at FF | Coverage, mutants |
 |---|---|---|---|---|
 | `sync_chain` | the partition, base revision | SIGNOFF PASS, 28 checks | +20.8 and +5.1 ps | 100% and 100%, 28 of 30 and 19 of 20 |
-| `prutah_sync` | the top, base revision | SIGNOFF PASS, 29 checks | +61.7 and +6.5 ps | 99.88% and 99.85%, 26 of 30 and 18 of 20 |
+| `prutah_sync` | the top, base revision | SIGNOFF PASS, 29 checks | +38.1 and +6.8 ps | 99.88% and 99.85%, 26 of 30 and 18 of 20 |
 | `sync_chain_eco` | the partition's 1.0 GHz round | SIGNOFF PASS, 29 checks | +9.2 and +5.0 ps at 1,000 ps | 100% and 100%, 28 of 30 and 19 of 20 |
-| `prutah_sync_eco` | the top's 1.0 GHz round | SIGNOFF PASS, 30 checks | +25.8 and +7.6 ps at 1,000 ps | 99.88% and 99.85%, 26 of 30 and 18 of 20 |
+| `prutah_sync_eco` | the top's 1.0 GHz round | SIGNOFF PASS, 30 checks | +16.7 and +7.2 ps at 1,000 ps | 99.88% and 99.85%, 26 of 30 and 18 of 20 |
 
-The size check now holds each level's synthesized cells to 1.5 times the
-planned size of the locked limits, 30,000 cells for the partition and 16,000
-for the top's own logic. Its figures in run 040:
+The size check holds each level's synthesized cells to 1.5 times the planned
+size of the locked limits, 30,000 cells for the partition and 16,000 for the
+top's own logic: 38,472 of 45,000 for the partition and 19,456 of 24,000
+for the top in the sign-off runs of both revisions, 1.28 and 1.22 times
+the planned size, for the reasons that the specification's section Size gives.
+Most of the hold buffers stand before the partitions' own port registers and
+the top's sample pipeline and ports, where the minimum delays ask for them, and
+before the top's SRAM inputs, whose hold time is 50 ps.
 
-| Configurations | Synthesized cells | Bound |
+The base revision's targets, from run 041:
+
+| Target | Specification | Measured |
 |---|---|---|
-| `sync_chain`, `sync_chain_eco`, `sync_chain_idle`, `sync_chain_idle_eco` | 38,472 | 45,000 |
-| `prutah_sync`, `prutah_sync_eco`, `prutah_sync_idle`, `prutah_sync_idle_eco` | 19,860 | 24,000 |
+| latency on every chain | exactly 1,536 cycles | 1,536 in all twelve bench runs, on the RTL and both netlists of each level |
+| throughput | 2 samples a cycle a chain | 2.000 over a full-rate stretch (bench `workload`) |
+| coarse loop | at most 30 cycles | 27 to 28 on the locked bench, up to 29 on the chain lag bench |
+| partition cells | 30,000 planned, at most 45,000 after synthesis | 38,472 after synthesis, 44,930 routed with taps |
+| top cells | 16,000 planned, at most 24,000 after synthesis | 19,456 after synthesis, 31,471 routed with taps |
+| flat setup of the whole block, SS | 0 ps or more at 1,040 ps | +16.36 ps, the top's own endpoints +28.87 ps (`make flat-timing`, estimate) |
+| flat hold of the whole block, FF | 0 ps or more | +6.23 ps, the top's own endpoints +7.08 ps (estimate) |
+| crosstalk bound, setup at SS and hold at FF, partition, top and flat | 0 ps or more | +16.52, +5.82 and +5.82 ps, +3.53, +2.72 and +2.72 ps (`make crosstalk-bound`) |
+| partition outline | at most 21,500 um2 | 20,543.1 um2, 54.07% routed utilization (54% planned) |
+| block outline | at most 103,500 um2, 1.5:1 | 101,822 um2, 390.798 x 260.550 um, 1.4999 |
+| plain channels | at most 10 um | 7.536, 9.966 and 7.500 um beside the partitions, 6.000 and 10.000 um between the SRAMs |
+| SLVT share | at most 21% a level, 25% over the block | partition 2.76%, top 2.74%, block 2.75% |
+| static IR drop, both levels added | 2% per rail | VDD 1.30%, VSS 1.59% |
+| scan shift | every chain | 4 chains of the partition and 20 of the top |
+| no unknown control output after reset | | four-state runs on the RTL and the placed netlist pass |
+| routed netlists equal to the RTL | | proved at both levels, the top with the partitions as black boxes |
 
-Figures of run 040 against release 1.2, from the sign-off runs, the flow's
-reports and the project's checks on run 040's layouts:
+The ECO revision's targets, from run 041:
 
-| Figure | Release 1.2, run 038 | Run 040 |
+| Target | Specification | Measured |
 |---|---|---|
-| top synthesized cells and registers | 19,452 and 4,230 | 19,860 and 4,236 |
-| placed cells without taps, partition and top | 42,737 and 24,129 | 42,950 and 24,853 |
-| cell area at sign-off, partition and top | 7,653.5 and 3,561.7 um2 | 7,688.9 and 3,650.9 um2 |
+| cells changed in a round, each level | at most 4% added, resized or swapped, 1% moved | partition 202 (0.45%) and 6 moved (0.01%), top 341 (1.08%) and 46 moved (0.15%) |
+| flat setup of the whole block, SS | 0 ps or more at 1,000 ps | +4.54 ps, the top's own endpoints +9.89 ps (estimate) |
+| flat hold of the whole block, FF | 0 ps or more | +6.21 ps, the top's own endpoints +7.39 ps (estimate) |
+| crosstalk bound, setup at SS and hold at FF, partition, top and flat | 0 ps or more | +3.03, +4.70 and +3.03 ps, +3.52, +2.70 and +2.70 ps (`make crosstalk-bound-eco`) |
+| SLVT share | at most 25% a level and over the block | partition 2.91%, top 2.94%, block 2.91% |
+| static IR drop, both levels added | 2% per rail | VDD 1.35%, VSS 1.64% |
+| equivalence with the frozen netlist | proved | sign-off equiv and frozen logic pass on both levels, and both routed netlists are proved equal to the RTL |
+| bench on the ECO netlists | 1,536 cycles, one derotation phase over the chains | all twelve runs pass in gatesim on both levels' synthesized and ECO netlists (cells without delay, at the design file's 1.04 ns clock; run `rate_1ghz` feeds the 1.0 GHz valid pattern), and the workload runs at 1,000 ps for power |
+
+The flat timing reads the final netlists and parasitics of both levels in one
+OpenSTA session a corner, with the top's functional constraints. Its slack
+rests on the SRAMs' typical views and on the flow's extraction, so it is an
+estimate. The whole block's flat setup in the base revision is that of the
+partition's FFT.
+
+Figures of run 041 against release 1.2, from the sign-off runs, the flow's
+reports and the project's checks on run 041's layouts:
+
+| Figure | Release 1.2, run 038 | Run 041 |
+|---|---|---|
+| top synthesized cells and registers | 19,452 and 4,230 | 19,456 and 4,246 |
+| placed cells without taps, partition and top | 42,737 and 24,129 | 42,950 and 24,999 |
+| cell area at sign-off, partition and top | 7,653.5 and 3,561.7 um2 | 7,688.9 and 3,671.3 um2 |
 | spare islands and cells, partition and top | none | 29 and 493, 15 and 307 |
-| hold buffers, partition and top | 753 and 1,360 | 575 and 1,150 |
-| setup at SS and hold at FF, top, flow | +48.6 and +5.3 ps | +51.5 and +4.0 ps |
-| setup at SS and hold at FF, ECO top, flow | | +18.9 and +8.2 ps at 1,000 ps |
-| setup at SS and hold at FF, whole block flat, base | +23.08 and +5.29 ps | +16.36 and -4.54 ps |
-| setup at SS and hold at FF, whole block flat, ECO | +5.26 and +7.09 ps | -8.05 and -3.61 ps |
-| crosstalk bound, setup, partition, top and flat, base | +22.02, +23.96 and +22.02 ps | +16.52, +9.93 and -132.93 ps |
-| crosstalk bound, setup, partition, top and flat, ECO | +2.41, +8.82 and +2.41 ps | +3.03, +3.24 and -132.93 ps |
-| crosstalk bound, hold, partition, top and flat, base | +2.30, +3.15 and +3.15 ps | +3.53, +3.08 and -9.00 ps |
-| SLVT share, partition, top and block, base | 3.38%, 6.21% and 3.80% | 2.76%, 3.42% and 2.85% |
-| static IR drop, both levels added, VDD and VSS, base | 1.42% and 1.54% | 1.26% and 1.52% |
-| power on the workload, partition and block, base | 38.32 and 177.57 mW | 38.32 and 177.67 mW |
-| clock network power, partition and top | 3.30 and 1.86 mW | 3.26 and 1.87 mW |
-| coarse loop | 25 cycles | 25 to 26 cycles on the locked bench, 27 on the chain lag bench |
-| scan shift, four-state runs, routed netlists proved equal to the RTL, pins against the tables | pass | pass |
+| hold buffers, partition and top | 753 and 1,360 | 575 and 1,569 |
+| setup at SS and hold at FF, top, flow | +48.6 and +5.3 ps | +28.8 and +7.6 ps |
+| setup at SS and hold at FF, ECO top, flow | | +9.7 and +8.0 ps at 1,000 ps |
+| mean clock arrival of the partitions' registers less the top's, flat, SS | | -14.8 ps |
+| power on the workload, partition and block, base | 38.32 and 177.57 mW | 38.32 and 177.72 mW |
+| clock network power, partition and top | 3.30 and 1.86 mW | 3.26 and 1.91 mW |
 
-The flat timing and the crosstalk bound are the project's analyses
-(`make flat-timing`, `make crosstalk-bound`, `make crosstalk-bound-eco`), not
-sign-off checks. Each level alone meets them, and the whole block flat misses
-them at the top's ports. The flat hold misses at the `scan_out` ports in the
-functional mode, by up to 4.54 ps, the flat setup of the ECO revision by
-8.05 ps at one of chain 3's sample inputs, and the flat setup under the doubled
-coupling by up to 132.93 ps at those inputs, whose wires run from the west edge
-to the sample pipeline in the spine (`signoff/pending`). The ports' budgets count
-from the mean clock arrival at the registers, which flat takes over the
-partitions' registers as well, about 145 ps later for these inputs than the top
-alone takes it.
+Nothing stands open in `signoff/pending`. CI (`make ci` from a clean clone
+with an empty home folder) passed on commit c09832a in 11 minutes 35 seconds, with PATH alone in the environment; later commits change documents and run records only.
 
-Open in `signoff/pending` are the two locked unit benches and the three flat
-misses above. Every other target of the tables above is met on run 040. CI
-(`make ci` from a clean clone with an empty home folder) passed on commit
-729d54b in 19 minutes.
-
-The accuracy of the estimates that the interface document gives now comes
-from the reference model's study at the analysis width as built
+The accuracy of the estimates that the interface document gives comes from
+the reference model's study at the analysis width as built
 (`model/accuracy.py`, 120,000 packets): 32 units for the coarse step, 14 units
 for the output step from 0.5 MHz and 55 below, and 12/64 or 72/64 sample for
 the fine timing, under the channel condition that the interface document
-states. The earlier limits of 12, 15 and 10/64 were not met at width 5.
+states.
 
 ### Release 1.2
 
@@ -241,49 +273,6 @@ The sign-off figures of release 1.2, from run 038:
 | mutants caught, all and control (26 of 30, 14 of 20 required) | 28, 19 | 27, 17 | 28, 19 | 27, 17 |
 | kept against the base's routed layout | | | logic, ports, pins, pin order, outline, clock tree | the same |
 
-The base revision's targets, from run 038 unless another run is named:
-
-| Target | Specification | Measured |
-|---|---|---|
-| latency on every chain | exactly 1,536 cycles | 1,536 in all twelve bench runs, on the RTL and both netlists of each level |
-| throughput | 2 samples a cycle a chain | 2.000 over a full-rate stretch (bench `workload`) |
-| coarse loop | at most 30 cycles | 25 |
-| partition cells | 30,000 planned, at most 45,000 after synthesis | 38,472 after synthesis, 44,721 routed with taps |
-| top cells | 16,000 planned, at most 24,000 after synthesis | 19,452 after synthesis, 30,609 routed with taps |
-| flat setup of the whole block, SS | 0 ps or more at 1,040 ps | +23.08 ps (`make flat-timing`, estimate) |
-| flat hold of the whole block, FF | 0 ps or more | +5.29 ps (estimate) |
-| partition outline | at most 21,500 um2 | 20,543.1 um2, 53.82% routed utilization (54% planned) |
-| block outline | at most 103,500 um2, 1.5:1 | 101,822 um2, 390.798 x 260.550 um, 1.4999 |
-| plain channels | at most 10 um | 7.536, 9.966 and 7.500 um |
-| SLVT share | at most 21% a level, 25% over the block | partition 3.38%, top 6.21%, block 3.80% |
-| static IR drop, both levels added | 2% per rail | VDD 1.42%, VSS 1.54% |
-| scan shift | every chain | 4 chains of the partition and 20 of the top |
-| no unknown control output after reset | | four-state runs on the RTL and both placed netlists pass |
-| routed netlists equal to the RTL | | proved at both levels, the top with the partitions as black boxes |
-
-The ECO revision's targets, from run 038:
-
-| Target | Specification | Measured |
-|---|---|---|
-| cells changed in a round, each level | at most 4% added, resized or swapped, 1% moved | partition 110 (0.25%) and 8 moved (0.02%), top 20 (0.07%) and 2 moved (0.01%) |
-| flat setup of the whole block, SS | 0 ps or more at 1,000 ps | +5.26 ps (estimate) |
-| flat hold of the whole block, FF | 0 ps or more | +7.09 ps (estimate) |
-| SLVT share | at most 25% a level and over the block | partition 3.49%, top 6.22%, block 3.89% |
-| static IR drop, both levels added | 2% per rail | VDD 1.47%, VSS 1.59% |
-| equivalence with the frozen netlist | proved | sign-off equiv and frozen logic pass on both levels, and both routed netlists are proved equal to the RTL |
-| bench on the ECO netlists | 1,536 cycles, one derotation phase over the chains | all twelve runs pass in gatesim on both levels' synthesized and ECO netlists (cells without delay, at the design file's 1.04 ns clock; run `rate_1ghz` feeds the 1.0 GHz valid pattern), and the workload runs at 1,000 ps for power |
-
-The partition synthesizes to 1.28 times its planned size and the top to 1.22
-times, for the reasons that the specification's section Size gives. Most of
-the hold buffers stand before the partitions' own port registers and the top's
-sample pipeline, where the input ports' minimum delays ask for them, and
-before the top's SRAM inputs, whose hold time is 50 ps.
-
-The flat timing reads the final netlists and parasitics of both levels in one
-OpenSTA session a corner, with the top's functional constraints. Its slack
-rests on the SRAMs' typical views and on the flow's extraction, so it is an
-estimate.
-
 Release 1.2 left nothing open in `signoff/pending`. The three items that
 release 1.1 left open are closed: the ECO revision meets the crosstalk bound,
 the power between packets is measured, and the top's clock network takes
@@ -300,8 +289,8 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's function checks on both levels (design, bench),
-the benches of the faults at the ports and the unit benches of the mended
-rules, the detection mask's bench on its patch, the partition's flow through
+the benches of the faults at the ports and the unit benches of the register
+ring and the joint estimator, the partition's flow through
 placement with its flow checks, the floorplan check and the equivalence of the
 placed netlist with the RTL, the early sign-off of both levels, and the mutant
 check at the top. It needs the tools
@@ -313,8 +302,8 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make bench` | the top-level testbench, twelve runs of nineteen phases |
-| `make bench-ring-reset`, `make bench-chain-lag`, `make bench-sequencer` | the benches of the six faults at the ports, in Verilator and the team's simulator, see `tb/README.rst` |
-| `make unit-ring-release`, `make unit-estimator-spread` | the unit benches of the register ring and the joint estimator with the rules of the mended RTL, see `tb/unit/README.rst` |
+| `make bench-ring-reset`, `make bench-chain-lag`, `make bench-sequencer` | the benches of the faults at the ports, in Verilator and the team's simulator, see `tb/README.rst` |
+| `make bench-chain-lag-spread` | the chain lag bench's run `lead_lag_spread` on its eight cases, in Verilator |
 | `make unit-fft` and the other `unit-*` targets | unit benches, see `tb/unit/README.rst` |
 | `make place-sync_chain` | the partition through placement |
 | `make views-sync_chain` | the partition's abstract and timing views for the top |
@@ -329,9 +318,9 @@ Other targets:
 | `make hierarchy-selftest` | both of the above on spoiled copies of their inputs, where each must fail, and on sound ones, where the channel, IR drop and utilization checks must pass |
 | `make handoff-base`, `make handoff-eco` | the hand-off views of each level of a revision for chip integration, in `build/handoff/base` or `build/handoff/eco` (see `doc/integration.rst`) |
 | `make image-prutah_sync` | the picture above, from the merged GDS |
-| `make mask-rtl` | the RTL of the detection mask, held back from this build, from its patch; its change in metal and checks (`eco/mask.mk`) stand only in a make with `PRUTAH_SYNC=build/mask/prutah_sync`, see `eco/README.rst` |
+| `make mask-rtl` | the RTL of the detection mask, held back, from its patch, at commit 61c5409; its change in metal and checks (`eco/mask.mk`) stand only in a make with `PRUTAH_SYNC=build/mask/prutah_sync`, at commit 775d62d, see `eco/README.rst` |
 | `make pins-check`, `make pins-selftest` | every level's and revision's pins against the committed tables of release 1.2's pins, and that check on spoiled layouts |
-| `make bench-mask`, `make bench-mask-netlist`, `make bench-sequencer-mask` | the detection mask's bench on its RTL, and on gate-level netlists (`MASK_NETLISTS`), and the sequencer bench's mask run, see `tb/README.rst` |
+| `make bench-mask`, `make bench-mask-netlist`, `make bench-sequencer-mask` | the detection mask's bench on its RTL, and on gate-level netlists (`MASK_NETLISTS`), and the sequencer bench's mask run, at commit 61c5409, see `tb/README.rst` |
 | `make eco-sync_chain`, `make eco-prutah_sync` | the 1.0 GHz ECO round and final stage of each level, see `eco/README.rst` |
 | `make equiv-final-sync_chain`, `make equiv-final-prutah_sync`, `make equiv-eco-sync_chain`, `make equiv-eco-prutah_sync` | the routed netlist of each level and revision proved equal to the RTL, the top's partitions as black boxes |
 | `make eco-changes`, `make eco-selftest` | the count of each round's changed cells against its limits, and that count on spoiled rounds |
