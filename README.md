@@ -16,7 +16,7 @@ top.
 
 ![routed block](doc/images/prutah_sync_routed.png)
 
-The routed block of run 040, drawn from its GDS with the four partitions'
+The routed block of run 041, drawn from its GDS with the four partitions'
 layout merged (`make image-prutah_sync`). The kit has no layout for the SRAMs,
 so their outlines are hatched in white: three SRAMs at the east end and the
 register file at the spine edge of each partition, and the response store in
