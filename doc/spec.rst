@@ -596,7 +596,7 @@ masked start no packet at all.
 The joint estimate is unchanged. Every chain's responses are stored and summed,
 the capture still waits for H2 from all four chains, and a masked chain's
 coarse product is summed when its flag comes in the cycle of the first unmasked
-flag or either of the two after it, as an unmasked chain's is. A change of the estimator's
+flag or within the wait after it (section Coarse loop), as an unmasked chain's is. A change of the estimator's
 datapath would be more than a change in metal can carry.
 
 The mask follows the rule of the threshold and enable. The sequencer copies it
