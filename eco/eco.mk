@@ -100,6 +100,11 @@ $(ECO_ABSTRACT_CHANGES): $(PARTITION_LEF) $(ECO_PARTITION_LEF) $(PRUTAH_SYNC)/ro
 # timing measures it, over the partitions' registers and the top's.
 BASE_FLAT_CLOCK := $(BUILD)/flat_timing/flat_clock.rpt
 
+# The final stages write the netlists, parasitics and DEFs that the flat timing and the hierarchy targets read. Without these rules a clean
+# build finds no way to make them and stops before the top's round.
+$(SYNC_CHAIN)/final.v $(SYNC_CHAIN)/final.spef $(SYNC_CHAIN)/final.def: $(SYNC_CHAIN)/final.odb ;
+$(PRUTAH_SYNC)/final.v $(PRUTAH_SYNC)/final.spef $(PRUTAH_SYNC)/final.def: $(PRUTAH_SYNC)/final.odb ;
+
 $(BASE_FLAT_CLOCK): $(BUILD)/flat_timing/SS/summary.txt $(BUILD)/flat_timing/FF/summary.txt
 	python3 scripts/flat_clock.py --reports $(BUILD)/flat_timing --corners SS FF --instances $(PARTITION_INSTANCES) > $@
 
