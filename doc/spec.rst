@@ -557,7 +557,10 @@ the packet has ended, or until the limit in ``CONTROL`` has passed.
 
 The energy is the sum, over the four chains and both samples of a valid pair,
 of ``|I| + |Q|`` taken on the upper eight bits of each component at the
-partition inputs, averaged over about 16 cycles (``e <- e - e/16 + x``). The
+partition inputs, averaged over about 16 cycles (``e <- e - e/16 + x``, the
+quotient rounded down). A negative component is taken in ones' complement,
+one less than its magnitude on those eight bits (-1,600 counts 99), and an
+invalid pair adds nothing. The
 energy is sampled every 128 cycles while the sequencer is idle without a hold,
 and each sample becomes the background at the next. The background is
 therefore the energy 128 to 256 cycles before the sequencer left idle, which
@@ -569,7 +572,7 @@ before it. After ``rst_n`` the first sample is taken 64 cycles after the reset
 ends, and a packet that leaves idle within 192 cycles of it has a background of
 zero. The packet's level is the energy in the cycle in which the
 end of the STF is seen. The packet has ended when the energy falls below the
-background plus a quarter of the packet's rise above it, which a gap of 100
+background plus a quarter of the packet's rise above it, rounded down, which a gap of 100
 samples between packets reaches. A packet that ends before its arming sets no
 hold. The limit counts valid pairs as the windows do (section Packet
 sequencer), in units of 8,192, and a limit of zero turns the hold off. The reset value of 255 covers 2.09 million valid
