@@ -10,6 +10,7 @@ import sys
 
 import numpy as np
 
+import golay
 import packets
 import prutah_model
 from packets import Noise, Overlay, Packet
@@ -77,22 +78,98 @@ def trains(builder):
     return segments + [Noise(600, amplitude=900)]
 
 
+# Seven trials of a noiseless packet at full rate, each after 1,600 or 1,601 samples of exact zeros, whose
+# payload the payload hold's end rule decides within a few energy units. A chip of the STF and CEF is
+# 1,600 - 1,600j or its negative, so that every sample has one component at +1,600, which counts 100 on the
+# upper eight bits, and one at -1,600, which counts 99 in ones' complement. Chain zero's even samples take
+# 1,600 + 16 t on Q for a step t of the trial, so that every pair gives x = 1,592 + t, whatever the chips,
+# and the energy rises to exactly 16 x. The payload follows the CEF directly, 7,000 samples of random
+# data. A signed payload is d (400 - 400j), whose samples count 25 + 24, with chain zero's even samples at
+# 448 (28 + 27). A positive payload is 800 on I or Q, which counts 50, with chain zero's even samples at
+# 768. Either gives x = 398, and falling from above the energy settles at 16 x + 15 = 6,383. The end level
+# is 6,368 + 4 t after the reset, where the background is zero, and 6,379 + 4 t after activity, where the
+# energy of zeros settles at 15. True magnitudes would count 8 more in every pair of the chips and of a
+# signed payload, which raises the end level by 32 and a signed payload by 128.
+THRESHOLD_TRIALS = (("signed", 0), ("positive", 2), ("signed", 1), ("signed", 2), ("positive", 0),
+                    ("positive", 3), ("signed", -1))
+THRESHOLD_SILENCE = 1600
+THRESHOLD_PAYLOAD = 7000
+THRESHOLD_TAIL = 1000
+
+
+def on_axes(positions, symbols, amplitude, chain_zero_even):
+    """Samples of 0 or more on I where a symbol is +1 and on Q where it is -1, chain zero's even samples
+    at their own amplitude."""
+    values = np.full(symbols.shape, amplitude)
+    values[0, positions % 2 == 0] = chain_zero_even
+    on_i = symbols > 0
+    return np.where(on_i, values, 0), np.where(on_i, 0, values)
+
+
+def signed(positions, symbols, amplitude, chain_zero_even):
+    """Symbols times (amplitude - amplitude j), chain zero's even samples at their own pair of amplitudes."""
+    real = np.full(symbols.shape, amplitude)
+    imag = np.full(symbols.shape, amplitude)
+    real[0, positions % 2 == 0], imag[0, positions % 2 == 0] = chain_zero_even
+    return symbols * real, -symbols * imag
+
+
+def threshold(rng):
+    real = np.zeros((packets.CHAINS, 0), dtype=int)
+    imag = np.zeros((packets.CHAINS, 0), dtype=int)
+    records = []
+    preamble = np.concatenate([golay.stf(), golay.cef()]).astype(int)
+    for trial, (payload, step) in enumerate(THRESHOLD_TRIALS):
+        odd = ((trial + 1) // 2) % 2
+        flip = 1 if (trial // 2) % 2 == 0 else -1
+        start = real.shape[1] + THRESHOLD_SILENCE + odd
+        positions = start + np.arange(len(preamble) + THRESHOLD_PAYLOAD)
+        chips = np.broadcast_to(flip * preamble, (packets.CHAINS, len(preamble)))
+        field_real, field_imag = signed(positions[:len(preamble)], chips, 1600, (1600, 1600 + 16 * step))
+        data = rng.choice([-1, 1], (packets.CHAINS, THRESHOLD_PAYLOAD))
+        if payload == "signed":
+            data_real, data_imag = signed(positions[len(preamble):], data, 400, (448, 448))
+        else:
+            data_real, data_imag = on_axes(positions[len(preamble):], data, 800, 768)
+        silence = np.zeros((packets.CHAINS, THRESHOLD_SILENCE + odd), dtype=int)
+        real = np.concatenate([real, silence, field_real, data_real], axis=1)
+        imag = np.concatenate([imag, silence, field_imag, data_imag], axis=1)
+        stf_last = start + packets.STF_LENGTH - 1
+        records.append(packets.PacketRecord(stf_last, stf_last + 1, 0.0, 0.0, True,
+                                            description=f"threshold trial {trial}, {payload} payload, step {step}"))
+    tail = np.zeros((packets.CHAINS, THRESHOLD_TAIL), dtype=int)
+    real = np.concatenate([real, tail], axis=1)
+    imag = np.concatenate([imag, tail], axis=1)
+    samples = real + 1j * imag
+    for record in records:
+        record.timing = packets.slope_timing(packets.cef_responses(samples, record.cef_start))
+    return real, imag, records
+
+
 CASES = {
     "sequencer_silent": (21, silent),
     "sequencer_hold": (22, hold),
     "sequencer_train": (23, trains),
+    "sequencer_threshold": (24, threshold),
 }
+
+# cases whose samples are given exactly, without the stream builder
+EXACT_CASES = ("sequencer_threshold",)
 
 
 def build(name):
     seed, segments = CASES[name]
-    builder = packets.StreamBuilder(seed)
-    for segment in segments(builder):
-        builder.add(segment)
-    real, imag = builder.quantized()
+    if name in EXACT_CASES:
+        real, imag, records = segments(np.random.default_rng(seed))
+    else:
+        builder = packets.StreamBuilder(seed)
+        for segment in segments(builder):
+            builder.add(segment)
+        real, imag = builder.quantized()
+        records = builder.records
     estimates = [packets.float_estimate(real, imag, record) if record.expected else None
-                 for record in builder.records]
-    return real, imag, builder.records, estimates
+                 for record in records]
+    return real, imag, records, estimates
 
 
 def summary(name, real, records):

@@ -13,6 +13,7 @@ module sequencer_tb;
   localparam int TAIL_CYCLES = 1500;
   localparam int RING_FORWARD = 6;
   localparam int RING_GAP = 6;
+  localparam int ENERGY_HISTORY = 8192;
 
   // The first pair is fed after the reset's release has passed and the first ring requests have been
   // answered, about 1.4 us later.
@@ -43,6 +44,7 @@ module sequencer_tb;
 
   // STATUS: busy [4] and sequencer state [6:5]
   localparam logic [31:0] STATUS_SEQUENCER = 32'h0000_0070;
+  localparam int STATUS_HOLD = 2;
 
   typedef struct packed {
     logic        valid;
@@ -195,6 +197,7 @@ module sequencer_tb;
 
   // main domain
   bit  silent_chain_zero = 1'b0;
+  bit  full_rate = 1'b0;
   bit  waits_only = 1'b1;
   int  counted_chain = 0;
   int  stream_position = 0;
@@ -242,6 +245,12 @@ module sequencer_tb;
   int  coarse_loads = 0;
   int  arming_record [256];
   int  arming_edge [256];
+  logic arming_invalid [256];
+  logic [19:0] arming_step [256];
+
+  // the specification's energy of the pairs captured at each edge
+  int  energy = 0;
+  int  energy_history [ENERGY_HISTORY];
 
   function automatic logic [23:0] stream_word(input int position, input int chain);
     if (position < 0 || position >= sample_count)
@@ -299,7 +308,7 @@ module sequencer_tb;
     rst_n <= k >= INITIAL_RESET;
     valid = 1'b0;
     if (k + 1 >= INITIAL_RESET + FEED_DELAY && !feed_done) begin
-      valid = pattern_962[pattern_step % 481];
+      valid = full_rate || pattern_962[pattern_step % 481];
       pattern_step++;
     end
     for (int chain = 0; chain < 4; chain++) begin
@@ -410,6 +419,8 @@ module sequencer_tb;
         match = p;
     arming_record[armings % 256] = match;
     arming_edge[armings % 256] = k;
+    arming_invalid[armings % 256] = est_invalid;
+    arming_step[armings % 256] = est_step;
     armings++;
     $display("arming %0d at cycle %0d: CEF start %0d, record %0d, est_invalid %b", armings - 1, k, est_cef_start,
              match, est_invalid);
@@ -424,9 +435,48 @@ module sequencer_tb;
     end
   endtask
 
+  // The energy of the specification (section Payload hold), e <- e - e/16 + x with the quotient rounded
+  // down, where x sums |I| + |Q| on the upper eight bits over the chains that capture a pair. A negative
+  // component counts one less than its magnitude on those bits, as ones' complement gives it. The energy is
+  // taken at the top's input registers, a few cycles ahead of the partition inputs, so it is only read
+  // where it stays constant for longer than that.
+  function automatic int upper_magnitude(input logic [11:0] value);
+    int upper;
+    upper = int'($signed(value[11:4]));
+    return upper < 0 ? -upper - 1 : upper;
+  endfunction
+
+  task automatic track_energy(input int k);
+    int x;
+    x = 0;
+    for (int chain = 0; chain < 4; chain++)
+      if (in_valid[chain] === 1'b1)
+        x += upper_magnitude(in_i[chain][11:0]) + upper_magnitude(in_i[chain][23:12])
+             + upper_magnitude(in_q[chain][11:0]) + upper_magnitude(in_q[chain][23:12]);
+    energy = energy - energy / 16 + x;
+    energy_history[k % ENERGY_HISTORY] = energy;
+  endtask
+
+  // the least and largest energy from edge first to edge last, both within the history
+  task automatic energy_range(input int first, input int last, output int least, output int largest);
+    least = -1;
+    largest = -1;
+    if (first < 1 || last > edge_count || edge_count - first >= ENERGY_HISTORY) begin
+      fail($sformatf("energy wanted from cycle %0d to %0d, outside the history", first, last));
+      return;
+    end
+    for (int k = first; k <= last; k++) begin
+      if (least < 0 || energy_history[k % ENERGY_HISTORY] < least)
+        least = energy_history[k % ENERGY_HISTORY];
+      if (energy_history[k % ENERGY_HISTORY] > largest)
+        largest = energy_history[k % ENERGY_HISTORY];
+    end
+  endtask
+
   always @(posedge clk) begin
     edge_count++;
     record_capture(edge_count);
+    track_energy(edge_count);
     check_busy(edge_count);
     if (edge_count > INITIAL_RESET + 8)
       check_estimates(edge_count);
@@ -727,6 +777,145 @@ module sequencer_tb;
       $display("FIGURE wait_pairs %0d to %0d", wait_pairs_min, wait_pairs_max);
   endtask
 
+  // Noiseless packets at full rate, each after silence, whose payload energy settles a few units above or
+  // below the end level of the payload hold (specification, section Payload hold). For each arming the
+  // bench takes from its own energy the background 112 to 272 cycles before status_busy rose (the
+  // specification's 128 to 256 cycles and 16 either side for the pipelines), the level around the capture
+  // of the last STF sample and the payload's energy from just before the arming to the second read, each
+  // of which must be constant there. The end level is the background plus a quarter of the rise, rounded
+  // down. A payload at or above the end level must hold, and one below it must have ended before the
+  // arming. STATUS is read at once after the arming and again 2,000 cycles later, while the payload goes on,
+  // and its payload hold bit must be as expected both times with the sequencer idle. Each packet must be
+  // armed once with est_invalid low, and no payload may start a wait.
+  task automatic scenario_hold_threshold();
+    logic [31:0] data;
+    int handled;
+    int record;
+    int arm;
+    int rise;
+    int least;
+    int largest;
+    int background;
+    int level;
+    int payload;
+    int end_level;
+    bit hold;
+    int answer;
+    int held;
+    int ended;
+    int matched;
+    int background_min;
+    int background_max;
+    int level_min;
+    int level_max;
+    int answer_min;
+    int answer_max;
+    int margin;
+    int margin_min;
+    int margin_max;
+    held = 0;
+    ended = 0;
+    matched = 0;
+    background_min = -1;
+    background_max = -1;
+    level_min = -1;
+    level_max = -1;
+    answer_min = -1;
+    answer_max = -1;
+    margin_min = 0;
+    margin_max = 0;
+    read_register(CONTROL_ADDRESS, 32'hFFFF_FFFF, CONTROL_RESET, data);
+    handled = 0;
+    while (!run_done) begin
+      if (armings == handled) begin
+        @(posedge clk);
+        continue;
+      end
+      record = arming_record[handled % 256];
+      arm = arming_edge[handled % 256];
+      rise = busy_rise_edge;
+      if (arming_invalid[handled % 256] !== 1'b0)
+        fail($sformatf("arming %0d: est_invalid %b", handled, arming_invalid[handled % 256]));
+      handled++;
+      if (record < 0)
+        continue;
+      if (rise < record_first_edge[record]) begin
+        fail($sformatf("record %0d: armed without a wait of its own", record));
+        continue;
+      end
+
+      // background, level and payload energy
+      energy_range(rise - 2 * BLOCK_SAMPLES - 16, rise - BLOCK_SAMPLES + 16, least, largest);
+      if (least != largest)
+        fail($sformatf("record %0d: energy %0d to %0d where the background is sampled", record, least, largest));
+      background = largest;
+      energy_range(record_last_edge[record] - 64, record_last_edge[record] + 64, least, largest);
+      if (least != largest)
+        fail($sformatf("record %0d: energy %0d to %0d around the end of the STF", record, least, largest));
+      level = largest;
+      energy_range(arm - 100, edge_count, least, largest);
+      if (least != largest)
+        fail($sformatf("record %0d: payload energy %0d to %0d around the arming", record, least, largest));
+      payload = least;
+      end_level = level > background ? background + (level - background) / 4 : background;
+      hold = payload >= end_level;
+      margin = payload - end_level;
+      if (hold)
+        held++;
+      else
+        ended++;
+      if (background_min < 0 || background < background_min)
+        background_min = background;
+      background_max = background > background_max ? background : background_max;
+      if (level_min < 0 || level < level_min)
+        level_min = level;
+      level_max = level > level_max ? level : level_max;
+      if (held + ended == 1 || margin < margin_min)
+        margin_min = margin;
+      if (held + ended == 1 || margin > margin_max)
+        margin_max = margin;
+      $display("record %0d: background %0d, level %0d, end level %0d, payload %0d, hold expected %b, est_step %0d",
+               record, background, level, end_level, payload, hold, $signed(arming_step[(handled - 1) % 256]));
+
+      // payload hold at once and 2,000 cycles on
+      read_register(STATUS_ADDRESS, STATUS_SEQUENCER, 32'h0, data);
+      answer = answer_edge - arm;
+      if (answer_min < 0 || answer < answer_min)
+        answer_min = answer;
+      answer_max = answer > answer_max ? answer : answer_max;
+      $display("record %0d: STATUS 0x%08h answered %0d cycles after the arming, payload hold %b", record, data, answer,
+               data[STATUS_HOLD]);
+      if (data[STATUS_HOLD] !== hold)
+        fail($sformatf("record %0d: payload hold %b right after the arming, expected %b", record, data[STATUS_HOLD],
+                       hold));
+      else
+        matched++;
+      wait_edge(arm + 2000);
+      read_register(STATUS_ADDRESS, STATUS_SEQUENCER, 32'h0, data);
+      $display("record %0d: STATUS 0x%08h answered %0d cycles after the arming, payload hold %b", record, data,
+               answer_edge - arm, data[STATUS_HOLD]);
+      energy_range(arm - 100, answer_edge, least, largest);
+      if (least != payload || largest != payload)
+        fail($sformatf("record %0d: payload energy %0d to %0d up to the second read", record, least, largest));
+      if (data[STATUS_HOLD] !== hold)
+        fail($sformatf("record %0d: payload hold %b 2,000 cycles after the arming, expected %b", record,
+                       data[STATUS_HOLD], hold));
+    end
+    for (int p = 0; p < record_count; p++)
+      if (record_armings[p] != 1)
+        fail($sformatf("record %0d: armed %0d times, expected once", p, record_armings[p]));
+    if (busy_rises != record_count)
+      fail($sformatf("%0d waits for %0d packets", busy_rises, record_count));
+    if (held < 3 || ended < 3)
+      fail($sformatf("%0d payloads expected to hold and %0d to have ended, at least three of each wanted", held,
+                     ended));
+    read_register(PACKETS_ADDRESS, 32'h0000_FFFF, 32'(record_count), data);
+    $display("FIGURE holds_as_expected %0d of %0d, %0d held and %0d ended", matched, held + ended, held, ended);
+    $display("FIGURE energy background %0d to %0d, level %0d to %0d, payload less end level %0d to %0d",
+             background_min, background_max, level_min, level_max, margin_min, margin_max);
+    $display("FIGURE status_answer %0d to %0d cycles after the arming", answer_min, answer_max);
+  endtask
+
   task automatic load_case();
     int base;
     for (int j = 0; j < MAX_SAMPLES; j++)
@@ -807,6 +996,7 @@ module sequencer_tb;
       "chain_zero_silent": case_name = "sequencer_silent";
       "hold_after_stronger": case_name = "sequencer_hold";
       "disable_while_waiting", "mask_while_waiting": case_name = "sequencer_train";
+      "hold_threshold": case_name = "sequencer_threshold";
       default: case_name = "";
     endcase
     $display("run %s, clk period %.3f ns", test_name, period_ns);
@@ -827,6 +1017,11 @@ module sequencer_tb;
       "hold_after_stronger": begin
         waits_only = 1'b0;
         scenario_hold_after_stronger();
+      end
+      "hold_threshold": begin
+        waits_only = 1'b0;
+        full_rate = 1'b1;
+        scenario_hold_threshold();
       end
       "disable_while_waiting": begin
         lag_trains = 1'b1;
