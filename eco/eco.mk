@@ -100,12 +100,12 @@ $(ECO_ABSTRACT_CHANGES): $(PARTITION_LEF) $(ECO_PARTITION_LEF) $(PRUTAH_SYNC)/ro
 # timing measures it, over the partitions' registers and the top's.
 BASE_FLAT_CLOCK := $(BUILD)/flat_timing/flat_clock.rpt
 
-# The final stages write the netlists, parasitics and DEFs that the flat timing and the hierarchy targets read. Without these rules a clean
-# build finds no way to make them and stops before the top's round.
-$(SYNC_CHAIN)/final.v $(SYNC_CHAIN)/final.spef $(SYNC_CHAIN)/final.def: $(SYNC_CHAIN)/final.odb ;
-$(PRUTAH_SYNC)/final.v $(PRUTAH_SYNC)/final.spef $(PRUTAH_SYNC)/final.def: $(PRUTAH_SYNC)/final.odb ;
-
-$(BASE_FLAT_CLOCK): $(BUILD)/flat_timing/SS/summary.txt $(BUILD)/flat_timing/FF/summary.txt
+# The final stages write the netlists and parasitics that the flat timing reads, and make has no rule for
+# them, so the flat timing is made in a make of its own once both final databases stand. Give them no rule
+# from the databases: the flat timing and the hierarchy targets, which run side by side in separate makes,
+# would then both enter the layout stamps at once.
+$(BASE_FLAT_CLOCK): $(SYNC_CHAIN)/final.odb $(PRUTAH_SYNC)/final.odb FORCE
+	$(MAKE) --no-print-directory $(BUILD)/flat_timing/SS/summary.txt $(BUILD)/flat_timing/FF/summary.txt
 	python3 scripts/flat_clock.py --reports $(BUILD)/flat_timing --corners SS FF --instances $(PARTITION_INSTANCES) > $@
 
 $(ECO_PRUTAH_SYNC)/round1.stamp: $(PRUTAH_SYNC)/route.odb $(ECO_PRUTAH_SYNC_SDC) $(ECO_PRUTAH_SYNC_VIEW_LIBS) $(ECO_ABSTRACT_CHANGES) \
