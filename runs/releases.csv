@@ -11,3 +11,7 @@ release,commit,run,revision,level,gds_sha256
 1.2,df458e5b4dbaa0e5b93205c425fc2c29c92ebed5,038,base,prutah_sync,6264056e34317cddaeaf5e628632930c6d2b1e8d584ad1169f05b891ece2ba6f
 1.2,df458e5b4dbaa0e5b93205c425fc2c29c92ebed5,038,eco,sync_chain,1c9528e7d8d579d30bff7a9338684428d6aa8577207be85e2e1b16ae03695a6a
 1.2,df458e5b4dbaa0e5b93205c425fc2c29c92ebed5,038,eco,prutah_sync,a6b54470d95aa5d0f9a95bc29c069eadc299cd77841efae4bd76fcea46636472
+1.3,d8925724cef82dbe17b77a19d7e5f1be0f63f5fa,042,base,sync_chain,79e1700c3fdec2ef48fccb67f713d51a9d77c864a6490b6698c7dce29e979122
+1.3,d8925724cef82dbe17b77a19d7e5f1be0f63f5fa,042,base,prutah_sync,194ae79a9a95472e09eddcd61f5ef18966a40678df26fb1b191d6167a8b70df8
+1.3,d8925724cef82dbe17b77a19d7e5f1be0f63f5fa,042,eco,sync_chain,5287dd0ef6ebe14e5a4549aafa1cfe41f54f0b03d7b1cc85fe8289a9130240d9
+1.3,d8925724cef82dbe17b77a19d7e5f1be0f63f5fa,042,eco,prutah_sync,935efe870d19f25ac7f7af36b46352fdcbde5ccffbc2d36ccbc5039953247bb9

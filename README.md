@@ -16,7 +16,7 @@ top.
 
 ![routed block](doc/images/prutah_sync_routed.png)
 
-The routed block of run 041, drawn from its GDS with the four partitions'
+The routed block of release 1.3 (run 042), drawn from its GDS with the four partitions'
 layout merged (`make image-prutah_sync`). The kit has no layout for the SRAMs,
 so their outlines are hatched in white: three SRAMs at the east end and the
 register file at the spine edge of each partition, and the response store in
@@ -44,20 +44,31 @@ tags.
 | 1.0 | 2921230 | 033 | both revisions signed off, hold met with a blanket repair margin of 20 ps |
 | 1.1 | 3aac661 | 036 | the same RTL and limits, with hold margins by class of endpoint, the crosstalk bound met on the routed database, about a fifth of the hold buffers, a cheaper clock tree and refitted outlines |
 | 1.2 | df458e5 | 038 | the same RTL and limits, with broadcast and clock nets at double spacing, the broadcast drivers at x3, ECO rounds that meet the crosstalk bound, and the power between packets measured |
+| 1.3 | d892572 | 042 | the estimator's four-cycle coarse window and the mends of six faults at the ports, spare cells in both levels, pins from committed tables, the flat timing of the whole block met through the ports' budgets, and the payload hold's end rule pinned by a bench |
 
 A release is rebuilt from a clean clone of its commit with an empty build:
-`git checkout df458e5` and then `make -j 4 THREADS=4 release`, with the tools
-that `tools/README.rst` lists. Releases 1.0 and 1.1 are rebuilt so from their
-own commits.
+`git checkout d892572` and then `make -j 4 THREADS=4 release`, with the tools
+that `tools/README.rst` lists. Releases 1.0 to 1.2 were rebuilt so from their
+own commits. Release 1.3's make ran whole on its predecessor, as below.
 
-### Development build of run 041
+### Release 1.3
 
-Run 041 is the block as it stands after release 1.2, made at four threads in
-one build folder on commits dd718b0 to 92638a9 and signed off level by level
-with `--record`. A second build of commit a4b0ff6 in a fresh folder gave the
-same final DEF, GDS and netlist of both levels in both revisions, byte for
-byte. It is not released: `make release` from a clean checkout has
-not been run on it. It carries the work of runs 039 and 040, spare cells in
+Release 1.3 is commit d892572. Run 042 is `make -j 4 THREADS=4 release` on
+commit 218e676 from a clean checkout with an empty build, 3 hours 15 minutes
+at four threads. It gave SIGNOFF PASS with the release bars for all four
+configurations and passed the project's own checks, but a race in make left
+two checks across the hierarchy of the base revision unmade, and the make
+ended before the hand-off views. Commit d892572 mends the make and changes
+nothing that a layout, a bench or a sign-off run reads. Its make then found
+every layout of the same build up to date, passed the checks across the
+hierarchy of both revisions and collected the hand-off views of both (run
+record 042). A whole `make release` of d892572 from a clean checkout has not
+been run. The layouts are those of run 041, the development build that was made at four threads on
+commits dd718b0 to 92638a9 and signed off level by level with `--record`. The
+flow's reports of the top and of both rounds gave run 041's figures, and the
+crosstalk bound on them equals run 041's in every row.
+
+Release 1.3 carries the work of runs 039 to 041, spare cells in
 the base layers of both levels, pins placed from committed tables of release
 1.2's pins and the mends of six faults at the ports, and the estimator's wait
 of four cycles for the other chains' flags. The top was synthesized and laid
@@ -81,7 +92,10 @@ mend and passes on it (run records 040 and 041):
 The locked bench passes on the RTL in Verilator and the team's simulator, and
 in the sign-off's gatesim on every netlist, with a coarse loop of 27 to 28
 cycles. The locked unit benches of the register ring and the joint estimator
-pass on it as well.
+pass on it as well. The sequencer bench's run `hold_threshold` puts a
+payload's energy a few units above and below the payload hold's end level,
+and fails on the top's mutant that raises the background by 32, which no
+bench had caught (`tb/README.rst`, section Mutants).
 
 The offset rule has two limits that the specification states (section
 Samples and indices). A lag that changes at chain zero's first gap after
@@ -103,13 +117,12 @@ crosstalk-bound-eco`), now pass in both revisions. The ports' budgets count
 from the mean clock arrival at the registers, which the top alone takes over
 its own registers and the whole block over the partitions' too. The tree
 stage's balance had left the two means 44 ps apart in the first layout of
-this run, and the flat analysis lost that at the ports. The balance now keeps
+run 041, and the flat analysis lost that at the ports. The balance now keeps
 no buffer that overshoots its aim, the repairs tighten every `clk` port's
 budget by the difference of the two means, and the input registers of chains
 2 and 3 stand beside their pins at the west end of the spine (run record 041).
 
-The sign-off runs of run 041, each from the development build with
-`--record`:
+The sign-off runs of release 1.3, run 042, with the release bars:
 
 | Configuration | Layout | Verdict | Setup at SS, hold at FF | Coverage, mutants |
 |---|---|---|---|---|
@@ -117,6 +130,10 @@ The sign-off runs of run 041, each from the development build with
 | `prutah_sync` | the top, base revision | SIGNOFF PASS, 29 checks | +38.1 and +6.8 ps | 99.88% and 99.85%, 26 of 30 and 18 of 20 |
 | `sync_chain_eco` | the partition's 1.0 GHz round | SIGNOFF PASS, 29 checks | +9.2 and +5.0 ps at 1,000 ps | 100% and 100%, 28 of 30 and 19 of 20 |
 | `prutah_sync_eco` | the top's 1.0 GHz round | SIGNOFF PASS, 30 checks | +16.7 and +7.2 ps at 1,000 ps | 99.88% and 99.85%, 26 of 30 and 18 of 20 |
+
+With the release bars the mutant check counts the design's own bench alone.
+The benches of the faults at the ports count too in the check that `make ci`
+runs, which caught 27 of 30 of the top's whole draw on commit 218e676.
 
 The size check holds each level's synthesized cells to 1.5 times the planned
 size of the locked limits, 30,000 cells for the partition and 16,000 for the
@@ -127,7 +144,7 @@ Most of the hold buffers stand before the partitions' own port registers and
 the top's sample pipeline and ports, where the minimum delays ask for them, and
 before the top's SRAM inputs, whose hold time is 50 ps.
 
-The base revision's targets, from run 041:
+The base revision's targets, from run 042, whose figures equal run 041's:
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -148,7 +165,7 @@ The base revision's targets, from run 041:
 | no unknown control output after reset | | four-state runs on the RTL and the placed netlist pass |
 | routed netlists equal to the RTL | | proved at both levels, the top with the partitions as black boxes |
 
-The ECO revision's targets, from run 041:
+The ECO revision's targets, from run 042:
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -167,10 +184,10 @@ rests on the SRAMs' typical views and on the flow's extraction, so it is an
 estimate. The whole block's flat setup in the base revision is that of the
 partition's FFT.
 
-Figures of run 041 against release 1.2, from the sign-off runs, the flow's
-reports and the project's checks on run 041's layouts:
+Figures of release 1.3 against release 1.2, from the sign-off runs, the
+flow's reports and the project's checks on release 1.3's layouts:
 
-| Figure | Release 1.2, run 038 | Run 041 |
+| Figure | Release 1.2, run 038 | Release 1.3, runs 041 and 042 |
 |---|---|---|
 | top synthesized cells and registers | 19,452 and 4,230 | 19,456 and 4,246 |
 | placed cells without taps, partition and top | 42,737 and 24,129 | 42,950 and 24,999 |
