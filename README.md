@@ -201,7 +201,9 @@ flow's reports and the project's checks on release 1.3's layouts:
 | clock network power, partition and top | 3.30 and 1.86 mW | 3.26 and 1.91 mW |
 
 Nothing stands open in `signoff/pending`. CI (`make ci` from a clean clone
-with an empty home folder) passed on commit c09832a in 11 minutes 35 seconds, with PATH alone in the environment; later commits change documents and run records only.
+with an empty home folder and PATH alone in the environment) passed on commit
+d892572 in 20 minutes 43 seconds, of which the top's mutant check took 10
+minutes 32 seconds. Later commits change documents and run records only.
 
 The accuracy of the estimates that the interface document gives comes from
 the reference model's study at the analysis width as built
