@@ -359,7 +359,8 @@ out again (run record 040).
        stays within the rule of the specification (section Samples and
        indices), and measured again only after lost pairs.
      - the chain lag bench, runs ``lead_entry``, ``lag_dip``,
-       ``random_lags``, ``first_gap_change`` and ``two_cycle_skew``
+       ``random_lags``, ``first_gap_change``, ``two_cycle_skew`` and
+       ``zero_lost_pair``
    * - R28
      - With chain zero's valid bit low, one peak on another chain kept the
        sequencer waiting, since its windows counted chain zero's valid bit

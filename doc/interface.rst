@@ -571,6 +571,11 @@ Where requests meet
        out; the sequencer's windows and the payload hold's limit still end;
        once the chain runs again at a steady lag it is aligned again at the
        second gap of chain zero
+   * - at 1.76 GS/s, one pair lost by chain zero alone while chains 1 to 3
+       run level with it or one cycle ahead
+     - ``mismatch`` set, the offsets of chains 1 to 3 measured again by the
+       rule of the specification (section Samples and indices), and a packet
+       whose field ends after that estimated normally
    * - end of field from two chains on one cycle, or one to four cycles apart
      - one packet; both coarse products are summed and neither flag is counted
        in ``IGNORED``

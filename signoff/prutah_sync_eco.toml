@@ -69,7 +69,7 @@ plusargs = ["+test=case_a +period_ns=1.04", "+test=case_b +period_ns=1.0", "+tes
 top = "chain_lag_tb"
 files = ["tb/chain_lag_tb.sv"]
 plusargs = ["+test=lead_entry", "+test=lag_dip", "+test=random_lags +seed=1", "+test=first_gap_change", "+test=coarse_spread",
-  "+test=two_cycle_skew"]
+  "+test=two_cycle_skew", "+test=zero_lost_pair"]
 
 [[extra_bench]]
 top = "sequencer_tb"

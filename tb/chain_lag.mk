@@ -4,7 +4,7 @@
 
 CHAIN_LAG_DIR ?= /var/cache/prutah/bench/chain_lag
 CHAIN_LAG_TOP = chain_lag_tb
-CHAIN_LAG_RUNS = lead_entry lag_dip random_lags coarse_spread two_cycle_skew first_gap_change lead_lag_spread
+CHAIN_LAG_RUNS = lead_entry lag_dip random_lags coarse_spread two_cycle_skew first_gap_change zero_lost_pair lead_lag_spread
 CHAIN_LAG_PERIOD_NS = 1.04
 CHAIN_LAG_SEED ?= 1
 CHAIN_LAG_RTL_DIR ?= rtl

@@ -228,12 +228,22 @@ module chain_lag_tb;
   bit  model_first [4];
   int  model_break_edge = -1;
   int  model_realigned_edge = -1;
+  int  model_first_true [4];
+  int  model_again_edge [4];
+  int  model_again_true [4];
   bit  model_breaks_allowed = 1'b0;
   bit  offset_off_allowed = 1'b0;
   int  packets_offset_off = 0;
   int  packet_model_offset [MAX_PACKETS][4];
   bit  packet_offset_off [MAX_PACKETS];
   int  arming_packet = -1;
+
+  // the pair that chain zero alone loses (zero_lost_pair), by stream position and the capture it was due
+  // at, and each chain's first capture after it with the excess outside the rule
+  bit  zero_loss_planned = 1'b0;
+  int  zero_loss_position = -1;
+  int  zero_loss_edge = -1;
+  int  model_chain_break [4];
 
   // main resets after the first
   int  reset_from [MAX_RESETS];
@@ -963,6 +973,7 @@ module chain_lag_tb;
     logic [3:0] chain_valid;
     logic [23:0] earlier;
     logic [23:0] later;
+    bit lost;
 
     reference_valid = feeding && pattern_962[reference_step % 481];
     reference_step++;
@@ -975,6 +986,21 @@ module chain_lag_tb;
           window_position[j] = reference;
     end
     stream_position = reference_position;
+
+    // Chain zero loses a pair with two pairs of the reference on either side, once packet 0 is armed and
+    // the sequencer is idle, between packet 0's CEF and packet 1's STF. In the traffic case that falls in
+    // the noise after packet 0's payload, about 100 samples before the STF.
+    if (zero_loss_planned && zero_loss_position < 0 && reference >= 0 && packet_estimate_edge[0] >= 0
+        && status_busy === 1'b0 && pattern_962[(reference_step - 3) % 481] && pattern_962[(reference_step - 2) % 481]
+        && pattern_962[reference_step % 481] && pattern_962[(reference_step + 1) % 481]) begin
+      zero_loss_position = reference;
+      zero_loss_edge = k + 1 + chain_delay[0];
+      $display("chain 0 loses the pair of stream position %0d, due at capture %0d, which chains 1 to 3 take, %0d samples before packet 1's STF",
+               reference, zero_loss_edge, packet_stf_last[1] - 2175 - reference);
+      if (reference <= packet_stf_last[0] + 1152 || reference + 1 >= packet_stf_last[1] - 2175)
+        fail($sformatf("chain 0's lost pair at stream position %0d does not lie between packet 0's CEF and packet 1's STF, from %0d to %0d",
+                       reference, packet_stf_last[0] + 1153, packet_stf_last[1] - 2176));
+    end
 
     // the programs act at a gap of the reference, or for random, in any cycle
     if (feeding && !reference_valid) begin
@@ -1013,7 +1039,8 @@ module chain_lag_tb;
       end
 
     for (int chain = 0; chain < 4; chain++) begin
-      if (reference_valid) begin
+      lost = chain == 0 && reference >= 0 && reference == zero_loss_position;
+      if (reference_valid && !lost) begin
         due = k + 1 + chain_delay[chain];
         if (chain == skew_chain && reference >= skew_from && reference < skew_to) begin
           due += skew_cycles;
@@ -1166,6 +1193,8 @@ module chain_lag_tb;
     bit valid_at;
     bit valid_after;
     bit keeps;
+    bit shown;
+    string taking;
     c = k - 1;
     if (c <= history_start)
       return;
@@ -1179,6 +1208,10 @@ module chain_lag_tb;
         model_measured[chain] = 1'b0;
         model_gap_place[chain] = NO_PLACE;
         model_measure_edge[chain] = -1;
+        model_first_true[chain] = 0;
+        model_again_edge[chain] = -1;
+        model_again_true[chain] = 0;
+        model_chain_break[chain] = -1;
       end
       return;
     end
@@ -1193,10 +1226,19 @@ module chain_lag_tb;
       model_difference[chain] += int'(valid_at) - int'(zero_valid);
       excess = model_difference[chain] - model_offset[chain];
       keeps = !model_measured[chain] || excess == 0 || excess == 1 && valid_at || excess == -1 && zero_valid;
+      shown = 1'b0;
+      if (!keeps && zero_loss_planned && zero_loss_edge >= 0 && c >= zero_loss_edge && model_chain_break[chain] < 0) begin
+        model_chain_break[chain] = c;
+        taking = valid_at ? "a pair" : "none";
+        $display("chain %0d: excess %0d at capture %0d after chain 0's lost pair, outside the rule, the chain taking %s",
+                 chain, excess, c, taking);
+        shown = 1'b1;
+      end
       if (!keeps && model_break_edge < 0) begin
         model_break_edge = c;
-        $display("chain %0d: excess %0d at capture %0d, outside the rule", chain, excess, c);
-        if (!model_breaks_allowed)
+        if (!shown)
+          $display("chain %0d: excess %0d at capture %0d, outside the rule", chain, excess, c);
+        if (!model_breaks_allowed || zero_loss_planned && (zero_loss_edge < 0 || c < zero_loss_edge))
           fail($sformatf("chain %0d: the stimulus takes the excess to %0d at capture %0d, outside the rule", chain,
                          excess, c));
         else if (drop_edge < 0)
@@ -1233,6 +1275,12 @@ module chain_lag_tb;
       $display("chain %0d: offset %s at chain zero's gap at capture %0d, %0d pairs, true offset %0d", chain,
                model_first[chain] ? "first measured" : "measured again", model_measure_edge[chain], model_offset[chain],
                model_true_offset[chain]);
+      if (model_first[chain])
+        model_first_true[chain] = model_true_offset[chain];
+      else begin
+        model_again_edge[chain] = model_measure_edge[chain];
+        model_again_true[chain] = model_true_offset[chain];
+      end
       if (model_first[chain] && first_gap_lags[chain] == FIRST_GAP_HELD && model_offset[chain] != model_true_offset[chain])
         fail($sformatf("chain %0d: the rule gives a first offset of %0d pairs, the true offset is %0d, though the lag held over the first gap",
                        chain, model_offset[chain], model_true_offset[chain]));
@@ -1299,6 +1347,9 @@ module chain_lag_tb;
         $display("packet %0d: chain %0d armed %0d pairs from its index of that sample, by its measured offset %0d",
                  arming_packet, chain, packet_model_offset[arming_packet][chain] - offset,
                  packet_model_offset[arming_packet][chain]);
+        if (zero_loss_planned)
+          fail($sformatf("packet %0d: chain %0d armed %0d pairs from chain zero's sample", arming_packet, chain,
+                         packet_model_offset[arming_packet][chain] - offset));
       end
     end
     $display("arming at stream position %0d: sample index of chains 1 to 3 less chain 0's, in pairs:%s", position, text);
@@ -1938,6 +1989,10 @@ module chain_lag_tb;
       model_measured[chain] = 1'b0;
       model_gap_place[chain] = NO_PLACE;
       model_measure_edge[chain] = -1;
+      model_first_true[chain] = 0;
+      model_again_edge[chain] = -1;
+      model_again_true[chain] = 0;
+      model_chain_break[chain] = -1;
       for (int j = 0; j < 3; j++) begin
         lag_cycles[chain][j] = 0;
         offsets_seen[chain][j] = 1'b0;
@@ -2017,6 +2072,20 @@ module chain_lag_tb;
     first_gap_lags[1] = FIRST_GAP_CHANGED;
     model_breaks_allowed = 1'b1;
     offset_off_allowed = 1'b1;
+  endtask
+
+  // Chain zero alone loses one pair in the noise after packet 0, with chains 1 and 3 level and chain 2 one
+  // cycle ahead throughout. The excess of chains 1 to 3 rises by one pair: chain 2's leaves the rule at the
+  // lost pair and that of the level chains at chain zero's next gap, which must set mismatch. Every offset
+  // is measured again at chain zero's second gap after the lost pair, and packets 1 to 3 are estimated
+  // normally.
+  task automatic scenario_zero_lost_pair();
+    model_breaks_allowed = 1'b1;
+    zero_loss_planned = 1'b1;
+    chain_delay[2] = 0;
+    sent_delay[2] = 0;
+    lags_required[2] = AHEAD;
+    lags_allowed[2] = AHEAD;
   endtask
 
   // Chain 1 one cycle ahead of chain zero and chain 2 one cycle behind for the whole run, so that the two
@@ -2142,6 +2211,29 @@ module chain_lag_tb;
       else if (model_realigned_edge < model_break_edge)
         fail($sformatf("no offset measured again after the excess left the rule at capture %0d", model_break_edge));
     end
+
+    // a run that loses a pair of chain zero breaks the rule and measures every offset again before packet 1
+    if (zero_loss_planned) begin
+      if (zero_loss_position < 0)
+        fail("chain 0 lost no pair");
+      else if (epoch_of_position[0][zero_loss_position / 2] == epoch)
+        fail($sformatf("chain 0 took the pair of stream position %0d that it was to lose", zero_loss_position));
+      for (int chain = 1; chain < 4; chain++) begin
+        if (zero_loss_position >= 0 && epoch_of_position[chain][zero_loss_position / 2] != epoch)
+          fail($sformatf("chain %0d never took the pair of stream position %0d that chain 0 lost", chain,
+                         zero_loss_position));
+        if (model_chain_break[chain] < 0)
+          fail($sformatf("chain %0d: the excess never left the rule after chain 0's lost pair", chain));
+        if (model_again_edge[chain] < 0 || model_again_edge[chain] < model_chain_break[chain])
+          fail($sformatf("chain %0d: no offset measured again after the excess left the rule", chain));
+        else if (model_again_true[chain] != model_first_true[chain] + 1)
+          fail($sformatf("chain %0d: true offset %0d when measured again, expected one pair more than the first, %0d",
+                         chain, model_again_true[chain], model_first_true[chain]));
+        else if (packet_last_edge[1] < 0 || model_again_edge[chain] >= packet_last_edge[1])
+          fail($sformatf("chain %0d: offset measured again at capture %0d, not before packet 1's field ended", chain,
+                         model_again_edge[chain]));
+      end
+    end
     $display("PHASE %s %s, %0d errors, %0d estimates armed", phase_name, errors == phase_errors ? "PASS" : "FAIL",
              errors - phase_errors, estimates_seen - phase_armings);
   endtask
@@ -2172,6 +2264,9 @@ module chain_lag_tb;
     model_breaks_allowed = 1'b0;
     offset_off_allowed = 1'b0;
     packets_offset_off = 0;
+    zero_loss_planned = 1'b0;
+    zero_loss_position = -1;
+    zero_loss_edge = -1;
     for (int chain = 0; chain < 4; chain++) begin
       first_gap_lags[chain] = FIRST_GAP_HELD;
       for (int j = 0; j < MAX_SAMPLES / 2; j++)
@@ -2234,7 +2329,7 @@ module chain_lag_tb;
     else
       seed = 1;
     case (test_name)
-      "lead_entry", "lag_dip", "two_cycle_skew", "first_gap_change": case_name = "traffic";
+      "lead_entry", "lag_dip", "two_cycle_skew", "first_gap_change", "zero_lost_pair": case_name = "traffic";
       "random_lags": case_name = "skew";
       "coarse_spread": case_name = "lag_coarse";
 
@@ -2263,6 +2358,10 @@ module chain_lag_tb;
       end
       "first_gap_change": begin
         scenario_first_gap_change();
+        mismatch_expected = 1'b1;
+      end
+      "zero_lost_pair": begin
+        scenario_zero_lost_pair();
         mismatch_expected = 1'b1;
       end
       default: ;

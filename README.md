@@ -83,7 +83,7 @@ mend and passes on it (run records 040 and 041):
 | Fault | Mend | Bench |
 |---|---|---|
 | the ring carried out a write after an `rst_n` pulse shorter than a `ring_clk` period, or while answering retry | the main side raises ready only on the node's answer to a reset report that `rst_n` does not clear | `make bench-ring-reset`, eight runs |
-| a lead of one cycle entered at a gap of chain zero was measured one pair off, and a lag that moved the chain's own gap was taken for a skew | the offset is measured once and held while the count difference keeps the rule of the specification (section Samples and indices) | `make bench-chain-lag`, runs `lead_entry`, `lag_dip`, `random_lags`, `first_gap_change`, `two_cycle_skew` |
+| a lead of one cycle entered at a gap of chain zero was measured one pair off, and a lag that moved the chain's own gap was taken for a skew | the offset is measured once and held while the count difference keeps the rule of the specification (section Samples and indices) | `make bench-chain-lag`, runs `lead_entry`, `lag_dip`, `random_lags`, `first_gap_change`, `two_cycle_skew`, `zero_lost_pair` |
 | with chain zero's valid bit low, a peak on another chain kept the sequencer waiting | the windows and the hold limit count the leading chain's pairs | `make bench-sequencer`, run `chain_zero_silent` |
 | a packet 100 samples after a stronger one often got no payload hold | the background is sampled every 128 cycles, the first tick after a packet skipped | run `hold_after_stronger` |
 | the first idle cycle after a packet used the configuration copied before it | the configuration is copied at every edge at which the sequencer is idle or returns to idle | run `disable_while_waiting` |
