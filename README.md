@@ -96,6 +96,10 @@ pass on it as well. The sequencer bench's run `hold_threshold` puts a
 payload's energy a few units above and below the payload hold's end level,
 and fails on the top's mutant that raises the background by 32, which no
 bench had caught (`tb/README.rst`, section Mutants).
+The chain lag bench's run `zero_lost_pair` loses one pair on chain zero alone,
+which raises the other chains' excess above zero, and fails on a copy of the
+RTL whose chain alignment accepts an excess of one in a cycle without a pair,
+which no earlier run had caught (`tb/README.rst`, section Chain lag bench).
 
 The offset rule has two limits that the specification states (section
 Samples and indices). A lag that changes at chain zero's first gap after
@@ -203,7 +207,12 @@ flow's reports and the project's checks on release 1.3's layouts:
 Nothing stands open in `signoff/pending`. CI (`make ci` from a clean clone
 with an empty home folder and PATH alone in the environment) passed on commit
 d892572 in 20 minutes 43 seconds, of which the top's mutant check took 10
-minutes 32 seconds. Later commits change documents and run records only.
+minutes 32 seconds, and on commit 62bc091, which adds the chain lag bench's run
+`zero_lost_pair`, in 12 minutes 25 seconds on a machine otherwise idle, with
+the top's mutant check catching 27 of 30 in 6 minutes 32 seconds. Commit
+62bc091 changes no RTL, constraint or layout script, and the release bars
+leave out the benches of the faults at the ports, so release 1.3's sign-off
+figures stand.
 
 The accuracy of the estimates that the interface document gives comes from
 the reference model's study at the analysis width as built
