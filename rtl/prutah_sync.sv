@@ -149,20 +149,33 @@ module prutah_sync
   );
 
   // valid pairs for the sequencer, counted on the leading chain
-  // A chain one pair behind another counts nothing when it takes a pair, so that lags of one cycle
-  // count each pair once, and a chain whose valid bit stays low, chain zero included, stops no count.
-  logic [3:0] pair_behind;
-  logic       pair_valid;
+  // Each chain holds the pairs it stands behind the leading chain, up to three, and a cycle counts a pair
+  // when a chain level with the leading chain takes one. Chains within one cycle of chain zero stand at most
+  // two pairs apart, and a chain whose valid bit stays low, chain zero included, stops at three and delays
+  // no count.
+  logic [3:0][1:0] pairs_behind;
+  logic [3:0]      level;
+  logic            pair_valid;
 
-  assign pair_valid = |(chain_in_valid & ~pair_behind);
+  always_comb begin
+    for (int chain = 0; chain < 4; chain++) begin
+      level[chain] = pairs_behind[chain] == 2'd0;
+    end
+  end
+
+  assign pair_valid = |(chain_in_valid & level);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      pair_behind <= '0;
-    end else if (pair_valid) begin
-      pair_behind <= pair_behind | ~chain_in_valid;
+      pairs_behind <= '0;
     end else begin
-      pair_behind <= pair_behind & ~chain_in_valid;
+      for (int chain = 0; chain < 4; chain++) begin
+        if (pair_valid && !chain_in_valid[chain] && pairs_behind[chain] != 2'd3) begin
+          pairs_behind[chain] <= pairs_behind[chain] + 2'd1;
+        end else if (!pair_valid && chain_in_valid[chain]) begin
+          pairs_behind[chain] <= pairs_behind[chain] - 2'd1;
+        end
+      end
     end
   end
 
