@@ -78,6 +78,25 @@ def trains(builder):
     return segments + [Noise(600, amplitude=900)]
 
 
+# Trains of Ga128 blocks without a reversed block or a CEF, each on one chain at 900, the chains in turn.
+# The limit ends the first waits of the trains of 60 blocks and the window their last wait and those of
+# the trains of 3 and 12 blocks. In the trains of 19 blocks the window and the limit end within two pairs
+# of each other. The noise before each train grows by 37 samples, as in the trains above. A packet at 900
+# on every chain follows, whose 20,000 payload samples outlast a payload hold of 8,192 valid pairs.
+LEAD_LAG_BLOCKS = (60, 3, 19, 12, 3, 60, 12, 19)
+
+
+def lead_lag(builder):
+    rng = np.random.default_rng(35)
+    segments = []
+    for trial, blocks in enumerate(LEAD_LAG_BLOCKS):
+        segments += [Noise(1000 + 37 * trial, amplitude=900),
+                     train(builder, rng.uniform(-2.6e6, 2.6e6), blocks, 900, (trial % 4,))]
+    return segments + [Noise(3000, amplitude=900),
+                       Packet(rng.uniform(-2.6e6, 2.6e6), snr_db=25, data_length=20000, **level(builder, 900)),
+                       Noise(600, amplitude=900)]
+
+
 # Seven trials of a noiseless packet at full rate, each after 1,600 or 1,601 samples of exact zeros, whose
 # payload the payload hold's end rule decides within a few energy units. A chip of the STF and CEF is
 # 1,600 - 1,600j or its negative, so that every sample has one component at +1,600, which counts 100 on the
@@ -151,6 +170,7 @@ CASES = {
     "sequencer_hold": (22, hold),
     "sequencer_train": (23, trains),
     "sequencer_threshold": (24, threshold),
+    "sequencer_lead_lag": (25, lead_lag),
 }
 
 # cases whose samples are given exactly, without the stream builder

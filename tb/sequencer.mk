@@ -5,7 +5,7 @@
 
 SEQUENCER_DIR ?= /var/cache/prutah/bench/sequencer
 SEQUENCER_TOP = sequencer_tb
-SEQUENCER_RUNS = chain_zero_silent hold_after_stronger disable_while_waiting hold_threshold
+SEQUENCER_RUNS = chain_zero_silent hold_after_stronger disable_while_waiting hold_threshold lead_and_lag
 SEQUENCER_MASK_RUNS = mask_while_waiting
 SEQUENCER_PERIOD_NS = 1.04
 SEQUENCER_RTL_DIR ?= rtl

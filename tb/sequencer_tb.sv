@@ -14,6 +14,8 @@ module sequencer_tb;
   localparam int RING_FORWARD = 6;
   localparam int RING_GAP = 6;
   localparam int ENERGY_HISTORY = 8192;
+  localparam int LEADING_HISTORY = 8192;
+  localparam int MAX_BLOCKS = 64;
 
   // The first pair is fed after the reset's release has passed and the first ring requests have been
   // answered, about 1.4 us later.
@@ -28,6 +30,21 @@ module sequencer_tb;
   // sample to 40 cycles after that of its last.
   localparam int QUIET_TAIL = 40;
 
+  // A peak is decided once the two valid pairs after its own pair have been captured on its chain, and
+  // status_busy is first seen high 15 edges after the capture of the second of them, as the top-level bench
+  // checks for a lone block.
+  localparam int PEAK_BUSY = 15;
+
+  // the trains of the case sequencer_lead_lag, in blocks, as model/sequencer_cases.py writes them
+  localparam int LEAD_LAG_BLOCKS [8] = '{60, 3, 19, 12, 3, 60, 12, 19};
+
+  // Leads and lags from stream sample 512 on, long after chain zero's first gap, around which the lags must
+  // hold (interface document, section Where requests meet).
+  localparam int LEAD_LAG_FROM = 512;
+
+  // the timeout bit is judged this many cycles after status_busy is first seen low
+  localparam int TIMEOUT_SETTLE = 8;
+
   // outcome of a ring request
   localparam int LOST = 0;
   localparam int DONE = 1;
@@ -41,10 +58,17 @@ module sequencer_tb;
   localparam logic [11:0] MASK_ADDRESS = 12'h00B;
   localparam logic [31:0] CONTROL_RESET = 32'h00FF_4001;
   localparam logic [31:0] CONTROL_DISABLED = 32'h00FF_4000;
+  localparam logic [31:0] CONTROL_HOLD_ONE = 32'h0001_4001;
 
   // STATUS: busy [4] and sequencer state [6:5]
   localparam logic [31:0] STATUS_SEQUENCER = 32'h0000_0070;
   localparam int STATUS_HOLD = 2;
+  localparam logic [31:0] STATUS_TIMEOUT = 32'h0000_0002;
+
+  // Target lags of chains 0 to 3 behind chain zero, in cycles, a step at a time. Each step raises one
+  // chain's target and lowers another's, and in every entry one chain leads and another lags.
+  localparam int LAG_TABLE [6][4] = '{'{0, -1, 0, 1}, '{0, -1, 1, 0}, '{0, 0, 1, -1}, '{0, 1, 0, -1},
+                                      '{0, 1, -1, 0}, '{0, 0, -1, 1}};
 
   typedef struct packed {
     logic        valid;
@@ -217,9 +241,44 @@ module sequencer_tb;
   bit  previous_valid = 1'b0;
   int  previous_position = -1;
 
-  // valid pairs captured on each chain, in all and up to each recent edge
+  // Chains 1 to 3 lead or lag chain zero by one cycle at most, each after a target lag. A target that rises
+  // takes effect at the chain's next pair, which it holds back a cycle, and one that falls at the next gap
+  // of chain zero, the only place where a chain can gain a cycle on it. The steps of LAG_TABLE come at gaps
+  // of chain zero, three in four drawn, each with its rise 1 to 10 pairs of chain zero before the gap. The
+  // draws start from 33, which gives a wait whose window and limit end on one cycle and two whose window
+  // ends one pair before the limit.
+  bit  lead_and_lag = 1'b0;
+  int  target_lag [4];
+  int  chain_next [4];
+  int  driven_chain [4];
+  int  lag_entry = 0;
+  bit  lag_planned = 1'b0;
+  bit  lag_risen = 1'b0;
+  int  changed_at [4];
+  int  lag_rise_at = 0;
+  int  pairs_since_gap = 0;
+  logic [31:0] lag_random = 32'd33;
+
+  // the pairs that each chain captured recently and the lag of each chain behind chain zero, in cycles
+  int  captured_last [4];
+  int  pair_edge [64][4];
+  int  pair_position [64][4];
+  int  zero_previous = -1;
+  int  chain_lag [4];
+  int  lag_changes [4];
+  int  lag_least = 0;
+  int  lag_most = 0;
+  int  judged_pairs = 0;
+  int  lead_lag_pairs = 0;
+
+  // valid pairs captured on each chain, in all and up to each recent edge, and of the leading chain
   int  valid_pairs [4];
   int  history_pairs [HISTORY][4];
+  bit  count_leading = 1'b0;
+  int  leading_history [LEADING_HISTORY];
+
+  // the edge at which each peak of a train or of a packet's STF is decided
+  int  peak_decision [MAX_RECORDS][MAX_BLOCKS];
 
   // status_busy and the waits that it shows
   bit  busy_previous = 1'b0;
@@ -233,6 +292,27 @@ module sequencer_tb;
 
   // where a group of blocks must end its wait by the window, the valid pairs that the wait must hold
   int  window_wait_pairs = -1;
+
+  // each wait: the train or packet and the peak that start it, the pairs and lag changes at its start, its
+  // end and whether the limit ends it
+  int  wait_record = -1;
+  int  wait_first_peak = -1;
+  int  wait_loads_base = 0;
+  int  wait_zero_base = 0;
+  int  wait_changes_base [4];
+  int  wait_judged_base = 0;
+  int  wait_together_base = 0;
+  int  wait_rise [256];
+  int  wait_fall [256];
+  bit  wait_by_limit [256];
+  int  wait_measured [256];
+  int  waits_by_window = 0;
+  int  waits_by_limit = 0;
+  int  waits_off = 0;
+  int  record_waits [MAX_RECORDS];
+  bit  timeout_previous = 1'b0;
+  int  timeout_rise_edge = -1;
+  bit  mismatch_failed = 1'b0;
 
   // new waits are failed from the edge at which a write was answered to the edge at which the next write is sent
   int  no_wait_from = -1;
@@ -275,6 +355,14 @@ module sequencer_tb;
         valid_pairs[chain]++;
       history_pairs[k % HISTORY][chain] = valid_pairs[chain];
     end
+    leading_history[k % LEADING_HISTORY] = valid_pairs[0];
+    for (int chain = 1; chain < 4; chain++)
+      if (valid_pairs[chain] > leading_history[k % LEADING_HISTORY])
+        leading_history[k % LEADING_HISTORY] = valid_pairs[chain];
+    if (lead_and_lag) begin
+      check_lags(k);
+      record_decisions(k);
+    end
     if (driven_position >= 0)
       for (int p = 0; p < record_count; p++) begin
         if (in_pair(record_first[p], driven_position))
@@ -298,9 +386,127 @@ module sequencer_tb;
       end
   endtask
 
+  // The target lags for the capture at edge k + 1, where chain zero takes a pair when valid is high. A
+  // target rises only after the chain has taken a pair at its last target, so that no lag changes by two
+  // cycles at one pair, and a step waits for its rise.
+  task automatic steer_lags(input bit valid);
+    int next_entry;
+    if (stream_position < LEAD_LAG_FROM)
+      return;
+    next_entry = (lag_entry + 1) % 6;
+    if (!valid) begin
+      if (lag_planned && lag_risen) begin
+        lag_entry = next_entry;
+        for (int chain = 0; chain < 4; chain++)
+          if (LAG_TABLE[lag_entry][chain] != target_lag[chain]) begin
+            target_lag[chain] = LAG_TABLE[lag_entry][chain];
+            changed_at[chain] = chain_next[chain];
+          end
+      end
+      if (!lag_planned || lag_risen) begin
+        lag_random = lag_random * 32'd1103515245 + 32'd12345;
+        lag_planned = lag_random[31:30] != 2'b00;
+        lag_rise_at = 1 + int'(lag_random[29:26]) % 10;
+        lag_risen = 1'b0;
+      end
+      pairs_since_gap = 0;
+    end else begin
+      pairs_since_gap++;
+      if (lag_planned && !lag_risen && pairs_since_gap >= lag_rise_at)
+        for (int chain = 0; chain < 4; chain++)
+          if (LAG_TABLE[next_entry][chain] > target_lag[chain] && chain_next[chain] != changed_at[chain]) begin
+            target_lag[chain] = LAG_TABLE[next_entry][chain];
+            changed_at[chain] = chain_next[chain];
+            lag_risen = 1'b1;
+          end
+    end
+  endtask
+
+  // The pair that chain zero captured at the edge before must have been captured by every chain from one
+  // edge before that to this edge, and each chain takes its pairs in order. A chain's lag is the edge at
+  // which it captured that pair less chain zero's edge.
+  task automatic check_lags(input int k);
+    int slot;
+    int lag;
+    bit leads;
+    bit lags;
+    for (int chain = 0; chain < 4; chain++)
+      if (in_valid[chain]) begin
+        if (driven_chain[chain] != captured_last[chain] + 2)
+          fail($sformatf("chain %0d captured the pair at sample %0d after the one at %0d", chain,
+                         driven_chain[chain], captured_last[chain]));
+        captured_last[chain] = driven_chain[chain];
+        slot = (driven_chain[chain] / 2) % 64;
+        pair_edge[slot][chain] = k;
+        pair_position[slot][chain] = driven_chain[chain];
+      end
+    if (zero_previous >= 0) begin
+      slot = (zero_previous / 2) % 64;
+      leads = 1'b0;
+      lags = 1'b0;
+      for (int chain = 1; chain < 4; chain++) begin
+        if (pair_position[slot][chain] != zero_previous) begin
+          fail($sformatf("chain %0d had not captured by cycle %0d the pair at sample %0d that chain zero captured at cycle %0d",
+                         chain, k, zero_previous, k - 1));
+          continue;
+        end
+        lag = pair_edge[slot][chain] - (k - 1);
+        if (lag < -1)
+          fail($sformatf("chain %0d captured the pair at sample %0d %0d cycles before chain zero", chain,
+                         zero_previous, -lag));
+        if (lag > chain_lag[chain] + 1 || lag < chain_lag[chain] - 1)
+          fail($sformatf("chain %0d: lag of %0d cycles at the pair at sample %0d after %0d at the one before",
+                         chain, lag, zero_previous, chain_lag[chain]));
+        if (lag != chain_lag[chain])
+          lag_changes[chain]++;
+        chain_lag[chain] = lag;
+        lag_least = lag < lag_least ? lag : lag_least;
+        lag_most = lag > lag_most ? lag : lag_most;
+        leads |= lag < 0;
+        lags |= lag > 0;
+      end
+      judged_pairs++;
+      if (leads && lags)
+        lead_lag_pairs++;
+    end
+    zero_previous = in_valid[0] ? driven_chain[0] : -1;
+  endtask
+
+  // the last Ga128 peak of a train, or of a packet's STF, and the number of its peaks
+  function automatic int last_peak(input int p);
+    return record_flags[p][0] ? record_last[p] - BLOCK_SAMPLES : record_last[p];
+  endfunction
+
+  function automatic int peak_count(input int p);
+    return (last_peak(p) + 1 - record_first[p]) / BLOCK_SAMPLES;
+  endfunction
+
+  // the edges at which the peaks of each train, on its chain, and of the packets, on the first chain to
+  // take the pair, are decided
+  task automatic record_decisions(input int k);
+    int distance;
+    int peak;
+    for (int p = 0; p < record_count; p++) begin
+      if (record_first[p] < 0 || !(record_flags[p][0] || record_flags[p][1]))
+        continue;
+      for (int chain = 0; chain < 4; chain++) begin
+        if (!in_valid[chain] || (record_flags[p][1] && chain != p % 4))
+          continue;
+        distance = (last_peak(p) & ~1) + 4 - driven_chain[chain];
+        if (distance >= 0 && distance % BLOCK_SAMPLES == 0 && distance / BLOCK_SAMPLES < peak_count(p)) begin
+          peak = peak_count(p) - 1 - distance / BLOCK_SAMPLES;
+          if (peak_decision[p][peak] < 0)
+            peak_decision[p][peak] = k;
+        end
+      end
+    end
+  endtask
+
   // inputs and reset for the capture at edge k + 1; chain zero may be held low
   task automatic drive_next(input int k);
     bit valid;
+    bit upcoming;
+    int upcoming_position;
     bit chain_valid [4];
     int position [4];
     logic [23:0] earlier;
@@ -329,12 +535,36 @@ module sequencer_tb;
       if (lag_chain >= 0 && chain_valid[lag_chain])
         lag_shown = position[lag_chain];
     end
+
+    // Chain zero's pairs at edges k, k + 1 and k + 2 place each chain's next pair. A chain takes the pair of
+    // edge k in any case, that of edge k + 1 unless it lags and that of edge k + 2 where it leads.
+    if (lead_and_lag) begin
+      upcoming_position = stream_position + (valid ? 2 : 0);
+      upcoming = 1'b0;
+      if (k + 2 >= INITIAL_RESET + FEED_DELAY && !feed_done && upcoming_position < sample_count)
+        upcoming = full_rate || pattern_962[pattern_step % 481];
+      steer_lags(valid);
+      for (int chain = 1; chain < 4; chain++) begin
+        if (previous_valid && chain_next[chain] == previous_position)
+          chain_valid[chain] = 1'b1;
+        else if (valid && chain_next[chain] == stream_position)
+          chain_valid[chain] = target_lag[chain] <= 0;
+        else if (upcoming && chain_next[chain] == upcoming_position)
+          chain_valid[chain] = target_lag[chain] < 0;
+        else
+          chain_valid[chain] = 1'b0;
+        position[chain] = chain_next[chain];
+        if (chain_valid[chain])
+          chain_next[chain] += 2;
+      end
+    end
     for (int chain = 0; chain < 4; chain++) begin
       earlier = stream_word(position[chain], chain);
       later = stream_word(position[chain] + 1, chain);
       in_i[chain] <= {later[11:0], earlier[11:0]};
       in_q[chain] <= {later[23:12], earlier[23:12]};
       in_valid[chain] <= chain_valid[chain];
+      driven_chain[chain] = position[chain];
     end
     previous_valid = valid;
     previous_position = stream_position;
@@ -349,10 +579,115 @@ module sequencer_tb;
     end
   endtask
 
+  // A wait must start 15 edges after the decision of a peak of a train or packet. Its lags are counted from
+  // here.
+  task automatic lead_lag_started(input int k);
+    wait_record = -1;
+    wait_first_peak = -1;
+    for (int p = 0; p < record_count; p++)
+      for (int peak = 0; peak < MAX_BLOCKS; peak++)
+        if (peak_decision[p][peak] >= 0 && peak_decision[p][peak] + PEAK_BUSY == k && wait_record < 0) begin
+          wait_record = p;
+          wait_first_peak = peak;
+        end
+    if (wait_record < 0)
+      fail($sformatf("status_busy first seen high at cycle %0d, %0d cycles after the decision of no peak", k,
+                     PEAK_BUSY));
+    else
+      record_waits[wait_record]++;
+    wait_zero_base = history_pairs[(k - 3) % HISTORY][0];
+    for (int chain = 0; chain < 4; chain++)
+      wait_changes_base[chain] = lag_changes[chain];
+    wait_judged_base = judged_pairs;
+    wait_together_base = lead_lag_pairs;
+    wait_loads_base = coarse_loads;
+    lag_least = 0;
+    lag_most = 0;
+  endtask
+
+  // The window counts from each peak of the wait as the wait is counted from its first, so a wait that
+  // the window ends holds the leading chain's pairs captured from 13 edges after its first peak's decision
+  // to 12 edges after its last peak's decision, and 128 more. The limit ends a wait of more, or of exactly 1,280,
+  // where both end on one cycle. The last pair counted must be captured three edges before the edge that
+  // first sees status_busy low. A packet's field ends its wait instead, and status_busy then falls at its
+  // arming.
+  task automatic lead_lag_ended(input int k, input int pairs);
+    int last;
+    int window;
+    int expected;
+    int changes;
+    string ending;
+    if (busy_falls > 256) begin
+      fail("more than 256 waits");
+      return;
+    end
+    wait_rise[busy_falls - 1] = busy_rise_edge;
+    wait_fall[busy_falls - 1] = k;
+    wait_measured[busy_falls - 1] = pairs;
+    wait_by_limit[busy_falls - 1] = 1'b0;
+    changes = 0;
+    for (int chain = 1; chain < 4; chain++)
+      changes += lag_changes[chain] - wait_changes_base[chain];
+    if (wait_record < 0)
+      return;
+
+    if (record_flags[wait_record][0]) begin
+      $display("wait %0d, packet %0d from peak %0d: %0d valid pairs of the leading chain, ended by its field, %0d coarse loads",
+               busy_falls - 1, wait_record, wait_first_peak, pairs, coarse_loads - wait_loads_base);
+      if (coarse_loads != wait_loads_base + 1)
+        fail($sformatf("wait %0d: %0d coarse loads in a packet's wait, expected one", busy_falls - 1,
+                       coarse_loads - wait_loads_base));
+    end else begin
+      last = wait_first_peak;
+      for (int peak = wait_first_peak; peak < peak_count(wait_record); peak++)
+        if (peak_decision[wait_record][peak] >= 0 && peak_decision[wait_record][peak] + PEAK_BUSY < k)
+          last = peak;
+      window = leading_history[(peak_decision[wait_record][last] + PEAK_BUSY - 3) % LEADING_HISTORY]
+               - busy_base_pairs + WINDOW_PAIRS;
+      expected = window < LIMIT_PAIRS ? window : LIMIT_PAIRS;
+      wait_by_limit[busy_falls - 1] = window >= LIMIT_PAIRS;
+      if (window >= LIMIT_PAIRS) begin
+        waits_by_limit++;
+        ending = "limit";
+      end else begin
+        waits_by_window++;
+        ending = "window";
+      end
+      $display("wait %0d, train %0d on chain %0d, peaks %0d to %0d of %0d: %0d valid pairs of the leading chain, %0d of chain zero, expected %0d by the %s (window %0d)",
+               busy_falls - 1, wait_record, wait_record % 4, wait_first_peak, last, peak_count(wait_record), pairs,
+               history_pairs[(k - 3) % HISTORY][0] - wait_zero_base, expected, ending, window);
+      if (pairs != expected) begin
+        waits_off++;
+        fail($sformatf("wait %0d: %0d valid pairs of the leading chain, expected %0d by the %s", busy_falls - 1,
+                       pairs, expected, ending));
+      end
+      if (leading_history[(k - 3) % LEADING_HISTORY] == leading_history[(k - 4) % LEADING_HISTORY])
+        fail($sformatf("wait %0d: no pair of the leading chain captured three edges before status_busy fell",
+                       busy_falls - 1));
+    end
+
+    // the lags in the wait
+    $display("wait %0d: %0d lag changes, %0d, %0d and %0d on chains 1 to 3, lags from %0d to %0d cycles, lead and lag at once on %0d of %0d pairs",
+             busy_falls - 1, changes, lag_changes[1] - wait_changes_base[1], lag_changes[2] - wait_changes_base[2],
+             lag_changes[3] - wait_changes_base[3], lag_least, lag_most, lead_lag_pairs - wait_together_base,
+             judged_pairs - wait_judged_base);
+    if (changes == 0 || lead_lag_pairs == wait_together_base)
+      fail($sformatf("wait %0d: %0d lag changes, lead and lag at once on %0d pairs", busy_falls - 1, changes,
+                     lead_lag_pairs - wait_together_base));
+  endtask
+
+  // the valid pairs captured up to edge k on the counted chain, or on the leading chain
+  function automatic int counted_pairs(input int k);
+    if (count_leading)
+      return leading_history[k % LEADING_HISTORY];
+    return history_pairs[k % HISTORY][counted_chain];
+  endfunction
+
   // A wait is counted as the main bench counts the lone block's window: the pairs captured from two edges
   // before the edge that first sees status_busy high to three edges before the edge that first sees it low.
   // Where status_busy shows waits alone, no wait may hold more than the limit of valid pairs, nor fewer
-  // than the window. Chain zero's pairs are counted, or chain 1's where chain zero is silent.
+  // than the window. Chain zero's pairs are counted, or chain 1's where chain zero is silent, or where
+  // chains lead and lag, those of the leading chain, the most that any chain has captured.
   task automatic check_busy(input int k);
     int pairs;
     if (k < INITIAL_RESET + 8)
@@ -361,12 +696,14 @@ module sequencer_tb;
       fail($sformatf("status_busy is %b", status_busy));
       return;
     end
-    pairs = history_pairs[(k - 3) % HISTORY][counted_chain] - busy_base_pairs;
+    pairs = counted_pairs(k - 3) - busy_base_pairs;
     if (status_busy && !busy_previous) begin
       busy_rises++;
       busy_rise_edge = k;
-      busy_base_pairs = history_pairs[(k - 3) % HISTORY][counted_chain];
+      busy_base_pairs = counted_pairs(k - 3);
       busy_limit_failed = 1'b0;
+      if (lead_and_lag)
+        lead_lag_started(k);
       if (no_wait_from >= 0 && k > no_wait_from && (no_wait_to < 0 || k <= no_wait_to)) begin
         new_waits++;
         fail($sformatf("trial %0d: a new wait started %0d cycles after the write was answered", no_wait_trial,
@@ -378,8 +715,14 @@ module sequencer_tb;
                      pairs, busy_rise_edge, LIMIT_PAIRS));
     end else if (!status_busy && busy_previous) begin
       busy_falls++;
-      $display("status_busy high from cycle %0d to %0d, %0d valid pairs of chain %0d", busy_rise_edge, k - 1,
-               pairs, counted_chain);
+      if (count_leading)
+        $display("status_busy high from cycle %0d to %0d, %0d valid pairs of the leading chain", busy_rise_edge,
+                 k - 1, pairs);
+      else
+        $display("status_busy high from cycle %0d to %0d, %0d valid pairs of chain %0d", busy_rise_edge, k - 1,
+                 pairs, counted_chain);
+      if (lead_and_lag)
+        lead_lag_ended(k, pairs);
       if (waits_only) begin
         if (wait_pairs_min < 0 || pairs < wait_pairs_min)
           wait_pairs_min = pairs;
@@ -392,6 +735,15 @@ module sequencer_tb;
       end
     end
     busy_previous = status_busy;
+
+    // the timeout's rises, and no mismatch where the chains keep within one cycle of chain zero
+    if (status_timeout === 1'b1 && !timeout_previous)
+      timeout_rise_edge = k;
+    timeout_previous = status_timeout === 1'b1;
+    if (lead_and_lag && status_mismatch !== 1'b0 && !mismatch_failed) begin
+      mismatch_failed = 1'b1;
+      fail($sformatf("status_mismatch %b with every chain within one cycle of chain zero", status_mismatch));
+    end
 
     // groups of blocks that must start nothing
     for (int p = 0; p < record_count; p++)
@@ -916,6 +1268,161 @@ module sequencer_tb;
     $display("FIGURE status_answer %0d to %0d cycles after the arming", answer_min, answer_max);
   endtask
 
+  // The timeout status of a wait, judged a few cycles after status_busy falls, and cleared where set
+  task automatic judge_timeout(input int wait_index, inout int cleared);
+    logic [31:0] data;
+    wait_edge(wait_fall[wait_index] + TIMEOUT_SETTLE);
+    if (cleared >= wait_fall[wait_index])
+      fail($sformatf("wait %0d: the timeout was cleared at cycle %0d, after the wait ended", wait_index, cleared));
+    if (wait_by_limit[wait_index]) begin
+      if (status_timeout !== 1'b1 || timeout_rise_edge < wait_rise[wait_index] || timeout_rise_edge <= cleared)
+        fail($sformatf("wait %0d: status_timeout %b %0d cycles after status_busy fell, last set at cycle %0d, expected set by the limit",
+                       wait_index, status_timeout, TIMEOUT_SETTLE, timeout_rise_edge));
+      else
+        $display("wait %0d: status_timeout set at cycle %0d, %0d cycles after status_busy was first seen low",
+                 wait_index, timeout_rise_edge, timeout_rise_edge - wait_fall[wait_index]);
+    end else if (status_timeout !== 1'b0)
+      fail($sformatf("wait %0d: status_timeout %b %0d cycles after a wait that no limit ended", wait_index,
+                     status_timeout, TIMEOUT_SETTLE));
+    if (status_timeout === 1'b1) begin
+      write_register(STATUS_ADDRESS, STATUS_TIMEOUT);
+      cleared = answer_edge;
+      read_register(STATUS_ADDRESS, STATUS_TIMEOUT, 32'h0, data);
+    end
+  endtask
+
+  // Trains of Ga128 blocks on chains 0 to 3 in turn, with chains 1 to 3 leading and lagging chain zero by
+  // a cycle as LAG_TABLE steps. Each wait must hold the pairs of the leading chain that the window or the
+  // limit gives it, to the pair, and the timeout status must be set where the limit ends a wait and not
+  // where the window does. Every train must start a wait, and at least one wait must end by the window and
+  // one by the limit. After the trains CONTROL is written with a hold limit of 1, and the packet that
+  // follows must be armed once, with est_invalid low. STATUS is then read back to back within 1,500 cycles
+  // of the 8,192nd valid pair of the leading chain at the partition inputs after the arming, as the
+  // top-level bench does with chain zero's, and must show the payload hold in every read that ended more
+  // than 16 cycles before that pair and none in every read that began more than 16 cycles after it.
+  task automatic scenario_lead_and_lag();
+    logic [31:0] data;
+    int handled;
+    int cleared;
+    int trains;
+    int packet;
+    int arm;
+    int hold_base;
+    int hold_edge;
+    int sent;
+    int outcome;
+    int polls;
+    int reads_before;
+    int reads_after;
+    int reads_wrong;
+    int poll_first [64];
+    int poll_last [64];
+    bit poll_hold [64];
+    string counts;
+    handled = 0;
+    cleared = -1;
+    counts = "";
+    trains = $size(LEAD_LAG_BLOCKS);
+    packet = trains;
+    read_register(CONTROL_ADDRESS, 32'hFFFF_FFFF, CONTROL_RESET, data);
+    read_register(STATUS_ADDRESS, STATUS_TIMEOUT, 32'h0, data);
+
+    // the trains' waits
+    while (!run_done && !(record_waits[trains - 1] > 0 && busy_falls == handled && busy_rises == busy_falls)) begin
+      if (busy_falls == handled || handled >= 256) begin
+        @(posedge clk);
+        continue;
+      end
+      judge_timeout(handled, cleared);
+      counts = $sformatf("%s %0d", counts, wait_measured[handled]);
+      handled++;
+    end
+    for (int p = 0; p < trains; p++)
+      if (record_waits[p] == 0)
+        fail($sformatf("train %0d started no wait", p));
+    if (waits_by_window == 0 || waits_by_limit == 0)
+      fail($sformatf("%0d waits ended by the window and %0d by the limit, at least one of each wanted",
+                     waits_by_window, waits_by_limit));
+    $display("FIGURE waits %0d, %0d by the window and %0d by the limit, %0d off the expected count", handled,
+             waits_by_window, waits_by_limit, waits_off);
+    $display("FIGURE wait_pairs%s", counts);
+
+    // the packet, with a hold limit of 8,192 valid pairs
+    waits_only = 1'b0;
+    write_register(CONTROL_ADDRESS, CONTROL_HOLD_ONE);
+    read_register(CONTROL_ADDRESS, 32'hFFFF_FFFF, CONTROL_HOLD_ONE, data);
+    if (record_first_edge[packet] >= 0)
+      fail("CONTROL written after the packet began");
+    while (busy_falls == handled && !run_done)
+      @(posedge clk);
+    if (run_done) begin
+      fail("the packet's wait never ended");
+      return;
+    end
+    judge_timeout(handled, cleared);
+    handled++;
+    if (armings != 1 || record_armings[packet] != 1 || arming_invalid[0] !== 1'b0)
+      fail($sformatf("%0d armings, the packet armed %0d times, est_invalid %b, expected one valid arming", armings,
+                     record_armings[packet], arming_invalid[0]));
+    arm = arming_edge[0];
+    hold_base = leading_history[(arm - 1) % LEADING_HISTORY];
+
+    // STATUS[2] around the 8,192nd pair
+    polls = 0;
+    wait_edge(arm + 8192 * 481 / 440 - 1500);
+    while (edge_count < arm + 8192 * 481 / 440 + 1500 && polls < 64 && !run_done) begin
+      sent = edge_count;
+      ring_access(1'b0, STATUS_ADDRESS, '0, outcome, data);
+      if (outcome != DONE) begin
+        fail($sformatf("STATUS read: %s", outcome_name(outcome)));
+        continue;
+      end
+      poll_first[polls] = sent;
+      poll_last[polls] = edge_count;
+      poll_hold[polls] = data[STATUS_HOLD];
+      polls++;
+      $display("STATUS read from cycle %0d to %0d: 0x%08h, payload hold %b", sent, edge_count, data,
+               data[STATUS_HOLD]);
+    end
+    hold_edge = -1;
+    for (int k = edge_count - LEADING_HISTORY + 1; k <= edge_count && hold_edge < 0; k++)
+      if (leading_history[k % LEADING_HISTORY] - hold_base >= 8192)
+        hold_edge = k + 2;
+    reads_before = 0;
+    reads_after = 0;
+    reads_wrong = 0;
+    for (int j = 0; j < polls; j++) begin
+      if (poll_last[j] < hold_edge - 16) begin
+        reads_before++;
+        reads_wrong += !poll_hold[j];
+        if (!poll_hold[j])
+          fail($sformatf("STATUS[2] low at cycles %0d to %0d, before the limit passed at %0d", poll_first[j],
+                         poll_last[j], hold_edge));
+      end
+      if (poll_first[j] > hold_edge + 16) begin
+        reads_after++;
+        reads_wrong += poll_hold[j];
+        if (poll_hold[j])
+          fail($sformatf("STATUS[2] high at cycles %0d to %0d, after the limit passed at %0d", poll_first[j],
+                         poll_last[j], hold_edge));
+      end
+    end
+    $display("arming at cycle %0d, 8,192 valid pairs of the leading chain after it at cycle %0d; %0d STATUS reads before and %0d after",
+             arm, hold_edge, reads_before, reads_after);
+    if (hold_edge < 0 || reads_before == 0 || reads_after == 0)
+      fail("STATUS not read on both sides of the limit");
+    while (!run_done)
+      @(posedge clk);
+    if (status_busy)
+      fail("status_busy still high at the end of the run");
+    if (busy_falls != handled)
+      fail($sformatf("%0d waits, %0d expected", busy_falls, handled));
+    $display("FIGURE hold_reads %0d before and %0d after the 8,192nd pair, %0d wrong, cycle %0d after the arming",
+             reads_before, reads_after, reads_wrong, hold_edge - arm);
+    $display("FIGURE lag_changes %0d, %0d and %0d on chains 1 to 3, lead and lag at once on %0d of %0d pairs",
+             lag_changes[1], lag_changes[2], lag_changes[3], lead_lag_pairs, judged_pairs);
+  endtask
+
   task automatic load_case();
     int base;
     for (int j = 0; j < MAX_SAMPLES; j++)
@@ -954,6 +1461,9 @@ module sequencer_tb;
       record_armings[p] = 0;
       record_quiet[p] = 1'b0;
       record_quiet_failed[p] = 1'b0;
+      record_waits[p] = 0;
+      for (int peak = 0; peak < MAX_BLOCKS; peak++)
+        peak_decision[p][peak] = -1;
     end
     $display("case %s: %0d samples, %0d records", case_name, sample_count, record_count);
   endtask
@@ -989,6 +1499,17 @@ module sequencer_tb;
       valid_pairs[chain] = 0;
       in_i[chain] = '0;
       in_q[chain] = '0;
+      target_lag[chain] = 0;
+      chain_next[chain] = 0;
+      changed_at[chain] = -1;
+      driven_chain[chain] = -1;
+      captured_last[chain] = -2;
+      chain_lag[chain] = 0;
+      lag_changes[chain] = 0;
+      for (int j = 0; j < 64; j++) begin
+        pair_edge[j][chain] = -1;
+        pair_position[j][chain] = -1;
+      end
     end
     if (!$value$plusargs("test=%s", test_name))
       test_name = "chain_zero_silent";
@@ -997,6 +1518,7 @@ module sequencer_tb;
       "hold_after_stronger": case_name = "sequencer_hold";
       "disable_while_waiting", "mask_while_waiting": case_name = "sequencer_train";
       "hold_threshold": case_name = "sequencer_threshold";
+      "lead_and_lag": case_name = "sequencer_lead_lag";
       default: case_name = "";
     endcase
     $display("run %s, clk period %.3f ns", test_name, period_ns);
@@ -1032,6 +1554,17 @@ module sequencer_tb;
         lag_trains = 1'b1;
         train_blocks(60);
         scenario_write_while_waiting(1'b1);
+      end
+      "lead_and_lag": begin
+        lead_and_lag = 1'b1;
+        count_leading = 1'b1;
+        if (record_count != $size(LEAD_LAG_BLOCKS) + 1 || !record_flags[$size(LEAD_LAG_BLOCKS)][0])
+          fail($sformatf("case %s: %0d records, expected %0d trains and a packet", case_name, record_count,
+                         $size(LEAD_LAG_BLOCKS)));
+        for (int p = 0; p < record_count && p < $size(LEAD_LAG_BLOCKS); p++)
+          if (record_first[p] == -2)
+            record_first[p] = record_last[p] + 1 - LEAD_LAG_BLOCKS[p] * BLOCK_SAMPLES;
+        scenario_lead_and_lag();
       end
       default: ;
     endcase
