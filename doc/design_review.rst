@@ -397,3 +397,13 @@ out again (run record 040).
        valid.
      - the chain lag bench, runs ``coarse_spread`` and ``lead_lag_spread``,
        and ``joint_estimator_tb``, packets K and L
+   * - R32
+     - With one chain a cycle ahead of chain zero and another a cycle behind,
+       two chains stand two pairs apart. The sequencer counted a pair of the
+       lagging chain a second time after such a change of lags, so its
+       windows and the payload hold's limit could end pairs early.
+     - moderate
+     - Each chain's pairs behind the leading chain are held up to three, and
+       a cycle counts a pair when a chain level with the leading chain takes
+       one.
+     - the sequencer bench, run ``lead_and_lag``

@@ -516,18 +516,19 @@ estimating.
      - idle
 
 The window of 128 valid pairs covers two Ga128 periods and the limit of 1,280
-valid pairs covers 20 periods, whatever the valid pattern. Both count the
-pairs of the leading chain at the partition inputs, from the edge after the one
-at which the peak enters the estimator's input register, and every peak
-restarts the window. A cycle counts a pair when a chain takes one and is not
-one pair behind another chain, so chains within one cycle of each other count
-each pair once, and a chain whose valid bit stays low, chain zero included,
-delays no count. When the window and the limit end on the same cycle, the wait
-ends with the timeout status. An end of field in the four cycles after the one
-that starts the capture belongs to the same field. Any other end of field during
-capture, estimation or the payload hold is ignored, and the ``IGNORED``
-register counts the cycles in which such flags arrive (interface document,
-section Registers).
+valid pairs covers 20 periods, whatever the valid pattern. Both count the pairs
+of the leading chain at the partition inputs, from the edge after the one at
+which the peak enters the estimator's input register, and every peak restarts
+the window. Each chain's pairs behind the leading chain are held up to three,
+and a cycle counts a pair when a chain level with the leading chain takes one.
+Chains within one cycle of chain zero stand at most two pairs apart, so every
+pair is counted once whatever their lags, and a chain whose valid bit stays
+low, chain zero included, delays no count. When the window and the limit end on
+the same cycle, the wait ends with the timeout status. An end of field in the
+four cycles after the one that starts the capture belongs to the same field.
+Any other end of field during capture, estimation or the payload hold is
+ignored, and the ``IGNORED`` register counts the cycles in which such flags
+arrive (interface document, section Registers).
 
 The sequencer copies the detection threshold, the enable and the hold limit at
 every ``clk`` edge at which it is idle or returns to idle. A packet therefore
@@ -1046,12 +1047,11 @@ RTL freeze
 ----------
 
 The partition's RTL has been unchanged since run 018. The top's RTL is frozen
-at commit e0555f3, which mended six faults found at the block's ports in its
-register ring, sample pipeline, joint estimator and top module (design review,
-rows R26 to R31), and the top was laid out again from it in run 040. Every
-later change to the function is an ECO, made as a patch to a copy of the frozen
-design, and the outline, macros, pins, flops, latencies and clock tree
-structure of the base revision stay as routed.
+at commit 6d7a54e, the last of the mends of faults found at the block's ports
+(design review, rows R26 to R32), and the top was laid out again from it in
+run 043. Every later change to the function is an ECO, made as a patch to a
+copy of the frozen design, and the outline, macros, pins, flops, latencies and
+clock tree structure of the base revision stay as routed.
 
 Since run 039 the pins of both levels are placed from committed tables,
 ``flow/sync_chain/pins.csv`` and ``flow/prutah_sync/pins.csv``, written from
