@@ -97,7 +97,9 @@ attach_macro_clock_pins $macro_clock_pins
 set_propagated_clock [all_clocks]
 
 # Balance: the top's registers are clocked with the partitions' registers, which their views place an
-# insertion delay behind each clock pin. Buffers at the centre delay the earlier of the two branches.
+# insertion delay behind each clock pin. Buffers delay the earlier of the two branches, at the centre
+# before the top's branch or beside each partition branch buffer. In run 043 one buffer at the centre
+# before both partition branches drove their 190 um of wire and stepped 119 ps, so the balance left it out.
 set ::clock_tree_built 1
 estimate_parasitics -placement
 proc slow_gap {} {
@@ -105,30 +107,32 @@ proc slow_gap {} {
   lassign [dict get [hierarchy_arrivals $views] slow] top_mean - - partition_mean
   return [expr {$partition_mean - $top_mean - $balance_lead}]
 }
+proc balance_loads {gap} {
+  return [expr {$gap > 0 ? {top clkbuf_top} : {west clkbuf_partitions_west east clkbuf_partitions_east}}]
+}
 proc delay_earlier_branch {gap} {
-  global delay_buffer trunk_x spine_centre_y
+  global delay_buffer trunk_x spine_centre_y partition_branch_x
   incr ::delay_count
-  if {$gap > 0} {
-    set pins [get_pins clkbuf_top/A]
-  } else {
-    set pins [get_pins {clkbuf_partitions_west/A clkbuf_partitions_east/A}]
+  dict for {side load} [balance_loads $gap] {
+    set x [expr {$side eq "top" ? $trunk_x : [dict get $partition_branch_x $side]}]
+    insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $load/A] -location [list $x $spine_centre_y] \
+      -buffer_name clkbuf_balance_${side}_$::delay_count -net_name clknet_balance_${side}_$::delay_count
   }
-  insert_buffer -buffer_cell $delay_buffer -load_pins $pins -location [list $trunk_x $spine_centre_y] \
-    -buffer_name clkbuf_balance_$::delay_count -net_name clknet_balance_$::delay_count
 }
 proc remove_last_balance_buffer {gap} {
   set block [ord::get_db_block]
-  set load [expr {$gap > 0 ? "clkbuf_top" : "clkbuf_partitions_west"}]
-  set buffer [net_driver [[[$block findInst $load] findITerm A] getNet]]
-  set input [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] eq $buffer} continue
-    $iterm disconnect
-    $iterm connect $input
+  dict for {side load} [balance_loads $gap] {
+    set buffer [net_driver [[[$block findInst $load] findITerm A] getNet]]
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $buffer} continue
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
   }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
   incr ::delay_count -1
 }
 set ::delay_count 0
