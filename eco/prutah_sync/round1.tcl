@@ -119,6 +119,10 @@ global_connect
 check_supplies {VDD VSS}
 
 # the routed round under the crosstalk bound again, since its new wires couple anew
+# Its setup repair takes only the steps that change a few cells at a time. On run 043's top the full repair
+# met the last 2.3 ps of the bound's TNS by sizing 1,844 cells and adding 1,165 buffers, 9.5% of the cells
+# where the round may change 4%.
+set ::env(ECO_REPAIR_OPTIONS) [concat $::env(ECO_REPAIR_OPTIONS) -few_cells]
 meet_crosstalk_bound $results/route_bound.spef $results/reports/route_drc.rpt {clk ring_clk}
 restore_clk_port_budgets
 check_placement -verbose
