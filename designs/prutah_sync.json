@@ -68,7 +68,7 @@
       "+test=rate_1ghz",
       "+test=ring",
       "+test=previous_step",
-      "+test=boundaries",
+      "+test=boundaries +case=boundaries_hold",
       "+test=fade",
       "+test=valid_skew",
       "+test=payload_hold"

@@ -96,6 +96,7 @@ class Overlay:
     chains: tuple = (0, 1, 2, 3)
     chain_scale: tuple = (1.0, 1.0, 1.0, 1.0)
     chain_advance: tuple = (0, 0, 0, 0)
+    expected: bool = True
 
 
 @dataclass
@@ -143,12 +144,36 @@ class ExactPacket:
     samples for the rest. The CEF and random QPSK data follow at the packet's amplitude. With
     late_delay, the chips from CEF sample 640 on, which H2 takes, come that many samples later, by
     linear interpolation. The timing is that of the specification's slope on these noiseless chips.
+    With repeat_data, the data of the exact packet before it come again in place of a new draw, so that
+    two exact packets of the same parameters have the same samples.
     """
     amplitude: complex
     last_correlation: complex = None
     late_delay: float = 0.0
     data_length: int = 300
     chains: tuple = (0,)
+    repeat_data: bool = False
+
+
+@dataclass
+class LevelPacket:
+    """A packet on every chain without noise, whose every pair adds a set sum to the payload
+    hold's energy, |I| + |Q| on the upper eight bits of each component with a negative one in ones'
+    complement.
+
+    Each sample lies in the direction of the chip or payload symbol through the echoes, with random
+    phases, turned by the offset and the chain's phase, and its components count `count` together, so
+    that the sum does not follow the direction. A component of count c is 16 c + 8 or its negative.
+    Chain zero's even samples take their own count, which sets the sum of a pair to any integer. A count
+    may not pass 127, the largest on one component.
+    """
+    offset_hz: float
+    count: int = 119
+    count_zero_even: int = 119
+    payload_count: int = 34
+    payload_zero_even: int = 34
+    data_length: int = 6000
+    echoes: list = field(default_factory=list)
 
 
 @dataclass
@@ -164,6 +189,18 @@ class PacketRecord:
     weak: bool = False
     coarse_chains: tuple = (0, 1, 2, 3)
     chain_ends: tuple = ()
+    payload_end: int = -1
+
+
+def constant_count(values, counts):
+    """Samples in the direction of values whose two components count `counts` together on the upper eight
+    bits, the first component taking its share of the count rounded."""
+    weight = np.abs(values.real) / (np.abs(values.real) + np.abs(values.imag))
+    real_counts = np.round(counts * weight).astype(int)
+    imag_counts = counts - real_counts
+    real = np.where(values.real < 0, -1, 1) * (16 * real_counts + 8)
+    imag = np.where(values.imag < 0, -1, 1) * (16 * imag_counts + 8)
+    return real + 1j * imag
 
 
 def fractional_filter(delay):
@@ -206,6 +243,7 @@ class StreamBuilder:
         self.overrides = []
         self.records = []
         self.data_start = -1
+        self.exact_data = None
 
     @property
     def length(self):
@@ -273,7 +311,7 @@ class StreamBuilder:
             self.clean[chain][start:start + len(per_chain[chain])] += per_chain[chain]
         stf_last = start + stf_length - 1
         self.records.append(PacketRecord(stf_last, stf_last + 1, offset_to_step(segment.offset_hz),
-                                         reference_timing(responses), True, -1,
+                                         reference_timing(responses), segment.expected, -1,
                                          f"overlay {segment.offset_hz / 1e6:+.3f} MHz", "overlay",
                                          chain_ends=tuple((chain, stf_last) for chain in segment.chains)))
 
@@ -337,7 +375,13 @@ class StreamBuilder:
         left = target - 128 * base
         for part, unit in ((int(round(left.real)), 1), (int(round(left.imag)), 1j)):
             last[:abs(part)] += np.sign(part) * unit * golay.GA128[:abs(part)]
-        data = (self.rng.choice([-1, 1], segment.data_length) + 1j * self.rng.choice([-1, 1], segment.data_length))
+        if segment.repeat_data:
+            if self.exact_data is None or len(self.exact_data) != segment.data_length:
+                raise ValueError("no exact packet of that data length before it")
+            data = self.exact_data
+        else:
+            data = (self.rng.choice([-1, 1], segment.data_length) + 1j * self.rng.choice([-1, 1], segment.data_length))
+        self.exact_data = data
         chips = np.concatenate([segment.amplitude * np.tile(golay.GA128, 16), last,
                                 segment.amplitude * golay.cef(), segment.amplitude * data])
         if segment.late_delay:
@@ -352,6 +396,38 @@ class StreamBuilder:
         stf_last = start + STF_LENGTH - 1
         self.records.append(PacketRecord(stf_last, stf_last + 1, 0.0, timing, True, -1, "exact packet"))
 
+    def level_packet(self, segment):
+        start = self.length
+        if max(segment.count, segment.count_zero_even, segment.payload_count, segment.payload_zero_even) > 127:
+            raise ValueError("a level packet's count may not pass 127")
+        data = (self.rng.choice([-1.0, 1.0], segment.data_length)
+                + 1j * self.rng.choice([-1.0, 1.0], segment.data_length)) / np.sqrt(2)
+        symbols = np.concatenate([golay.stf(), golay.cef(), data])
+        if segment.echoes:
+            first, taps = channel_taps(self.rng, segment.echoes, 0.0)
+            symbols = apply_channel(symbols, first, taps)
+        if np.any(symbols == 0):
+            raise ValueError("a level packet's symbol has no direction")
+        positions = np.arange(len(symbols))
+        turned = symbols * np.exp(2j * np.pi * (segment.offset_hz / SAMPLE_RATE * positions + self.rng.random()))
+        payload = positions >= STF_LENGTH + CEF_LENGTH
+        even = (start + positions) % 2 == 0
+        per_chain = []
+        for chain in range(CHAINS):
+            counts = np.where(payload, segment.payload_count, segment.count)
+            if chain == 0:
+                counts = np.where(even, np.where(payload, segment.payload_zero_even, segment.count_zero_even), counts)
+            per_chain.append(constant_count(turned * np.exp(1j * self.chain_phase[chain]), counts))
+        self._append(per_chain, 0.0)
+        self.data_start = start + STF_LENGTH + CEF_LENGTH
+        step = offset_to_step(segment.offset_hz)
+        corrected = np.array(per_chain) * np.exp(-2j * np.pi * step * positions / 2 ** STEP_BITS)
+        timing = slope_timing(cef_responses(corrected, STF_LENGTH))
+        stf_last = start + STF_LENGTH - 1
+        self.records.append(PacketRecord(stf_last, stf_last + 1, step, timing, True, -1, "level packet",
+                                         chain_ends=tuple((chain, stf_last) for chain in range(CHAINS)),
+                                         payload_end=self.length))
+
     def add(self, segment):
         if isinstance(segment, Noise):
             self.noise(segment)
@@ -363,6 +439,8 @@ class StreamBuilder:
             self.exact_block(segment)
         elif isinstance(segment, ExactPacket):
             self.exact_packet(segment)
+        elif isinstance(segment, LevelPacket):
+            self.level_packet(segment)
         else:
             self.packet(segment)
 

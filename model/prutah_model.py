@@ -12,7 +12,7 @@ import numpy as np
 
 import correlator
 import packets
-from packets import ExactBlock, ExactPacket, LoneBlock, Noise, Overlay, Packet
+from packets import ExactBlock, ExactPacket, LevelPacket, LoneBlock, Noise, Overlay, Packet
 
 # echoes of 0.3 at 6, 13, 27 and 64 samples turn the response by up to half a turn
 # from one bin to the next, so that bins one, two or up to 32 apart differ
@@ -21,6 +21,10 @@ MULTIPATH = [(1, 0.25), (3, 0.1), (6, 0.3), (13, 0.3), (27, 0.3), (64, 0.3)]
 # Packets follow each other after at least 100 samples of noise, in which the input energy falls to
 # the payload hold's end level. 802.11ay leaves at least 3 us between packets, 5,280 samples.
 GAP = 300
+
+# Exact zeros before the level packet of boundaries_hold, 800 cycles at full rate, in which the energy of
+# the packet before it falls to 15 and the payload hold samples it as the background.
+HOLD_SILENCE = 1600
 
 CASES = {
     "traffic": (1, [
@@ -230,6 +234,25 @@ CASES = {
     ]),
 }
 
+
+# The case boundaries unchanged, then a noiseless packet on every chain at +1.05 MHz, which the
+# boundaries run feeds at full rate like all after its second packet. Every STF and CEF pair of that
+# packet sums 954 in the payload hold's energy, so that the hold's level is exactly 15,264 and its end
+# level 3,827. Its payload of 6,000 samples sums 239 a pair, whose energy settles at 3,839, 12 above
+# that end level and 12 below the end level of a background 32 higher. Another station's preamble,
+# which must not be armed, falls 1,500 samples into that payload. After as many exact zeros as before
+# the level packet, the half-sample packet of boundaries comes again with the same samples, so that the
+# store is read back on a packet whose H1 and H2 have different slopes.
+CASES["boundaries_hold"] = (CASES["boundaries"][0], CASES["boundaries"][1] + [
+    Noise(HOLD_SILENCE, amplitude=0.0),
+    LevelPacket(+1.05e6, count=119, count_zero_even=121, payload_count=30, payload_zero_even=29, data_length=6000,
+                echoes=MULTIPATH),
+    Overlay(-1.9e6, at=1500, amplitude=1400, data_length=300, fractional_delay=0.1, expected=False),
+    Noise(HOLD_SILENCE, amplitude=0.0),
+    ExactPacket(3 + 5j, late_delay=0.5, repeat_data=True),
+    Noise(200, amplitude=0.0),
+])
+
 # cases in which every end of field that the correlator finds must be one that a record lists
 LISTED_ENDS = ("lone_chains", "mask_traffic", "mask_hold")
 
@@ -360,6 +383,65 @@ def listed_ends(real, imag, records):
     return found
 
 
+def energy_sums(real, imag):
+    """Each pair's sum of |I| + |Q| over the four chains on the upper eight bits, a negative component in
+    ones' complement, as the payload hold's energy adds it."""
+    def counts(values):
+        bits = ((values & 0xFFF) >> 4) & 0x7F
+        return np.where(values < 0, 0x7F - bits, bits)
+    per_sample = np.sum(counts(real) + counts(imag), axis=0)
+    pairs = len(per_sample) // 2
+    return per_sample[0:2 * pairs:2] + per_sample[1:2 * pairs:2]
+
+
+# The energy of zeros settles at 15 after any activity, and the mutant check's fault of the sampled idle
+# energy with bit 5 stuck at 1 reads it as 47. The payload's energy must have settled before the arming,
+# which the boundaries run sees 425 cycles after the level packet's payload starts.
+SETTLED_BACKGROUND = 15
+FAULTY_BACKGROUND = 47
+HOLD_MARGIN = 8
+HOLD_SETTLE_PAIRS = 256
+
+
+def hold_levels(real, imag, record):
+    """Level, end levels and payload energies of a level packet that comes wholly at full rate.
+
+    The energy e <- e - e / 16 + x rises from below to exactly 16 x on the STF, so the level does not
+    depend on the cycle in which the design takes it, and falls from above to 16 x + 15 on the payload.
+    The payload's energy must keep the hold with the settled background and, settled, end it with the
+    faulty one.
+    """
+    sums = energy_sums(real, imag)
+    stf_start = record.stf_last + 1 - packets.STF_LENGTH
+    data_start = record.cef_start + packets.CEF_LENGTH
+    if stf_start % 2 or np.any(real[:, stf_start - HOLD_SILENCE:stf_start]) or np.any(
+            imag[:, stf_start - HOLD_SILENCE:stf_start]):
+        raise RuntimeError("the level packet must start on a pair after its silence")
+    energy = SETTLED_BACKGROUND
+    field = []
+    for x in sums[stf_start // 2:data_start // 2]:
+        energy = energy - (energy >> 4) + int(x)
+        field.append(energy)
+    level = field[-1]
+    if any(value != level for value in field[-(packets.CEF_LENGTH // 2 + 64):]):
+        raise RuntimeError("the level packet's energy is not settled at the end of its STF")
+    payload = [int(x) for x in sums[data_start // 2:record.payload_end // 2]]
+    energies = []
+    for x in payload:
+        energy = energy - (energy >> 4) + x
+        energies.append(energy)
+    settled = energies[HOLD_SETTLE_PAIRS]
+    if any(value != 16 * payload[0] + 15 for value in energies[HOLD_SETTLE_PAIRS // 2:HOLD_SETTLE_PAIRS + 1]):
+        raise RuntimeError("the level packet's payload energy is not settled")
+    lowest = min(energies)
+    end = SETTLED_BACKGROUND + ((level - SETTLED_BACKGROUND) >> 2)
+    faulty_end = FAULTY_BACKGROUND + ((level - FAULTY_BACKGROUND) >> 2)
+    if lowest - end < HOLD_MARGIN or faulty_end - settled < HOLD_MARGIN:
+        raise RuntimeError(f"payload energy {settled}, lowest {lowest}, not {HOLD_MARGIN} inside end levels"
+                           f" {end} and {faulty_end}")
+    return level, end, faulty_end, settled, lowest, min(payload), max(payload)
+
+
 # arctangent of 2^-i in 2^20 units a turn, as the estimator's cordic holds it
 CORDIC_ARCTANGENT = [131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304]
 
@@ -396,6 +478,9 @@ def build(name):
     real, imag = builder.quantized()
     tests = exact_peaks(real, imag, builder.records)
     ends = listed_ends(real, imag, builder.records) if name in LISTED_ENDS else None
+    for record in builder.records:
+        if record.description == "level packet":
+            hold_levels(real, imag, record)
     return real, imag, builder.records, tests, ends
 
 
@@ -410,6 +495,11 @@ def summary(name, real, imag, records, estimates, coverage, tests, ends):
             alone = " ".join(f"{estimator_coarse([product])}" for _, _, product in own)
             print(f"  {record.description}: ends of field {[(chain, end) for chain, end, _ in own]},"
                   f" estimator's coarse step {estimator_coarse(summed)}, from each of those chains alone {alone}")
+        if record.description == "level packet":
+            level, end, faulty_end, settled, lowest, smallest, largest = hold_levels(real, imag, record)
+            print(f"  {record.description}: level {level}, end level {end}, {faulty_end} with the background at"
+                  f" {FAULTY_BACKGROUND}, payload energy settled at {settled}, lowest {lowest}, pair sums"
+                  f" {smallest} to {largest}")
         if record.expected:
             coarse, total, timing = estimate
             quantized = packets.float_estimate(real, imag, record, packets.COARSEST_WIDTH)
@@ -423,6 +513,8 @@ def summary(name, real, imag, records, estimates, coverage, tests, ends):
                   f" ({quantized[1] - record.step:+.2f}), timing {record.timing * 64:+.1f}/64, float"
                   f" {(timing - record.timing) * 64:+.2f} ({(quantized[2] - record.timing) * 64:+.2f}),"
                   f" address bits seen {bits}")
+        elif record.kind == "overlay":
+            print(f"  {record.description}: last STF sample {record.stf_last}, another station's, not to be armed")
         else:
             print(f"  {record.description}: last peak at {record.auxiliary}")
             if record.kind == "lone":

@@ -330,6 +330,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make bench` | the top-level testbench, twelve runs of nineteen phases |
+| `make bench-boundaries-hold` | the top-level testbench's run `boundaries` on the case `boundaries_hold`, as the sign-off runs it, in Verilator and the team's simulator |
 | `make bench-ring-reset`, `make bench-chain-lag`, `make bench-sequencer` | the benches of the faults at the ports, in Verilator and the team's simulator, see `tb/README.rst` |
 | `make bench-chain-lag-spread` | the chain lag bench's run `lead_lag_spread` on its eight cases, in Verilator |
 | `make unit-fft` and the other `unit-*` targets | unit benches, see `tb/unit/README.rst` |
