@@ -75,7 +75,7 @@ plusargs = ["+test=lead_entry", "+test=lag_dip", "+test=random_lags +seed=1", "+
 top = "sequencer_tb"
 files = ["tb/sequencer_tb.sv"]
 plusargs = ["+test=chain_zero_silent", "+test=hold_after_stronger", "+test=disable_while_waiting",
-  "+test=lead_and_lag"]
+  "+test=hold_threshold", "+test=lead_and_lag"]
 
 # ring handshake: request and the node's answer into clk, acknowledge, readiness and reset report into ring_clk
 [[crossing]]
