@@ -45,6 +45,8 @@ the ECO's constraints, and then
    from ``scripts/abstract_changes.py``),
 5. time the routed round under the crosstalk bound again on its own
    extraction and cure what misses, as the base revision's route stage does,
+   at the top with setup repair steps that change a few cells at a time
+   (run record 043),
 6. write ``route.odb`` and ``route.def`` into ``build/eco/LEVEL`` with the
    timing before and after, at factor 1 and under the bound
    (``reports/round1_figures.rpt``), which ``make record-eco-LEVEL RUN=N``

@@ -14,3 +14,5 @@ run,level,round,setup_wns_before_ps,setup_tns_before_ps,setup_wns_after_ps,setup
 040,prutah_sync,1,11.5,0.0,18.9,0.0,4.0,0.0,8.2,0.0,6,96,17,24,31325,-33.2,-725.0,3.2,0.0,3.1,0.0,3.2,0.0
 041,sync_chain,1,-24.4,-663.7,4.4,0.0,6.2,0.0,6.2,0.0,0,36,166,6,44930,-24.2,-776.7,2.0,0.0,3.5,0.0,3.5,0.0
 041,prutah_sync,1,-11.2,-55.5,9.7,0.0,7.6,0.0,8.0,0.0,2,260,79,46,31471,-34.2,-1111.3,-4.0,-7.2,3.1,0.0,2.9,0.0
+043,sync_chain,1,-24.4,-663.7,4.4,0.0,6.2,0.0,6.2,0.0,0,36,166,6,44930,-24.2,-776.7,2.0,0.0,3.5,0.0,3.5,0.0
+043,prutah_sync,1,-17.7,-31.3,5.3,0.0,7.4,0.0,8.6,0.0,0,205,20,83,33410,-56.5,-1504.8,2.9,0.0,2.2,0.0,3.2,0.0

@@ -131,3 +131,7 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,utiliza
 041,92638a9,top,final,9.7,0.0,8.0,0,0,31473,3863.6,24.24,"1.0 GHz round on run 041's top with the clk ports tightened by the base revision's flat clock offsets of 14.8 and 5.3 ps; flat +4.54 and +6.21 ps, crosstalk bound flat +3.03 and +2.70 ps; SIGNOFF PASS of prutah_sync_eco, 30 checks, +16.7 and +7.2 ps"
 042,218e676,partition,final,15.6,0.0,6.2,0,0,44930,7746.7,54.07,"release 1.3: make release from a clean checkout; the same DEF and GDS as the try on 83341ce and the flow's figures of run 041; SIGNOFF PASS with the release bars at 1,040 ps (+20.8 and +5.1 ps) and in the ECO revision at 1,000 ps (+9.2 and +5.0 ps)"
 042,218e676,top,final,28.8,0.0,7.6,0,0,31471,3860.2,24.22,"release 1.3: SIGNOFF PASS with the release bars (+38.1 and +6.8 ps, ECO +16.7 and +7.2 ps); the base hierarchy step failed on a race in make and was made again with d892572 in the same build, flat +16.36 and +6.23 ps, ECO flat +4.54 and +6.21 ps"
+043,be1d02a,partition,final,15.6,0.0,6.2,0,0,44930,7746.7,54.07,"rebuilt from release 1.3's inputs, the same final GDS; SIGNOFF PASS of sync_chain with --record, 28 checks, +20.8 and +5.1 ps"
+043,be1d02a,top,final,22.3,0.0,7.4,0,0,33410,4063.4,25.50,"the top laid out again from the RTL of 6d7a54e with the two-bit pair count, with a delay buffer beside each partition branch buffer; 2,917 hold buffers; flat +16.36 and +6.23 ps, crosstalk bound flat +11.48 and +3.11 ps; SIGNOFF PASS of prutah_sync with --record, 29 checks, +47.3 and +2.1 ps"
+043,be1d02a,partition,final,4.4,0.0,6.2,0,0,44930,7746.9,54.07,"1.0 GHz round as in run 041, the same GDS as release 1.3; SIGNOFF PASS of sync_chain_eco with --record, 29 checks, +9.2 and +5.0 ps"
+043,be1d02a,top,final,5.3,0.0,8.6,0,0,33410,4075.8,25.58,"1.0 GHz round on run 043's top, the crosstalk bound's setup repair by steps that change a few cells at a time; 225 cells changed and 83 moved; flat +4.54 and +6.21 ps, crosstalk bound flat +3.03 and +3.09 ps; SIGNOFF PASS of prutah_sync_eco with --record, 30 checks, +13.9 and +2.2 ps"

@@ -3,36 +3,36 @@ prutah_sync,aspect_ratio,1.4999
 prutah_sync,bench_coarse_loop_cycles,28
 prutah_sync,bench_latency_cycles,1536
 prutah_sync,bench_samples_per_cycle,2
-prutah_sync,cell_area_um2,3671.29
+prutah_sync,cell_area_um2,3874.45
 prutah_sync,core_area_um2,101822
 prutah_sync,die_area_um2,101822
 prutah_sync,excepted_endpoints,284
 prutah_sync,exceptions,10
-prutah_sync,hold_slack_ns,0.006808
+prutah_sync,hold_slack_ns,0.002125
 prutah_sync,max_delays_ns,1.04
 prutah_sync,period_ns,1.04
-prutah_sync,power_mw,177.723
-prutah_sync,setup_slack_ns,0.038096
-prutah_sync,synth_cells,19456
-prutah_sync,timed_endpoints,19548
-prutah_sync,wire_length_um,351989
+prutah_sync,power_mw,177.844
+prutah_sync,setup_slack_ns,0.047298
+prutah_sync,synth_cells,19534
+prutah_sync,timed_endpoints,19564
+prutah_sync,wire_length_um,360559
 prutah_sync_eco,aspect_ratio,1.4999
 prutah_sync_eco,bench_coarse_loop_cycles,28
 prutah_sync_eco,bench_latency_cycles,1536
 prutah_sync_eco,bench_samples_per_cycle,2
-prutah_sync_eco,cell_area_um2,3678.78
+prutah_sync_eco,cell_area_um2,3886.88
 prutah_sync_eco,core_area_um2,101822
 prutah_sync_eco,die_area_um2,101822
 prutah_sync_eco,excepted_endpoints,284
 prutah_sync_eco,exceptions,10
-prutah_sync_eco,hold_slack_ns,0.007225
+prutah_sync_eco,hold_slack_ns,0.002217
 prutah_sync_eco,max_delays_ns,1
 prutah_sync_eco,period_ns,1
-prutah_sync_eco,power_mw,181.954
-prutah_sync_eco,setup_slack_ns,0.016695
-prutah_sync_eco,synth_cells,19456
-prutah_sync_eco,timed_endpoints,19548
-prutah_sync_eco,wire_length_um,352019
+prutah_sync_eco,power_mw,182.078
+prutah_sync_eco,setup_slack_ns,0.013943
+prutah_sync_eco,synth_cells,19534
+prutah_sync_eco,timed_endpoints,19564
+prutah_sync_eco,wire_length_um,359383
 sync_chain,bench_coarse_loop_cycles,28
 sync_chain,bench_latency_cycles,1536
 sync_chain,bench_samples_per_cycle,2
