@@ -6,9 +6,9 @@ time ``prutah_sync`` in its base revision at 1,040 ps: the outline and pins,
 the clocks and their insertion delays, the port budgets, the supplies, and the
 hand-off views with what they leave out. Ports and their functions are those
 of the interface document (PRUTAH-SYNC interface). The figures are those of
-release 1.3, read from the build of run 042 on commit 218e676, whose layouts
-the release commit d892572 keeps. Sign-off figures are those of run 042's
-sign-off runs with the release bars.
+release 1.4, read from the development build of run 043 on commit be1d02a,
+whose layouts the release make on commit 60ec05b built again byte for byte.
+Sign-off figures are those of run 043's sign-off runs with the release bars.
 
 Outline
 -------
@@ -23,7 +23,7 @@ Outline
    * - routing layers used
      - M1 to M7, M8 and M9 free over the whole block
    * - standard cells with taps, without fill
-     - top 31,471, each partition 44,930 (run 042)
+     - top 33,410, each partition 44,930 (run 043)
    * - partitions
      - ``u_chain0`` to ``u_chain3`` of ``sync_chain``, 182.898 x 112.320 um
        (416 rows x 3,387 sites), hardened and placed inside the block
@@ -41,7 +41,7 @@ Pins
 Every signal pin is 0.024 um wide and reaches 0.084 um into the block, on M4
 on the west and east edges and on M5 on the south edge, centred on a track of
 its layer. The north edge has no signal pin. Places are in microns from the
-lower left corner along the edge, read from the final DEF of run 042 by
+lower left corner along the edge, read from the final DEF of run 043 by
 ``scripts/pins_by_edge.py``. The split of the scan pins by chain was read from
 the same DEF pin by pin. The pins of release 1.2 stand up to 26 um from
 release 1.1's within their groups on the same edges, since the pin placer then
@@ -132,7 +132,7 @@ partitions against the top's registers. ``ring_clk`` is asynchronous to
 The partition's tree gathers the registers in leaf clusters of 48 sinks and the
 top's in clusters of 64, both built for a clock slew of 80 ps at SS.
 
-.. list-table:: Insertion delay of ``clk`` from the block's pin, run 042
+.. list-table:: Insertion delay of ``clk`` from the block's pin, run 043
    :header-rows: 1
 
    * - Corner
@@ -140,43 +140,46 @@ top's in clusters of 64, both built for a clock slew of 80 ps at SS.
      - Partition registers, mean (range)
      - Top registers, mean at sign-off
    * - SS
-     - 513.2 ps (489.0 to 535.1)
-     - 512.9 ps (510.9 to 514.7)
-     - 524.4 ps
+     - 545.4 ps (501.4 to 580.2)
+     - 546.4 ps (546.0 to 546.8)
+     - 553.6 ps
    * - TT
      - not timed
      - not timed
-     - 369.9 ps
+     - 394.9 ps
    * - FF
-     - 273.8 ps (261.8 to 287.7)
-     - 277.6 ps (275.6 to 279.5)
-     - 282.4 ps
+     - 296.9 ps (260.8 to 328.3)
+     - 294.4 ps (293.7 to 295.0)
+     - 303.7 ps
 
 The first two columns are those of the final stage, with the constraints'
 ``BUFx4_ASAP7_75t_R`` at the pin and the partitions' registers reached through
 the partitions' own timing views. The final stage does not time TT. The last
 column is the mean arrival that the sign-off command measures on its own
-extraction, with the constraints' driver as well. The sign-off runs of run 042
-put the skew at the top's registers at 38.8 ps and at the partition's at
-24.1 ps, and the worst clock slew at TT at 48.2 ps at the top and
-52.8 ps in the partition, against their limit of 60 ps. The clock nets above
+extraction, with the constraints' driver as well. The sign-off runs of run 043
+put the skew at the top's registers at 82.2 ps and at the partition's at
+24.1 ps, and the worst clock slew at TT at 53.3 ps at the top and
+52.8 ps in the partition, against their limit of 60 ps. The top's tree
+reaches the east half of its registers about 45 ps after the west half, and
+its ``clk`` port registers lie within 47.4 ps of the mean at SS, against the
+52 ps that the sign-off allows. The clock nets above
 the leaves run at double spacing at both levels, and the top's leaf nets too.
 
-.. list-table:: Insertion delay of ``ring_clk`` from the block's pin, run 042
+.. list-table:: Insertion delay of ``ring_clk`` from the block's pin, run 043
    :header-rows: 1
 
    * - Corner
      - Final clock report, range at the registers
      - Mean at sign-off
    * - SS
-     - 135.2 to 161.7 ps
-     - 152.0 ps
+     - 128.2 to 150.5 ps
+     - 144.0 ps
    * - TT
      - not timed
-     - 105.8 ps
+     - 99.9 ps
    * - FF
-     - 69.1 to 86.0 ps
-     - 79.9 ps
+     - 66.8 to 78.9 ps
+     - 75.3 ps
 
 The range of the final clock report runs from the earliest register with the
 early derate to the latest with the late derate.
@@ -187,13 +190,13 @@ Port budgets
 Every port delay counts from the mean clock arrival at the block's registers.
 The hand-off constraints name that point as a reference pin, a register whose
 clock arrives nearest the mean at SS. A chip register that drives or takes a
-port must therefore be clocked near that mean, 513.2 ps after the block's
-``clk`` pin at SS in the final stage of run 042, with the constraints' driver at
+port must therefore be clocked near that mean, 545.4 ps after the block's
+``clk`` pin at SS in the final stage of run 043, with the constraints' driver at
 the pin. Every minimum delay is 0, so the block meets hold without credit for
 the chip's clock-to-output. The hand-off constraints take the mean over the
 top's own registers, and the partitions' registers, nine in ten of the block's,
-are balanced against them. In the flat timing of run 042 the partitions' mean
-lay 14.8 ps before the top's at SS and 5.3 ps at FF, and every port meets its
+are balanced against them. In the flat timing of run 043 the partitions' mean
+lay 13.6 ps before the top's at SS and 11.5 ps at FF, and every port meets its
 budget against either mean, in the top alone and in the flat timing of the
 whole block. The partition's own budgets inside the block are
 those of the specification (PRUTAH-SYNC specification, section Partition port
@@ -283,20 +286,21 @@ M1 and M2 rails and of the M6 straps at the block's edges.
      - 0.54 um
      - rails along the rows
 
-Static IR drop at sign-off is 1.30% on VDD and 1.59% on VSS for both levels
+Static IR drop at sign-off is 1.26% on VDD and 1.51% on VSS for both levels
 added, against 2% of the supply, with each level fed on every strap of its top
 layer. Each figure is the partition's percentage plus the top's as the IR logs
 of their sign-off runs give them, 0.60% on VDD and 0.88% on VSS for the
-partition and 0.70% and 0.71% for the top (sign-off runs of run 042). The
+partition and 0.66% and 0.63% for the top (sign-off runs of run 043). The
 chip's grid must reach every M7 strap for these figures to hold. Power on the
-bench's workload at TT is 38.3 mW for each partition and 177.7 mW for the
+bench's workload at TT is 38.3 mW for each partition and 177.8 mW for the
 block with its four partitions, with the SRAMs at the estimates of the sign-off
-configurations (sign-off runs of run 042). The top's run includes the sign-off
+configurations (sign-off runs of run 043). The top's run includes the sign-off
 command's levels check, which counts each partition at the 38.32 mW of its own
-run, so the top alone takes 24.4 mW. Over an idle stretch between packets the
+run, so the top alone takes 24.6 mW. Over an idle stretch between packets the
 block took 185.1 mW on release 1.2's layouts (``make power-idle``, run 037),
 since background noise at the inputs toggles them as often as a packet's
-samples do. This figure was not taken again on release 1.3's layouts.
+samples do. This figure was not taken again on the layouts of releases 1.3
+and 1.4.
 
 The ECO revision
 ----------------
@@ -304,18 +308,17 @@ The ECO revision
 The ECO revision runs ``clk`` at 1,000 ps. It keeps the base revision's
 outline, pins, pin order, macros, registers and clock tree, which its sign-off
 holds against the base's routed layout, so the tables above hold for it as they
-stand. Its final stage reads the base's clock arrivals within 0.2 ps, and its
-sign-off the base's mean arrivals within 0.1 ps. Its setup uncertainty of
+stand. Its final stage reads the base's mean clock arrivals within 0.4 ps, and
+its sign-off within 0.6 ps. Its setup uncertainty of
 ``clk`` stays at 31.2 ps. The port delays on ``clk`` are fixed times, not
 shares of its period, and do not change. Of the block's cells its round swapped
-or resized 1,147, moved 70 and added 2, the two being hold buffers at the top
-(run 042). The inputs ``scan_in[19]`` and ``ring_in_node[0]`` drive a
-``BUFx4_ASAP7_75t_R`` where the base revision has a ``BUFx2_ASAP7_75t_R``, and
-43 outputs are driven by a larger buffer than in the base revision. Power on
-the workload at 1,000 ps is 39.2 mW for each partition and 182.0 mW for the
-block, of which the top alone takes 25.1 mW counted in the same way, and the
-static IR drop of both levels added is 1.35% on VDD and 1.64% on VSS (sign-off
-runs of run 042).
+or resized 1,033, moved 107 and added none (run 043). The inputs
+``ring_in_data[2]`` and ``ring_in_node[3]`` drive a ``BUFx4_ASAP7_75t_R``
+where the base revision has a ``BUFx2_ASAP7_75t_R``, and 20 outputs are driven
+by a larger buffer than in the base revision. Power on the workload at
+1,000 ps is 39.2 mW for each partition and 182.1 mW for the block, of which the
+top alone takes 25.2 mW counted in the same way, and the static IR drop of both
+levels added is 1.30% on VDD and 1.56% on VSS (sign-off runs of run 043).
 
 Views
 -----
@@ -369,8 +372,8 @@ written by the top flow from the routed partition
 release bars. The record of each release run gives the leading digits of each
 stream's checksum, against which a rebuilt ``manifest.tsv`` can be compared,
 run 033 for release 1.0 (commit 2921230), run 036 for release 1.1 (commit
-3aac661), run 038 for release 1.2 (commit df458e5) and run 042 for release 1.3
-(commit d892572).
+3aac661), run 038 for release 1.2 (commit df458e5), run 042 for release 1.3
+(commit d892572) and run 043 for release 1.4 (commit 60ec05b).
 
 What the views leave out
 ------------------------
@@ -389,13 +392,15 @@ What the views leave out
    * - The abstract has no antenna data.
      - The chip's antenna check does not see the gates and diodes behind the
        block's pins. Every input drives a single buffer of strength 2 to 4,
-       and each clock a ``BUFx12_ASAP7_75t_R`` (run 042, both revisions).
+       and each clock a ``BUFx12_ASAP7_75t_R`` (run 043, both revisions).
    * - The timing views hold no power data.
      - Power is that of the sign-off runs above.
    * - The SPEF is the flow's extraction with the platform's rules.
      - The sign-off command extracts the layout again. Its setup slack at SS
-       was 5.2 ps above the flow's at the partition and 9.3 ps above it at the
-       top (sign-off runs of run 042).
+       was 5.2 ps above the flow's at the partition and 25.0 ps above it at
+       the top, and its hold slack at FF 1.1 ps below the flow's at the
+       partition and 5.3 ps below it at the top, at the response store's SRAM
+       inputs (sign-off runs of run 043).
    * - The GDS has no metal fill.
      - Density fill is the chip's.
    * - The hand-off constraints are written at SS.
