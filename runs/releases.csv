@@ -15,3 +15,7 @@ release,commit,run,revision,level,gds_sha256
 1.3,d8925724cef82dbe17b77a19d7e5f1be0f63f5fa,042,base,prutah_sync,194ae79a9a95472e09eddcd61f5ef18966a40678df26fb1b191d6167a8b70df8
 1.3,d8925724cef82dbe17b77a19d7e5f1be0f63f5fa,042,eco,sync_chain,5287dd0ef6ebe14e5a4549aafa1cfe41f54f0b03d7b1cc85fe8289a9130240d9
 1.3,d8925724cef82dbe17b77a19d7e5f1be0f63f5fa,042,eco,prutah_sync,935efe870d19f25ac7f7af36b46352fdcbde5ccffbc2d36ccbc5039953247bb9
+1.4,60ec05b1755e661f278584d97f374c01685ad298,043,base,sync_chain,79e1700c3fdec2ef48fccb67f713d51a9d77c864a6490b6698c7dce29e979122
+1.4,60ec05b1755e661f278584d97f374c01685ad298,043,base,prutah_sync,35f41264c51f3c559b82dd376024e5a0e5b658f15bac50e236e9037d197126f0
+1.4,60ec05b1755e661f278584d97f374c01685ad298,043,eco,sync_chain,5287dd0ef6ebe14e5a4549aafa1cfe41f54f0b03d7b1cc85fe8289a9130240d9
+1.4,60ec05b1755e661f278584d97f374c01685ad298,043,eco,prutah_sync,6b930594d549602fb062f878db14c3ec892fc312b4b950038b04c4089c1926e0

@@ -16,7 +16,7 @@ top.
 
 ![routed block](doc/images/prutah_sync_routed.png)
 
-The routed block of release 1.3 (run 042), drawn from its GDS with the four partitions'
+The routed block of release 1.4 (run 043), drawn from its GDS with the four partitions'
 layout merged (`make image-prutah_sync`). The kit has no layout for the SRAMs,
 so their outlines are hatched in white: three SRAMs at the east end and the
 register file at the spine edge of each partition, and the response store in
@@ -30,10 +30,10 @@ Both revisions are built from one checkout: the base revision at 962 MHz
 (1,040 ps) and the ECO revision at 1.0 GHz (1,000 ps), which the 1.0 GHz
 timing ECO makes from the base revision's routed databases with one round a
 level (`eco/README.rst`). The partition's RTL has been unchanged since run 018.
-The top's RTL stands at commit dd718b0, which widened the joint estimator's
-wait for the chains' end-of-field flags to four cycles after the mends of six
-faults found at the block's ports in commit e0555f3 (design review, rows R26 to
-R31).
+The top's RTL stands at commit 6d7a54e, which counts the sequencer's valid
+pairs on the leading chain with two bits a chain (design review, row R32),
+after the estimator's four-cycle wait of commit dd718b0 and the mends of six
+faults found at the block's ports in commit e0555f3 (rows R26 to R31).
 
 Releases are named by their commits, which `runs/releases.csv` lists with the
 run that made each and the SHA-256 of every stream. The repository carries no
@@ -45,11 +45,158 @@ tags.
 | 1.1 | 3aac661 | 036 | the same RTL and limits, with hold margins by class of endpoint, the crosstalk bound met on the routed database, about a fifth of the hold buffers, a cheaper clock tree and refitted outlines |
 | 1.2 | df458e5 | 038 | the same RTL and limits, with broadcast and clock nets at double spacing, the broadcast drivers at x3, ECO rounds that meet the crosstalk bound, and the power between packets measured |
 | 1.3 | d892572 | 042 | the estimator's four-cycle coarse window and the mends of six faults at the ports, spare cells in both levels, pins from committed tables, the flat timing of the whole block met through the ports' budgets, and the payload hold's end rule pinned by a bench |
+| 1.4 | 60ec05b | 043 | the sequencer's windows and hold limit counted on the leading chain with two bits a chain, the top laid out again with a delay buffer beside each partition branch buffer, a 1.0 GHz round of the top by small setup repairs, and a locked-bench case that tests the payload hold's end level |
 
 A release is rebuilt from a clean clone of its commit with an empty build:
-`git checkout d892572` and then `make -j 4 THREADS=4 release`, with the tools
-that `tools/README.rst` lists. Releases 1.0 to 1.2 were rebuilt so from their
-own commits. Release 1.3's make ran whole on its predecessor, as below.
+`git checkout 60ec05b` and then `make -j 4 THREADS=4 release`, with the tools
+that `tools/README.rst` lists. Releases 1.0 to 1.2 and 1.4 were rebuilt so from
+their own commits. Release 1.3's make ran whole on its predecessor.
+
+### Release 1.4
+
+Release 1.4 is commit 60ec05b. Run 043 is `make -j 4 THREADS=4 release` on
+that commit from a clean checkout with an empty build, just under 2 hours (7,178 s) at four
+threads. It gave SIGNOFF PASS with the release bars for all four
+configurations, passed every check of the project's own and across the
+hierarchy on both revisions, and collected the hand-off views of both (run
+record 043). Before it, a development build at four threads on commit be1d02a
+was signed off level by level with `--record`, and the release's final GDS of
+both levels in both revisions equals that build's.
+
+Release 1.4 counts the sequencer's windows and the payload hold's limit on
+the leading chain's pairs with two bits a chain (commit 6d7a54e, design
+review, row R32). The one bit a chain of release 1.3 could not hold a chain
+two pairs behind, which comes when one chain leads chain zero by a cycle while
+another lags it, and every wait of the sequencer bench's run `lead_and_lag` ended 3 to 46
+pairs short on it.
+The sequencer bench's run `lead_and_lag` fails on release 1.3's RTL and passes
+on release 1.4's (`tb/README.rst`, section Sequencer bench). The partition did
+not change, and its final GDS equals release 1.3's in both revisions. The top
+was synthesized and laid out again from the new RTL, and the 1.0 GHz round was
+made again on it, with two changes to the top's flow. The tree stage delays
+the partitions' branches with a buffer beside each branch buffer (commit
+513a9ec), where one buffer before both stepped 119 ps and was taken out
+again, which left the `clk` ports' budgets 27.5 ps apart. The round's setup
+repair under the crosstalk bound takes only the steps that change a few cells
+at a time (commit be1d02a), since its full repair changed 9.47% of the top's
+cells against the limit of 4%.
+
+The new count moved the top's mutant draw, and the design's own bench, which
+alone counts at a release, caught 25 of 30. Its run `boundaries` now takes the
+case `boundaries_hold`, which begins with the case `boundaries` unchanged and
+adds a packet whose payload holds the payload hold's energy 12 units above the
+end level, so that mutant 25, which raises that level by 24, fails it (commit
+62a5eaf, `tb/README.rst`, section Mutants). The 1.0 GHz configuration now runs
+the sequencer bench's run `hold_threshold` as the base revision's does
+(commit f3e1f79).
+
+The detection mask stays held back. Its RTL patch,
+`eco/detection_mask.patch`, with its bench, runs at commit 61c5409, and its
+change in metal (`eco/mask.mk`) at commit 775d62d on run 039's layout. The
+patch does not apply to release 1.4's RTL, and the change in metal was not
+made on release 1.4's layout, so both stay in the tree outside the build and
+CI.
+
+The sign-off runs of release 1.4, run 043, with the release bars:
+
+| Configuration | Layout | Verdict | Setup at SS, hold at FF | Coverage, mutants |
+|---|---|---|---|---|
+| `sync_chain` | the partition, base revision | SIGNOFF PASS, 28 checks | +20.8 and +5.1 ps | 100% and 100%, 28 of 30 and 19 of 20 |
+| `prutah_sync` | the top, base revision | SIGNOFF PASS, 29 checks | +47.3 and +2.1 ps | 99.88% and 99.85%, 26 of 30 and 18 of 20 |
+| `sync_chain_eco` | the partition's 1.0 GHz round | SIGNOFF PASS, 29 checks | +9.2 and +5.0 ps at 1,000 ps | 100% and 100%, 28 of 30 and 19 of 20 |
+| `prutah_sync_eco` | the top's 1.0 GHz round | SIGNOFF PASS, 30 checks | +13.9 and +2.2 ps at 1,000 ps | 99.88% and 99.85%, 26 of 30 and 18 of 20 |
+
+The mutant figures are those of the design's own bench, which alone counts at
+a release. The top's worst hold at sign-off lies at the response store's SRAM
+inputs, 2.1 ps in the base revision, where the flow's extraction left 7.4 ps.
+
+The size check holds each level's synthesized cells to 1.5 times the planned
+size of the locked limits, 30,000 cells for the partition and 16,000 for the
+top's own logic: 38,472 of 45,000 for the partition and 19,534 of 24,000
+for the top in the sign-off runs of both revisions, 1.28 and 1.22 times
+the planned size, for the reasons that the specification's section Size gives.
+Most of the hold buffers stand before the partitions' own port registers and
+the top's sample pipeline and ports, where the minimum delays ask for them, and
+before the top's SRAM inputs, whose hold time is 50 ps.
+
+The base revision's targets, from run 043:
+
+| Target | Specification | Measured |
+|---|---|---|
+| latency on every chain | exactly 1,536 cycles | 1,536 in all twelve bench runs, on the RTL and both netlists of each level |
+| throughput | 2 samples a cycle a chain | 2.000 over a full-rate stretch (bench `workload`) |
+| coarse loop | at most 30 cycles | 27 to 28 on the locked bench |
+| partition cells | 30,000 planned, at most 45,000 after synthesis | 38,472 after synthesis, 44,930 routed with taps |
+| top cells | 16,000 planned, at most 24,000 after synthesis | 19,534 after synthesis, 33,410 routed with taps |
+| flat setup of the whole block, SS | 0 ps or more at 1,040 ps | +16.36 ps, the top's own endpoints +38.58 ps (`make flat-timing`, estimate) |
+| flat hold of the whole block, FF | 0 ps or more | +6.23 ps, the top's own endpoints +7.27 ps (estimate) |
+| crosstalk bound, setup at SS and hold at FF, partition, top and flat | 0 ps or more | +16.52, +24.00 and +11.48 ps, +3.53, +3.11 and +3.11 ps (`make crosstalk-bound`) |
+| partition outline | at most 21,500 um2 | 20,543.1 um2, 54.07% routed utilization (54% planned) |
+| block outline | at most 103,500 um2, 1.5:1 | 101,822 um2, 390.798 x 260.550 um, 1.4999 |
+| plain channels | at most 10 um | 7.536, 9.966 and 7.500 um beside the partitions, 6.000 and 10.000 um between the SRAMs |
+| SLVT share | at most 21% a level, 25% over the block | partition 2.76%, top 4.85%, block 3.08% |
+| static IR drop, both levels added | 2% per rail | VDD 1.26%, VSS 1.51% |
+| scan shift | every chain | 4 chains of the partition and 20 of the top |
+| no unknown control output after reset | | four-state runs on the RTL and the placed netlist pass |
+| routed netlists equal to the RTL | | proved at both levels, the top with the partitions as black boxes |
+
+The ECO revision's targets, from run 043:
+
+| Target | Specification | Measured |
+|---|---|---|
+| cells changed in a round, each level | at most 4% added, resized or swapped, 1% moved | partition 202 (0.45%) and 6 moved (0.01%), top 225 (0.67%) and 83 moved (0.25%) |
+| flat setup of the whole block, SS | 0 ps or more at 1,000 ps | +4.54 ps, the top's own endpoints +5.41 ps (estimate) |
+| flat hold of the whole block, FF | 0 ps or more | +6.21 ps, the top's own endpoints +8.72 ps (estimate) |
+| crosstalk bound, setup at SS and hold at FF, partition, top and flat | 0 ps or more | +3.03, +3.09 and +3.03 ps, +3.52, +3.09 and +3.09 ps (`make crosstalk-bound-eco`) |
+| SLVT share | at most 25% a level and over the block | partition 2.91%, top 4.99%, block 3.24% |
+| static IR drop, both levels added | 2% per rail | VDD 1.30%, VSS 1.56% |
+| equivalence with the frozen netlist | proved | sign-off equiv and frozen logic pass on both levels, and both routed netlists are proved equal to the RTL |
+| bench on the ECO netlists | 1,536 cycles, one derotation phase over the chains | all twelve runs pass in gatesim on both levels' synthesized and ECO netlists (cells without delay, at the design file's 1.04 ns clock; run `rate_1ghz` feeds the 1.0 GHz valid pattern), and the workload runs at 1,000 ps for power |
+
+The flat timing reads the final netlists and parasitics of both levels in one
+OpenSTA session a corner, with the top's functional constraints. Its slack
+rests on the SRAMs' typical views and on the flow's extraction, so it is an
+estimate. The whole block's flat setup in the base revision is that of the
+partition's FFT.
+
+Figures of release 1.4 against release 1.3, from the sign-off runs, the
+flow's reports and the project's checks:
+
+| Figure | Release 1.3, runs 041 and 042 | Release 1.4, run 043 |
+|---|---|---|
+| top synthesized cells and registers | 19,456 and 4,246 | 19,534 and 4,250 |
+| placed cells without taps, partition and top | 42,950 and 24,999 | 42,950 and 26,938 |
+| cell area at sign-off, partition and top | 7,688.9 and 3,671.3 um2 | 7,688.9 and 3,874.4 um2 |
+| hold buffers, partition and top | 575 and 1,569 | 575 and 2,917 |
+| top's tree, leaves and sinks a leaf | 109 and about 36 | 87 and about 45 |
+| clock arrival at the top's registers, final stage, SS | 513.2 ps, 489.0 to 535.1 ps | 545.4 ps, 501.4 to 580.2 ps |
+| clock skew at the top's registers, sign-off | 38.8 ps | 82.2 ps |
+| `clk` port skew at the top, sign-off, SS (limit 52 ps) | | 47.4 ps |
+| setup at SS and hold at FF, top, flow | +28.8 and +7.6 ps | +22.3 and +7.4 ps |
+| setup at SS and hold at FF, ECO top, flow | +9.7 and +8.0 ps at 1,000 ps | +5.3 and +8.6 ps at 1,000 ps |
+| setup at SS and hold at FF, top, sign-off | +38.1 and +6.8 ps | +47.3 and +2.1 ps |
+| setup at SS and hold at FF, ECO top, sign-off | +16.7 and +7.2 ps | +13.9 and +2.2 ps |
+| mean clock arrival of the partitions' registers less the top's, flat, SS | -14.8 ps | -13.6 ps |
+| power on the workload, partition and block, base | 38.32 and 177.72 mW | 38.32 and 177.84 mW |
+| clock network power, partition and top | 3.26 and 1.91 mW | 3.26 and 1.90 mW |
+
+Three items stay open, none of them a limit of the specification. The tree
+builder gave the new netlist's top registers a tree whose east half arrives
+about 45 ps after its west half, with its root 28 um west of the centre, and
+the hold repair padded the difference with about 1,350 more buffers than
+release 1.3's, 0.2% of the block's cell area. A try that repaired the tree
+after it was built changed no clock cell (run record 043). The top's hold at
+sign-off is 2.1 ps, at the response store's SRAM inputs, and its `clk` port
+skew 47.4 ps of the 52 ps allowed. Mutant 1 of the top's draw, a bit of the
+new count stuck at 0, is caught by the sequencer bench's `lead_and_lag`
+alone, since the locked bench gives no chain its own valid pattern outside
+its scenarios. Nothing stands open in `signoff/pending`.
+
+CI (`make ci` from a clean clone with an empty home folder and PATH alone in
+the environment) passed on commit 60ec05b in 11 minutes 48 seconds, beside the
+release make's layouts, with the top's mutant check catching 27 of 30, 26 of
+them by the design's own bench, in 6 minutes 39 seconds. The commits after
+60ec05b change documents and run records only.
 
 ### Release 1.3
 
@@ -139,54 +286,8 @@ With the release bars the mutant check counts the design's own bench alone.
 The benches of the faults at the ports count too in the check that `make ci`
 runs, which caught 27 of 30 of the top's whole draw on commit 218e676.
 
-The size check holds each level's synthesized cells to 1.5 times the planned
-size of the locked limits, 30,000 cells for the partition and 16,000 for the
-top's own logic: 38,472 of 45,000 for the partition and 19,456 of 24,000
-for the top in the sign-off runs of both revisions, 1.28 and 1.22 times
-the planned size, for the reasons that the specification's section Size gives.
-Most of the hold buffers stand before the partitions' own port registers and
-the top's sample pipeline and ports, where the minimum delays ask for them, and
-before the top's SRAM inputs, whose hold time is 50 ps.
-
-The base revision's targets, from run 042, whose figures equal run 041's:
-
-| Target | Specification | Measured |
-|---|---|---|
-| latency on every chain | exactly 1,536 cycles | 1,536 in all twelve bench runs, on the RTL and both netlists of each level |
-| throughput | 2 samples a cycle a chain | 2.000 over a full-rate stretch (bench `workload`) |
-| coarse loop | at most 30 cycles | 27 to 28 on the locked bench, up to 29 on the chain lag bench |
-| partition cells | 30,000 planned, at most 45,000 after synthesis | 38,472 after synthesis, 44,930 routed with taps |
-| top cells | 16,000 planned, at most 24,000 after synthesis | 19,456 after synthesis, 31,471 routed with taps |
-| flat setup of the whole block, SS | 0 ps or more at 1,040 ps | +16.36 ps, the top's own endpoints +28.87 ps (`make flat-timing`, estimate) |
-| flat hold of the whole block, FF | 0 ps or more | +6.23 ps, the top's own endpoints +7.08 ps (estimate) |
-| crosstalk bound, setup at SS and hold at FF, partition, top and flat | 0 ps or more | +16.52, +5.82 and +5.82 ps, +3.53, +2.72 and +2.72 ps (`make crosstalk-bound`) |
-| partition outline | at most 21,500 um2 | 20,543.1 um2, 54.07% routed utilization (54% planned) |
-| block outline | at most 103,500 um2, 1.5:1 | 101,822 um2, 390.798 x 260.550 um, 1.4999 |
-| plain channels | at most 10 um | 7.536, 9.966 and 7.500 um beside the partitions, 6.000 and 10.000 um between the SRAMs |
-| SLVT share | at most 21% a level, 25% over the block | partition 2.76%, top 2.74%, block 2.75% |
-| static IR drop, both levels added | 2% per rail | VDD 1.30%, VSS 1.59% |
-| scan shift | every chain | 4 chains of the partition and 20 of the top |
-| no unknown control output after reset | | four-state runs on the RTL and the placed netlist pass |
-| routed netlists equal to the RTL | | proved at both levels, the top with the partitions as black boxes |
-
-The ECO revision's targets, from run 042:
-
-| Target | Specification | Measured |
-|---|---|---|
-| cells changed in a round, each level | at most 4% added, resized or swapped, 1% moved | partition 202 (0.45%) and 6 moved (0.01%), top 341 (1.08%) and 46 moved (0.15%) |
-| flat setup of the whole block, SS | 0 ps or more at 1,000 ps | +4.54 ps, the top's own endpoints +9.89 ps (estimate) |
-| flat hold of the whole block, FF | 0 ps or more | +6.21 ps, the top's own endpoints +7.39 ps (estimate) |
-| crosstalk bound, setup at SS and hold at FF, partition, top and flat | 0 ps or more | +3.03, +4.70 and +3.03 ps, +3.52, +2.70 and +2.70 ps (`make crosstalk-bound-eco`) |
-| SLVT share | at most 25% a level and over the block | partition 2.91%, top 2.94%, block 2.91% |
-| static IR drop, both levels added | 2% per rail | VDD 1.35%, VSS 1.64% |
-| equivalence with the frozen netlist | proved | sign-off equiv and frozen logic pass on both levels, and both routed netlists are proved equal to the RTL |
-| bench on the ECO netlists | 1,536 cycles, one derotation phase over the chains | all twelve runs pass in gatesim on both levels' synthesized and ECO netlists (cells without delay, at the design file's 1.04 ns clock; run `rate_1ghz` feeds the 1.0 GHz valid pattern), and the workload runs at 1,000 ps for power |
-
-The flat timing reads the final netlists and parasitics of both levels in one
-OpenSTA session a corner, with the top's functional constraints. Its slack
-rests on the SRAMs' typical views and on the flow's extraction, so it is an
-estimate. The whole block's flat setup in the base revision is that of the
-partition's FFT.
+Release 1.3's targets tables, from run 042, stand in the README of commit
+010c71d.
 
 Figures of release 1.3 against release 1.2, from the sign-off runs, the
 flow's reports and the project's checks on release 1.3's layouts:
